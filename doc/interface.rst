@@ -7,8 +7,9 @@ are in the specification (``spec.rst``).
 
 The block has two levels. ``tbr`` is the top and ``cull_lane`` is the
 hardened cull lane, placed eight times. Both have one parameter-free port
-list. ``cull_lane`` has the parameter ``TILES`` (owned tiles tested per cycle),
-which the top sets for all eight lanes. The implemented value is 16.
+list. ``cull_lane`` has the parameter ``TILES`` (owned tiles tested per cycle).
+All eight lanes use its default, 8, which is the value in the accepted range
+of 8 to 16 that comes nearest the planned lane size.
 
 Clocks
 ------
@@ -229,7 +230,7 @@ Every port sits on the lane's spine-facing edge.
      - a lane result is on ``res_data``
    * - ``res_data``
      - out
-     - 67 + 8·TILES (195)
+     - 67 + 8·TILES (131)
      - lane result
    * - ``res_ready``
      - in
@@ -399,7 +400,7 @@ even one whose mask is all zero.
      - ``mask``
 
 ``rast_data`` carries the lane result in its low bits and zero above it
-(bits 255:195 at ``TILES`` = 16).
+(bits 255:131 at ``TILES`` = 8).
 
 Order
 -----
@@ -488,9 +489,10 @@ queue, so it can accept the next triangle while it walks the current one.
 Retire visits lanes 0 to 7 in the same order and forwards every result of
 the current triangle, up to ``last``, before it moves to the next lane.
 
-With ``TILES`` = 16 and ``rast_ready`` held high, the block sustains one
-triangle per cycle when every owned box holds at most 128 tiles, for every
-box shape. A larger box gives one result per 8 cycles in its lane.
+With ``rast_ready`` held high, the block sustains one triangle per cycle
+when every owned box holds at most 8·TILES tiles (64 at ``TILES`` = 8, 128 at
+16), for every box shape. A larger box gives one result per 8 cycles in its
+lane.
 
 ``rast_ready`` low holds the output register. The result on ``rast_data``
 stays until the cycle after the edge at which ``rast_ready`` is high, and no
@@ -505,7 +507,8 @@ Registers are 32 bits wide and word-aligned. ``awaddr[1:0]`` and
 ``araddr[1:0]`` are ignored. Unused bits read as zero. An access to an address
 not listed gets ``SLVERR`` (response ``0b10``). A write there changes nothing
 and a read returns zero. Every other access gets ``OKAY``. Writes honour
-``wstrb`` byte by byte on the RW registers.
+``wstrb`` byte by byte on the RW registers. ``COMMIT``, ``COMMAND`` and
+``STATUS`` act on ``wdata`` whatever ``wstrb`` holds.
 
 .. list-table::
    :header-rows: 1
@@ -656,8 +659,10 @@ Requests that meet
      - All are accepted. The write takes place when both have arrived. The
        slave holds one write and one read at a time.
    * - Counter read while it counts
-     - The read returns the count at the ``axi_clk`` edge at which the read
-       address is accepted. Events after that edge are not in it.
+     - The value read holds every event up to two ``clk`` cycles before the
+       ``axi_clk`` edge at which the read address is accepted, and no event
+       after that edge. Events are registered once before they are counted,
+       so an event in the last cycle before the edge may or may not be in it.
    * - ``CLEAR_COUNTERS`` while a counter counts
      - The clear acts in one ``clk`` cycle, one or two ``clk`` cycles after
        the write's ``axi_clk`` edge. An event in the clear cycle is lost, and
@@ -684,6 +689,9 @@ Requests that meet
      - The lower source is taken. The other is then stale and is discarded.
    * - ``COMMAND.SKIP`` while a head matches
      - No effect.
+   * - ``COMMAND.SKIP`` while a stale head is discarded
+     - The command is held until it acts, a head matches, or no head is
+       left.
    * - ``mbist_en`` rises during traffic
      - The core domain enters reset two cycles later, as for ``rst_n``. Records
        in the FIFOs and lanes are lost, ``mc_ready`` falls, ``rast_valid``
@@ -722,14 +730,17 @@ two-flop synchronizer, and every flop in the block has a synchronous reset.
      - as ``rst_n``, except the BIST controller and the SRAM wrappers
      - as ``rst_n``. ``mbist_done`` and ``mbist_fail`` report the BIST.
 
-Each reset takes effect within 3 ``clk`` cycles of the input falling and ends
-within 3 cycles of it rising, since the synchronizer and one pipeline stage
-stand between the pin and the flops. The lane resets follow the top's core
-reset by one more cycle. The minimum lengths leave room for that delay and for
-two ``axi_clk`` edges inside every AXI reset. A transfer in the first cycle
-after a reset ends is either taken whole or not at all: the AXI slave shows
-``ready`` low until its reset has ended, and the bus shows ``mc_ready`` low
-until 32 cycles after the core reset has ended.
+The core reset takes effect within 3 ``clk`` cycles of ``rst_n`` falling and
+ends within 3 cycles of it rising, since the synchronizer and one pipeline
+stage stand between the pin and the flops. The lane resets follow the top's
+core reset by one more cycle. The AXI reset synchronizer runs on ``axi_clk``,
+so the AXI reset takes effect within 3 ``axi_clk`` edges (6 ``clk`` cycles) of
+``s_axi_aresetn`` falling and ends within 3 ``axi_clk`` edges of it rising.
+The minimum lengths leave room for that delay and for two ``axi_clk`` edges
+inside every AXI reset. A transfer in the first cycle after a reset ends is
+either taken whole or not at all. The AXI slave shows ``ready`` low until its
+reset has ended, and the bus shows ``mc_ready`` low until 32 cycles after the
+core reset has ended.
 
 An AXI transfer under way when ``rst_n`` falls completes normally. An AXI
 transfer under way when ``s_axi_aresetn`` falls is abandoned, and the master

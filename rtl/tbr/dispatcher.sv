@@ -1,0 +1,55 @@
+// Lane dispatcher
+
+module dispatcher (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         in_valid,
+  input  logic [255:0] in_data,
+  output logic         hold,
+  input  logic [7:0]   lane_accept,
+  output logic         issue_valid,
+  output logic [2:0]   issue_lane,
+  output logic [255:0] issue_data,
+  output logic         event_dispatched
+);
+
+  logic [2:0] next_lane_q;
+  logic [7:0] free_place_q;
+  logic       next_free;
+  logic       issue;
+
+  // Issue only when the next lane has a free place
+  assign next_free = free_place_q[next_lane_q];
+  assign issue     = in_valid && next_free;
+  assign hold      = in_valid && !next_free;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_lane_q <= 3'd0;
+    end else if (issue) begin
+      next_lane_q <= next_lane_q + 3'd1;
+    end
+  end
+
+  // Count one place per lane, returned when the lane takes the record
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!rst_n) begin
+        free_place_q[lane] <= 1'b1;
+      end else if (issue && (next_lane_q == 3'(lane))) begin
+        free_place_q[lane] <= 1'b0;
+      end else if (lane_accept[lane]) begin
+        free_place_q[lane] <= 1'b1;
+      end
+    end
+  end
+
+  assign issue_valid      = issue;
+  assign issue_lane       = next_lane_q;
+  assign issue_data       = in_data;
+  assign event_dispatched = issue;
+
+  place_returned_once : assert property (@(posedge clk) disable iff (!rst_n)
+    (lane_accept & free_place_q) == 8'h00);
+
+endmodule
