@@ -408,7 +408,13 @@ Order
 The sequence merge decides the order of triangles. Results leave on
 ``rast_data`` in that order, and each triangle's chunks leave in increasing
 ``chunk`` order, with nothing of another triangle in between. Culled
-triangles give no result. Survivors go to the lanes in strict round-robin
+triangles give no result.
+
+Order holds from each resync to the next core reset. A record that a resync
+by timeout or a skip passed over before a core reset can arrive after that
+reset and leave after records with higher numbers, since the merge keeps no
+state through the reset. Every record in flight must lie within 32,766 of the
+expected number, or it is taken for a newer one. Survivors go to the lanes in strict round-robin
 order: the k-th survivor after a core reset goes to lane ``k mod 8``.
 
 Multicast bus and credits
@@ -678,8 +684,8 @@ Requests that meet
    * - Shadow write without ``COMMIT``
      - Changes nothing that the core uses. The shadow value reads back.
    * - Push and pop of one FIFO in one cycle
-     - Both happen. A record written in the cycle in which the FIFO is empty
-       can be taken at the earliest two cycles later.
+     - Both happen. A record written into an empty FIFO can be taken at
+       the earliest three cycles after the write.
    * - SRAM read and write of one word at one edge
      - The read returns the word from before the write. The FIFO never reads
        a word in the cycle in which it is written.
