@@ -739,7 +739,7 @@ two-flop synchronizer, and every flop in the block has a synchronous reset.
 The core reset takes effect within 3 ``clk`` cycles of ``rst_n`` falling and
 ends within 3 cycles of it rising, since the synchronizer and one pipeline
 stage stand between the pin and the flops. The lane resets follow the top's
-core reset by one more cycle. The AXI reset synchronizer runs on ``axi_clk``,
+core reset by one to four more cycles, column by column from west to east. The AXI reset synchronizer runs on ``axi_clk``,
 so the AXI reset takes effect within 3 ``axi_clk`` edges (6 ``clk`` cycles) of
 ``s_axi_aresetn`` falling and ends within 3 ``axi_clk`` edges of it rising.
 The minimum lengths leave room for that delay and for two ``axi_clk`` edges

@@ -17,7 +17,7 @@ module reset_ctrl (
   logic mbist_q;
   logic core_rst_n_q;
   logic bist_rst_n_q;
-  logic [7:0] lane_rst_n_q;
+  logic [3:0] column_rst_n_q;
 
   sync_2ff u_core_sync (
     .clk      (clk),
@@ -38,13 +38,26 @@ module reset_ctrl (
     bist_rst_n_q <= core_sync_n;
   end
 
-  // Give every lane its own reset register
+  // Pipeline the lane resets column by column
+  // A chain east along the spine, rather than one register per lane, keeps
+  // the stages distinct so that synthesis cannot merge them into one
+  // register that drives all eight lanes across the top.
   always_ff @(posedge clk) begin
-    lane_rst_n_q <= {8{core_rst_n_q}};
+    column_rst_n_q[0] <= core_rst_n_q;
+    column_rst_n_q[1] <= column_rst_n_q[0];
+    column_rst_n_q[2] <= column_rst_n_q[1];
+    column_rst_n_q[3] <= column_rst_n_q[2];
   end
 
   assign core_rst_n  = core_rst_n_q;
-  assign lane_rst_n  = lane_rst_n_q;
+  assign lane_rst_n[0] = column_rst_n_q[0];
+  assign lane_rst_n[1] = column_rst_n_q[0];
+  assign lane_rst_n[2] = column_rst_n_q[1];
+  assign lane_rst_n[3] = column_rst_n_q[1];
+  assign lane_rst_n[4] = column_rst_n_q[2];
+  assign lane_rst_n[5] = column_rst_n_q[2];
+  assign lane_rst_n[6] = column_rst_n_q[3];
+  assign lane_rst_n[7] = column_rst_n_q[3];
   assign bist_rst_n  = bist_rst_n_q;
   assign bist_active = mbist_q;
 

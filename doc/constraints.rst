@@ -1,0 +1,376 @@
+Constraints
+===========
+
+The block is timed at two levels, ``tbr`` and the hardened ``cull_lane``, in
+the modes of *Specification* (Clocks and modes). Each level has one SDC for
+each of its modes under ``constraints/``. Times in the SDC are in ps and loads
+in fF, the units of the ASAP7 Liberty. The sign-off configuration
+(``signoff/tbr.toml`` and ``signoff/cull_lane.toml``) gives the same budgets
+in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - level
+     - mode
+   * - ``constraints/tbr_func.sdc``
+     - ``tbr``
+     - ``func``
+   * - ``constraints/tbr_shift.sdc``
+     - ``tbr``
+     - ``shift``
+   * - ``constraints/tbr_mbist.sdc``
+     - ``tbr``
+     - ``mbist``
+   * - ``constraints/cull_lane_func.sdc``
+     - ``cull_lane``
+     - ``func``
+   * - ``constraints/cull_lane_shift.sdc``
+     - ``cull_lane``
+     - ``shift``
+
+Every file stands alone and sources nothing of the project's own. The flow
+copies the functional file into its results folder before it reads it, so a
+path to a shared part would not resolve there.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``mbist_en``
+     - ``clk``
+     - ``axi_clk``
+     - levels
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - 888.9 ps
+     - 1,777.8 ps
+     - both
+   * - ``shift``
+     - 1
+     - 1
+     - 0
+     - 10,000 ps
+     - none, the gate passes ``clk``
+     - both
+   * - ``mbist``
+     - 0
+     - 0
+     - 1
+     - 888.9 ps
+     - 1,777.8 ps
+     - ``tbr``
+
+``clk`` is created on the port ``clk``. ``axi_clk`` is a generated clock on
+the ``GCLK`` pin of the ICG cell ``u_cell`` inside ``u_axi_clock_gate``, with
+``-edges {1 2 5}`` of ``clk``. The gate output rises on every second ``clk``
+edge and is high only while ``clk`` is high, and these edges describe exactly
+that pulse. A ``-divide_by 2`` clock would give a high phase of a whole
+``clk`` period. The ICG has no timing arc from ``ENA`` to ``GCLK``, so OpenSTA
+takes the latency of ``axi_clk`` through ``CLK`` alone and never through the
+``axi_phase`` register. A combinational clock in front of the generated one
+is therefore not needed. The pin is found by the pattern
+``u_axi_clock_gate?u_cell/GCLK``, which matches a flat netlist whether it
+keeps ``/`` or ``.`` between the names, and by the hierarchical path as a
+fallback. The SDC stops with an error unless exactly one pin is found.
+
+Paths between ``clk`` and ``axi_clk`` are synchronous and are timed with one
+core period, which is what OpenSTA gives for these edges. No clock groups are
+set. In ``shift`` the gate passes ``clk`` and no ``axi_clk`` exists. The AXI
+registers then shift on ``clk``.
+
+These settings are the same in every mode of both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - value
+   * - clock uncertainty
+     - setup 27 ps, hold 8 ps, on every clock
+   * - on-chip variation
+     - 0.95 early and 1.05 late on cells and nets, clock and data
+   * - ``fakeregfile_64x64`` cell delay
+     - 0.90 early and 1.10 late, because its Liberty is typical only
+   * - port driver
+     - ``BUFx4_ASAP7_75t_R`` on every input, the clock included
+   * - port load
+     - 4 fF on every output
+
+No maximum transition or fanout is set in the SDC, so the Liberty limits
+apply.
+
+Port budgets of tbr
+-------------------
+
+Every budget counts from the mean clock arrival at the registers, which
+``at_mean_arrival`` from ``/opt/signoff/sdc.tcl`` gives as a reference pin
+once the tree is built. An input budget is the time taken outside the block
+before the port, and an output budget is the time left outside after it.
+Every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - clock
+     - input
+     - output
+     - modes
+   * - ``mc_valid``, ``mc_source``, ``mc_data``
+     - west
+     - ``clk``
+     - 480 ps
+     -
+     - ``func``, ``mbist``
+   * - ``mc_credit``, ``mc_ready``
+     - west
+     - ``clk``
+     -
+     - 480 ps
+     - ``func``, ``mbist``
+   * - ``rast_ready``
+     - east
+     - ``clk``
+     - 320 ps
+     -
+     - ``func``, ``mbist``
+   * - ``rast_valid``, ``rast_data``
+     - east
+     - ``clk``
+     -
+     - 320 ps
+     - ``func``, ``mbist``
+   * - ``s_axi_*``
+     - south
+     - ``axi_clk``
+     - 800 ps
+     - 800 ps
+     - ``func``, ``mbist``
+   * - ``axi_phase``
+     - southwest
+     - ``clk``
+     - 600 ps
+     -
+     - ``func``, ``mbist``
+   * - ``test_mode``, ``scan_en``, ``mbist_en``, ``scan_in``
+     - south
+     - ``clk``
+     - 440 ps
+     -
+     - ``func``, ``mbist``
+   * - ``scan_out``, ``mbist_done``, ``mbist_fail``
+     - south
+     - ``clk``
+     -
+     - 440 ps
+     - ``func``, ``mbist``
+   * - every port but the clock and the resets
+     -
+     - ``clk``
+     - 4,000 ps
+     - 4,000 ps
+     - ``shift``
+   * - ``rst_n``, ``s_axi_aresetn``
+     - southwest
+     - none
+     - at most 888.9 ps to the synchronizer
+     -
+     - all
+
+The multicast bus, rasterizer and AXI4-Lite budgets are the specification's.
+The others are derived below from the figures of the next section. A period
+of 888.9 ps less 27 ps of uncertainty leaves 861.9 ps for both sides of a
+port together.
+
+``axi_phase`` comes from the die clock divider beside the clock entry. Its
+outside path is the divider's clock-to-output (65 ps), the route to the pin
+and up to 100 ps of skew between the two clock trees. Inside, the port meets
+one register, which is placed beside it, so the block needs two buffer stages
+and the setup time (128 ps). A budget of 600 ps leaves 435 ps for the outside
+route and 134 ps of margin inside.
+
+The BIST flags are registers in the spine that reach the south edge over up
+to 130 um, about 215 ps with their clock-to-output. The die's test controller
+samples them at the next edge. A budget of 440 ps, about half the period,
+leaves 207 ps of margin inside. The test inputs take the same 440 ps. Note
+that ``test_mode``, ``scan_en`` and ``mbist_en`` are held by case analysis in
+every sign-off mode, and ``scan_in`` reaches only scan inputs, which ``scan_en``
+low disables. Their budget binds only the flow, which leaves them free.
+
+In ``shift`` the die's scan access sets the outside paths at 100 MHz. Inside,
+no port path is longer than about 0.5 ns at the slow corner, so 40% of the
+period goes to the outside on each side, and more than 5.9 ns remain inside.
+
+The reset pins are asynchronous. Each reaches only the first stage of its
+``sync_2ff`` pair, and that wire is bounded to one core period so that each
+reset acts within the three cycles that *Interface* (Resets) states.
+
+Port budgets of cull_lane
+-------------------------
+
+The lane's budgets split the period between the top's side of each lane port
+and the lane's own side. The top's per-lane output register drives
+``tri_valid`` and ``tri_data`` across the spine edge and the channel. The
+lane's registered ``tri_ready`` drives the enables of that 256-bit register.
+``res_ready`` comes from a register in the retire and drives the enables of
+the lane's result register. ``res_valid`` and ``res_data`` are registered in
+the lane, and the retire collects them from all eight lanes.
+
+The estimates use the following figures, read from the RVT Liberty at SS with
+a small netlist in OpenSTA. Wire is counted as one buffer stage for each
+100 um. The flat skew limit of 100 ps is charged once, to the top's side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - flop clock-to-output (``DFFHQNx1``)
+     - 65 ps
+   * - flop setup
+     - 28 ps
+   * - buffer stage (``BUFx4`` into about 10 fF)
+     - 50 ps
+   * - two-input gate or mux
+     - 30 ps
+   * - skew between the levels
+     - 100 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - top's side
+     - estimate
+     - lane's side
+     - estimate
+     - budget
+     - margin top
+     - margin lane
+   * - ``tri_valid``, ``tri_data``
+     - in
+     - output register, two stages to the pin
+     - 265 ps
+     - queue write enables of 508 flops (four stages), mux, setup
+     - 258 ps
+     - 400 ps
+     - 135 ps
+     - 204 ps
+   * - ``tri_ready``
+     - out
+     - one stage from the pin, enables of 256 flops (four stages), mux, setup
+     - 408 ps
+     - queue register, two stages to the pin
+     - 165 ps
+     - 550 ps
+     - 142 ps
+     - 147 ps
+   * - ``res_ready``
+     - in
+     - retire register under the column, two stages to the pin
+     - 265 ps
+     - enables of the 196-bit result register (four stages), mux, setup
+     - 258 ps
+     - 400 ps
+     - 135 ps
+     - 204 ps
+   * - ``res_valid``, ``res_data``
+     - out
+     - up to 350 um to the retire token logic (four stages), eight-way select and token update, setup
+     - 488 ps
+     - result register, two stages to the pin
+     - 165 ps
+     - 600 ps
+     - 112 ps
+     - 97 ps
+   * - ``rst_n``
+     - in
+     - lane reset register under the column, two stages to the pin
+     - 265 ps
+     - reset of 5,703 flops (six stages), reset gate, setup
+     - 358 ps
+     - 400 ps
+     - 135 ps
+     - 104 ps
+
+The top's margin is the budget less the top's estimate. The lane's margin is
+861.9 ps less the budget and the lane's estimate. Every minimum delay is 0.
+The lane's test ports take 440 ps in ``func``, as at the top, and every lane
+port takes 5,000 ps in ``shift``. That is the top's 4,000 ps plus up to 1 ns
+for the top's own route between its scan port and the lane pin.
+
+The lane budgets hold only if the top keeps one reset register and one
+output register for each lane, placed under that lane's column. A single
+reset register for all eight lanes adds about four buffer stages (200 ps) to
+the top's side of ``rst_n`` and breaks its 400 ps budget. Note that synthesis
+merges equal registers unless they are kept.
+
+Exceptions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - where
+     - reason
+   * - ``set_case_analysis`` on ``test_mode``, ``scan_en`` and ``mbist_en``
+     - every mode of both levels, ``func`` only in sign-off
+     - defines the mode. The flow leaves the test inputs free, so that it
+       also repairs the scan and BIST paths at speed.
+   * - ``set_max_delay -ignore_clock_latency 888.9`` from ``rst_n`` and
+       ``s_axi_aresetn``
+     - ``tbr``, every mode
+     - bounds the asynchronous reset wire to its synchronizer
+   * - ``set_false_path -hold`` from ``rst_n`` and ``s_axi_aresetn``
+     - ``tbr``, every mode
+     - the pins have no clock, so a hold check has no meaning
+   * - ``set_input_delay 0`` on ``rst_n`` and ``s_axi_aresetn``
+     - ``tbr``, every mode
+     - gives OpenROAD's ``check_setup`` a clocked arrival at the first
+       synchronizer stage. The bound and the cut hold check override it.
+
+There are no multicycle paths, clock groups or disabled arcs.
+
+The reset pins are listed in ``signoff/tbr.toml`` as ``[[crossing]]`` entries
+of the scheme ``synchroniser``, one for ``func`` and one for the test modes.
+The resets pass the same synchronizers in every mode, because no reset
+bypass exists. The scan ports are listed under ``[[inserted]]`` with
+``scan_en`` held at 0, because the chains are stitched after synthesis.
+
+How the flow reads the SDC
+--------------------------
+
+The flow reads ``constraints/LEVEL_func.sdc`` for each level. Its line
+``set clk_period 888.9`` gives synthesis the period. ``SIGNOFF_MODE`` is not
+set in the flow, so the test inputs stay free and take their at-speed
+budgets.
+
+Before the clock tree, ``at_mean_arrival`` gives ``-clock clk`` alone and the
+clocks are ideal. After clock tree synthesis you must set
+``::clock_tree_built`` to 1 and source the same file again, ahead of timing
+repair (in ORFS, ``SKIP_CTS_REPAIR_TIMING = 1`` and ``POST_CTS_TCL``). The port
+delays then take the register nearest the mean arrival as their reference
+pin. Source the file only once after the tree, because ``sdc.tcl`` refuses to
+move an input delay to another reference pin.
+
+When you write the lane's timing views, set ``::writing_timing_model`` to 1
+before you read ``cull_lane_func.sdc``, and load one corner per session. The
+clock port then has no driver, because ``write_timing_model`` would add that
+driver to every arc while the top drives the pin from its own tree.
+
+Sign-off reads each mode's file from the project root, in one session for
+each mode and corner, with ``SIGNOFF_MODE`` set. You can check the SDC of a
+level before layout with ``signoff run signoff/LEVEL.toml --early`` on the
+synthesized netlist.

@@ -1,0 +1,80 @@
+include = "signoff/tbr.limits.toml"
+design = "designs/tbr.json"
+patience = 4
+
+[files]
+synth = "build/tbr/1_synth.v"
+odb = "build/tbr/6_final.odb"
+gds = "build/tbr/6_final.gds"
+
+# SRAM: own model, timing copy without per-edge energy
+[[macro]]
+name = "fakeregfile_64x64"
+lib = "build/tbr/macro_lib/fakeregfile_64x64.lib"
+model = ["sim/fakeregfile_64x64.sv"]
+
+# hardened lane
+[[macro]]
+name = "cull_lane"
+lef = "build/cull_lane/views/cull_lane.lef"
+gds = "build/cull_lane/6_final.gds"
+lib = { slow = "build/cull_lane/views/cull_lane_ss.lib", fast = "build/cull_lane/views/cull_lane_ff.lib" }
+
+# Modes, one SDC each
+[[mode]]
+name = "func"
+sdc = ["constraints/tbr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tbr_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/tbr_mbist.sdc"]
+
+[timing]
+max_delay_ns = 0.8889              # reset pin to first synchronizer stage, one core period
+
+# AXI phase from the die clock divider, southwest corner
+[[timing.port]]
+name = ["axi_phase"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.6]
+
+# Test ports at speed. test_mode, scan_en and mbist_en are held by case analysis in
+# every mode, so their budget binds only the flow, which leaves them free.
+[[timing.port]]
+name = ["test_mode", "scan_en", "mbist_en", "scan_in*", "scan_out*", "mbist_done", "mbist_fail"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.44]
+output_ns = [0.0, 0.44]
+
+# Every port in scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Reset pins into their two-flop synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, each sampled by the first stage of a sync_2ff pair"
+
+# The test modes keep their own entry. The resets pass the same synchronizers there,
+# since no reset bypass exists, and shift mode is not searched once the chains exist.
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["shift", "mbist"]
+reason = "asynchronous reset pins, each sampled by the first stage of a sync_2ff pair"
+
+# Scan chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis, and the RTL ties scan_out low"
