@@ -50,12 +50,12 @@ module cull_lane #(
   logic [18:0]         setup_count;
   logic [4:0]          setup_stay_shift;
   logic [9:0]          setup_wrap_limit;
-  logic signed [31:0]  setup_base [3];
-  logic signed [31:0]  setup_base_next [3];
-  logic signed [31:0]  setup_stay [3];
-  logic signed [31:0]  setup_wrap [3];
-  logic signed [31:0]  setup_chain_stay [3];
-  logic signed [31:0]  setup_chain_wrap [3];
+  logic [2:0][32:0]    setup_base;
+  logic [2:0][32:0]    setup_base_next;
+  logic [2:0][31:0]    setup_stay;
+  logic [2:0][32:0]    setup_wrap;
+  logic [2:0][31:0]    setup_chain_stay;
+  logic [2:0][31:0]    setup_chain_wrap;
 
   cull_setup #(
     .TILES (TILES)
@@ -86,9 +86,9 @@ module cull_lane #(
   logic [18:0]         next_count;
   logic [4:0]          next_stay_shift;
   logic [9:0]          next_wrap_limit;
-  logic signed [31:0]  next_stay [3];
-  logic signed [31:0]  next_wrap [3];
-  logic signed [31:0]  next_value [TILES][3];
+  logic [2:0][31:0]    next_stay;
+  logic [2:0][31:0]    next_wrap;
+  logic [TILES-1:0][2:0][32:0] next_value;
 
   cull_start #(
     .TILES (TILES)

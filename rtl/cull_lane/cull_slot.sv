@@ -1,23 +1,22 @@
 // Walk slot
 
 module cull_slot (
-  input  logic                clk,
-  input  logic                load,
-  input  logic                advance,
-  input  logic signed [31:0]  load_value [3],
-  input  logic signed [9:0]   load_margin,
-  input  logic signed [31:0]  stay [3],
-  input  logic signed [31:0]  wrap [3],
-  input  logic [4:0]          stay_shift,
-  input  logic [9:0]          wrap_limit,
-  output logic                covered
+  input  logic               clk,
+  input  logic               load,
+  input  logic               advance,
+  input  logic [2:0][32:0]   load_value,
+  input  logic signed [9:0]  load_margin,
+  input  logic [2:0][31:0]   stay,
+  input  logic [2:0][31:0]   wrap,
+  input  logic [4:0]         stay_shift,
+  input  logic [9:0]         wrap_limit,
+  output logic               covered
 );
 
-  logic signed [31:0] value [3];
+  logic [2:0][32:0]   value;
+  logic [2:0]         negative;
   logic signed [9:0]  margin;
   logic               wraps;
-
-  assign covered = !value[0][31] && !value[1][31] && !value[2][31];
 
   // A non-negative margin (column minus wrap limit) means the next step wraps
   assign wraps = !margin[9];
@@ -31,14 +30,30 @@ module cull_slot (
   end
 
   // Step the edge values
+  //
+  // Each value is kept as a high half, a low half and the carry between them,
+  // which the next step adds into the high half. No add is then wider than
+  // 16 bits, and the sign is the top bit of the high half plus that carry.
   for (genvar e = 0; e < 3; e++) begin : g_edge
+    logic [31:0] step;
+    logic [16:0] low;
+    logic [15:0] high;
+
+    assign step = wraps ? wrap[e] : stay[e];
+    assign low = {1'b0, value[e][15:0]} + {1'b0, step[15:0]};
+    assign high = value[e][32:17] + step[31:16] + 16'(value[e][16]);
+
     always_ff @(posedge clk) begin
       if (load) begin
         value[e] <= load_value[e];
       end else if (advance) begin
-        value[e] <= value[e] + (wraps ? wrap[e] : stay[e]);
+        value[e] <= {high, low};
       end
     end
+
+    assign negative[e] = value[e][32] ^ (value[e][16] && &value[e][31:17]);
   end
+
+  assign covered = negative == 3'b000;
 
 endmodule

@@ -3,44 +3,64 @@
 module cull_start #(
   parameter int TILES = 8
 ) (
-  input  logic                clk,
-  input  logic                rst_n,
+  input  logic                           clk,
+  input  logic                           rst_n,
 
   // Triangle from setup
-  input  logic                in_valid,
-  output logic                in_take,
-  input  logic [53:0]         in_header,
-  input  logic [18:0]         in_count,
-  input  logic [4:0]          in_stay_shift,
-  input  logic [9:0]          in_wrap_limit,
-  input  logic signed [31:0]  in_base [3],
-  input  logic signed [31:0]  in_base_next [3],
-  input  logic signed [31:0]  in_stay [3],
-  input  logic signed [31:0]  in_wrap [3],
-  input  logic signed [31:0]  in_chain_stay [3],
-  input  logic signed [31:0]  in_chain_wrap [3],
+  input  logic                           in_valid,
+  output logic                           in_take,
+  input  logic [53:0]                    in_header,
+  input  logic [18:0]                    in_count,
+  input  logic [4:0]                     in_stay_shift,
+  input  logic [9:0]                     in_wrap_limit,
+  input  logic [2:0][32:0]               in_base,
+  input  logic [2:0][32:0]               in_base_next,
+  input  logic [2:0][31:0]               in_stay,
+  input  logic [2:0][32:0]               in_wrap,
+  input  logic [2:0][31:0]               in_chain_stay,
+  input  logic [2:0][31:0]               in_chain_wrap,
 
   // Next triangle for the walk
-  input  logic                load,
-  output logic                full,
-  output logic [53:0]         next_header,
-  output logic [18:0]         next_count,
-  output logic [4:0]          next_stay_shift,
-  output logic [9:0]          next_wrap_limit,
-  output logic signed [31:0]  next_stay [3],
-  output logic signed [31:0]  next_wrap [3],
-  output logic signed [31:0]  next_value [TILES][3]
+  input  logic                           load,
+  output logic                           full,
+  output logic [53:0]                    next_header,
+  output logic [18:0]                    next_count,
+  output logic [4:0]                     next_stay_shift,
+  output logic [9:0]                     next_wrap_limit,
+  output logic [2:0][31:0]               next_stay,
+  output logic [2:0][31:0]               next_wrap,
+  output logic [TILES-1:0][2:0][32:0]    next_value
 );
-
-  logic signed [31:0]  chain_stay [3];
-  logic signed [31:0]  chain_wrap [3];
 
   localparam int PAIRS = (TILES + 1) / 2;
   localparam int BUFFERED = 2 * (PAIRS - 1);
 
-  logic       busy;
-  logic [2:0] pair;
-  logic       write;
+  // Add a step to a value whose middle carry is still pending
+  function automatic logic [32:0] step_value(logic [32:0] value, logic [31:0] step);
+    logic [16:0] low;
+    logic [15:0] high;
+    low = {1'b0, value[15:0]} + {1'b0, step[15:0]};
+    high = value[32:17] + step[31:16] + 16'(value[16]);
+    return {high, low};
+  endfunction
+
+  // Find whether the chain crosses a row between tiles n and n + 2
+  function automatic logic crosses(int n, logic [9:0] width);
+    logic result;
+    result = 1'b0;
+    for (int k = 3; k <= TILES + 1; k++) begin
+      if (width == 10'(k)) begin
+        result = n % k >= k - 2;
+      end
+    end
+    return result;
+  endfunction
+
+  logic [2:0][31:0] chain_stay;
+  logic [2:0][31:0] chain_wrap;
+  logic             busy;
+  logic [2:0]       pair;
+  logic             write;
 
   // The last pair stays in the chain registers until the walk loads it
   assign full = busy && pair == 3'(PAIRS - 1);
@@ -62,7 +82,7 @@ module cull_start #(
     end
   end
 
-  // Triangle held until the walk loads it
+  // Hold the triangle until the walk loads it
   always_ff @(posedge clk) begin
     if (in_take) begin
       next_header <= in_header;
@@ -70,35 +90,50 @@ module cull_start #(
       next_stay_shift <= in_stay_shift;
       next_wrap_limit <= in_wrap_limit;
       next_stay <= in_stay;
-      next_wrap <= in_wrap;
       chain_stay <= in_chain_stay;
       chain_wrap <= in_chain_wrap;
     end
   end
 
-  // Find which chain crosses a row on this step of two tiles
-  logic [9:0] width;
+  // Add the pending carry of the wrap step before the walk loads it
+  logic [2:0][32:0] wrap_split;
+
+  for (genvar e = 0; e < 3; e++) begin : g_wrap
+    always_ff @(posedge clk) begin
+      if (in_take) begin
+        wrap_split[e] <= in_wrap[e];
+      end else begin
+        wrap_split[e] <= {wrap_split[e][32:17] + 16'(wrap_split[e][16]), 1'b0, wrap_split[e][15:0]};
+      end
+    end
+
+    assign next_wrap[e] = {wrap_split[e][32:17], wrap_split[e][15:0]};
+  end
+
+  // Decide the row crossings one pair ahead
+  logic [7:0] even_crossings;
+  logic [7:0] odd_crossings;
   logic       even_wraps;
   logic       odd_wraps;
 
-  assign width = next_header[43:34];
+  for (genvar p = 0; p < 8; p++) begin : g_crossing
+    assign even_crossings[p] = crosses(2 * p, next_header[43:34]);
+    assign odd_crossings[p] = crosses(2 * p + 1, next_header[43:34]);
+  end
 
-  always_comb begin
-    even_wraps = 1'b0;
-    odd_wraps = 1'b0;
-    for (int p = 0; p < PAIRS; p++) begin
-      for (int k = 3; k <= TILES + 1; k++) begin
-        if (pair == 3'(p) && width == 10'(k)) begin
-          even_wraps = (2 * p) % k >= k - 2;
-          odd_wraps = (2 * p + 1) % k >= k - 2;
-        end
-      end
+  always_ff @(posedge clk) begin
+    if (in_take) begin
+      even_wraps <= crosses(0, in_header[43:34]);
+      odd_wraps <= crosses(1, in_header[43:34]);
+    end else if (write) begin
+      even_wraps <= even_crossings[pair + 3'd1];
+      odd_wraps <= odd_crossings[pair + 3'd1];
     end
   end
 
   // Step the even and odd chains
-  logic signed [31:0] even_value [3];
-  logic signed [31:0] odd_value [3];
+  logic [2:0][32:0] even_value;
+  logic [2:0][32:0] odd_value;
 
   for (genvar e = 0; e < 3; e++) begin : g_edge
     always_ff @(posedge clk) begin
@@ -106,20 +141,24 @@ module cull_start #(
         even_value[e] <= in_base[e];
         odd_value[e] <= in_base_next[e];
       end else if (write) begin
-        even_value[e] <= even_value[e] + (even_wraps ? chain_wrap[e] : chain_stay[e]);
-        odd_value[e] <= odd_value[e] + (odd_wraps ? chain_wrap[e] : chain_stay[e]);
+        even_value[e] <= step_value(even_value[e], even_wraps ? chain_wrap[e] : chain_stay[e]);
+        odd_value[e] <= step_value(odd_value[e], odd_wraps ? chain_wrap[e] : chain_stay[e]);
       end
     end
   end
 
   // Write the earlier pairs to the buffer
+  logic [BUFFERED-1:0][2:0][32:0] buffer;
+
   for (genvar s = 0; s < TILES; s++) begin : g_slot
     if (s < BUFFERED) begin : g_buffered
       always_ff @(posedge clk) begin
         if (write && pair == 3'(s / 2)) begin
-          next_value[s] <= s % 2 == 0 ? even_value : odd_value;
+          buffer[s] <= s % 2 == 0 ? even_value : odd_value;
         end
       end
+
+      assign next_value[s] = buffer[s];
     end else begin : g_chain
       assign next_value[s] = s % 2 == 0 ? even_value : odd_value;
     end

@@ -14,9 +14,9 @@ module cull_walk #(
   input  logic [18:0]            next_count,
   input  logic [4:0]             next_stay_shift,
   input  logic [9:0]             next_wrap_limit,
-  input  logic signed [31:0]     next_stay [3],
-  input  logic signed [31:0]     next_wrap [3],
-  input  logic signed [31:0]     next_value [TILES][3],
+  input  logic [2:0][31:0]       next_stay,
+  input  logic [2:0][31:0]       next_wrap,
+  input  logic [TILES-1:0][2:0][32:0] next_value,
 
   // Chunk to the result stage
   input  logic                   space,
@@ -32,8 +32,8 @@ module cull_walk #(
   logic [53:0]         header;
   logic [4:0]          stay_shift;
   logic [9:0]          wrap_limit;
-  logic signed [31:0]  stay [3];
-  logic signed [31:0]  wrap [3];
+  logic [2:0][31:0]    stay;
+  logic [2:0][31:0]    wrap;
   logic                advance;
   logic                finish;
 
@@ -111,7 +111,7 @@ module cull_walk #(
       .wrap        (wrap),
       .stay_shift  (stay_shift),
       .wrap_limit  (wrap_limit),
-      .covered      (covered[s])
+      .covered     (covered[s])
     );
 
     assign touched[s] = covered[s] && remaining > 19'(s);

@@ -49,7 +49,11 @@ module dispatcher (
   assign issue_data       = in_data;
   assign event_dispatched = issue;
 
-  place_returned_once : assert property (@(posedge clk) disable iff (!rst_n)
-    (lane_accept & free_place_q) == 8'h00);
+  // Check that a place returns once
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      place_returned_once: assert ((lane_accept & free_place_q) == 8'h00);
+    end
+  end
 
 endmodule

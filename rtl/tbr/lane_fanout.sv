@@ -126,7 +126,10 @@ module lane_fanout (
   assign lane_accept = accept_q;
 
   // Check that a record never meets a full output register
-  record_not_lost : assert property (@(posedge clk) disable iff (!rst_n)
-    (arriving & ~output_open) == 8'h00);
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      record_not_lost: assert ((arriving & ~output_open) == 8'h00);
+    end
+  end
 
 endmodule

@@ -205,13 +205,12 @@ module record_fifo (
   assign next_seq   = slot1_q[15:0];
 
   // Check the FIFO rules
-  read_not_written : assert property (@(posedge clk) disable iff (!rst_n)
-    !(push && read_enable && (write_pointer_q == read_pointer_q)));
-
-  depth_kept : assert property (@(posedge clk) disable iff (!rst_n)
-    (count_q <= 7'(DEPTH)) && !(push && full));
-
-  pop_has_head : assert property (@(posedge clk) disable iff (!rst_n)
-    !(pop && !slot0_valid_q));
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      read_not_written: assert (!(push && read_enable && (write_pointer_q == read_pointer_q)));
+      depth_kept: assert ((count_q <= 7'(DEPTH)) && !(push && full));
+      pop_has_head: assert (!(pop && !slot0_valid_q));
+    end
+  end
 
 endmodule

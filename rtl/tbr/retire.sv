@@ -33,6 +33,10 @@ module retire #(
   logic [7:0]                   held_q;
   logic [7:0]                   held_next;
   logic [7:0][3:0]              delay_q;
+  logic [7:0][3:0]              delay_next;
+  logic [7:0]                   delay_zero_next;
+  logic [7:0]                   leaving_next;
+  logic                         skid_valid_next;
   logic [7:0][RESULT_BITS-1:0]  held_data;
   logic [7:0]                   held_clk;
   logic [7:0]                   move_out;
@@ -73,12 +77,19 @@ module retire #(
     end
   end
 
-  // Offer ready only to a lane whose holding register will be free
+  // Offer ready to a lane whose holding register will be free
+  //
+  // A held result that moves east at the next edge frees its register at that
+  // same edge, so the lane may send again then. Without this a lane could send
+  // only every second cycle, and a triangle of several results left gaps.
+  assign skid_valid_next = out_open ? 1'b0 : (in_fire | skid_valid_q);
+  assign leaving_next    = held_next & delay_zero_next & {8{~skid_valid_next}};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       res_ready_q <= 8'h00;
     end else begin
-      res_ready_q <= token_next & ~held_next;
+      res_ready_q <= token_next & (~held_next | leaving_next);
     end
   end
 
@@ -130,14 +141,21 @@ module retire #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
       if (capture[lane]) begin
-        delay_q[lane] <= hold_count;
+        delay_next[lane] = hold_count;
       end else if (advance && (delay_q[lane] != 4'd0)) begin
-        delay_q[lane] <= delay_q[lane] - 4'd1;
+        delay_next[lane] = delay_q[lane] - 4'd1;
+      end else begin
+        delay_next[lane] = delay_q[lane];
       end
+      delay_zero_next[lane] = delay_next[lane] == 4'd0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    delay_q <= delay_next;
   end
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
@@ -246,16 +264,13 @@ module retire #(
   assign event_retired = out_valid_q & rast_ready & out_data_q[LAST_BIT];
 
   // Check the capture and slot rules
-  one_lane_ready : assert property (@(posedge clk) disable iff (!rst_n)
-    (res_ready_q & (res_ready_q - 8'd1)) == 8'h00);
-
-  slot_free : assert property (@(posedge clk) disable iff (!rst_n)
-    !advance || ((column_move & {stage_valid_q[2:0], 1'b0}) == 4'b0000));
-
-  one_move_per_column : assert property (@(posedge clk) disable iff (!rst_n)
-    (move_out & (move_out >> 1) & 8'h55) == 8'h00);
-
-  tail_bounded : assert property (@(posedge clk) disable iff (!rst_n)
-    tail_q <= 4'd12);
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      one_lane_ready: assert ((res_ready_q & (res_ready_q - 8'd1)) == 8'h00);
+      slot_free: assert (!advance || ((column_move & {stage_valid_q[2:0], 1'b0}) == 4'b0000));
+      one_move_per_column: assert ((move_out & (move_out >> 1) & 8'h55) == 8'h00);
+      tail_bounded: assert (tail_q <= 4'd12);
+    end
+  end
 
 endmodule

@@ -266,13 +266,12 @@ module seq_merge (
   assign expected      = expected_q;
 
   // Check the pops
-  single_pop : assert property (@(posedge clk) disable iff (!rst_n)
-    (pop & (pop - 4'd1)) == 4'b0000);
-
-  pop_has_head : assert property (@(posedge clk) disable iff (!rst_n)
-    (pop & ~head_valid) == 4'b0000);
-
-  take_in_order : assert property (@(posedge clk) disable iff (!rst_n)
-    !take || (take_data[15:0] == expected_q));
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      single_pop: assert ((pop & (pop - 4'd1)) == 4'b0000);
+      pop_has_head: assert ((pop & ~head_valid) == 4'b0000);
+      take_in_order: assert (!take || (take_data[15:0] == expected_q));
+    end
+  end
 
 endmodule

@@ -561,10 +561,11 @@ module tbr (
   end
 
   // Check that every credit leaves within four cycles of its pop
-  credit_within_four : assert property (@(posedge clk) disable iff (!core_rst_n)
-    credit_late == 4'b0000);
-
-  credit_only_owed : assert property (@(posedge clk) disable iff (!core_rst_n)
-    credit_unowed == 4'b0000);
+  always_ff @(posedge clk) begin
+    if (core_rst_n) begin
+      credit_within_four: assert (credit_late == 4'b0000);
+      credit_only_owed: assert (credit_unowed == 4'b0000);
+    end
+  end
 
 endmodule
