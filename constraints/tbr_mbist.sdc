@@ -74,12 +74,18 @@ set_input_delay {*}$outside -max 600 [get_ports axi_phase]
 set_input_delay {*}$outside -min 0 [get_ports axi_phase]
 
 # Budget the test ports
+# Give scan data and the static test controls 100 ps outside, since none of them
+# carries data at speed: scan shifts at 10 ns, and the controls are held in every
+# mode. The chains of the east lanes reach the south edge across the whole top.
 set test_inputs [get_ports {test_mode scan_en mbist_en scan_in[*]}]
-set_input_delay {*}$outside -max 440 $test_inputs
+set_input_delay {*}$outside -max 100 $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
-set test_outputs [get_ports {scan_out[*] mbist_done mbist_fail}]
-set_output_delay {*}$outside -max 440 $test_outputs
-set_output_delay {*}$outside -min 0 $test_outputs
+set scan_outputs [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 100 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
+set bist_outputs [get_ports {mbist_done mbist_fail}]
+set_output_delay {*}$outside -max 440 $bist_outputs
+set_output_delay {*}$outside -min 0 $bist_outputs
 
 # Bound the asynchronous resets
 # Limit each reset pin to one core period up to its first synchronizer stage, so that it acts within

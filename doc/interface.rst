@@ -180,9 +180,10 @@ qualify.
      - the BIST found a miscompare
 
 ``awprot`` and ``arprot`` are ignored. In ``func`` mode ``test_mode``,
-``scan_en`` and ``mbist_en`` are low. ``scan_out`` is low in ``func`` mode.
-In the RTL the chains do not exist yet, so ``scan_out`` is low in every mode
-until scan insertion stitches the chains.
+``scan_en`` and ``mbist_en`` are low. Each ``scan_out`` bit follows the last
+flop of its chain in every mode and carries no function outside ``shift``
+mode. The RTL has no chains, since scan insertion stitches them, so there
+``scan_out`` is low.
 
 Ports of ``cull_lane``
 ----------------------
@@ -659,7 +660,13 @@ Requests that meet
 
    * - case
      - outcome
-   * - AXI read and write of one address at the same ``axi_clk`` edge
+   * - AXI write, then a read of the same register
+     - A write takes effect at the ``axi_clk`` edge at which ``s_axi_bvalid``
+       rises, one edge after the slave holds both AW and W. A read whose
+       address is accepted at that edge or later returns the new value, and
+       one accepted earlier returns the old value.
+   * - AXI read and write of one address accepted at the same ``axi_clk``
+       edge
      - The read returns the value from before the write.
    * - AW before W, W before AW, or both together
      - All are accepted. The write takes place when both have arrived. The
@@ -670,14 +677,15 @@ Requests that meet
        after that edge. Events are registered once before they are counted,
        so an event in the last cycle before the edge may or may not be in it.
    * - ``CLEAR_COUNTERS`` while a counter counts
-     - The clear acts in one ``clk`` cycle, one or two ``clk`` cycles after
-       the write's ``axi_clk`` edge. An event in the clear cycle is lost, and
-       the counter holds the events after it.
+     - The clear acts in one ``clk`` cycle, at most four ``clk`` cycles after
+       the edge at which the write takes effect. An event in the clear cycle
+       or shortly before it is lost, and the counter holds the events after
+       it. ``STATUS`` clears follow the same timing.
    * - ``STATUS`` write-one-to-clear while the bit is set again
      - Setting wins: the bit stays 1.
    * - ``COMMIT`` while triangles are in flight
-     - The working set changes at the write's ``axi_clk`` edge, all fields
-       together. A triangle taken by the tile filter before that edge uses the
+     - The working set changes at the edge at which the write takes effect,
+       all fields together. A triangle taken by the tile filter before that edge uses the
        old set and every later one the new set. The bench checks each result
        against the set in force when its triangle was filtered, within one
        ``clk`` cycle of the edge either way.
@@ -740,8 +748,10 @@ The core reset takes effect within 3 ``clk`` cycles of ``rst_n`` falling and
 ends within 3 cycles of it rising, since the synchronizer and one pipeline
 stage stand between the pin and the flops. The lane resets follow the top's
 core reset by one to four more cycles, column by column from west to east. The AXI reset synchronizer runs on ``axi_clk``,
-so the AXI reset takes effect within 3 ``axi_clk`` edges (6 ``clk`` cycles) of
-``s_axi_aresetn`` falling and ends within 3 ``axi_clk`` edges of it rising.
+so the AXI reset reaches the slave at the third ``axi_clk`` edge after
+``s_axi_aresetn`` falls (6 ``clk`` cycles) and leaves it at the third
+``axi_clk`` edge after it rises. The slave's ready and valid outputs are low
+after the first of those edges until after the second.
 The minimum lengths leave room for that delay and for two ``axi_clk`` edges
 inside every AXI reset. A transfer in the first cycle after a reset ends is
 either taken whole or not at all. The AXI slave shows ``ready`` low until its

@@ -42,12 +42,19 @@ name = ["axi_phase"]
 modes = ["func", "mbist"]
 input_ns = [0.0, 0.6]
 
-# Test ports at speed. test_mode, scan_en and mbist_en are held by case analysis in
-# every mode, so their budget binds only the flow, which leaves them free.
+# Test ports in the at-speed modes. test_mode, scan_en and mbist_en are held by
+# case analysis in every mode, so their budget binds only the flow, which leaves
+# them free. Scan data carries nothing at speed, since it shifts at 10 ns.
 [[timing.port]]
-name = ["test_mode", "scan_en", "mbist_en", "scan_in*", "scan_out*", "mbist_done", "mbist_fail"]
+name = ["test_mode", "scan_en", "mbist_en", "scan_in*", "scan_out*"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.44]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+# BIST results
+[[timing.port]]
+name = ["mbist_done", "mbist_fail"]
+modes = ["func", "mbist"]
 output_ns = [0.0, 0.44]
 
 # Every port in scan shift

@@ -1,0 +1,140 @@
+# Physical flow targets
+
+include flow/common.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+
+# ---------------------------------------------------------------------------
+# cull_lane
+# ---------------------------------------------------------------------------
+
+LANE_BUILD = build/cull_lane
+LANE_ORFS = $(LANE_BUILD)/orfs
+LANE_SYNTH_RESULTS = $(LANE_ORFS)/results/asap7/cull_lane/base
+LANE_SDC = constraints/cull_lane_func.sdc
+LANE_OPENROAD = LANE_BUILD=$(LANE_BUILD) LANE_SDC=$(LANE_SDC) FLOW_HOME=$(FLOW_HOME) openroad -threads 4 -no_init -exit
+
+# Rewrite a stage's checksum file only when its inputs' content changes, so
+# that make redoes a stage after an edit and not after a touch or a checkout.
+lane_checksum = $(shell mkdir -p $(LANE_BUILD)/sums && sum=$$(cat $(2) | sha1sum) && \
+  { [ "$$(cat $(LANE_BUILD)/sums/$(1) 2>/dev/null)" = "$$sum" ] || echo "$$sum" > $(LANE_BUILD)/sums/$(1); })
+
+$(call lane_checksum,synth,$(sort $(wildcard rtl/cull_lane/*.sv)) $(LANE_SDC) flow/common.mk flow/cull_lane/config.mk)
+$(call lane_checksum,floorplan,flow/scripts/lane_floorplan.tcl flow/scripts/load_libraries.tcl)
+$(call lane_checksum,pdn,flow/scripts/lane_pdn.tcl)
+$(call lane_checksum,scan,flow/scripts/scan_swap.tcl)
+$(call lane_checksum,place,flow/scripts/lane_place.tcl flow/scripts/scan_stitch.tcl $(LANE_SDC))
+$(call lane_checksum,checks,flow/scripts/lane_checks.tcl $(LANE_SDC))
+$(call lane_checksum,views,flow/scripts/lane_abstract.tcl $(LANE_SDC))
+$(call lane_checksum,ir,flow/scripts/lane_ir.tcl)
+
+.PHONY: lane-synth lane-floorplan lane-place lane-views lane-ir
+
+lane-synth: $(LANE_BUILD)/1_synth.odb
+lane-floorplan: $(LANE_BUILD)/2_pdn.odb
+lane-place: $(LANE_BUILD)/reports/lane_checks.pass $(LANE_BUILD)/reports/lane_place.png
+lane-views: $(LANE_BUILD)/views/cull_lane.lef
+lane-ir: $(LANE_BUILD)/reports/lane_ir.rpt
+
+$(LANE_BUILD)/1_synth.odb: $(LANE_BUILD)/sums/synth
+	rm -rf $(LANE_ORFS)
+	mkdir -p $(LANE_BUILD)/reports $(LANE_BUILD)/logs
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/cull_lane/config.mk) \
+	  WORK_HOME=$(abspath $(LANE_ORFS)) FLOW_HOME=$(FLOW_HOME) \
+	  DONT_USE_CELLS='$(ORFS_DONT_USE)' synth
+	cp $(LANE_ORFS)/reports/asap7/cull_lane/base/synth_stat.txt $(LANE_BUILD)/reports/synth_stat.txt
+	cp $(LANE_SYNTH_RESULTS)/1_2_yosys.v $(LANE_BUILD)/1_synth.v
+	cp $(LANE_SYNTH_RESULTS)/1_synth.odb $@
+
+$(LANE_BUILD)/2_floorplan.odb: $(LANE_BUILD)/1_synth.odb $(LANE_BUILD)/sums/floorplan
+	$(LANE_OPENROAD) -log $(LANE_BUILD)/logs/2_floorplan.log flow/scripts/lane_floorplan.tcl
+
+$(LANE_BUILD)/2_pdn.odb: $(LANE_BUILD)/2_floorplan.odb $(LANE_BUILD)/sums/pdn
+	$(LANE_OPENROAD) -log $(LANE_BUILD)/logs/2_pdn.log flow/scripts/lane_pdn.tcl
+
+$(LANE_BUILD)/3_scan.odb: $(LANE_BUILD)/2_pdn.odb $(LANE_BUILD)/sums/scan
+	$(LANE_OPENROAD) -log $(LANE_BUILD)/logs/3_scan.log flow/scripts/scan_swap.tcl
+
+$(LANE_BUILD)/3_place.odb: $(LANE_BUILD)/3_scan.odb $(LANE_BUILD)/sums/place
+	$(LANE_OPENROAD) -log $(LANE_BUILD)/logs/3_place.log flow/scripts/lane_place.tcl
+
+$(LANE_BUILD)/reports/lane_checks.pass: $(LANE_BUILD)/3_place.odb $(LANE_BUILD)/sums/checks
+	rm -f $@
+	$(LANE_OPENROAD) -log $(LANE_BUILD)/logs/lane_checks.log flow/scripts/lane_checks.tcl
+	touch $@
+
+$(LANE_BUILD)/reports/lane_place.png: $(LANE_BUILD)/3_place.odb flow/scripts/lane_picture.py
+	FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(LANE_BUILD)/3_place.def PICTURE_PNG=$@ klayout -zz -r flow/scripts/lane_picture.py
+
+$(LANE_BUILD)/views/cull_lane.lef: $(LANE_BUILD)/3_place.odb $(LANE_BUILD)/sums/views
+	mkdir -p $(LANE_BUILD)/views
+	LANE_CORNER=SS $(LANE_OPENROAD) -log $(LANE_BUILD)/logs/views_ss.log flow/scripts/lane_abstract.tcl
+	LANE_CORNER=FF $(LANE_OPENROAD) -log $(LANE_BUILD)/logs/views_ff.log flow/scripts/lane_abstract.tcl
+
+$(LANE_BUILD)/reports/lane_ir.rpt: $(LANE_BUILD)/3_place.odb $(LANE_BUILD)/sums/ir
+	$(LANE_OPENROAD) -log $(LANE_BUILD)/logs/lane_ir.log flow/scripts/lane_ir.tcl || { rm -f $@; exit 1; }
+
+# ---------------------------------------------------------------------------
+# tbr
+# ---------------------------------------------------------------------------
+
+TOP_BUILD = build/tbr
+TOP_ORFS = $(TOP_BUILD)/orfs
+TOP_SYNTH_RESULTS = $(TOP_ORFS)/results/asap7/tbr/base
+TOP_SDC = constraints/tbr_func.sdc
+TOP_LANE_VIEWS ?= $(LANE_BUILD)/views
+TOP_SRAM_LIB = $(TOP_BUILD)/macro_lib/fakeregfile_64x64.lib
+PYTHON_EXE ?= python3
+TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) LANE_VIEWS=$(TOP_LANE_VIEWS) \
+  SRAM_LIB=$(TOP_SRAM_LIB) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  TOP_NETLIST=$(TOP_BUILD)/1_synth.v TOP_CONFIG=flow/tbr/config.mk QT_QPA_PLATFORM=offscreen
+TOP_OPENROAD = $(TOP_ENV) openroad -threads 4 -no_init -exit
+TOP_STAGE_DEPS = flow/scripts/top_libs.tcl $(TOP_LANE_VIEWS)/cull_lane.lef $(TOP_SRAM_LIB)
+
+.PHONY: top-synth top-floorplan top-place floorplan-check
+
+top-synth: $(TOP_BUILD)/1_synth.v
+top-floorplan: $(TOP_BUILD)/2_pdn.odb
+top-place: $(TOP_BUILD)/reports/top_place.rpt
+
+$(TOP_SRAM_LIB): flow/scripts/macro_lib_strip.py
+	mkdir -p $(dir $@)
+	$(PYTHON_EXE) flow/scripts/macro_lib_strip.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib $@
+
+$(TOP_BUILD)/1_synth.v: $(sort $(wildcard rtl/tbr/*.sv rtl/lib/*.sv)) $(TOP_SDC) flow/common.mk flow/tbr/config.mk \
+  $(TOP_LANE_VIEWS)/cull_lane.lef $(TOP_SRAM_LIB)
+	rm -rf $(TOP_ORFS)
+	mkdir -p $(TOP_BUILD)/reports $(TOP_BUILD)/logs
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/tbr/config.mk) \
+	  WORK_HOME=$(abspath $(TOP_ORFS)) FLOW_HOME=$(FLOW_HOME) \
+	  TOP_LANE_VIEWS=$(abspath $(TOP_LANE_VIEWS)) TOP_SRAM_LIB=$(abspath $(TOP_SRAM_LIB)) \
+	  DONT_USE_CELLS='$(ORFS_DONT_USE)' synth
+	cp $(TOP_ORFS)/reports/asap7/tbr/base/synth_stat.txt $(TOP_BUILD)/reports/synth_stat.txt
+	cp $(TOP_SYNTH_RESULTS)/1_synth.odb $(TOP_BUILD)/1_synth.odb
+	cp $(TOP_SYNTH_RESULTS)/1_2_yosys.v $@
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v flow/scripts/top_floorplan.tcl $(TOP_STAGE_DEPS)
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/2_floorplan.log flow/scripts/top_floorplan.tcl
+
+$(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/2_floorplan.odb flow/scripts/top_pdn.tcl flow/scripts/top_bumps.tcl
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/2_pdn.log flow/scripts/top_pdn.tcl
+
+# Reuse the lane's scan swap, which reads and writes the stage databases
+# in the folder that LANE_BUILD names.
+$(TOP_BUILD)/3_scan.odb: $(TOP_BUILD)/2_pdn.odb flow/scripts/scan_swap.tcl
+	$(TOP_ENV) LANE_BUILD=$(TOP_BUILD) openroad -threads 4 -no_init -exit \
+	  -log $(TOP_BUILD)/logs/3_scan.log flow/scripts/scan_swap.tcl
+
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_scan.odb flow/scripts/top_place.tcl flow/scripts/scan_stitch.tcl $(TOP_SDC) $(TOP_STAGE_DEPS)
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/3_place.log flow/scripts/top_place.tcl
+
+$(TOP_BUILD)/reports/top_place.rpt: $(TOP_BUILD)/3_place.odb flow/scripts/top_report.tcl
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/3_report.log flow/scripts/top_report.tcl
+
+# Check both levels, then expect the perturbed top to fail
+floorplan-check: $(TOP_BUILD)/3_place.odb $(LANE_BUILD)/3_place.odb
+	$(TOP_ENV) LANE_DB=$(LANE_BUILD)/3_place.odb LANE_CONFIG=flow/cull_lane/config.mk \
+	  TOP_DB=$(TOP_BUILD)/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
+	$(TOP_ENV) LANE_DB=$(LANE_BUILD)/3_place.odb LANE_CONFIG=flow/cull_lane/config.mk \
+	  TOP_DB=$(TOP_BUILD)/3_place.odb CHECK_BAD_DIR=$(TOP_BUILD)/check_bad \
+	  bash tests/cases/floorplan_bad.sh

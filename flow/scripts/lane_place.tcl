@@ -1,0 +1,117 @@
+# Cull lane placement
+
+set build $::env(LANE_BUILD)
+set scripts [file dirname [info script]]
+source $scripts/load_libraries.tcl
+source $scripts/scan_stitch.tcl
+read_db $build/3_scan.odb
+read_sdc $::env(LANE_SDC)
+source $platform_dir/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* SDF* DFFHQx4_ASAP7_75t_*}
+set_routing_layers -signal M2-M6 -clock M4-M6
+set block [ord::get_db_block]
+
+# Remove synthesis buffers and spread tie cells
+remove_buffers
+repair_tie_fanout -separation 5 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
+repair_tie_fanout -separation 5 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
+
+# Place globally
+puts "Global placement"
+global_placement -timing_driven -density 0.65
+
+# Stitch scan chains and buffer the enable
+stitch_scan_chains 4
+buffer_scan_enable 24 12
+global_connect
+
+# Repair slew, load and setup at SS
+puts "Repair"
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+
+# Legalize and check
+puts "Detailed placement"
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Report timing and area
+estimate_parasitics -placement
+file mkdir $build/reports
+set reports $build/reports
+file delete $reports/lane_place.rpt
+foreach command {
+  report_design_area
+  report_tns
+  report_wns
+  {report_worst_slack -max}
+  {report_worst_slack -min}
+  {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+} {
+  tee -file $reports/lane_place.rpt -append $command
+}
+tee -file $reports/lane_place_paths.rpt -quiet {
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout} -digits 1
+}
+
+# Measure the logic depth of the worst paths
+set report [open $reports/lane_place_depth.rpt w]
+puts $report [format "%-9s %-6s %-5s %-44s %s" slack_ps cells logic startpoint endpoint]
+foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
+  set cells 0
+  set logic 0
+  set start [get_property $path startpoint]
+  set launch [expr {[get_property $start is_port] ? "" : [get_full_name [get_cells -of_objects $start]]}]
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] != "output"} {
+      continue
+    }
+    set instance [get_cells -of_objects $pin]
+    if {[get_full_name $instance] eq $launch} {
+      continue
+    }
+    set cell [get_property $instance ref_name]
+    incr cells
+    if {![regexp {^(BUF|INV)} $cell]} {
+      incr logic
+    }
+  }
+  puts $report [format "%-9.1f %-6d %-5d %-44s %s" [get_property $path slack] $cells $logic \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+close $report
+
+# Count cells by kind
+set instances 0
+set slvt 0
+set flops 0
+set physical 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] != "CORE"} {
+    incr physical
+    continue
+  }
+  incr instances
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+  if {[string match SDFH* [$master getName]]} {
+    incr flops
+  }
+}
+set report [open $reports/lane_place.rpt a]
+puts $report [format "placed_instances %d" $instances]
+puts $report [format "tap_and_end_cells %d" $physical]
+puts $report [format "scan_flops %d" $flops]
+puts $report [format "slvt_instances %d (%.1f%%)" $slvt [expr {100.0 * $slvt / $instances}]]
+close $report
+puts [format "Placed %d instances, %d scan flops, %.1f%% SLVT" $instances $flops [expr {100.0 * $slvt / $instances}]]
+
+# Save the database
+global_connect
+write_db $build/3_place.odb
+write_def $build/3_place.def
