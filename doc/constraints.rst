@@ -165,10 +165,16 @@ Every minimum delay is 0.
    * - ``test_mode``, ``scan_en``, ``mbist_en``, ``scan_in``
      - south
      - ``clk``
-     - 440 ps
+     - 100 ps
      -
      - ``func``, ``mbist``
-   * - ``scan_out``, ``mbist_done``, ``mbist_fail``
+   * - ``scan_out``
+     - south
+     - ``clk``
+     -
+     - 100 ps
+     - ``func``, ``mbist``
+   * - ``mbist_done``, ``mbist_fail``
      - south
      - ``clk``
      -
@@ -202,10 +208,16 @@ route and 134 ps of margin inside.
 The BIST flags are registers in the spine that reach the south edge over up
 to 130 um, about 215 ps with their clock-to-output. The die's test controller
 samples them at the next edge. A budget of 440 ps, about half the period,
-leaves 207 ps of margin inside. The test inputs take the same 440 ps. Note
-that ``test_mode``, ``scan_en`` and ``mbist_en`` are held by case analysis in
-every sign-off mode, and ``scan_in`` reaches only scan inputs, which ``scan_en``
-low disables. Their budget binds only the flow, which leaves them free.
+leaves 207 ps of margin inside.
+
+The scan ports and the static test controls carry nothing at speed. Scan data
+shifts at 10 ns, and ``test_mode``, ``scan_en`` and ``mbist_en`` are held by
+case analysis in every sign-off mode. They take 100 ps outside in ``func`` and
+``mbist``, so that the flow, which leaves them free, gives the chains of the
+east lanes the whole period to reach the south edge. Even so the flow's
+``scan_en`` paths to the lane pins miss the core period by up to 142 ps,
+since they cross up to 715 um and meet the lane's own ``scan_en`` tree. Only
+the flow times them, and in ``shift`` they have 10 ns.
 
 In ``shift`` the die's scan access sets the outside paths at 100 MHz. Inside,
 no port path is longer than about 0.5 ns at the slow corner, so 40% of the

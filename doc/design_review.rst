@@ -1,0 +1,174 @@
+Design review
+=============
+
+Before design work began, the plan was checked against the requirements by
+working concrete cases through it. Each row below is a fault shown with such
+a case. Rows R and M come from the first design review, and rows C from a
+second one of the corrected plan. Each fix is now part of the specification,
+and the last column names the test or run that shows it. When a later change
+to the architecture goes through the same review, you add its rows here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - Lanes that walk the box in 4 x 4 blocks take 9 cycles for a 9 x 9 box
+       (81 tiles) and 32 for a 1 x 128 sliver, so throughput falls to 0.89
+       and 0.25 triangle per clock. Slots past the box edge also report tiles
+       outside the scissor rectangle.
+     - serious
+     - Raster-order walk of ``TILES`` owned tiles per cycle, with running
+       edge values, stay and wrap steps, setup overlapping the previous walk,
+       and an in-box test on each slot.
+     - ``+test=workload`` (8 x 8, 5 x 12, 7 x 9 and 1 x 64 boxes at one
+       triangle per clock, the shapes at ``TILES`` = 8) and ``+test=boxes``
+       (the 16 x 8, 9 x 9, 11 x 11 and 1 x 128 boxes as two-result cases).
+   * - R2
+     - A divider for ``axi_clk`` started by the core reset takes either
+       parity after the synchronizer. In half the cases the master's 800 ps
+       leave 62 ps inside the block, while static timing checks the intended
+       phase and passes. A core reset alone also stops or doubles ``axi_clk``
+       under an AXI transfer.
+     - serious
+     - ``axi_phase`` comes in from the die divider that clocks the master and
+       is registered to enable ``u_axi_clock_gate``. No reset of the block
+       touches the divider.
+     - ``+test=axi_reset``, ``+test=core_reset`` and ``+test=both_resets``
+       with ``axi_phase`` from the bench's master, and the four-state reset
+       simulation.
+   * - R3
+     - Counters on ``axi_clk`` see only every second core-rate event, so
+       1,000 retired triangles read 500.
+     - serious
+     - Counters and sticky status bits on ``clk`` under the core reset, read
+       over the synchronous path. A counter clear is a one-cycle ``clk``
+       pulse.
+     - ``+test=traffic`` and ``+test=registers``, counters against the
+       reference model after full-rate runs.
+   * - R4
+     - A core reset alone restarts the merge at sequence 0 while the other
+       dies go on near 5,000. No head matches, the FIFOs fill and all four
+       dies stall.
+     - serious
+     - Resync from the oldest head once every source holds one or
+       ``TIMEOUT`` expires. In running state the merge skips when all four
+       heads are present and none matches, or on ``COMMAND.SKIP`` (see C1).
+     - ``+test=core_reset`` (reset at random points of a stream that goes
+       on), ``+test=merge_gaps`` and the message model.
+   * - R5
+     - A registered ``rast_ready`` loses a result when ready falls and sends
+       one twice when it rises. The same holds at the lane's ``res_ready``.
+     - serious
+     - Ready inputs drive the enables of the output register that they
+       qualify. A skid buffer registers only the ready passed upstream.
+     - ``+test=backpressure``.
+   * - R6
+     - The SRAM Liberty charges 1.345 pJ per clock edge, so sign-off adds
+       about 6 mW per macro to the 1 mW of the limits, about 115 mW for the
+       sixteen macros instead of 16 mW.
+     - serious
+     - Sign-off reads a build-time copy of the macro Liberty with its power
+       tables removed and its timing untouched.
+     - The ``signoff`` power run of ``tbr`` in the first full sign-off pass,
+       with ``macro_power_mw`` reading 16.
+   * - R7
+     - A lane sized at 60% from its synthesis area grows 11 to 13% with scan
+       and another 8 to 24% up to routing, and ends at 72 to 83%.
+     - serious
+     - Lane outline from the measured synthesis area times 1.3 over 60%,
+       9,156 um2 (core 113.4 x 81.0 um at ``TILES`` = 8). Top 510.25 x
+       319.14 um.
+     - The project's utilization script on the final lane layout (60%).
+   * - R8
+     - An IR split of 1.8% for the top and 0.6% for a lane misses. A lane
+       drops about 0.2% from its pins, while the top at the lanes' power
+       density drops about 1.7 to 2.1%.
+     - serious
+     - Locked limits of 2.0% for the top and 0.4% for a lane at workload
+       power, 2.4% flat.
+     - ``signoff`` ir at both levels and the flat IR script at 1.25 times
+       power, in the first full sign-off pass.
+   * - R9
+     - 2,272 SRAM inputs need 50 ps of hold at every corner, so hold repair
+       adds 7,000 to 11,000 buffers to a top of 15,000 instances.
+     - serious
+     - Macro clock pins on an earlier tap than the register leaves.
+       ``wmask_in`` tied high in ``sram_2p_64x64``.
+     - Hold-buffer count and SRAM input hold slack, recorded in ``runs/``
+       after the clock tree.
+   * - M1
+     - The 600 ps insertion delay has no split. 330 ps of trunk to the far
+       lane pin plus a lane tree of 230 to 260 ps reaches 630 ps. The trunk
+       also runs east on M7, which is vertical in ASAP7.
+     - minor
+     - At most 330 ps to the lane pins and 220 ps inside a lane, LVT clock
+       buffers, horizontal trunk runs on M6 and vertical runs on M7.
+     - The flat insertion and skew script, in the first full sign-off pass.
+   * - M2
+     - The lane's 18 x 10-bit multiply, 31-bit add, tile add and sign test in
+       one cycle take about 900 ps against 817 ps.
+     - minor
+     - The multiplies move to the lane's setup stage, which is needed at most
+       once per 8 cycles.
+     - Placed timing of ``cull_lane`` at SS.
+   * - M3
+     - Back-to-back pops give one long credit pulse, which an edge-counting
+       sender reads as one credit.
+     - minor
+     - One credit for each cycle in which ``mc_credit[s]`` is high.
+     - ``+test=credits`` (long single-source runs with a cycle-counting
+       sender).
+   * - M4
+     - With ``mbist_en`` high the bus stays live, so BIST patterns can leave
+       as records.
+     - minor
+     - The core domain is held in reset while ``mbist_en`` is high.
+     - ``+test=mbist`` with traffic offered on the bus.
+   * - M5
+     - A scissor change takes two 32-bit writes, so the triangles filtered
+       between them are clipped by a mixed rectangle.
+     - minor
+     - Shadow registers and a ``COMMIT`` write. The lane record carries the
+       clipped box.
+     - ``+test=config_commit``.
+   * - M6
+     - Scan stitching by location can end a chain on the first stage of a
+       synchronizer, which the crossings check fails.
+     - minor
+     - Each synchronizer is stitched as an adjacent first-then-second pair.
+       The reset crossing entry has ``modes = ["func"]``.
+     - The CI scan script checks the pairs, and ``signoff`` crossings.
+   * - C1
+     - Ordinary back-pressure from another die trips the merge timeout and
+       breaks API order. Die 1's rasterizer stalls, so source 0 cannot send
+       record 100 although source 1 sends 101. A running-state timeout skip
+       on die 0 skips 100, which later arrives and leaves out of order.
+     - serious
+     - The running timeout only sets ``STATUS.STALL``. The merge skips only
+       when all four FIFOs hold non-matching heads or on ``COMMAND.SKIP``.
+       Records behind the expected number are discarded, credited and
+       counted.
+     - ``+test=merge_gaps`` and the message model.
+   * - C2
+     - Flits in flight when ``mc_ready`` rises are not charged to the new 64
+       credits and overflow the FIFO.
+     - serious
+     - Senders stop from seeing ``mc_ready`` fall until they see it rise.
+       ``mc_ready`` stays low for at least 32 cycles after the core reset
+       ends, which covers an adapter round trip of up to 32 cycles however
+       short the reset.
+     - ``+test=credits``, ``+test=core_reset`` and the message model.
+   * - C3
+     - A registered ``axi_phase`` can enable the wrong ``clk`` edge and put
+       ``axi_clk`` half an AXI period out.
+     - serious
+     - ``axi_phase`` is defined as high when sampled at the ``clk`` edge
+       immediately before each AXI edge. The bench's AXI master runs on a
+       clock generated apart from the block's gated clock.
+     - ``+test=registers`` and ``+test=axi_reset``.
