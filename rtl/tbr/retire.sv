@@ -25,23 +25,17 @@ module retire #(
   logic [7:0]                   last_bits;
   logic                         capture_last;
 
-  logic [3:0]                   tail_q;
-  logic [3:0]                   tail_after;
-  logic [3:0]                   tail_next;
-  logic [3:0]                   hold_count;
+  logic [4:0]                   tail_q;
+  logic [4:0]                   tail_after;
+  logic [4:0]                   tail_next;
+  logic [4:0]                   hold_count;
 
-  logic [7:0]                   held_q;
-  logic [7:0]                   held_next;
-  logic [7:0][3:0]              delay_q;
-  logic [7:0][3:0]              delay_next;
-  logic [7:0]                   delay_zero_next;
-  logic [7:0]                   leaving_next;
   logic                         skid_valid_next;
-  logic [7:0][RESULT_BITS-1:0]  held_data;
-  logic [7:0]                   held_clk;
-  logic [7:0]                   move_out;
   logic [3:0]                   column_capture;
+  logic [3:0]                   column_space_next;
   logic [3:0]                   column_move;
+  logic [3:0]                   column_due;
+  logic [3:0][RESULT_BITS-1:0]  column_data;
 
   logic [3:0]                   stage_valid_q;
   logic [3:0][RESULT_BITS-1:0]  stage_data_q;
@@ -77,102 +71,171 @@ module retire #(
     end
   end
 
-  // Offer ready to a lane whose holding register will be free
+  // Offer ready to a lane whose column will have a free entry
   //
-  // A held result that moves east at the next edge frees its register at that
-  // same edge, so the lane may send again then. Without this a lane could send
-  // only every second cycle, and a triangle of several results left gaps.
+  // An entry that moves east at the next edge counts as free, because the
+  // capture may refill it at that same edge.
   assign skid_valid_next = out_open ? 1'b0 : (in_fire | skid_valid_q);
-  assign leaving_next    = held_next & delay_zero_next & {8{~skid_valid_next}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       res_ready_q <= 8'h00;
     end else begin
-      res_ready_q <= token_next & (~held_next | leaving_next);
+      for (int lane = 0; lane < 8; lane++) begin
+        res_ready_q[lane] <= token_next[lane] & column_space_next[lane / 2];
+      end
     end
   end
 
   // Give every result the next free exit slot
   //
   // A result from column c needs 3 - c chain moves to reach the east stage, so
-  // it waits beside its lane until its slot comes. Results then leave in capture
+  // it waits in its column until its slot comes. Results then leave in capture
   // order and a lane 0 result can follow a lane 7 result without a gap. Delays
   // count chain moves, so a stalled output shifts every slot alike.
-  assign tail_after = (advance && (tail_q != 4'd0)) ? (tail_q - 4'd1) : tail_q;
+  assign tail_after = (advance && (tail_q != 5'd0)) ? (tail_q - 5'd1) : tail_q;
 
   always_comb begin
-    hold_count = 4'd0;
+    hold_count = 5'd0;
     tail_next  = tail_after;
     for (int column = 0; column < 4; column++) begin
+      column_capture[column] = capture[2 * column] | capture[2 * column + 1];
       if (column_capture[column]) begin
-        hold_count = ((tail_after + 4'(column)) > 4'd3) ? (tail_after + 4'(column) - 4'd3) : 4'd0;
-        tail_next  = hold_count + 4'd4 - 4'(column);
+        hold_count = ((tail_after + 5'(column)) > 5'd3) ? (tail_after + 5'(column) - 5'd3) : 5'd0;
+        tail_next  = hold_count + 5'd4 - 5'(column);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tail_q <= 4'd0;
+      tail_q <= 5'd0;
     end else begin
       tail_q <= tail_next;
     end
   end
 
-  // Hold each captured result beside its lane
-  always_comb begin
-    for (int lane = 0; lane < 8; lane++) begin
-      move_out[lane] = advance && held_q[lane] && (delay_q[lane] == 4'd0);
-    end
-    for (int column = 0; column < 4; column++) begin
-      column_capture[column] = capture[2 * column] | capture[2 * column + 1];
-      column_move[column]    = move_out[2 * column] | move_out[2 * column + 1];
-    end
-  end
+  // Hold captured results in a buffer per column
+  //
+  // Both lanes of a column share the buffer. At one result per cycle a result
+  // of column c waits c cycles for its slot, so column c gets c + 1 entries and
+  // a lane can send its results back to back.
+  for (genvar column = 0; column < 4; column++) begin : g_buffer
+    localparam int DEPTH = column + 1;
 
-  assign held_next = (held_q & ~move_out) | capture;
+    logic [DEPTH-1:0]                  held_q;
+    logic [DEPTH-1:0]                  held_next;
+    logic [DEPTH-1:0][4:0]             delay_q;
+    logic [DEPTH-1:0][4:0]             delay_next;
+    logic [DEPTH-1:0]                  due;
+    logic [DEPTH-1:0]                  free;
+    logic [DEPTH-1:0]                  pick;
+    logic [DEPTH-1:0]                  write;
+    logic [DEPTH-1:0]                  kept;
+    logic [DEPTH-1:0]                  kept_zero;
+    logic [DEPTH-1:0]                  entry_clk;
+    logic [DEPTH-1:0][RESULT_BITS-1:0] entry_data;
+    logic [RESULT_BITS-1:0]            write_data;
+    logic [RESULT_BITS-1:0]            due_data;
+    logic                              capture_here;
+    logic                              taken;
+    logic                              hold_zero;
+    logic                              space_idle;
+    logic                              space_write;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      held_q <= 8'h00;
-    end else begin
-      held_q <= held_next;
-    end
-  end
+    assign capture_here = column_capture[column];
 
-  always_comb begin
-    for (int lane = 0; lane < 8; lane++) begin
-      if (capture[lane]) begin
-        delay_next[lane] = hold_count;
-      end else if (advance && (delay_q[lane] != 4'd0)) begin
-        delay_next[lane] = delay_q[lane] - 4'd1;
-      end else begin
-        delay_next[lane] = delay_q[lane];
+    // Pick the lowest free entry
+    always_comb begin
+      taken = 1'b0;
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        due[entry]  = held_q[entry] && (delay_q[entry] == 5'd0);
+        free[entry] = ~held_q[entry] | (advance & due[entry]);
+        pick[entry] = free[entry] & ~taken;
+        taken       = taken | free[entry];
       end
-      delay_zero_next[lane] = delay_next[lane] == 4'd0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    delay_q <= delay_next;
-  end
-
-  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
-    logic [RESULT_BITS-1:0] data_q;
-
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (capture[lane]),
-      .test_enable (test_mode),
-      .gated_clk   (held_clk[lane])
-    );
-
-    always_ff @(posedge held_clk[lane]) begin
-      data_q <= res_data[lane];
     end
 
-    assign held_data[lane] = data_q;
+    assign write     = {DEPTH{capture_here}} & pick;
+    assign kept      = held_q & ~free;
+    assign held_next = kept | write;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        held_q <= '0;
+      end else begin
+        held_q <= held_next;
+      end
+    end
+
+    // Count down to the slot
+    always_comb begin
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        if (write[entry]) begin
+          delay_next[entry] = hold_count;
+        end else if (advance && (delay_q[entry] != 5'd0)) begin
+          delay_next[entry] = delay_q[entry] - 5'd1;
+        end else begin
+          delay_next[entry] = delay_q[entry];
+        end
+        kept_zero[entry] = kept[entry] & ((delay_q[entry] == 5'd0) | (advance & (delay_q[entry] == 5'd1)));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      delay_q <= delay_next;
+    end
+
+    // Find the space at the next edge
+    //
+    // The capture arrives late in the cycle from the lanes, so the space is
+    // formed for both outcomes from local registers and the capture selects.
+    assign hold_zero   = (tail_after + 5'(column)) <= 5'd3;
+    assign space_idle  = (|free) | ((|kept_zero) & ~skid_valid_next);
+    assign space_write = (|(free & ~pick)) | (((|kept_zero) | hold_zero) & ~skid_valid_next);
+
+    assign column_space_next[column] = capture_here ? space_write : space_idle;
+
+    // Store the result of the lane that has the token
+    assign write_data = res_ready_q[2 * column + 1] ? res_data[2 * column + 1] : res_data[2 * column];
+
+    for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+      logic [RESULT_BITS-1:0] data_q;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (write[entry]),
+        .test_enable (test_mode),
+        .gated_clk   (entry_clk[entry])
+      );
+
+      always_ff @(posedge entry_clk[entry]) begin
+        data_q <= write_data;
+      end
+
+      assign entry_data[entry] = data_q;
+    end
+
+    // Select the entry whose slot has come
+    always_comb begin
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        if ((entry == 0) || due[entry]) begin
+          due_data = entry_data[entry];
+        end
+      end
+    end
+
+    assign column_due[column]  = |due;
+    assign column_move[column] = advance & column_due[column];
+    assign column_data[column] = due_data;
+
+    // Check that one entry at most is due
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        one_due: assert ((due & (due - 1'b1)) == '0);
+        write_when_free: assert (!capture_here || taken);
+      end
+    end
   end
 
   // Pass results east
@@ -198,14 +261,12 @@ module retire #(
 
     if (column == 0) begin : g_first
       always_ff @(posedge stage_clk[column]) begin
-        data_q <= move_out[1] ? held_data[1] : held_data[0];
+        data_q <= column_data[column];
       end
     end else begin : g_next
       always_ff @(posedge stage_clk[column]) begin
-        if (move_out[2 * column]) begin
-          data_q <= held_data[2 * column];
-        end else if (move_out[2 * column + 1]) begin
-          data_q <= held_data[2 * column + 1];
+        if (column_due[column]) begin
+          data_q <= column_data[column];
         end else begin
           data_q <= stage_data_q[column - 1];
         end
@@ -268,8 +329,7 @@ module retire #(
     if (rst_n) begin
       one_lane_ready: assert ((res_ready_q & (res_ready_q - 8'd1)) == 8'h00);
       slot_free: assert (!advance || ((column_move & {stage_valid_q[2:0], 1'b0}) == 4'b0000));
-      one_move_per_column: assert ((move_out & (move_out >> 1) & 8'h55) == 8'h00);
-      tail_bounded: assert (tail_q <= 4'd12);
+      tail_bounded: assert (tail_q <= 5'd14);
     end
   end
 
