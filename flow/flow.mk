@@ -69,6 +69,7 @@ $(LANE_BUILD)/reports/lane_place.png: $(LANE_BUILD)/3_place.odb flow/scripts/lan
 $(LANE_BUILD)/views/cull_lane.lef: $(LANE_BUILD)/3_place.odb $(LANE_BUILD)/sums/views
 	mkdir -p $(LANE_BUILD)/views
 	LANE_CORNER=SS $(LANE_OPENROAD) -log $(LANE_BUILD)/logs/views_ss.log flow/scripts/lane_abstract.tcl
+	LANE_CORNER=TT $(LANE_OPENROAD) -log $(LANE_BUILD)/logs/views_tt.log flow/scripts/lane_abstract.tcl
 	LANE_CORNER=FF $(LANE_OPENROAD) -log $(LANE_BUILD)/logs/views_ff.log flow/scripts/lane_abstract.tcl
 
 $(LANE_BUILD)/reports/lane_ir.rpt: $(LANE_BUILD)/3_place.odb $(LANE_BUILD)/sums/ir

@@ -18,7 +18,7 @@ model = ["sim/fakeregfile_64x64.sv"]
 name = "cull_lane"
 lef = "build/cull_lane/views/cull_lane.lef"
 gds = "build/cull_lane/6_final.gds"
-lib = { slow = "build/cull_lane/views/cull_lane_ss.lib", fast = "build/cull_lane/views/cull_lane_ff.lib" }
+lib = { slow = "build/cull_lane/views/cull_lane_ss.lib", typical = "build/cull_lane/views/cull_lane_tt.lib", fast = "build/cull_lane/views/cull_lane_ff.lib" }
 
 # Modes, one SDC each
 [[mode]]

@@ -20,7 +20,7 @@ estimate_parasitics -placement
 
 # Write the views
 file mkdir $build/views
-set view_name [dict get {SS ss FF ff} $corner]
+set view_name [dict get {SS ss TT tt FF ff} $corner]
 write_timing_model -library_name cull_lane_$view_name -cell_name cull_lane $build/views/cull_lane_$view_name.lib
 puts "Wrote $build/views/cull_lane_$view_name.lib"
 if {$corner eq "SS"} {
