@@ -175,6 +175,7 @@ module tbr_tb;
   int longest_credit_run[SOURCES];
   int ready_low_run = 0;
   int last_ready_low_run = 0;
+  int last_ready_rise = 0;
   int results_sent = 0;
 
   // AXI master
@@ -320,6 +321,7 @@ module tbr_tb;
       ready_low_run++;
     else if (ready_low_run != 0) begin
       last_ready_low_run = ready_low_run;
+      last_ready_rise = cycle;
       ready_low_run = 0;
     end
 
@@ -734,6 +736,7 @@ module tbr_tb;
 
   // Drive resets
   task automatic pulse_core_reset(int length);
+    $display("%s: rst_n low for %0d cycles from cycle %0d", test_name, length, cycle);
     rst_n = 1'b0;
     wait_cycles(length);
     rst_n = 1'b1;
@@ -1798,7 +1801,8 @@ module tbr_tb;
     pulse_core_reset(8);
     wait_idle("adapter latency");
     if (last_ready_low_run < 40)
-      fail($sformatf("protocol_mc_ready_hold: mc_ready low for %0d cycles, expected at least 40", last_ready_low_run));
+      fail($sformatf("protocol_mc_ready_hold: mc_ready low for %0d cycles up to edge %0d, expected at least 40", last_ready_low_run,
+                     last_ready_rise));
     for (int s = 0; s < SOURCES; s++)
       if (sender_credits[s] != CREDITS)
         fail($sformatf("protocol_mc_ready_hold: source %0d holds %0d credits after the drain", s, sender_credits[s]));

@@ -83,6 +83,19 @@ module axi_regs (
   logic [9:0]  work_scissor_y0_q;
   logic [9:0]  work_scissor_y1_q;
   logic [15:0] work_timeout_q;
+  logic [1:0]  die_next;
+  logic [9:0]  scissor_x0_next;
+  logic [9:0]  scissor_x1_next;
+  logic [9:0]  scissor_y0_next;
+  logic [9:0]  scissor_y1_next;
+  logic [15:0] timeout_next;
+  logic        commit;
+  logic [1:0]  work_die_next;
+  logic [9:0]  work_scissor_x0_next;
+  logic [9:0]  work_scissor_x1_next;
+  logic [9:0]  work_scissor_y0_next;
+  logic [9:0]  work_scissor_y1_next;
+  logic [15:0] work_timeout_next;
   logic        skip_request_q;
   logic        clear_request_q;
   logic [4:0]  status_clear_q;
@@ -158,32 +171,34 @@ module axi_regs (
     end
   end
 
-  // Write the shadow registers byte by byte
+  // Expand the byte strobes
   assign strobe_mask = {{2{w_strobe_q[3]}}, {8{w_strobe_q[2]}}, {8{w_strobe_q[1]}}, {8{w_strobe_q[0]}}};
 
-  always_ff @(posedge axi_clk) begin
-    if (!rst_n) begin
-      die_q        <= 2'd0;
-      scissor_x0_q <= 10'd0;
-      scissor_x1_q <= 10'd1023;
-      scissor_y0_q <= 10'd0;
-      scissor_y1_q <= 10'd1023;
-      timeout_q    <= 16'd256;
-    end else if (write_fire) begin
+  // Form the next shadow values byte by byte
+  // A read accepted at the edge where a write takes effect must return the
+  // new value, so the read multiplexer takes these next values.
+  always_comb begin
+    die_next        = die_q;
+    scissor_x0_next = scissor_x0_q;
+    scissor_x1_next = scissor_x1_q;
+    scissor_y0_next = scissor_y0_q;
+    scissor_y1_next = scissor_y1_q;
+    timeout_next    = timeout_q;
+    if (write_fire) begin
       case (aw_word_q)
         ADDR_DIE: begin
-          die_q <= (die_q & ~strobe_mask[1:0]) | (w_data_q[1:0] & strobe_mask[1:0]);
+          die_next = (die_q & ~strobe_mask[1:0]) | (w_data_q[1:0] & strobe_mask[1:0]);
         end
         ADDR_SCISSOR_X: begin
-          scissor_x0_q <= (scissor_x0_q & ~strobe_mask[9:0]) | (w_data_q[9:0] & strobe_mask[9:0]);
-          scissor_x1_q <= (scissor_x1_q & ~strobe_mask[25:16]) | (w_data_q[25:16] & strobe_mask[25:16]);
+          scissor_x0_next = (scissor_x0_q & ~strobe_mask[9:0]) | (w_data_q[9:0] & strobe_mask[9:0]);
+          scissor_x1_next = (scissor_x1_q & ~strobe_mask[25:16]) | (w_data_q[25:16] & strobe_mask[25:16]);
         end
         ADDR_SCISSOR_Y: begin
-          scissor_y0_q <= (scissor_y0_q & ~strobe_mask[9:0]) | (w_data_q[9:0] & strobe_mask[9:0]);
-          scissor_y1_q <= (scissor_y1_q & ~strobe_mask[25:16]) | (w_data_q[25:16] & strobe_mask[25:16]);
+          scissor_y0_next = (scissor_y0_q & ~strobe_mask[9:0]) | (w_data_q[9:0] & strobe_mask[9:0]);
+          scissor_y1_next = (scissor_y1_q & ~strobe_mask[25:16]) | (w_data_q[25:16] & strobe_mask[25:16]);
         end
         ADDR_TIMEOUT: begin
-          timeout_q <= (timeout_q & ~strobe_mask[15:0]) | (w_data_q[15:0] & strobe_mask[15:0]);
+          timeout_next = (timeout_q & ~strobe_mask[15:0]) | (w_data_q[15:0] & strobe_mask[15:0]);
         end
         default: begin
         end
@@ -192,21 +207,41 @@ module axi_regs (
   end
 
   // Copy every shadow register at one edge on commit
+  assign commit               = write_fire && (aw_word_q == ADDR_COMMIT) && w_data_q[0];
+  assign work_die_next        = commit ? die_q : work_die_q;
+  assign work_scissor_x0_next = commit ? scissor_x0_q : work_scissor_x0_q;
+  assign work_scissor_x1_next = commit ? scissor_x1_q : work_scissor_x1_q;
+  assign work_scissor_y0_next = commit ? scissor_y0_q : work_scissor_y0_q;
+  assign work_scissor_y1_next = commit ? scissor_y1_q : work_scissor_y1_q;
+  assign work_timeout_next    = commit ? timeout_q : work_timeout_q;
+
   always_ff @(posedge axi_clk) begin
     if (!rst_n) begin
+      die_q             <= 2'd0;
+      scissor_x0_q      <= 10'd0;
+      scissor_x1_q      <= 10'd1023;
+      scissor_y0_q      <= 10'd0;
+      scissor_y1_q      <= 10'd1023;
+      timeout_q         <= 16'd256;
       work_die_q        <= 2'd0;
       work_scissor_x0_q <= 10'd0;
       work_scissor_x1_q <= 10'd1023;
       work_scissor_y0_q <= 10'd0;
       work_scissor_y1_q <= 10'd1023;
       work_timeout_q    <= 16'd256;
-    end else if (write_fire && (aw_word_q == ADDR_COMMIT) && w_data_q[0]) begin
-      work_die_q        <= die_q;
-      work_scissor_x0_q <= scissor_x0_q;
-      work_scissor_x1_q <= scissor_x1_q;
-      work_scissor_y0_q <= scissor_y0_q;
-      work_scissor_y1_q <= scissor_y1_q;
-      work_timeout_q    <= timeout_q;
+    end else begin
+      die_q             <= die_next;
+      scissor_x0_q      <= scissor_x0_next;
+      scissor_x1_q      <= scissor_x1_next;
+      scissor_y0_q      <= scissor_y0_next;
+      scissor_y1_q      <= scissor_y1_next;
+      timeout_q         <= timeout_next;
+      work_die_q        <= work_die_next;
+      work_scissor_x0_q <= work_scissor_x0_next;
+      work_scissor_x1_q <= work_scissor_x1_next;
+      work_scissor_y0_q <= work_scissor_y0_next;
+      work_scissor_y1_q <= work_scissor_y1_next;
+      work_timeout_q    <= work_timeout_next;
     end
   end
 
@@ -233,15 +268,15 @@ module axi_regs (
     read_value = 32'd0;
     case (read_word)
       ADDR_ID:             read_value = ID_VALUE;
-      ADDR_DIE:            read_value = {30'd0, die_q};
-      ADDR_SCISSOR_X:      read_value = {6'd0, scissor_x1_q, 6'd0, scissor_x0_q};
-      ADDR_SCISSOR_Y:      read_value = {6'd0, scissor_y1_q, 6'd0, scissor_y0_q};
-      ADDR_TIMEOUT:        read_value = {16'd0, timeout_q};
+      ADDR_DIE:            read_value = {30'd0, die_next};
+      ADDR_SCISSOR_X:      read_value = {6'd0, scissor_x1_next, 6'd0, scissor_x0_next};
+      ADDR_SCISSOR_Y:      read_value = {6'd0, scissor_y1_next, 6'd0, scissor_y0_next};
+      ADDR_TIMEOUT:        read_value = {16'd0, timeout_next};
       ADDR_STATUS:         read_value = {23'd0, status};
-      ADDR_WORK_DIE:       read_value = {30'd0, work_die_q};
-      ADDR_WORK_SCISSOR_X: read_value = {6'd0, work_scissor_x1_q, 6'd0, work_scissor_x0_q};
-      ADDR_WORK_SCISSOR_Y: read_value = {6'd0, work_scissor_y1_q, 6'd0, work_scissor_y0_q};
-      ADDR_WORK_TIMEOUT:   read_value = {16'd0, work_timeout_q};
+      ADDR_WORK_DIE:       read_value = {30'd0, work_die_next};
+      ADDR_WORK_SCISSOR_X: read_value = {6'd0, work_scissor_x1_next, 6'd0, work_scissor_x0_next};
+      ADDR_WORK_SCISSOR_Y: read_value = {6'd0, work_scissor_y1_next, 6'd0, work_scissor_y0_next};
+      ADDR_WORK_TIMEOUT:   read_value = {16'd0, work_timeout_next};
       ADDR_EXPECTED:       read_value = {16'd0, expected};
       default: begin
         if ((read_word >= ADDR_COUNTER_FIRST) && (read_word <= ADDR_COUNTER_LAST)) begin

@@ -62,7 +62,7 @@ module mc_receiver (
       mc_ready_q    <= 1'b0;
     end else if (!mc_ready_q) begin
       ready_count_q <= ready_count_q + 6'd1;
-      mc_ready_q    <= (ready_count_q == 6'(READY_DELAY - 1));
+      mc_ready_q    <= (ready_count_q == 6'(READY_DELAY));
     end
   end
 
