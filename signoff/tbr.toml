@@ -81,7 +81,7 @@ reason = "asynchronous reset pins, each sampled by the first stage of a sync_2ff
 
 # Scan chains
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched after synthesis, and the RTL ties scan_out low"
+reason = "scan flops are swapped in and stitched after synthesis, and the RTL ties scan_out low; test_mode only opens the clock gates for scan, which a shift simulation of the chains has to cover"
