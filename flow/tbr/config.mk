@@ -8,8 +8,15 @@ export DESIGN_NICKNAME = tbr
 
 # Sources
 TOP_RTL ?= $(sort $(wildcard $(TOP_ROOT)/rtl/tbr/*.sv))
-TOP_WRAPPERS ?= $(addprefix $(TOP_ROOT)/rtl/lib/,clock_gate.sv sync_2ff.sv sram_2p_64x64.sv)
+TOP_WRAPPERS ?= $(addprefix $(TOP_ROOT)/rtl/lib/,clock_gate.sv sync_2ff.sv sram_2p_64x64.sv reset_stage.sv)
 export VERILOG_FILES = $(TOP_RTL) $(TOP_WRAPPERS)
+
+# Hierarchy
+# Keep every reset copy as its own level, because flat synthesis merges equal
+# registers into one that would drive the whole spine. The slang front end
+# names each instance's module after its path, so every copy is listed.
+RESET_COPIES = receiver fifo_0 fifo_1 fifo_2 fifo_3 merge filter dispatcher fanout retire counters
+export SYNTH_KEEP_MODULES = $(foreach copy,$(RESET_COPIES),reset_stage$$tbr.u_reset.u_$(copy)_stage)
 
 # Constraints
 TOP_SDC ?= $(TOP_ROOT)/constraints/tbr_func.sdc

@@ -15,13 +15,13 @@ module dispatcher (
 
   logic [2:0] next_lane_q;
   logic [7:0] free_place_q;
-  logic       next_free;
+  logic       next_free_q;
+  logic [7:0] place_open;
   logic       issue;
 
   // Issue only when the next lane has a free place
-  assign next_free = free_place_q[next_lane_q];
-  assign issue     = in_valid && next_free;
-  assign hold      = in_valid && !next_free;
+  assign issue = in_valid && next_free_q;
+  assign hold  = in_valid && !next_free_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -44,6 +44,22 @@ module dispatcher (
     end
   end
 
+  // Register the place of the next lane one cycle ahead
+  // This keeps the 8:1 select out of the hold path, which runs through the
+  // merge take to every FIFO head register. An issue takes the place of the
+  // current lane only, so the place of the lane after it is read unchanged.
+  assign place_open = free_place_q | lane_accept;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_free_q <= 1'b1;
+    end else if (issue) begin
+      next_free_q <= place_open[next_lane_q + 3'd1];
+    end else begin
+      next_free_q <= place_open[next_lane_q];
+    end
+  end
+
   assign issue_valid      = issue;
   assign issue_lane       = next_lane_q;
   assign issue_data       = in_data;
@@ -53,6 +69,7 @@ module dispatcher (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       place_returned_once: assert ((lane_accept & free_place_q) == 8'h00);
+      next_place_current: assert (next_free_q == free_place_q[next_lane_q]);
     end
   end
 

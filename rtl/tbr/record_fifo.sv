@@ -27,6 +27,8 @@ module record_fifo (
   logic [5:0]   write_pointer_q;
   logic [5:0]   read_pointer_q;
   logic [6:0]   stored_q;
+  logic [6:0]   stored_kept;
+  logic [6:0]   stored_read;
   logic [6:0]   count_q;
   logic         pending_q;
   logic         slot0_valid_q;
@@ -126,11 +128,19 @@ module record_fifo (
     end
   end
 
+  // Select the stored count after the sum
+  // The read enable arrives late through the merge pop, so both outcomes are
+  // added ahead of it.
+  assign stored_kept = stored_q + 7'(push);
+  assign stored_read = stored_q + 7'(push) - 7'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stored_q <= '0;
+    end else if (read_enable) begin
+      stored_q <= stored_read;
     end else begin
-      stored_q <= stored_q + 7'(push) - 7'(read_enable);
+      stored_q <= stored_kept;
     end
   end
 

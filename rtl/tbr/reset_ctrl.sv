@@ -7,6 +7,14 @@ module reset_ctrl (
   input  logic       s_axi_aresetn,
   input  logic       mbist_en,
   output logic       core_rst_n,
+  output logic       receiver_rst_n,
+  output logic [3:0] fifo_rst_n,
+  output logic       merge_rst_n,
+  output logic       filter_rst_n,
+  output logic       dispatcher_rst_n,
+  output logic       fanout_rst_n,
+  output logic       retire_rst_n,
+  output logic       counters_rst_n,
   output logic [7:0] lane_rst_n,
   output logic       bist_rst_n,
   output logic       bist_active,
@@ -14,6 +22,7 @@ module reset_ctrl (
 );
 
   logic core_sync_n;
+  logic core_request_n;
   logic mbist_q;
   logic core_rst_n_q;
   logic bist_rst_n_q;
@@ -32,11 +41,85 @@ module reset_ctrl (
   );
 
   // Pipeline the core resets
+  assign core_request_n = core_sync_n & ~mbist_q;
+
   always_ff @(posedge clk) begin
     mbist_q      <= mbist_en;
-    core_rst_n_q <= core_sync_n & ~mbist_q;
+    core_rst_n_q <= core_request_n;
     bist_rst_n_q <= core_sync_n;
   end
+
+  // Give each spine unit its own reset register
+  // Each copy is an instance of reset_stage, which synthesis keeps as its own
+  // level. Plain registers with equal inputs are merged into one that drives
+  // every unit across the top, even with keep attributes. The copies sit in
+  // parallel with core_rst_n_q, so every unit still sees one stage after the
+  // synchronizer.
+  reset_stage u_receiver_stage (
+    .clk       (clk),
+    .rst_in_n  (core_request_n),
+    .rst_out_n (receiver_rst_n)
+  );
+
+  reset_stage u_fifo_0_stage (
+    .clk       (clk),
+    .rst_in_n  (core_request_n),
+    .rst_out_n (fifo_rst_n[0])
+  );
+
+  reset_stage u_fifo_1_stage (
+    .clk       (clk),
+    .rst_in_n  (core_request_n),
+    .rst_out_n (fifo_rst_n[1])
+  );
+
+  reset_stage u_fifo_2_stage (
+    .clk       (clk),
+    .rst_in_n  (core_request_n),
+    .rst_out_n (fifo_rst_n[2])
+  );
+
+  reset_stage u_fifo_3_stage (
+    .clk       (clk),
+    .rst_in_n  (core_request_n),
+    .rst_out_n (fifo_rst_n[3])
+  );
+
+  reset_stage u_merge_stage (
+    .clk       (clk),
+    .rst_in_n  (core_request_n),
+    .rst_out_n (merge_rst_n)
+  );
+
+  reset_stage u_filter_stage (
+    .clk       (clk),
+    .rst_in_n  (core_request_n),
+    .rst_out_n (filter_rst_n)
+  );
+
+  reset_stage u_dispatcher_stage (
+    .clk       (clk),
+    .rst_in_n  (core_request_n),
+    .rst_out_n (dispatcher_rst_n)
+  );
+
+  reset_stage u_fanout_stage (
+    .clk       (clk),
+    .rst_in_n  (core_request_n),
+    .rst_out_n (fanout_rst_n)
+  );
+
+  reset_stage u_retire_stage (
+    .clk       (clk),
+    .rst_in_n  (core_request_n),
+    .rst_out_n (retire_rst_n)
+  );
+
+  reset_stage u_counters_stage (
+    .clk       (clk),
+    .rst_in_n  (core_request_n),
+    .rst_out_n (counters_rst_n)
+  );
 
   // Pipeline the lane resets column by column
   // A chain east along the spine, rather than one register per lane, keeps

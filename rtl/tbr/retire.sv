@@ -21,6 +21,7 @@ module retire #(
   logic [7:0]                   token_q;
   logic [7:0]                   token_next;
   logic [7:0]                   res_ready_q;
+  logic [3:0]                   ready_column_q;
   logic [7:0]                   capture;
   logic [7:0]                   last_bits;
   logic                         capture_last;
@@ -28,6 +29,7 @@ module retire #(
   logic [4:0]                   tail_q;
   logic [4:0]                   tail_after;
   logic [4:0]                   tail_next;
+  logic [4:0]                   ready_tail;
   logic [4:0]                   hold_count;
 
   logic                         skid_valid_next;
@@ -87,6 +89,19 @@ module retire #(
     end
   end
 
+  // Copy ready by column for the slot arithmetic
+  // The arithmetic spans every column, and feeding it from this copy lets each
+  // res_ready register stay at its own lane pin.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_column_q <= 4'b0000;
+    end else begin
+      for (int column = 0; column < 4; column++) begin
+        ready_column_q[column] <= (token_next[2 * column] | token_next[2 * column + 1]) & column_space_next[column];
+      end
+    end
+  end
+
   // Give every result the next free exit slot
   //
   // A result from column c needs 3 - c chain moves to reach the east stage, so
@@ -95,17 +110,22 @@ module retire #(
   // count chain moves, so a stalled output shifts every slot alike.
   assign tail_after = (advance && (tail_q != 5'd0)) ? (tail_q - 5'd1) : tail_q;
 
+  // Form the slot of the column that offers ready
+  // Only one lane holds ready, so the slot is found from registers alone and
+  // the late res_valid from the lane only selects the result.
   always_comb begin
     hold_count = 5'd0;
-    tail_next  = tail_after;
+    ready_tail = tail_after;
     for (int column = 0; column < 4; column++) begin
       column_capture[column] = capture[2 * column] | capture[2 * column + 1];
-      if (column_capture[column]) begin
+      if (ready_column_q[column]) begin
         hold_count = ((tail_after + 5'(column)) > 5'd3) ? (tail_after + 5'(column) - 5'd3) : 5'd0;
-        tail_next  = hold_count + 5'd4 - 5'(column);
+        ready_tail = hold_count + 5'd4 - 5'(column);
       end
     end
   end
+
+  assign tail_next = (|capture) ? ready_tail : tail_after;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -328,6 +348,8 @@ module retire #(
   always_ff @(posedge clk) begin
     if (rst_n) begin
       one_lane_ready: assert ((res_ready_q & (res_ready_q - 8'd1)) == 8'h00);
+      ready_column_copy: assert (ready_column_q == {res_ready_q[7] | res_ready_q[6], res_ready_q[5] | res_ready_q[4],
+                                                    res_ready_q[3] | res_ready_q[2], res_ready_q[1] | res_ready_q[0]});
       slot_free: assert (!advance || ((column_move & {stage_valid_q[2:0], 1'b0}) == 4'b0000));
       tail_bounded: assert (tail_q <= 5'd14);
     end

@@ -49,6 +49,14 @@ module tbr (
   logic                        axi_phase_q;
   logic                        axi_clk;
   logic                        core_rst_n;
+  logic                        receiver_rst_n;
+  logic [3:0]                  fifo_rst_n;
+  logic                        merge_rst_n;
+  logic                        filter_rst_n;
+  logic                        dispatcher_rst_n;
+  logic                        fanout_rst_n;
+  logic                        retire_rst_n;
+  logic                        counters_rst_n;
   logic [7:0]                  lane_rst_n;
   logic                        bist_rst_n;
   logic                        bist_active;
@@ -137,21 +145,29 @@ module tbr (
   );
 
   reset_ctrl u_reset (
-    .clk           (clk),
-    .axi_clk       (axi_clk),
-    .rst_n         (rst_n),
-    .s_axi_aresetn (s_axi_aresetn),
-    .mbist_en      (mbist_en),
-    .core_rst_n    (core_rst_n),
-    .lane_rst_n    (lane_rst_n),
-    .bist_rst_n    (bist_rst_n),
-    .bist_active   (bist_active),
-    .axi_rst_n     (axi_rst_n)
+    .clk              (clk),
+    .axi_clk          (axi_clk),
+    .rst_n            (rst_n),
+    .s_axi_aresetn    (s_axi_aresetn),
+    .mbist_en         (mbist_en),
+    .core_rst_n       (core_rst_n),
+    .receiver_rst_n   (receiver_rst_n),
+    .fifo_rst_n       (fifo_rst_n),
+    .merge_rst_n      (merge_rst_n),
+    .filter_rst_n     (filter_rst_n),
+    .dispatcher_rst_n (dispatcher_rst_n),
+    .fanout_rst_n     (fanout_rst_n),
+    .retire_rst_n     (retire_rst_n),
+    .counters_rst_n   (counters_rst_n),
+    .lane_rst_n       (lane_rst_n),
+    .bist_rst_n       (bist_rst_n),
+    .bist_active      (bist_active),
+    .axi_rst_n        (axi_rst_n)
   );
 
   mc_receiver u_receiver (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (receiver_rst_n),
     .test_mode      (test_mode),
     .mc_valid       (mc_valid),
     .mc_source      (mc_source),
@@ -170,7 +186,7 @@ module tbr (
 
   record_fifo u_fifo_0 (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (fifo_rst_n[0]),
     .test_mode          (test_mode),
     .push               (fifo_push[0]),
     .push_data          (fifo_data),
@@ -192,7 +208,7 @@ module tbr (
 
   record_fifo u_fifo_1 (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (fifo_rst_n[1]),
     .test_mode          (test_mode),
     .push               (fifo_push[1]),
     .push_data          (fifo_data),
@@ -214,7 +230,7 @@ module tbr (
 
   record_fifo u_fifo_2 (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (fifo_rst_n[2]),
     .test_mode          (test_mode),
     .push               (fifo_push[2]),
     .push_data          (fifo_data),
@@ -236,7 +252,7 @@ module tbr (
 
   record_fifo u_fifo_3 (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (fifo_rst_n[3]),
     .test_mode          (test_mode),
     .push               (fifo_push[3]),
     .push_data          (fifo_data),
@@ -258,7 +274,7 @@ module tbr (
 
   seq_merge u_merge (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (merge_rst_n),
     .test_mode     (test_mode),
     .head_valid    (head_valid),
     .head_data     (head_data),
@@ -282,7 +298,7 @@ module tbr (
 
   tile_filter u_filter (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (filter_rst_n),
     .test_mode       (test_mode),
     .hold            (hold),
     .in_valid        (merge_valid),
@@ -299,7 +315,7 @@ module tbr (
 
   dispatcher u_dispatcher (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (dispatcher_rst_n),
     .in_valid         (record_valid),
     .in_data          (record_data),
     .hold             (hold),
@@ -312,7 +328,7 @@ module tbr (
 
   lane_fanout u_fanout (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (fanout_rst_n),
     .test_mode   (test_mode),
     .issue_valid (issue_valid),
     .issue_lane  (issue_lane),
@@ -447,7 +463,7 @@ module tbr (
     .RESULT_BITS (RESULT_BITS)
   ) u_retire (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (retire_rst_n),
     .test_mode     (test_mode),
     .res_valid     (res_valid),
     .res_data      (res_data),
@@ -497,7 +513,7 @@ module tbr (
 
   status_counters u_counters (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (counters_rst_n),
     .event_received   (event_received),
     .event_dropped    (event_dropped),
     .event_overflow   (event_overflow),
