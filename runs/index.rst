@@ -64,6 +64,24 @@ counts do not exist.
      - not routed
      - not routed
      - 86,111 with macros, die 162,840
+   * - tbr
+     - retire buffers of c+1 entries
+     - placement
+     - -218.9 (register paths -178.9, reset fan-out)
+     - -2,655
+     - -7.7
+     - not routed
+     - not routed
+     - 86,424 with macros
+   * - tbr
+     - a reset register per unit (*Top placement*)
+     - placement
+     - -181.5 (scan_en only; register paths +3.6)
+     - -1,267
+     - -9.9
+     - not routed
+     - not routed
+     - 86,448 with macros, die 162,840
 
 The records are ``lane_size.rst``, ``lane_place.rst`` and ``top_place.rst``
 in this folder.

@@ -59,5 +59,59 @@ Open after this run: the merge select has no margin for the clock tree, the
 core reset register drives the whole spine, hold is not repaired (ideal
 clocks), and the ``shift`` and ``mbist`` modes were not timed in the flow.
 
+Reset fan-out and retire
+------------------------
+
+A change that gave each retire column a buffer of c+1 entries (for 128-tile
+boxes at 500 triangles per 1,000 cycles) made the single core reset register
+the worst path, since it drives about 9,000 synchronous-reset flops::
+
+   -178.9   19   2   20.7   1273.2   u_reset.core_rst_n/QN   u_counters.events_q[8]/D
+   -28.0    15   8   111.8  327.3    u_dispatcher.issue_lane[1]/QN   u_fifo_3.head_data[3]/D
+
+Each spine unit now takes its own ``reset_stage`` copy, fed in parallel so
+the reset latency stays at 3 cycles, and kept apart from its twins by
+``SYNTH_KEEP_MODULES``, because Yosys merges equal registers. The dispatcher
+registers the next lane's free place a cycle ahead, retire forms its slot
+arithmetic from registers, and the FIFO forms both stored counts ahead of
+the late read enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path group
+     - before (ps)
+     - after (ps)
+   * - all register paths, WNS / TNS
+     - -178.9 / -1,176
+     - +3.6 / 0
+   * - into ``u_counters.events_q``
+     - -178.9
+     - +49.6
+   * - ``u_dispatcher`` to a FIFO head
+     - -28.0
+     - +65.7
+   * - merge select, ``u_merge.key_q`` to ``u_merge.expected``
+     - -6.9
+     - +79.1
+   * - ``scan_en`` to the lane pins (flow only)
+     - -218.9
+     - -181.5
+
+From the final report::
+
+   Design area 86448 um^2 53% utilization.
+   wns max -181.46
+   worst slack min -9.93
+   placed_instances 32104
+   scan_flops 9206
+   slvt_instances 1067 (3.3%)
+
+The worst register path is now a merge head compare,
+``u_fifo_1.head_valid`` to ``u_merge.key_q[59]`` (+3.6 ps, 13 levels). Still
+open: the flow's at-speed ``scan_en`` and ``scan_out`` paths, hold with ideal
+clocks (-9.9 ps, on a scan input), and a few slew misses of up to 272 ps on
+placement buffers that repair has not cleared.
+
 .. image:: top_place.png
    :width: 800

@@ -18,21 +18,43 @@ yet, so every layout target below is open.
 
 ## Targets and results
 
-Figures come from commit `d32039c` and the runs named in `runs/index.rst`.
+Figures come from commit `cc4dfd8` and the runs named in `runs/index.rst`.
 Timing is at placement, with ideal clocks.
 
 | target | limit | result | from |
 |---|---|---|---|
 | lane size | about 24,000 placed instances, `TILES` 8 to 16 | 31,630 cells + 1,208 taps at `TILES` = 8 (no accepted value reaches 24,000) | `runs/lane_size.rst` |
-| top's own size | about 15,000 instances | 30,024 placed (26,662 synthesized) | `runs/top_place.rst` |
+| top's own size | about 15,000 instances | 32,104 placed (about 28,530 synthesized) | `runs/top_place.rst` |
 | setup WNS, lane, SS, 5% OCV, 27 ps | no worse than -44 ps at placement | -1.1 ps | `runs/lane_place.rst` |
-| setup WNS, top | no worse than -44 ps at placement | +0.1 ps on register paths; -142 ps on at-speed `scan_en` paths that only the flow times | `runs/top_place.rst` |
+| setup WNS, top | no worse than -44 ps at placement | +3.6 ps on register paths; -181 ps on at-speed `scan_en` paths that only the flow times | `runs/top_place.rst` |
 | throughput, boxes up to 64 owned tiles | at least 990 triangles per 1,000 cycles | 1,000 (RTL, `+test=workload`) | testbench |
-| SLVT share | at most 25% of instances | lane 15.9%, top 3.4% at placement | `runs/` |
+| throughput, boxes of 128 owned tiles | one result per 8 cycles per lane (500) | 500 (RTL, `+test=boxes`) | testbench |
+| mutants | 26 of 30, and 14 of 20 in control logic | top 29 of 30 and 19 of 20, lane 30 of 30 and 20 of 20 | `signoff` mutants |
+| SLVT share | at most 25% of instances | lane 15.9%, top 3.3% at placement | `runs/` |
 | lane utilization | 60% on the final layout | 48.6% at placement | `scripts/check_floorplan.tcl` |
 | channels between lanes | at most 12 um | 5.8 to 6.3 um | `scripts/check_floorplan.tcl` |
 | credit return | at most 4 cycles after the pop | assertion in `rtl/tbr/tbr.sv`, 2 cycles by design | RTL assertion |
 | hold, insertion delay, skew, port budgets, IR drop, DRC, LVS | the specification's | not run (no clock tree or routing yet) | |
+
+## Open items and known weaknesses
+
+- Both levels are larger than planned: no accepted `TILES` brings the lane
+  to 24,000 instances, and the top's retire and fan-out registers take about
+  twice the planned 15,000 (`runs/lane_size.rst`, `runs/top_place.rst`).
+- The flow times `scan_en` at the core period because it leaves the input
+  free for hold repair, and those paths to the lane pins miss by up to
+  181 ps. Sign-off holds `scan_en` by case analysis in `func` and `mbist` and
+  times it at 10 ns in `shift`. No scan shift simulation of the chains exists
+  yet.
+- One control mutant survives at the top: the BIST read enable stuck off in
+  the last March step. Only a faulty SRAM shows it, and the testbench cannot
+  inject one.
+- Order holds only between core resets, and the merge waits (with
+  `STATUS.STALL`) rather than skip when a number lost in a reset is followed
+  by silence, so software must answer `STALL` with `COMMAND.SKIP` at the end
+  of a stream (`doc/protocol_models.rst`).
+- Placement leaves hold unrepaired and a few slew misses on placement
+  buffers; both belong to the clock tree and repair stages still to come.
 
 ## Using the repository
 
