@@ -26,6 +26,7 @@
     "top": "tbr_tb",
     "files": [
       "rtl/lib/clock_gate.sv",
+      "rtl/lib/reset_stage.sv",
       "rtl/lib/sram_2p_64x64.sv",
       "rtl/lib/sync_2ff.sv",
       "rtl/tbr/axi_regs.sv",

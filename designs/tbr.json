@@ -2,6 +2,7 @@
   "top": "tbr",
   "files": [
     "rtl/lib/clock_gate.sv",
+    "rtl/lib/reset_stage.sv",
     "rtl/lib/sram_2p_64x64.sv",
     "rtl/lib/sync_2ff.sv",
     "rtl/cull_lane/cull_lane.sv",
