@@ -137,43 +137,47 @@ master and the block are timed against ``axi_clk``.
 Resets and bring-up
 -------------------
 
-``rst_n`` resets the core domain and ``s_axi_aresetn`` the AXI slave and the
-configuration. Both are asynchronous at the pins and are synchronized inside.
-Every flop has a synchronous reset, so ``clk`` must run while a reset is
-held.
+``rst_n`` resets the core domain, the working set included, and
+``s_axi_aresetn`` the AXI slave and the shadow registers. Both are
+asynchronous at the pins and are synchronized inside. Every flop has a
+synchronous reset, so ``clk`` must run while a reset is held.
 
 Bring the block up in this order:
 
 #. Start ``clk`` and the divider, with ``axi_phase`` following the rule
    above.
 #. Hold ``rst_n`` and ``s_axi_aresetn`` low for at least 8 ``clk`` cycles.
-#. Release ``s_axi_aresetn``. The AXI slave shows ``ready`` low until its
-   reset has ended.
+#. Release both resets. The AXI slave shows ``ready`` low until its reset has
+   ended, and ``mc_ready`` rises 32 cycles after the core reset has ended.
+   Each sender loads 64 credits when it sees it rise. Records are received
+   into the FIFOs, but the merge takes nothing yet.
 #. Write ``DIE``, ``SCISSOR_X``, ``SCISSOR_Y`` and ``TIMEOUT``, then write 1
-   to ``COMMIT``. Read ``WORK_DIE`` and the other working registers back.
-#. Release ``rst_n``. ``mc_ready`` rises 32 cycles after the core reset has
-   ended, and each sender loads 64 credits when it sees it rise.
+   to ``COMMIT``. ``STATUS.COMMITTED`` reads 1, and the ``WORK_*`` registers
+   show the set in force.
 #. ``STATUS.SYNCED`` reads 1 once the merge has found its first expected
    number.
 
-The core reset leaves the configuration alone, so configure before you
-release ``rst_n``. Otherwise the first triangles are filtered with die index
-0 and the full screen as scissor.
+No triangle is filtered before the first ``COMMIT`` after a core reset, so
+the block never culls with a working set that software did not commit.
 
 Each reset can also be used alone. A core reset in mid-traffic loses the
-records in the block. ``mc_ready`` falls, and the other dies see only a gap
-in the sequence. The merge then resynchronizes to the oldest record it holds,
-and AXI accesses complete normally. An AXI reset returns the shadow registers
-and the working set to their reset values while traffic goes on, so you must
-program and commit them again. An AXI transfer under way when
-``s_axi_aresetn`` falls is abandoned, and the master must be reset with it.
+records in the block and the working set. ``mc_ready`` falls, and the other
+dies see only a gap in the sequence. AXI accesses complete normally, and the
+shadow registers keep their values, so a write of 1 to ``COMMIT`` after the
+reset restarts the merge with the same set. The merge then resynchronizes to
+the oldest record it holds. An AXI reset returns the shadow registers to
+their reset values while traffic goes on with the committed working set.
+Write the shadows again before the next ``COMMIT``. An AXI transfer under way
+when ``s_axi_aresetn`` falls is abandoned, and the master must be reset with
+it.
 
 Configuration and commit
 ------------------------
 
 Writes to ``DIE``, ``SCISSOR_X``, ``SCISSOR_Y`` and ``TIMEOUT`` go to shadow
 registers and change nothing that the core uses. A write of 1 to ``COMMIT``
-copies all of them into the working set at one ``axi_clk`` edge. The tile
+copies all of them into the working set at one ``clk`` edge, the first after
+the ``axi_clk`` edge at which the write takes effect. The tile
 filter reads the working set once per triangle, so a commit in mid-traffic
 applies from one triangle on, with no triangle clipped by a half-written
 rectangle. The ``WORK_*`` registers show the set in force.

@@ -451,9 +451,12 @@ Each source sends its records in increasing sequence order, with gaps. Age is
 compared with wrap: ``p`` is behind ``q`` when ``(q - p) mod 65536`` lies
 between 1 and 32,767.
 
-After a core reset the merge is in resync. It takes nothing until every
-source's FIFO holds a head, or until ``TIMEOUT`` cycles have passed with at
-least one head present. It then loads the expected number from the oldest
+After a core reset the merge takes nothing until a ``COMMIT`` has loaded the
+working set (``STATUS.COMMITTED`` reads 1), so that no triangle is filtered
+with a working set that software did not commit. It is then in resync, and
+takes nothing until every source's FIFO holds a head, or until ``TIMEOUT``
+cycles have passed with at least one head present. Those cycles count from
+the commit. It then loads the expected number from the oldest
 head: the head ``h`` for which ``(h - r + 32768) mod 65536`` is least, where
 ``r`` is the head of the lowest-numbered source that holds one. The merge is
 then in running state, and ``STATUS.SYNCED`` reads 1.
@@ -553,7 +556,8 @@ and a read returns zero. Every other access gets ``OKAY``. Writes honour
    * - 0x14
      - ``COMMIT``
      - WO
-     - [0]: 1 copies every shadow register into the working set
+     - [0]: 1 copies every shadow register into the working set and sets
+       ``STATUS.COMMITTED``
      - reads 0
    * - 0x18
      - ``COMMAND``
@@ -562,9 +566,9 @@ and a read returns zero. Every other access gets ``OKAY``. Writes honour
      - reads 0
    * - 0x1C
      - ``STATUS``
-     - RW1C, [8] RO
+     - RW1C, [9:8] RO
      - [0] ``SKIPPED``, [1] ``STALE``, [2] ``STALL``, [3] ``DROPPED``,
-       [4] ``OVERFLOW``, [8] ``SYNCED``
+       [4] ``OVERFLOW``, [8] ``SYNCED``, [9] ``COMMITTED``
      - 0
    * - 0x20
      - ``WORK_DIE``
@@ -642,10 +646,11 @@ and a read returns zero. Every other access gets ``OKAY``. Writes honour
      - results sent on ``rast_data``
      - 0
 
-The shadow registers, the working set, and the AXI slave are in the
-``axi_clk`` domain and reset by ``s_axi_aresetn``. The counters, the status
-bits and ``EXPECTED`` are in the ``clk`` domain and reset by ``rst_n`` (and by
-``mbist_en``). Counters are 32 bits and wrap. Each counts one per event at
+The shadow registers and the AXI slave are in the ``axi_clk`` domain and
+reset by ``s_axi_aresetn``. The working set, ``STATUS.COMMITTED``, the
+counters, the other status bits and ``EXPECTED`` are in the ``clk`` domain and
+reset by ``rst_n`` (and by ``mbist_en``). A ``COMMIT`` is the only way into
+the working set, and an AXI reset leaves it unchanged. Counters are 32 bits and wrap. Each counts one per event at
 the full core rate.
 
 The tile filter samples the working set once per triangle, when it takes the
@@ -684,13 +689,18 @@ Requests that meet
    * - ``STATUS`` write-one-to-clear while the bit is set again
      - Setting wins: the bit stays 1.
    * - ``COMMIT`` while triangles are in flight
-     - The working set changes at the edge at which the write takes effect,
-       all fields together. A triangle taken by the tile filter before that edge uses the
+     - The working set changes at the first ``clk`` edge after the
+       ``axi_clk`` edge at which the write takes effect, all fields together. A triangle taken by the tile filter before that edge uses the
        old set and every later one the new set. The bench checks each result
        against the set in force when its triangle was filtered, within one
        ``clk`` cycle of the edge either way.
    * - Shadow write without ``COMMIT``
      - Changes nothing that the core uses. The shadow value reads back.
+   * - ``COMMIT`` that takes effect while the core domain is in reset
+     - Lost. ``STATUS.COMMITTED`` reads 0 after the reset, and the merge
+       waits until software writes ``COMMIT`` again.
+   * - ``COMMIT`` after an AXI reset without new shadow writes
+     - Copies the shadows' reset values into the working set.
    * - Push and pop of one FIFO in one cycle
      - Both happen. A record written into an empty FIFO can be taken at
        the earliest three cycles after the write.
@@ -728,15 +738,18 @@ two-flop synchronizer, and every flop in the block has a synchronous reset.
    * - ``rst_n`` low
      - 8 ``clk`` cycles
      - the receiver, FIFOs, merge, filter, dispatcher, lanes, retire,
-       counters and status bits. It leaves the configuration and the AXI
-       slave alone.
+       counters, status bits and the working set, which returns to its reset
+       values with ``STATUS.COMMITTED`` at 0. It leaves the shadow registers
+       and the AXI slave alone.
      - ``mc_ready`` low, ``mc_credit`` 0, ``rast_valid`` low. Flits are not
        taken. AXI accesses complete, counters and ``STATUS`` read 0.
+       After the reset the merge takes nothing until software writes
+       ``COMMIT``.
    * - ``s_axi_aresetn`` low
      - 8 ``clk`` cycles
-     - the AXI slave, the shadow registers and the working set, which return
-       to their reset values. Traffic goes on, and triangles filtered from
-       then on use the reset working set.
+     - the AXI slave and the shadow registers, which return to their reset
+       values. Traffic goes on, and the working set that software last
+       committed stays in force.
      - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
        ``s_axi_bvalid`` and ``s_axi_rvalid`` low. No AXI transfer is taken.
    * - ``mbist_en`` high

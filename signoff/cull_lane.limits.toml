@@ -23,3 +23,9 @@ uncertainty_ns = [0.008, 0.027]
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# outline at 60% utilization from the frozen lane's routed cell area (4,528 um2),
+# aspect 1:1.4 with its 1.08 um ring; about 105 x 76 um
+[[goal]]
+figure = "die_area_um2"
+max = 8100

@@ -65,3 +65,10 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_triangles_per_kilocycle"
 min = 990
+
+# outline from that lane outline: a 30 um head column, four lane columns and
+# three 6 um channels across, two lane rows and the spine at aspect 1:1.6;
+# about 474 x 296 um
+[[goal]]
+figure = "die_area_um2"
+max = 141000
