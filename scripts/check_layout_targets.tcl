@@ -6,7 +6,7 @@ proc setting {name default} {
 set lane_odb [setting LANE_ODB build/cull_lane/6_final.odb]
 set top_odb [setting TOP_ODB build/tbr/6_final.odb]
 set utilization_limit [setting UTILIZATION_LIMIT 60]
-set utilization_tolerance [setting UTILIZATION_TOLERANCE 2]
+set utilization_tolerance [setting UTILIZATION_TOLERANCE 1]
 set channel_limit [setting CHANNEL_LIMIT 12]
 set slvt_limit [setting SLVT_LIMIT 25]
 set report_root [setting REPORT_ROOT build]
@@ -140,7 +140,7 @@ figure cull_lane lane_unplaced_cells [dict get $lane_cells unplaced] 0
 # Judge utilization as a target, not a ceiling
 # The lane outline is sized for 60% on the final layout, so a lane far below
 # it wastes top area as surely as one above it fails to route. A final layout
-# cannot hit the figure exactly, so it passes within 2 points either way.
+# cannot hit the figure exactly, so it passes within one point either way.
 note cull_lane "INFO utilization must lie within $utilization_tolerance points of $utilization_limit%"
 figure cull_lane lane_utilization_pct [expr {100.0 * $cell_area / $core_area}] $utilization_limit near
 

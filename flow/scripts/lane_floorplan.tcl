@@ -15,17 +15,18 @@ set synth_cells [llength [$block getInsts]]
 puts [format "Synthesized cells: %d, area %.1f um2" $synth_cells $synth_area]
 
 # Size the core
-# The growth covers scan, the clock tree and timing repair. Both sides are
-# whole multiples of the 5.4 um strap pitch, which is also 20 rows and 100
-# sites. The height is rounded to the nearest pitch and the width up, so that
-# the core keeps the target area.
-set growth 1.3
+# The growth is the first complete run's, from 4,092.3 um2 synthesized to
+# 4,562.9 um2 of cells and taps on the final lane. The height is a whole
+# number of row pairs, so the rails match when the south lanes are mirrored,
+# and the width is rounded up to ten sites, so the core keeps the target area.
+set growth 1.115
 set utilization 0.60
 set aspect 1.4
-set grid_pitch 5.4
+set height_pitch 0.54
+set width_pitch 0.54
 set core_area [expr {$synth_area * $growth / $utilization}]
-set core_height [expr {$grid_pitch * round(sqrt($core_area / $aspect) / $grid_pitch)}]
-set core_width [expr {$grid_pitch * ceil($core_area / $core_height / $grid_pitch)}]
+set core_height [expr {$height_pitch * round(sqrt($core_area / $aspect) / $height_pitch)}]
+set core_width [expr {$width_pitch * ceil($core_area / $core_height / $width_pitch - 1e-6)}]
 
 # Keep a ring of four rows free around the core, so the pins on the south
 # edge stay clear of the M5 straps, which end at the core.

@@ -21,7 +21,10 @@ add_pdn_stripe -grid lane -layer M2 -width 0.018 -followpins
 # halves the rail and via currents.
 add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
 add_pdn_stripe -grid lane -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.35
-add_pdn_connect -grid lane -layers {M1 M2}
+# Space the followpin vias at ten sites. The stock array puts a V1 cut every
+# 36 nm along each rail, about 950,000 in a lane, which slows the router and
+# carries no current that the sparse array cannot.
+add_pdn_connect -grid lane -layers {M1 M2} -cut_pitch {0.54 0}
 add_pdn_connect -grid lane -layers {M2 M5}
 add_pdn_connect -grid lane -layers {M5 M6}
 pdngen
