@@ -3,8 +3,9 @@ Design review
 
 Before design work began, the plan was checked against the requirements by
 working concrete cases through it. Each row below is a fault shown with such
-a case. Rows R and M come from the first design review, and rows C from a
-second one of the corrected plan. Each fix is now part of the specification,
+a case. Rows R and M come from the first design review, rows C from a
+second one of the corrected plan, and rows P from a review of the revised
+outline, clock tree and power grid that followed the first complete layout. Each fix is now part of the specification,
 and the last column names the test or run that shows it. When a later change
 to the architecture goes through the same review, you add its rows here.
 
@@ -172,3 +173,62 @@ to the architecture goes through the same review, you add its rows here.
        immediately before each AXI edge. The bench's AXI master runs on a
        clock generated apart from the block's gated clock.
      - ``+test=registers`` and ``+test=axi_reset``.
+   * - P1
+     - The SRAM clock pins hung on the trunk's corner tap while the receiver
+       and FIFO flops that write them hung on the column taps, so 620 to
+       960 ps of clock path was unshared. At 5% variation that takes 31 to
+       48 ps of the 60 ps hold offset at SS, and the offset, built from
+       padding buffers, shrinks further at FF while the macro's 55 ps hold
+       does not.
+     - serious
+     - The SRAM groups and the head flops hang on the first column's tap with
+       the FIFO logic, so only the group trees are unshared. The SRAM groups
+       arrive 90 ps early at SS, about 55 ps at FF.
+     - SRAM input hold slack at SS and FF and the hold-buffer count after the
+       tree, recorded in ``runs/``.
+   * - P2
+     - A clock-path slew limit of 80 ps in the SDC passes a clock pin at
+       70 ps at TT, which sign-off's 60 ps clock-pin limit fails.
+     - serious
+     - ``set_max_transition -clock_path 60`` in every SDC, which binds at
+       every corner, so the tree is built to 60 ps at SS.
+     - ``scripts/flat_clock.tcl`` on the final layout at every corner and
+       mode, and ``signoff`` clocks.
+   * - P3
+     - A trunk target of 420 ps broke the plan's 330 ps trunk share, and a
+       lane tree at its 220 ps share then gives 640 ps flat.
+     - minor
+     - The split is 420 ps of trunk and 180 ps of lane tree, adding up to
+       the 600 ps limit. The lane's tree takes 140 ps at SS.
+     - ``scripts/flat_clock.tcl`` (insertion delay per level).
+   * - P4
+     - The plan targets 80 ps of skew but not sign-off's port-register
+       window. AXI port registers behind the clock gate at 600 ps against
+       521 bus and rasterizer port registers at 520 ps sit 67 ps from the
+       mean, inside the skew target and outside the 44.4 ps window.
+     - minor
+     - Build target of 35 ps from the mean for the port registers. The clock
+       gates' groups are balanced to the same flop target as the rest.
+     - ``signoff`` clocks (port skew).
+   * - P5
+     - The split of 2.0% for the top and 0.4% for a lane leaves the top
+       little room over the lanes, which the plan estimated at 1.7 to 2.1%.
+     - minor
+     - None. The shares are the locked limits, and the first layout's top
+       map shows its worst drop in the SRAM strip, not over the lanes. The
+       flat figure at 1.25 times power is also measured.
+     - ``signoff`` ir of ``tbr`` and ``scripts/flat_ir.tcl``.
+   * - P6
+     - Two straps of each rail per strip between SRAM stacks are certain
+       only in a strip of at least 10.9 um of rows at 5.4 um pitch.
+     - minor
+     - The strips hold 12 um of rows (an 18 um strip less two 3 um halos),
+       which the floorplan keeps.
+     - The IR map of ``tbr``.
+   * - P7
+     - The plan claimed more than three bumps per rail over each lane. With
+       columns at 30, 141.84, 253.68 and 365.52 um against a 50 um bump
+       pitch, several lanes get only two bumps of one rail.
+     - minor
+     - The plan states at least two per rail.
+     - The IR map of ``tbr`` and ``scripts/flat_ir.tcl``.

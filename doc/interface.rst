@@ -24,11 +24,11 @@ Clocks
    * - ``clk``
      - port ``clk``
      - 888.9 ps (``func``, ``mbist``), 10 ns (``shift``)
-     - everything except the AXI4-Lite slave and the configuration registers
+     - everything except the AXI4-Lite slave and the shadow registers
    * - ``axi_clk``
      - ``clk`` gated by the registered ``axi_phase`` input
      - 1,777.8 ps
-     - AXI4-Lite slave and configuration registers
+     - AXI4-Lite slave and shadow registers
 
 ``axi_phase`` comes from the die clock divider that also clocks the AXI4-Lite
 master. It must be high when sampled at the ``clk`` edge immediately before
@@ -696,6 +696,11 @@ Requests that meet
        ``clk`` cycle of the edge either way.
    * - Shadow write without ``COMMIT``
      - Changes nothing that the core uses. The shadow value reads back.
+   * - ``WORK_*`` read around a ``COMMIT``
+     - A read whose address is accepted at the ``axi_clk`` edge at which the
+       ``COMMIT`` takes effect returns the old set, because the set changes
+       one ``clk`` edge later. A read accepted at the next ``axi_clk`` edge or
+       later returns the new set.
    * - ``COMMIT`` that takes effect while the core domain is in reset
      - Lost. ``STATUS.COMMITTED`` reads 0 after the reset, and the merge
        waits until software writes ``COMMIT`` again.
