@@ -19,13 +19,16 @@ set_clock_uncertainty -setup 27 [get_clocks {clk axi_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk axi_clk}]
 
 # Hold the test inputs
-# Only sign-off holds them. The flow leaves them free, so that it also repairs the
-# scan shift and memory BIST paths at this period.
-if {[info exists ::env(SIGNOFF_MODE)]} {
-    set_case_analysis 0 [get_ports test_mode]
-    set_case_analysis 0 [get_ports scan_en]
-    set_case_analysis 0 [get_ports mbist_en]
-}
+# The flow repairs the functional paths with the test inputs held, as sign-off
+# does, and repairs the test modes in sessions of their own.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports mbist_en]
+
+# Limit the clock slew
+# Sign-off allows 60 ps at clock pins at TT. The limit binds at every corner,
+# so a tree built to it at SS cannot fail at TT.
+set_max_transition -clock_path 60 [all_clocks]
 
 # Drive and load the ports
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

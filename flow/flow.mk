@@ -189,17 +189,29 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_scan.odb flow/scripts/top_place.tcl flo
 $(TOP_BUILD)/reports/top_place.rpt: $(TOP_BUILD)/3_place.odb flow/scripts/top_report.tcl
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/3_report.log flow/scripts/top_report.tcl
 
-$(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/3_place.odb flow/scripts/top_cts.tcl flow/scripts/stage_report.tcl $(TOP_STAGE_DEPS)
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb flow/scripts/top_cts.tcl flow/scripts/top_layers.tcl \
+  flow/scripts/stage_report.tcl $(TOP_STAGE_DEPS)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_cts.log flow/scripts/top_cts.tcl
 
-$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_1_cts.odb flow/scripts/top_hold.tcl
-	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_hold.log flow/scripts/top_hold.tcl
-
-$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/scripts/top_grt.tcl
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/scripts/top_grt.tcl flow/scripts/top_layers.tcl $(TOP_SDC)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_1_grt.log flow/scripts/top_grt.tcl
 
+# Repair each other mode and corner in a session of its own, in a chain
+# from the functional repair at SS. With several corners loaded, the AXI
+# clock behind its gate takes the slow latency at the fast corner too.
+define top_repair_rule
+$$(TOP_BUILD)/5_2_$(1).odb: $$(TOP_BUILD)/$(2).odb flow/scripts/top_hold.tcl flow/scripts/top_layers.tcl constraints/tbr_$(word 1,$(subst _, ,$(1))).sdc
+	TOP_MODE=$(word 1,$(subst _, ,$(1))) TOP_REPAIR_CORNER=$(shell echo $(word 2,$(subst _, ,$(1))) | tr a-z A-Z) \
+	  TOP_REPAIR_IN=$(2) TOP_REPAIR_OUT=5_2_$(1) $$(TOP_OPENROAD) -log $$(TOP_BUILD)/logs/5_2_$(1).log flow/scripts/top_hold.tcl
+endef
+$(eval $(call top_repair_rule,func_ff,5_1_grt))
+$(eval $(call top_repair_rule,mbist_ss,5_2_func_ff))
+$(eval $(call top_repair_rule,mbist_ff,5_2_mbist_ss))
+$(eval $(call top_repair_rule,shift_ss,5_2_mbist_ff))
+$(eval $(call top_repair_rule,shift_ff,5_2_shift_ss))
+
 # Detailed routing is the longest stage and runs alone, so it takes 14 threads.
-$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/scripts/top_route.tcl
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_2_shift_ff.odb flow/scripts/top_route.tcl
 	$(TOP_ENV) openroad -threads 14 -no_init -exit -log $(TOP_BUILD)/logs/5_route.log flow/scripts/top_route.tcl
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_route.odb flow/scripts/top_final.tcl flow/scripts/rename_nets.tcl

@@ -7,13 +7,14 @@ source $scripts/top_libs.tcl
 source $scripts/stage_report.tcl
 read_sdc $::env(TOP_SDC)
 source $platform_dir/setRC.tcl
-# Estimate clock wires on M6
-# The trunk, which carries most of the insertion delay, runs on M6 and M7
-# at twice the width, so the platform's 51 ohm/um, or M5's 19, would
-# overstate it. The short leaf nets lose little by the same figure.
 set_wire_rc -clock -layer M6
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* SDF* DFFHQx4_ASAP7_75t_*}
-set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Keep every net above the leaves on M6 and M7
+# The global router gives the clock range only to nets that drive no clock
+# sink, so the leaf nets stay on the signal layers.
+set_routing_layers -signal M2-M7 -clock M6-M7
+source $scripts/top_layers.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -75,8 +76,9 @@ puts [format "Spine %.1f to %.1f um, SRAM stacks x %.1f to %.1f um" $spine_botto
 # Sort the clock sinks into groups
 # Each lane pin is a group of its own, and so is each clock gate, which is
 # judged by the flops behind it. The top's flops go to the column whose span
-# holds them, or to the head group west of the first column. The SRAM clock
-# pins form one group, so that they can be given their own arrival.
+# holds them, split at the centerline into a north and a south half, or to
+# the head group west of the first column. Each FIFO's SRAM clock pins form a
+# group, so that they can be given their own arrival.
 proc column_of {x} {
   global column_west
   set found head
@@ -97,30 +99,34 @@ foreach iterm [$clock_net getITerms] {
   set master [$inst getMaster]
   lassign [$iterm getAvgXY] - x y
   set x [to_um $x]
+  set y [to_um $y]
+  set half [expr {$y >= $centerline ? "north" : "south"}]
   if {[$master getName] eq "cull_lane"} {
     regexp {u_lane_([0-9])} [$inst getName] -> lane
     set group lane_$lane
     dict set group_source $group [expr {$lane / 2}]
   } elseif {[$master getName] eq "fakeregfile_64x64"} {
-    set group sram
-    dict set group_source $group head
+    regexp {u_fifo_([0-3])} [$inst getName] -> fifo
+    set group sram_$fifo
+    dict set group_source $group 0
   } elseif {[string match ICG* [$master getName]]} {
     set group gate_[dict size $gated_sinks]
-    dict set group_source $group [column_of $x]
+    set column [column_of $x]
+    dict set group_source $group [expr {$column eq "head" ? 0 : $column}]
     set gated_net [[$inst findITerm GCLK] getNet]
     lappend gated_nets $gated_net
     dict set gated_sinks $group [lmap load [$gated_net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
   } else {
     set column [column_of $x]
-    set group [expr {$column eq "head" ? "head" : "column_$column"}]
-    dict set group_source $group $column
+    set group [expr {$column eq "head" ? "head_$half" : "column_${column}_$half"}]
+    dict set group_source $group [expr {$column eq "head" ? 0 : $column}]
   }
   dict lappend groups $group $iterm
 }
 puts "Clock groups: [dict size $groups], of which [dict size $gated_sinks] clock gates"
 dict for {group members} $groups {
   if {![string match gate_* $group]} {
-    puts [format "Clock group %-9s %5d sinks" $group [llength $members]]
+    puts [format "Clock group %-15s %5d sinks" $group [llength $members]]
   }
 }
 
@@ -134,15 +140,31 @@ foreach members [dict values $groups] {
 # Build the trunk
 # The root sits by the port at the southwest corner. The trunk climbs the
 # head column to the centerline and runs east to the middle of the spine,
-# where it splits into a west and an east branch, each feeding two column taps.
-# The split gives the four taps nearly equal wire lengths from the root. Trunk
-# buffers stand every 100 um, near the best repeater spacing for the trunk's
-# wide wires, and none stands on the SRAM stacks, which the trunk crosses on
-# M6 and M7.
-set trunk_step 100.0
-proc on_sram {x y} {
-  global sram_west sram_east sram_bottom sram_top
-  return [expr {$x > $sram_west - 3.0 && $x < $sram_east + 3.0 && $y > $sram_bottom - 3.0 && $y < $sram_top + 3.0}]
+# where it splits into a west and an east branch, each feeding two column
+# taps, so the four taps have nearly equal wire lengths from the root.
+# Repeaters stand every 80 um: on the routed first layout a BUFx12f stage of
+# that length on M6 gave about 25 ps and a slew well under 60 ps at SS. A
+# repeater that would fall on an SRAM or its halo is moved to the nearer
+# free side, so no stage is longer than a step plus one macro's width.
+set trunk_step 80.0
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[to_um [$box xMin]] - 3.0}] [expr {[to_um [$box yMin]] - 2.0}] \
+      [expr {[to_um [$box xMax]] + 3.0}] [expr {[to_um [$box yMax]] + 2.0}]]
+  }
+}
+
+proc clear_of_macros {x y} {
+  global macro_boxes
+  foreach box $macro_boxes {
+    lassign $box west south east north
+    if {$x > $west && $x < $east && $y > $south && $y < $north} {
+      return [expr {$x - $west < $east - $x ? $west - 0.5 : $east + 0.5}]
+    }
+  }
+  return $x
 }
 
 proc trunk_run {name source x0 y0 x1 y1} {
@@ -153,9 +175,7 @@ proc trunk_run {name source x0 y0 x1 y1} {
   for {set step 1} {$step <= $steps} {incr step} {
     set x [expr {$x0 + ($x1 - $x0) * $step / double($steps)}]
     set y [expr {$y0 + ($y1 - $y0) * $step / double($steps)}]
-    if {[on_sram $x $y]} {
-      continue
-    }
+    set x [clear_of_macros $x $y]
     set net [add_buffer ${name}_$step $trunk_cell $net $x $y]
   }
   return $net
@@ -171,22 +191,18 @@ set branch_net(west) [trunk_run clock_trunk_west $split_net $split_x $centerline
 set branch_net(east) [trunk_run clock_trunk_east_branch $split_net $split_x $centerline $east_x $centerline]
 
 # Add a tap at each lane column
-# The first column's tap sits just east of the SRAM stacks, which cover the
-# centerline at that column, so that it stays equally far from both lane pins.
 for {set column 0} {$column < 4} {incr column} {
   set branch [expr {$column < 2 ? "west" : "east"}]
   set branch_x [expr {$column < 2 ? $west_x : $east_x}]
-  set tap_x $column_x($column)
-  if {[on_sram $tap_x $centerline]} {
-    set tap_x [expr {$sram_east + 4.0}]
-  }
+  set tap_x [clear_of_macros $column_x($column) $centerline]
   set tap_net($column) [trunk_run clock_tap_$column $branch_net($branch) $branch_x $centerline $tap_x $centerline]
-  set tap_location($column) [list $tap_x $centerline]
 }
 
-# Give every group a root buffer behind a padding point
-# Each group's root buffer starts on its tap. Padding buffers are later put
-# between the tap and the root until the group arrives on time.
+# Give every group a root buffer
+# A lane group's root stands 2 um from the lane pin, a flop group's at the
+# centroid of its sinks, an SRAM group's beside its macros' clock pins, and a
+# gate group's beside the gate. Padding buffers are later put between the
+# tap and the root until the group arrives on time.
 proc add_group_root {group source_net x y members} {
   global driver_cell group_root
   set net [add_buffer clock_root_$group $driver_cell $source_net $x $y]
@@ -196,25 +212,37 @@ proc add_group_root {group source_net x y members} {
   set group_root($group) [[ord::get_db_block] findInst clock_root_$group]
   return $net
 }
-set tap_net(head) $corner_net
-set tap_location(head) [list 8.0 $centerline]
+
+proc centroid {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] - pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  set count [llength $iterms]
+  return [list [to_um [expr {$x / $count}]] [to_um [expr {$y / $count}]]]
+}
+
 set cts_nets $gated_nets
 dict for {group members} $groups {
   set source [dict get $group_source $group]
-  lassign $tap_location($source) x y
   if {[regexp {^lane_([0-9])$} $group -> lane]} {
     set x $lane_pin_x($lane)
     set y [expr {$lane % 2 ? $spine_bottom + 2.0 : $spine_top - 2.0}]
     add_group_root $group $tap_net($source) $x $y $members
     continue
   }
-  if {$group eq "sram"} {
-    set x [expr {$sram_west - 3.0}]
-    set y $centerline
-  } elseif {[string match gate_* $group]} {
+  if {[string match gate_* $group]} {
     lassign [[[lindex $members 0] getInst] getLocation] x y
     set x [expr {[to_um $x] - 2.0}]
     set y [to_um $y]
+  } else {
+    lassign [centroid $members] x y
+  }
+  if {[string match sram_* $group]} {
+    set x [clear_of_macros $x $y]
   }
   set net [add_group_root $group $tap_net($source) $x $y $members]
   if {![string match gate_* $group]} {
@@ -222,9 +250,10 @@ dict for {group members} $groups {
   }
 }
 
-# Put the trunk on a wide rule
-# Double width and spacing halve the trunk's resistance and its coupling.
-create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+# Put the nets above the leaves on a spacing rule
+# Double spacing at the minimum width lowers coupling. A wider wire is not
+# used, because the kit forbids even multiples of the minimum width (W.3).
+create_ndr -name clock_trunk -spacing {M6:M7 *2}
 foreach net [$block getNets] {
   if {[string match clock_trunk* [$net getName]] || [string match clock_tap* [$net getName]] || [$net getName] eq "clk"} {
     assign_ndr -ndr clock_trunk -net [$net getName]
@@ -248,7 +277,6 @@ detailed_placement -max_displacement {150 100}
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 # Read the lane's own insertion delay from its slow view
 set view [open $lane_views/cull_lane_ss.lib]
@@ -258,6 +286,28 @@ if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*valu
   error "no max_clock_tree_path in $lane_views/cull_lane_ss.lib"
 }
 puts "Lane insertion delay at SS: $lane_latency ps"
+
+# Route the clock nets and extract them
+# Arrivals are measured on global routes of the clock nets, because the
+# first layout, balanced on an estimate, arrived 300 to 400 ps later once
+# routed.
+proc clock_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] == "CLOCK"} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+proc route_clock_nets {} {
+  set names [clock_nets]
+  puts "Global route of [llength $names] clock nets"
+  set_nets_to_route $names
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+}
 
 # Measure a group's mean arrival at SS
 proc group_arrival {pins} {
@@ -310,10 +360,10 @@ proc unpad_group {group index} {
 # Pad each group to its target arrival
 # The lane pins are padded to the latest of them. The top's flops then go to
 # that arrival plus the lane's own insertion delay, so that they meet the lane
-# flops. The SRAM clock pins are set 60 ps earlier than the flops, because
-# their inputs need 50 ps of hold, and each clock gate is judged by the flops
-# behind it. A padding buffer is first taken as 20 ps, and later as what
-# the group's own pads gave.
+# flops. The SRAM clock pins are set 90 ps earlier than the flops, because
+# their inputs need 55 ps of hold and padding shrinks to about 60% at FF. Each
+# clock gate is judged by the flops behind it. A padding buffer is first
+# taken as 20 ps, and later as what the group's own pads gave.
 set sink_pins [dict create]
 dict for {group members} $groups {
   if {[string match gate_* $group]} {
@@ -321,14 +371,14 @@ dict for {group members} $groups {
   }
   dict set sink_pins $group [pin_names $members]
 }
-set sram_advance 60.0
+set sram_advance 90.0
 set pad_count [dict create]
 set first_arrival [dict create]
 foreach group [dict keys $sink_pins] {
   dict set pad_count $group 0
 }
 for {set round 1} {$round <= 5} {incr round} {
-  estimate_parasitics -placement
+  route_clock_nets
   set lane_target 0.0
   for {set lane 0} {$lane < 8} {incr lane} {
     set lane_target [expr {max($lane_target, [group_arrival [dict get $sink_pins lane_$lane]])}]
@@ -347,20 +397,20 @@ for {set round 1} {$round <= 5} {incr round} {
     }
     if {[string match lane_* $group]} {
       set target $lane_target
-    } elseif {$group eq "sram"} {
+    } elseif {[string match sram_* $group]} {
       set target [expr {$flop_target - $sram_advance}]
     } else {
       set target $flop_target
     }
     set stages [expr {round(($target - $arrival) / $stage_delay)}]
     set stages [expr {max($stages, -$pads)}]
-    puts [format "Round %d: %-9s arrival %6.1f ps, target %6.1f ps, %d pads of %.1f ps, change %d" \
+    puts [format "Round %d: %-15s arrival %6.1f ps, target %6.1f ps, %d pads of %.1f ps, change %d" \
       $round $group $arrival $target $pads $stage_delay $stages]
     dict set changes $group $stages
   }
 
   # Change the pads only once every group is measured, because a changed
-  # net has no parasitics until the next estimate.
+  # net has no parasitics until the next route.
   set changed 0
   dict for {group stages} $changes {
     for {set stage 0} {$stage < $stages} {incr stage} {
@@ -380,34 +430,33 @@ for {set round 1} {$round <= 5} {incr round} {
   detailed_placement -max_displacement {150 100}
 }
 
-# Report the tree
+# Report the trunk stages and the groups
 file mkdir $build/reports
-estimate_parasitics -placement
+set report [open $build/reports/top_cts_trunk.rpt w]
+foreach inst [$block getInsts] {
+  if {![string match clock_trunk* [$inst getName]] && ![string match clock_tap* [$inst getName]]} {
+    continue
+  }
+  set pin [get_pins [$inst getName]/Y]
+  lassign [$inst getLocation] x y
+  puts $report [format "%-28s at %7.1f %7.1f um  arrival %6.1f ps  slew %5.1f ps" [$inst getName] \
+    [to_um $x] [to_um $y] [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise]]
+}
+close $report
 set report [open $build/reports/top_cts_groups.rpt w]
 puts $report [format "lane_latency_ps %.1f" $lane_latency]
 dict for {group pins} $sink_pins {
-  puts $report [format "%-9s sinks %5d arrival %6.1f ps pads %d" $group [llength $pins] [group_arrival $pins] \
+  puts $report [format "%-15s sinks %5d arrival %6.1f ps pads %d" $group [llength $pins] [group_arrival $pins] \
     [dict get $pad_count $group]]
 }
 close $report
 tee -file $build/reports/top_cts_clock.rpt {report_clock_skew -setup}
 tee -file $build/reports/top_cts_clock.rpt -append {report_clock_latency}
+tee -file $build/reports/top_cts_clock.rpt -append {report_check_types -max_slew -violators}
 
-# Repair setup and hold at SS
-# Hold at FF is repaired in a session of its own, because with both corners
-# loaded the AXI clock, generated behind the clock gate, takes the slow
-# latency at the fast corner too, and thousands of false hold misses follow.
-puts "Repair"
-set_max_fanout 24 [current_design]
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
-detailed_placement -max_displacement {150 100}
-check_placement -verbose
-
-# Report and save
-estimate_parasitics -placement
-report_stage $build/reports/top_cts.rpt
+# Save the tree
+# Timing is repaired on global routes of every net in the next stage.
+file delete $build/reports/top_cts.rpt
 count_instances $build/reports/top_cts.rpt
 global_connect
-write_db $build/4_1_cts.odb
+write_db $build/4_cts.odb

@@ -9,14 +9,13 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M6
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* SDF* DFFHQx4_ASAP7_75t_*}
 set_max_fanout 24 [current_design]
 
-# Keep signals on M2 to M7
+# Keep signals on M2 to M7 and the upper clock nets on M6 and M7
 # M8 and M9 carry only the supply mesh.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_layers -signal M2-M7 -clock M6-M7
+source $scripts/top_layers.tcl
 
 # Route globally
 puts "Global route"
@@ -26,10 +25,9 @@ estimate_parasitics -global_routing
 report_stage $build/reports/top_grt_before.rpt
 
 # Repair on global-route parasitics
-# Hold is not repaired here. On global-route parasitics 949 scan paths missed
-# hold by up to 94 ps, although they met it on the estimate that balanced
-# the clock groups, and repairing them ran for over 20 minutes without
-# finishing a pass. The misses are left for sign-off to measure.
+# The functional SDC holds the test inputs by case analysis, so only the
+# at-speed functional paths are repaired here. The test modes and the fast
+# corner follow in sessions of their own.
 puts "Repair after global route"
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
@@ -37,11 +35,13 @@ detailed_placement -max_displacement {150 100}
 global_route -end_incremental -congestion_report_file $build/reports/top_congestion_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement -max_displacement {150 100}
 global_route -end_incremental -congestion_report_file $build/reports/top_congestion_timing.rpt
 estimate_parasitics -global_routing
 report_stage $build/reports/top_grt.rpt
-count_instances $build/reports/top_grt.rpt
+file delete $build/reports/top_grt_count.rpt
+count_instances $build/reports/top_grt_count.rpt
 write_db $build/5_1_grt.odb
-

@@ -1,27 +1,43 @@
-# Top hold repair at the fast corner
+# Top repair in one mode at one corner
 
 set build $::env(TOP_BUILD)
 set scripts [file dirname [info script]]
-read_db $build/4_1_cts.odb
-set ::env(TOP_CORNER) FF
+set mode $::env(TOP_MODE)
+set ::env(TOP_CORNER) $::env(TOP_REPAIR_CORNER)
+read_db $build/$::env(TOP_REPAIR_IN).odb
 source $scripts/top_libs.tcl
 source $scripts/stage_report.tcl
 set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
+read_sdc constraints/tbr_$mode.sdc
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M6
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* SDF* DFFHQx4_ASAP7_75t_*}
+set_routing_layers -signal M2-M7 -clock M6-M7
+source $scripts/top_layers.tcl
 
-# Repair hold with the fast corner alone
-estimate_parasitics -placement
+# Route globally and extract
+puts "Global route for $mode at $::env(TOP_CORNER)"
+global_route -congestion_iterations 50
+estimate_parasitics -global_routing
+set report $build/reports/top_repair_${mode}_[string tolower $::env(TOP_CORNER)]
+report_stage ${report}_before.rpt
+
+# Repair this mode and corner
+# Setup is repaired only in the at-speed BIST mode at SS, since the functional
+# session covered the rest and shift runs at 10 ns.
+global_route -start_incremental
+if {$mode eq "mbist" && $::env(TOP_CORNER) eq "SS"} {
+  repair_timing -setup -setup_margin 5 -repair_tns 100
+}
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 detailed_placement -max_displacement {150 100}
 check_placement -verbose
+global_route -end_incremental
 
 # Report and save
-estimate_parasitics -placement
-report_stage $build/reports/top_hold_ff.rpt
-count_instances $build/reports/top_hold_ff.rpt
+estimate_parasitics -global_routing
+report_stage ${report}.rpt
+file delete ${report}_count.rpt
+count_instances ${report}_count.rpt
 global_connect
-write_db $build/4_cts.odb
+write_db $build/$::env(TOP_REPAIR_OUT).odb
