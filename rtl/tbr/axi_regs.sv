@@ -3,6 +3,8 @@
 module axi_regs (
   input  logic             axi_clk,
   input  logic             rst_n,
+  input  logic             clk,
+  input  logic             work_rst_n,
   input  logic             s_axi_awvalid,
   output logic             s_axi_awready,
   input  logic [7:0]       s_axi_awaddr,
@@ -28,6 +30,7 @@ module axi_regs (
   output logic [9:0]       work_scissor_y0,
   output logic [9:0]       work_scissor_y1,
   output logic [15:0]      work_timeout,
+  output logic             committed,
   output logic             skip_request,
   output logic             clear_request,
   output logic [4:0]       status_clear,
@@ -89,13 +92,10 @@ module axi_regs (
   logic [9:0]  scissor_y0_next;
   logic [9:0]  scissor_y1_next;
   logic [15:0] timeout_next;
-  logic        commit;
-  logic [1:0]  work_die_next;
-  logic [9:0]  work_scissor_x0_next;
-  logic [9:0]  work_scissor_x1_next;
-  logic [9:0]  work_scissor_y0_next;
-  logic [9:0]  work_scissor_y1_next;
-  logic [15:0] work_timeout_next;
+  logic        commit_request_q;
+  logic        commit_level_q;
+  logic        commit_pulse;
+  logic        committed_q;
   logic        skip_request_q;
   logic        clear_request_q;
   logic [4:0]  status_clear_q;
@@ -206,55 +206,71 @@ module axi_regs (
     end
   end
 
-  // Copy every shadow register at one edge on commit
-  assign commit               = write_fire && (aw_word_q == ADDR_COMMIT) && w_data_q[0];
-  assign work_die_next        = commit ? die_q : work_die_q;
-  assign work_scissor_x0_next = commit ? scissor_x0_q : work_scissor_x0_q;
-  assign work_scissor_x1_next = commit ? scissor_x1_q : work_scissor_x1_q;
-  assign work_scissor_y0_next = commit ? scissor_y0_q : work_scissor_y0_q;
-  assign work_scissor_y1_next = commit ? scissor_y1_q : work_scissor_y1_q;
-  assign work_timeout_next    = commit ? timeout_q : work_timeout_q;
-
+  // Hold the shadows
   always_ff @(posedge axi_clk) begin
     if (!rst_n) begin
-      die_q             <= 2'd0;
-      scissor_x0_q      <= 10'd0;
-      scissor_x1_q      <= 10'd1023;
-      scissor_y0_q      <= 10'd0;
-      scissor_y1_q      <= 10'd1023;
-      timeout_q         <= 16'd256;
-      work_die_q        <= 2'd0;
-      work_scissor_x0_q <= 10'd0;
-      work_scissor_x1_q <= 10'd1023;
-      work_scissor_y0_q <= 10'd0;
-      work_scissor_y1_q <= 10'd1023;
-      work_timeout_q    <= 16'd256;
+      die_q        <= 2'd0;
+      scissor_x0_q <= 10'd0;
+      scissor_x1_q <= 10'd1023;
+      scissor_y0_q <= 10'd0;
+      scissor_y1_q <= 10'd1023;
+      timeout_q    <= 16'd256;
     end else begin
-      die_q             <= die_next;
-      scissor_x0_q      <= scissor_x0_next;
-      scissor_x1_q      <= scissor_x1_next;
-      scissor_y0_q      <= scissor_y0_next;
-      scissor_y1_q      <= scissor_y1_next;
-      timeout_q         <= timeout_next;
-      work_die_q        <= work_die_next;
-      work_scissor_x0_q <= work_scissor_x0_next;
-      work_scissor_x1_q <= work_scissor_x1_next;
-      work_scissor_y0_q <= work_scissor_y0_next;
-      work_scissor_y1_q <= work_scissor_y1_next;
-      work_timeout_q    <= work_timeout_next;
+      die_q        <= die_next;
+      scissor_x0_q <= scissor_x0_next;
+      scissor_x1_q <= scissor_x1_next;
+      scissor_y0_q <= scissor_y0_next;
+      scissor_y1_q <= scissor_y1_next;
+      timeout_q    <= timeout_next;
     end
   end
 
   // Raise core requests for one AXI cycle
   always_ff @(posedge axi_clk) begin
     if (!rst_n) begin
-      skip_request_q  <= 1'b0;
-      clear_request_q <= 1'b0;
-      status_clear_q  <= 5'd0;
+      commit_request_q <= 1'b0;
+      skip_request_q   <= 1'b0;
+      clear_request_q  <= 1'b0;
+      status_clear_q   <= 5'd0;
     end else begin
-      skip_request_q  <= write_fire && (aw_word_q == ADDR_COMMAND) && w_data_q[0];
-      clear_request_q <= write_fire && (aw_word_q == ADDR_COMMAND) && w_data_q[1];
-      status_clear_q  <= (write_fire && (aw_word_q == ADDR_STATUS)) ? w_data_q[4:0] : 5'd0;
+      commit_request_q <= write_fire && (aw_word_q == ADDR_COMMIT) && w_data_q[0];
+      skip_request_q   <= write_fire && (aw_word_q == ADDR_COMMAND) && w_data_q[0];
+      clear_request_q  <= write_fire && (aw_word_q == ADDR_COMMAND) && w_data_q[1];
+      status_clear_q   <= (write_fire && (aw_word_q == ADDR_STATUS)) ? w_data_q[4:0] : 5'd0;
+    end
+  end
+
+  // Detect the commit on the core clock
+  // Reset the previous level high, so that a commit taking effect while the
+  // core domain is in reset does not show as a rising edge once it leaves.
+  always_ff @(posedge clk) begin
+    if (!work_rst_n) begin
+      commit_level_q <= 1'b1;
+    end else begin
+      commit_level_q <= commit_request_q;
+    end
+  end
+
+  assign commit_pulse = commit_request_q & ~commit_level_q;
+
+  // Load the working set from the shadows
+  always_ff @(posedge clk) begin
+    if (!work_rst_n) begin
+      work_die_q        <= 2'd0;
+      work_scissor_x0_q <= 10'd0;
+      work_scissor_x1_q <= 10'd1023;
+      work_scissor_y0_q <= 10'd0;
+      work_scissor_y1_q <= 10'd1023;
+      work_timeout_q    <= 16'd256;
+      committed_q       <= 1'b0;
+    end else if (commit_pulse) begin
+      work_die_q        <= die_q;
+      work_scissor_x0_q <= scissor_x0_q;
+      work_scissor_x1_q <= scissor_x1_q;
+      work_scissor_y0_q <= scissor_y0_q;
+      work_scissor_y1_q <= scissor_y1_q;
+      work_timeout_q    <= timeout_q;
+      committed_q       <= 1'b1;
     end
   end
 
@@ -272,11 +288,11 @@ module axi_regs (
       ADDR_SCISSOR_X:      read_value = {6'd0, scissor_x1_next, 6'd0, scissor_x0_next};
       ADDR_SCISSOR_Y:      read_value = {6'd0, scissor_y1_next, 6'd0, scissor_y0_next};
       ADDR_TIMEOUT:        read_value = {16'd0, timeout_next};
-      ADDR_STATUS:         read_value = {23'd0, status};
-      ADDR_WORK_DIE:       read_value = {30'd0, work_die_next};
-      ADDR_WORK_SCISSOR_X: read_value = {6'd0, work_scissor_x1_next, 6'd0, work_scissor_x0_next};
-      ADDR_WORK_SCISSOR_Y: read_value = {6'd0, work_scissor_y1_next, 6'd0, work_scissor_y0_next};
-      ADDR_WORK_TIMEOUT:   read_value = {16'd0, work_timeout_next};
+      ADDR_STATUS:         read_value = {22'd0, committed_q, status};
+      ADDR_WORK_DIE:       read_value = {30'd0, work_die_q};
+      ADDR_WORK_SCISSOR_X: read_value = {6'd0, work_scissor_x1_q, 6'd0, work_scissor_x0_q};
+      ADDR_WORK_SCISSOR_Y: read_value = {6'd0, work_scissor_y1_q, 6'd0, work_scissor_y0_q};
+      ADDR_WORK_TIMEOUT:   read_value = {16'd0, work_timeout_q};
       ADDR_EXPECTED:       read_value = {16'd0, expected};
       default: begin
         if ((read_word >= ADDR_COUNTER_FIRST) && (read_word <= ADDR_COUNTER_LAST)) begin
@@ -319,6 +335,7 @@ module axi_regs (
   assign work_scissor_y0 = work_scissor_y0_q;
   assign work_scissor_y1 = work_scissor_y1_q;
   assign work_timeout    = work_timeout_q;
+  assign committed       = committed_q;
   assign skip_request    = skip_request_q;
   assign clear_request   = clear_request_q;
   assign status_clear    = status_clear_q;

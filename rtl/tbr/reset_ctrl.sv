@@ -15,6 +15,7 @@ module reset_ctrl (
   output logic       fanout_rst_n,
   output logic       retire_rst_n,
   output logic       counters_rst_n,
+  output logic       work_rst_n,
   output logic [7:0] lane_rst_n,
   output logic       bist_rst_n,
   output logic       bist_active,
@@ -119,6 +120,12 @@ module reset_ctrl (
     .clk       (clk),
     .rst_in_n  (core_request_n),
     .rst_out_n (counters_rst_n)
+  );
+
+  reset_stage u_work_stage (
+    .clk       (clk),
+    .rst_in_n  (core_request_n),
+    .rst_out_n (work_rst_n)
   );
 
   // Pipeline the lane resets column by column

@@ -57,6 +57,7 @@ module tbr (
   logic                        fanout_rst_n;
   logic                        retire_rst_n;
   logic                        counters_rst_n;
+  logic                        work_rst_n;
   logic [7:0]                  lane_rst_n;
   logic                        bist_rst_n;
   logic                        bist_active;
@@ -98,6 +99,7 @@ module tbr (
   logic [9:0]                  work_scissor_y0;
   logic [9:0]                  work_scissor_y1;
   logic [15:0]                 work_timeout;
+  logic                        committed;
   logic                        skip_request;
   logic                        clear_request;
   logic [4:0]                  status_clear;
@@ -159,6 +161,7 @@ module tbr (
     .fanout_rst_n     (fanout_rst_n),
     .retire_rst_n     (retire_rst_n),
     .counters_rst_n   (counters_rst_n),
+    .work_rst_n       (work_rst_n),
     .lane_rst_n       (lane_rst_n),
     .bist_rst_n       (bist_rst_n),
     .bist_active      (bist_active),
@@ -478,6 +481,8 @@ module tbr (
   axi_regs u_axi (
     .axi_clk         (axi_clk),
     .rst_n           (axi_rst_n),
+    .clk             (clk),
+    .work_rst_n      (work_rst_n),
     .s_axi_awvalid   (s_axi_awvalid),
     .s_axi_awready   (s_axi_awready),
     .s_axi_awaddr    (s_axi_awaddr),
@@ -503,6 +508,7 @@ module tbr (
     .work_scissor_y0 (work_scissor_y0),
     .work_scissor_y1 (work_scissor_y1),
     .work_timeout    (work_timeout),
+    .committed       (committed),
     .skip_request    (skip_request),
     .clear_request   (clear_request),
     .status_clear    (status_clear),
