@@ -69,6 +69,7 @@ module tbr (
   logic [255:0]                fifo_data;
   logic [3:0]                  fifo_pop;
   logic [3:0]                  head_valid;
+  logic [3:0]                  merge_head_valid;
   logic [3:0][255:0]           head_data;
   logic [3:0]                  next_valid;
   logic [3:0][15:0]            next_seq;
@@ -275,11 +276,17 @@ module tbr (
     .bist_mismatch      (bist_mismatch[15:12])
   );
 
+  // Hide the heads from the merge until the first commit
+  // The merge then rests in resync with no head, so it takes, discards and
+  // skips nothing, and its resync timeout starts at the commit. COMMITTED
+  // falls only in the core reset, which clears the merge at the same edge.
+  assign merge_head_valid = head_valid & {4{committed}};
+
   seq_merge u_merge (
     .clk           (clk),
     .rst_n         (merge_rst_n),
     .test_mode     (test_mode),
-    .head_valid    (head_valid),
+    .head_valid    (merge_head_valid),
     .head_data     (head_data),
     .next_valid    (next_valid),
     .next_seq      (next_seq),
