@@ -114,6 +114,7 @@ module tbr_reset_x_tb;
   int         reads_done = 0;
   int         writes_done = 0;
   int         read_index = 0;
+  int         writes_issued = 0;
 
   always @(posedge clk) begin
     if (axi_edge && cycle > RESET_CYCLES + 8) begin
@@ -130,11 +131,14 @@ module tbr_reset_x_tb;
       if (s_axi_wvalid && s_axi_wready) begin
         s_axi_wvalid <= 1'b0;
       end
+      // Commit the working set first, so that the merge starts and results
+      // reach rast_data, then write TIMEOUT's shadow
       if (!s_axi_awvalid && !s_axi_wvalid && cycle % 64 == 32) begin
         s_axi_awvalid <= 1'b1;
-        s_axi_awaddr <= 8'h10;
+        s_axi_awaddr <= writes_issued == 0 ? 8'h14 : 8'h10;
         s_axi_wvalid <= 1'b1;
-        s_axi_wdata <= 32'(16 + cycle % 64);
+        s_axi_wdata <= writes_issued == 0 ? 32'd1 : 32'(16 + cycle % 64);
+        writes_issued <= writes_issued + 1;
       end
       if (s_axi_rvalid) begin
         reads_done <= reads_done + 1;
@@ -239,8 +243,8 @@ module tbr_reset_x_tb;
     repeat (RUN_CYCLES - 100) @(posedge clk);
     $display("reset_x: cycle %0d, %0d flits sent, %0d results, %0d reads, %0d writes, %0d errors",
              cycle, flits_sent, results_seen, reads_done, writes_done, errors);
-    if (reads_done == 0 || writes_done == 0 || flits_sent == 0) begin
-      $display("reset_x: ERROR no AXI transfer or flit completed");
+    if (reads_done == 0 || writes_done == 0 || flits_sent == 0 || results_seen == 0) begin
+      $display("reset_x: ERROR no AXI transfer, flit or result completed");
       errors++;
     end
     if (errors == 0) begin
