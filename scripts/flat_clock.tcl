@@ -108,10 +108,10 @@ for {set index 0} {$index < [llength $queue]} {incr index} {
 note [format "INFO clock network: %d pins, worst slew %.1f ps at %s" [dict size $visited] $worst_slew $worst_slew_pin]
 
 # Judge the tree slew against the SDC's clock-path limit
+# Every mode's SDC must set the limit, so a missing one fails the check.
 if {[llength $clock_path_limits] == 0} {
-  note "INFO $sdc_file sets no set_max_transition -clock_path, so the tree slew is not judged"
-} else {
-  figure clock_tree_slew_ps $worst_slew [tcl::mathfunc::min {*}$clock_path_limits]
+  give_up "$sdc_file sets no set_max_transition -clock_path"
 }
+figure clock_tree_slew_ps $worst_slew [tcl::mathfunc::min {*}$clock_path_limits]
 
 finish
