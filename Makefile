@@ -15,7 +15,8 @@ help:
 	@echo "make lane-place    cull_lane through placement"
 	@echo "make top-place     tbr through placement"
 	@echo "make scan-shift    scan shift simulation through all 40 chains of the final layouts"
-	@echo "make handoff       GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels"
+	@echo "make handoff       GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels, checked"
+	@echo "make handoff-power the workload activity and IR maps of a sign-off run, into the hand-off"
 	@echo "make signoff       both levels to GDS, signoff at both levels and the project's own checks"
 	@echo "make formal        SBY proofs of the credit accounting and the merge (not in CI)"
 
@@ -102,7 +103,7 @@ signoff: handoff
 	  echo "signoff: $$level"; \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_RUN_CORES) --record --out build/signoff/$$level || status=1; \
 	done; \
-	for target in scan-shift own-checks flat-ir ir-maps formal; do \
+	for target in scan-shift own-checks flat-ir ir-maps handoff-power formal; do \
 	  echo "signoff: make $$target"; \
 	  $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \

@@ -232,22 +232,52 @@ $(TOP_BUILD)/views/tbr.lef: $(TOP_BUILD)/6_final.odb flow/scripts/top_abstract.t
 # ---------------------------------------------------------------------------
 
 HANDOFF = build/handoff
-.PHONY: handoff
+HANDOFF_LANE ?= $(LANE_BUILD)
+HANDOFF_TOP ?= $(TOP_BUILD)
+HANDOFF_SIGNOFF ?= build/signoff
+.PHONY: handoff handoff-copy handoff-power
 
 handoff: $(LANE_BUILD)/6_final.gds $(LANE_BUILD)/views/cull_lane.lef $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/views/tbr.lef
+	$(MAKE) handoff-copy
+
+# Copy the views and check them against their own databases
+# This rule has no prerequisites, so that a finished build in another folder
+# can be handed off as it is (make handoff-copy HANDOFF_LANE=DIR HANDOFF_TOP=DIR).
+# Pointing LANE_BUILD there instead would rewrite its stage checksums.
+handoff-copy:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/cull_lane $(HANDOFF)/tbr
-	cp $(LANE_BUILD)/6_final.gds $(HANDOFF)/cull_lane/cull_lane.gds
-	cp $(LANE_BUILD)/views/cull_lane.lef $(LANE_BUILD)/views/cull_lane_*.lib $(HANDOFF)/cull_lane/
-	cp $(LANE_BUILD)/6_final.v $(HANDOFF)/cull_lane/cull_lane.v
-	cp $(LANE_BUILD)/6_final.spef $(HANDOFF)/cull_lane/cull_lane.spef
+	cp $(HANDOFF_LANE)/6_final.gds $(HANDOFF)/cull_lane/cull_lane.gds
+	cp $(HANDOFF_LANE)/views/cull_lane.lef $(HANDOFF_LANE)/views/cull_lane_*.lib $(HANDOFF)/cull_lane/
+	cp $(HANDOFF_LANE)/6_final.v $(HANDOFF)/cull_lane/cull_lane.v
+	cp $(HANDOFF_LANE)/6_final.spef $(HANDOFF)/cull_lane/cull_lane.spef
 	cp constraints/cull_lane_*.sdc $(HANDOFF)/cull_lane/
-	cp $(TOP_BUILD)/6_final.gds $(HANDOFF)/tbr/tbr.gds
-	cp $(TOP_BUILD)/views/tbr.lef $(TOP_BUILD)/views/tbr_*.lib $(HANDOFF)/tbr/
-	cp $(TOP_BUILD)/6_final.v $(HANDOFF)/tbr/tbr.v
-	cp $(TOP_BUILD)/6_final.spef $(HANDOFF)/tbr/tbr.spef
+	cp $(HANDOFF_TOP)/6_final.gds $(HANDOFF)/tbr/tbr.gds
+	cp $(HANDOFF_TOP)/views/tbr.lef $(HANDOFF_TOP)/views/tbr_*.lib $(HANDOFF)/tbr/
+	cp $(HANDOFF_TOP)/6_final.v $(HANDOFF)/tbr/tbr.v
+	cp $(HANDOFF_TOP)/6_final.spef $(HANDOFF)/tbr/tbr.spef
 	cp constraints/tbr_*.sdc $(HANDOFF)/tbr/
+	FLOW_HOME=$(FLOW_HOME) LANE_BUILD=$(HANDOFF_LANE) TOP_BUILD=$(HANDOFF_TOP) VIEW_HANDOFF=$(HANDOFF) \
+	  VIEW_WORK=build/views_check scripts/check_views.sh
+	FLOW_HOME=$(FLOW_HOME) LANE_BUILD=$(HANDOFF_LANE) VIEW_HANDOFF=$(HANDOFF) \
+	  VIEW_BAD_DIR=build/views_check/bad bash tests/cases/check_views_bad.sh
 	ls -l $(HANDOFF)/cull_lane $(HANDOFF)/tbr
+
+# Add the workload activity and the IR maps
+# Both come from sign-off, which runs after the views are handed off, so
+# make signoff calls this rule once the maps are drawn.
+handoff-power:
+	for level in cull_lane tbr; do \
+	  test -f $(HANDOFF_SIGNOFF)/$$level/activity/activity.tcl \
+	    || { echo "handoff: no workload activity in $(HANDOFF_SIGNOFF)/$$level: run make signoff"; exit 1; }; \
+	  mkdir -p $(HANDOFF)/$$level/power; \
+	  cp $(HANDOFF_SIGNOFF)/$$level/activity/activity.tcl $(HANDOFF)/$$level/power/$${level}_activity.tcl || exit 1; \
+	done
+	cp $(HANDOFF_LANE)/reports/ir_VDD.png $(HANDOFF_LANE)/reports/ir_VSS.png $(HANDOFF_LANE)/reports/power_density.png \
+	  $(HANDOFF)/cull_lane/power/
+	cp $(HANDOFF_TOP)/reports/ir_VDD.png $(HANDOFF_TOP)/reports/ir_VSS.png $(HANDOFF_TOP)/reports/power_density.png \
+	  $(HANDOFF)/tbr/power/
+	ls -l $(HANDOFF)/cull_lane/power $(HANDOFF)/tbr/power
 
 # Commit the bump sources that sign-off reads
 # The grid stage writes the M9 points under each bump; sign-off reads a
