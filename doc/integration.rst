@@ -1,101 +1,213 @@
-Integration notes
+Integration guide
 =================
 
-``tbr`` is placed on each compute die as one hard block of 510.25 x 319.14 um.
-It receives the setup broadcast of all four dies on the multicast bus at its
-west edge, and sends coverage results to the die's rasterizer at its east
-edge. Inside it are eight copies of the hardened lane ``cull_lane`` and
-sixteen SRAM macros, which you do not handle separately. The ports, the
-formats, the registers and the outcome of each request are given in
-*Interface*, and the plan behind them in *Specification*.
+``tbr`` is placed on each compute die as one hard block. It receives the
+setup broadcast of all four dies on the multicast bus at its west edge and
+sends coverage results to the die's rasterizer at its east edge. Inside it
+are eight copies of the hardened lane ``cull_lane`` and sixteen SRAM macros.
+You place and time ``tbr`` as a block. You need the ``cull_lane`` views only
+for a flat timing or IR run across the hierarchy. The ports, formats and
+registers are given in *Interface*, and the plan behind them in
+*Specification*.
 
-Views
------
+Figures in this guide come from the first complete run (commit ``f933c62``,
+``runs/first_signoff.rst``) where a table says so. That run used an older
+outline, and the next build changes the outline and the top's clock tree, so
+its figures show the form of each view and not its closing values. The column
+*run* is filled in from the closing run and reads *pending* until then.
 
-The Makefile builds the hand-off views of both levels from a clean checkout.
-You need the ``tbr`` views to place and time the block. The ``cull_lane``
-views are needed only for a flat timing or IR run across the hierarchy.
+Hand-off views
+--------------
+
+``make handoff`` builds both levels to GDS, writes their views and copies them
+to ``build/handoff/tbr`` and ``build/handoff/cull_lane``. It then checks every
+view against the level's own final database (see `Checking the views`_).
+Once the IR maps are drawn, ``make signoff`` runs ``make handoff-power``,
+which adds the workload activity and the maps of its sign-off run to each
+level's ``power`` folder.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
      - ``tbr``
      - ``cull_lane``
    * - GDS
-     - yes, with the lanes merged in
-     - yes
+     - ``tbr.gds``, lanes merged in, SRAMs empty
+     - ``cull_lane.gds``
    * - LEF abstract
-     - yes
-     - yes
-   * - Liberty timing model, SS and FF
-     - yes
-     - yes
+     - ``tbr.lef``
+     - ``cull_lane.lef``
+   * - Liberty timing model, one corner each
+     - ``tbr_ss.lib``, ``tbr_tt.lib``, ``tbr_ff.lib``
+     - ``cull_lane_ss.lib``, ``cull_lane_tt.lib``, ``cull_lane_ff.lib``
    * - netlist
-     - yes
-     - yes
+     - ``tbr.v``
+     - ``cull_lane.v``
    * - SPEF
-     - yes
-     - yes
+     - ``tbr.spef``
+     - ``cull_lane.spef``
    * - SDC, by mode
-     - ``func``, ``shift``, ``mbist``
-     - ``func``, ``shift``
+     - ``tbr_func.sdc``, ``tbr_shift.sdc``, ``tbr_mbist.sdc``
+     - ``cull_lane_func.sdc``, ``cull_lane_shift.sdc``
+   * - workload activity
+     - ``power/tbr_activity.tcl``
+     - ``power/cull_lane_activity.tcl``
+   * - IR and power-density maps
+     - ``power/ir_VDD.png``, ``power/ir_VSS.png``, ``power/power_density.png``
+     - the same names
 
-Each Liberty model holds one corner. The SRAM Liberty is typical only, so a
-figure on a path through an SRAM is an estimate. The SRAM macro of the PDK
-has a LEF and no layout, so each SRAM is an empty cell in the GDS of
-``tbr``. With the views come the power-virus activity and the IR maps before
-and after each change of the power grid, with the worst drop on each rail. A
-view taken from a database that has not passed sign-off at both levels is
-marked so in the README.
+Each level has one SPEF. The flow extracts with the platform's
+``rcx_patterns.rules``, which holds a single RC model, so there is one
+extraction corner and its SPEF serves the SS, TT and FF views alike.
+``signoff`` extracts the same model for each of its corners.
 
-Pins and sides
---------------
+The activity file is the one that ``signoff``'s power check annotated. It
+gives each net's toggle rate and duty from the ``+test=workload`` run on the
+final netlist at the signed-off period, which keeps all eight lanes busy in
+each cycle. The SRAM macro of the PDK has a LEF and no layout, so each SRAM
+is an empty cell in the GDS of ``tbr``. A view taken from a database that has
+not passed sign-off at both levels is marked so in the README.
+
+Outline
+-------
+
+The planned outlines are the ``die_area_um2`` goals of
+``signoff/cull_lane.limits.toml`` and ``signoff/tbr.limits.toml``. The lane is
+sized at 60% utilization from its routed cell area, and the top from that lane
+(a 30 um head column, four lane columns, three 6 um channels and two lane rows
+around the spine at 1:1.6).
 
 .. list-table::
    :header-rows: 1
 
-   * - interface
-     - ports
-     - edge
-   * - multicast bus
-     - ``mc_valid``, ``mc_source[1:0]``, ``mc_data[255:0]``
-     - west
-   * - credits
-     - ``mc_credit[3:0]``, ``mc_ready``
-     - west
-   * - rasterizer
-     - ``rast_valid``, ``rast_data[255:0]``, ``rast_ready``
-     - east
-   * - clock and resets
-     - ``clk``, ``rst_n``, ``s_axi_aresetn``, ``axi_phase``
-     - southwest corner
-   * - AXI4-Lite
-     - ``s_axi_*`` (32-bit data, 8-bit address)
-     - south, by the southwest corner
-   * - test
-     - ``test_mode``, ``scan_en``, ``scan_in[39:0]``, ``scan_out[39:0]``,
-       ``mbist_en``, ``mbist_done``, ``mbist_fail``
-     - south, by the southwest corner
+   * - level
+     - planned outline
+     - first complete run (``f933c62``)
+     - run
+   * - ``cull_lane``
+     - at most 8,100 um2, about 105 x 76 um
+     - 115.56 x 83.16 um (9,610 um2)
+     - pending
+   * - ``tbr``
+     - at most 141,000 um2, about 474 x 296 um
+     - 510.246 x 319.14 um (162,840 um2)
+     - pending
 
-The LEF gives the layer and position of each pin. The port budgets, the
-driver and the load that the block was signed off with are in *Constraints*,
-and you must meet them outside the block. Outputs are driven from registers,
-and inputs are sampled by registers, apart from the clock, the resets, the
-test inputs and the ready inputs. ``rast_ready``, ``s_axi_bready`` and
-``s_axi_rready`` drive the enables of the output registers that they qualify
-directly.
+Both abstracts have their origin at the lower left corner of the die.
 
-The block routes signals on M1 to M7 and uses M8 and M9 for its power mesh,
-so you cannot route chip signals over it.
+Pins by side and layer
+----------------------
 
-Clocks and axi_phase
---------------------
+The LEF gives the exact shape of each pin. The tables give the sides, the
+layers and the order along each edge.
 
-``clk`` comes from the die clock spine at the southwest corner, at 888.9 ps in
-``func`` and ``mbist`` and at 10 ns in ``shift``. The insertion delay inside
-the block is set to match the rasterizer, and its limit and the skew limit
-are given in *Specification* (Clock tree).
+.. list-table:: ``tbr``
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports, in order along the edge
+     - pins in the first complete run
+     - run
+   * - west
+     - M4
+     - ``mc_source``, ``mc_valid``, ``mc_ready``, ``mc_data``,
+       ``mc_credit`` (y = 153 to 178 um, at the spine)
+     - 264
+     - pending
+   * - east
+     - M4
+     - ``rast_data``, ``rast_valid``, ``rast_ready`` (y = 141 to 165 um, at
+       the spine)
+     - 258
+     - pending
+   * - south, by the southwest corner
+     - M5
+     - ``clk``, ``rst_n``, ``s_axi_*`` with ``s_axi_aresetn``,
+       ``axi_phase``, then the test ports (x = 1 to 28 um)
+     - 193
+     - pending
+   * - supply
+     - M1, M2, M6, M8, M9
+     - ``VDD``, ``VSS``
+     - 2
+     - pending
+
+.. list-table:: ``cull_lane``
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports, in order along the edge
+     - pins in the first complete run
+     - run
+   * - south (spine-facing)
+     - M5
+     - ``tri_valid``, ``tri_ready``, ``tri_data``, ``rst_n``, ``clk``,
+       ``res_valid``, ``res_ready``, ``res_data``, ``test_mode``,
+       ``scan_en``, ``scan_in``, ``scan_out``
+     - 403
+     - pending
+   * - supply
+     - M6
+     - ``VDD``, ``VSS``, straps across the whole lane
+     - 2
+     - pending
+
+North lanes are placed R0 and south lanes MX, so every lane's pins face the
+spine. The top routes signals on M1 to M7 and uses M8 and M9 for its power
+mesh, and its abstract obstructs M1 to M9, so you cannot route chip signals
+over it. A lane routes on M1 to M6.
+
+Clocks
+------
+
+``clk`` enters at the south edge by the southwest corner, at 888.9 ps in
+``func`` and ``mbist`` and at 10 ns in ``shift``. Inside the top a trunk
+carries it to one tap per lane column. The targets are flat from the ``clk``
+port: at most 330 ps to the lane pins, at most 220 ps from a lane pin to its
+flops, at most 600 ps to any flop and at most 100 ps of skew.
+
+Each Liberty model gives the insertion delay behind its clock pin as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, the earliest and the
+latest register over the level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pin
+     - corner
+     - latency, rising edge, first complete run
+     - run
+   * - ``tbr`` ``clk``
+     - SS
+     - 505.7 to 1,316.4 ps
+     - pending
+   * - ``tbr`` ``clk``
+     - TT
+     - 374.7 to 1,206.0 ps
+     - pending
+   * - ``tbr`` ``clk``
+     - FF
+     - 298.8 to 1,142.7 ps
+     - pending
+   * - ``cull_lane`` ``clk``
+     - SS
+     - 118.0 to 138.1 ps
+     - pending
+   * - ``cull_lane`` ``clk``
+     - TT
+     - 89.5 to 106.2 ps
+     - pending
+   * - ``cull_lane`` ``clk``
+     - FF
+     - 73.5 to 88.8 ps
+     - pending
+
+The top's spread in that run is the clock-tree miss recorded in
+``signoff/pending`` (998.4 ps flat to the latest flop at SS, 430.3 ps of
+skew), which the next build's tree is to remove.
 
 ``axi_clk`` is made inside the block by gating ``clk``, and it must rise on
 the same ``clk`` edges as the clock of the AXI master. You drive ``axi_phase``
@@ -129,177 +241,365 @@ others.
 
 The block never resets the divider, so ``axi_clk`` keeps its phase through
 any reset of this block. Because ``axi_phase`` and the master's clock come
-from one divider, they cannot drift apart. A divider inside the block,
-restarted by its reset, could come back on the other parity and put the AXI
-timing half a period out while static timing still passed. Paths between the
-master and the block are timed against ``axi_clk``.
+from one divider, they cannot drift apart.
 
-Resets and bring-up
--------------------
+Resets
+------
 
-``rst_n`` resets the core domain, the working set included, and
-``s_axi_aresetn`` the AXI slave and the shadow registers. Both are
-asynchronous at the pins and are synchronized inside. Every flop has a
-synchronous reset, so ``clk`` must run while a reset is held.
+Both reset pins of ``tbr`` are asynchronous and pass a two-flop synchronizer
+inside. Every flop has a synchronous reset, so ``clk`` must run while a reset
+is held. The working set is in the core domain, so the core reset clears it
+and only a ``COMMIT`` loads it again. An AXI reset leaves it in force.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - reset
+     - minimum length
+     - clears
+   * - ``tbr``
+     - ``rst_n`` low
+     - 8 ``clk`` cycles
+     - the core domain: receiver, FIFOs, merge, filter, lanes, retire,
+       counters, status and the working set (``STATUS.COMMITTED`` reads 0)
+   * - ``tbr``
+     - ``s_axi_aresetn`` low
+     - 8 ``clk`` cycles
+     - the AXI slave and the shadow registers
+   * - ``tbr``
+     - ``mbist_en`` high
+     - the BIST run
+     - as ``rst_n``, apart from the BIST controller and the SRAM wrappers
+   * - ``cull_lane``
+     - ``rst_n`` low
+     - 6 ``clk`` cycles
+     - the whole lane
+
+The core reset takes effect within 3 ``clk`` cycles of ``rst_n`` falling,
+and the lane resets follow by one to four more cycles, column by column from
+west to east. The lane's ``rst_n`` is synchronous and is driven by the top's
+reset register under each column, which holds every lane in reset for at least
+six cycles. If you use the lane outside ``tbr``, drive ``rst_n`` from a
+register on ``clk`` and keep it low as long.
 
 Bring the block up in this order:
 
 #. Start ``clk`` and the divider, with ``axi_phase`` following the rule
    above.
 #. Hold ``rst_n`` and ``s_axi_aresetn`` low for at least 8 ``clk`` cycles.
-#. Release both resets. The AXI slave shows ``ready`` low until its reset has
-   ended, and ``mc_ready`` rises 32 cycles after the core reset has ended.
-   Each sender loads 64 credits when it sees it rise. Records are received
-   into the FIFOs, but the merge takes nothing yet.
+#. Release both resets. ``mc_ready`` rises 32 cycles after the core reset has
+   ended, and each sender loads 64 credits when it sees it rise.
 #. Write ``DIE``, ``SCISSOR_X``, ``SCISSOR_Y`` and ``TIMEOUT``, then write 1
-   to ``COMMIT``. ``STATUS.COMMITTED`` reads 1, and the ``WORK_*`` registers
-   show the set in force.
+   to ``COMMIT``. ``STATUS.COMMITTED`` reads 1.
 #. ``STATUS.SYNCED`` reads 1 once the merge has found its first expected
    number.
 
-No triangle is filtered before the first ``COMMIT`` after a core reset, so
-the block never culls with a working set that software did not commit.
+No triangle is filtered before the first ``COMMIT`` after a core reset. The
+shadow registers keep their values through a core reset, so after one a
+write of 1 to ``COMMIT`` restarts the merge with the same set. What the ports
+show during each reset is given in *Interface* (Resets).
 
-Each reset can also be used alone. A core reset in mid-traffic loses the
-records in the block and the working set. ``mc_ready`` falls, and the other
-dies see only a gap in the sequence. AXI accesses complete normally, and the
-shadow registers keep their values, so a write of 1 to ``COMMIT`` after the
-reset restarts the merge with the same set. The merge then resynchronizes to
-the oldest record it holds. An AXI reset returns the shadow registers to
-their reset values while traffic goes on with the committed working set.
-Write the shadows again before the next ``COMMIT``. An AXI transfer under way
-when ``s_axi_aresetn`` falls is abandoned, and the master must be reset with
-it.
+Bumps and supply
+----------------
 
-Configuration and commit
-------------------------
-
-Writes to ``DIE``, ``SCISSOR_X``, ``SCISSOR_Y`` and ``TIMEOUT`` go to shadow
-registers and change nothing that the core uses. A write of 1 to ``COMMIT``
-copies all of them into the working set at one ``clk`` edge, the first after
-the ``axi_clk`` edge at which the write takes effect. The tile
-filter reads the working set once per triangle, so a commit in mid-traffic
-applies from one triangle on, with no triangle clipped by a half-written
-rectangle. The ``WORK_*`` registers show the set in force.
-
-``TIMEOUT`` (256 cycles after reset) limits how long the merge waits after a
-core reset before it starts from the heads present. In running state it only
-sets ``STATUS.STALL``. A value of 0 disables both uses, and the merge then
-waits after a reset until all four sources have sent a record. Do not use 0
-if a source die can be absent.
-
-Counters and status
--------------------
-
-The counters are 32 bits, count at the full core rate, wrap, and are cleared
-by the core reset, by a BIST run or by ``COMMAND.CLEAR_COUNTERS``. When the
-block is idle and the counters were last cleared while it was idle, they
-balance as follows, modulo 2^32.
-
-.. code-block:: text
-
-   CNT_RECEIVED   = CNT_MERGED + CNT_STALE
-   CNT_MERGED     = CNT_CULLED + CNT_DISPATCHED
-   CNT_DISPATCHED = CNT_RETIRED
+The block has one power domain with the nets VDD and VSS, fed by bumps on M9
+over its whole area. The grid stage of the top (``flow/scripts/top_pdn.tcl``
+with ``flow/scripts/top_bumps.tcl``) places the bumps and writes the points
+that feed them, and the chip's bump map must match it.
 
 .. list-table::
    :header-rows: 1
 
-   * - status bit
-     - what it tells you
-   * - ``SKIPPED``
-     - A sequence number was given up. Its triangle was lost before this
-       block, or software skipped it.
-   * - ``STALE``
-     - A record behind the expected number was discarded and credited. A
-       source repeated a number, or sent one older than a skip or resync
-       point.
-   * - ``STALL``
-     - A head was present but none matched for ``TIMEOUT`` cycles. A source
-       is held up by back-pressure elsewhere, or is silent.
-   * - ``DROPPED``
-     - Flits arrived while ``mc_ready`` was low. This is expected just after
-       a core reset.
-   * - ``OVERFLOW``
-     - A flit arrived for a full FIFO. A sender broke the credit protocol.
-   * - ``SYNCED``
-     - The merge has left resync (read only).
+   * - item
+     - VDD
+     - VSS
+   * - pitch, in x and y
+     - 50 um
+     - 50 um
+   * - first bump centre
+     - (12.5, 12.5) um
+     - (37.5, 37.5) um
+   * - pad
+     - 16 um square
+     - 16 um square
+   * - M9 straps under each pad
+     - three of 1.6 um, at -6, 0 and +6 um in x
+     - the same
+   * - bumps and source points, first complete run
+     - 70 bumps, 630 points
+     - 60 bumps, 540 points
 
-The other bits stay set until you write 1 to them.
+Below M9 the top has an M8 mesh, M7 straps over the whole block, M5 and M6
+straps in the spine, and M1 and M2 followpins. The M7 straps cross each lane's
+M6 supply pins and are joined to them there, which is the only supply hookup
+of a lane. Each SRAM's M4 stripes are crossed by M5 straps in a macro grid.
 
-The merge does not skip on a timeout by itself. If ``STALL`` stays set and
-you know that the expected number will not arrive, from a source die that
-has stopped for example, write ``COMMAND.SKIP``. The merge then moves to the
-oldest head present, counts the skip and sets ``SKIPPED``.
+IR drop
+-------
+
+Each level takes a share of the static drop, judged per rail at the workload
+power with its own supply pins ideal. The flat figure runs from the bumps to
+every cell at 1.25 times that power. *IR sign-off* gives the method, the
+reasons for the split and the maps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - first complete run
+     - run
+   * - ``tbr``
+     - 2.0% at workload power
+     - VDD 5.58%, VSS 5.07% (miss)
+     - pending
+   * - ``cull_lane``
+     - 0.4% at workload power
+     - 0.167%
+     - pending
+   * - flat
+     - 3% at 1.25 times workload power
+     - VDD 6.935%, VSS 6.380% at 213.4 mW (miss)
+     - pending
+
+The drop of a lane adds to that of the top at the lane's pins. If your chip
+grid adds drop above the bumps, it comes on top of these figures.
+
+Scan
+----
+
+Scan shift runs at 10 ns with ``test_mode`` and ``scan_en`` high and
+``mbist_en`` low. With ``test_mode`` high the AXI clock gate passes ``clk``,
+so the AXI domain shifts with the rest. ASAP7's scan flop has only an
+inverted output, so a chain with an odd number of flops inverts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` and ``scan_out`` bits of ``tbr``
+     - chain
+     - length and polarity, first complete run
+     - run
+   * - 0 to 6
+     - the top's own flops
+     - 1,151 flops each, inverted
+     - pending
+   * - 7
+     - the top's own flops
+     - 1,149 flops, inverted
+     - pending
+   * - 8 + 4k to 10 + 4k
+     - chains 0 to 2 of lane ``k`` (k = 0 to 7)
+     - 970 flops each, true
+     - pending
+   * - 11 + 4k
+     - chain 3 of lane ``k``
+     - 969 flops, inverted
+     - pending
+
+A lane's ``scan_in[3:0]`` and ``scan_out[3:0]`` carry its four chains. No
+chain crosses from the top into a lane, and the two stages of each
+synchronizer sit next to each other in their chain. The order is fixed by
+stitching and given by the final netlist. In the RTL, before stitching,
+``scan_out`` is low. ``make scan-shift`` shifts every chain of the final
+layouts.
 
 Memory BIST
 -----------
 
 To test the sixteen SRAMs, set ``mbist_en`` high with ``test_mode`` and
-``scan_en`` low and ``clk`` at 888.9 ps. The core domain is held in reset for
-the whole run, so ``mc_ready`` and ``rast_valid`` are low and the bus takes
-no flit. The AXI slave and the configuration are not affected. Wait for
-``mbist_done``, then read ``mbist_fail``. Both hold until ``mbist_en`` falls.
-After that the core domain leaves reset, and ``mc_ready`` rises as after a
-core reset. Keep ``mbist_en`` low in ``func`` and ``shift``.
+``scan_en`` low and ``clk`` at 888.9 ps. The controller runs March C- on all
+macros in parallel, and the core domain is held in reset, so ``mc_ready`` and
+``rast_valid`` stay low. The AXI slave and the configuration are not
+affected. ``mbist_done`` rises when the test ends, 396 cycles after
+``mbist_en`` in the RTL bench (``+test=mbist``), and ``mbist_fail`` is high
+from the first miscompare. Both hold until ``mbist_en`` falls, and the core
+domain then leaves reset as after a core reset. Keep ``mbist_en`` low in
+``func`` and ``shift``.
 
-Scan
-----
+Port timing
+-----------
 
-Scan shift runs at 100 MHz with ``test_mode`` and ``scan_en`` high. With
-``test_mode`` high the AXI clock gate passes ``clk``, so the AXI domain
-shifts with the rest.
+Every budget counts from the mean clock arrival at the block's registers. An
+input budget is the time you may take outside before the pin, and an output
+budget the time left to you after it. Every minimum delay is 0, and the block
+was signed off with a ``BUFx4`` driving each input and 4 fF on each output.
+*Constraints* derives each budget.
 
-.. list-table::
+The model figures are the worst over the port group in each Liberty view,
+relative to the clock pin: setup at SS, hold at FF, and clock to output at
+the pin's own load, for the latest pin at SS and the earliest pin at FF. A
+negative setup means that the port's registers are clocked that much later
+than the pin.
+
+.. list-table:: ``tbr``, ``func`` and ``mbist``
    :header-rows: 1
 
-   * - bits of ``scan_in`` and ``scan_out``
-     - chains
-   * - 0 to 7
-     - the top's own flops
-   * - 8 + 4k to 11 + 4k
-     - the four chains of lane ``k`` (k = 0 to 7)
-
-No chain crosses from the top into a lane. The two stages of each
-synchronizer sit next to each other in their chain. The chain order and
-lengths are fixed by stitching and are given by the final netlist. In the
-RTL, before stitching, ``scan_out`` is low.
-
-Power and IR drop
------------------
-
-The block has a single power domain with the nets VDD and VSS. It is fed by bumps on M9 over its
-whole area, VDD and VSS each on a 50 um pitch, with the VSS array offset by
-25 um in x and y from the VDD array. The top's power-grid stage writes the
-bump positions, and the chip's bump map must match them.
-
-The figures below come from the full sign-off run of each level. ``signoff``
-computes power on the final netlist with extracted parasitics, at the
-typical corner and the signed-off period, from the activity of the ``+test=workload`` run, which
-keeps all eight lanes busy in each cycle. Each SRAM is counted at 1 mW. The
-runs and their figures are recorded in ``runs/``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - limit
-     - source
-   * - block power (``power_mw``)
+   * - ports
+     - clock
+     - budget
+     - model, first complete run
+     - run
+   * - ``mc_valid``, ``mc_source``, ``mc_data``
+     - ``clk``
+     - input 480 ps
+     - setup -259.6 ps, hold 267.4 ps
+     - pending
+   * - ``mc_credit``, ``mc_ready``
+     - ``clk``
+     - output 480 ps
+     - 688.9 ps (SS), 391.2 ps (FF)
+     - pending
+   * - ``rast_ready``
+     - ``clk``
+     - input 320 ps
+     - setup -89.7 ps, hold 428.7 ps
+     - pending
+   * - ``rast_valid``, ``rast_data``
+     - ``clk``
+     - output 320 ps
+     - 939.8 ps (SS), 548.8 ps (FF)
+     - pending
+   * - ``s_axi_*``
+     - ``axi_clk``
+     - input and output 800 ps
+     - no arc
+     - pending
+   * - ``axi_phase``
+     - ``clk``
+     - input 600 ps
+     - setup -328.7 ps, hold 251.5 ps
+     - pending
+   * - ``test_mode``, ``scan_en``, ``mbist_en``, ``scan_in``
+     - ``clk``
+     - input 100 ps
+     - setup 94.0 ps, hold 502.7 ps
+     - pending
+   * - ``scan_out``
+     - ``clk``
+     - output 100 ps
+     - 1,475.3 ps (SS), 613.0 ps (FF)
+     - pending
+   * - ``mbist_done``, ``mbist_fail``
+     - ``clk``
+     - output 440 ps
+     - 1,161.2 ps (SS), 814.7 ps (FF)
+     - pending
+   * - ``rst_n``
      - none
-     - ``signoff`` power run of ``tbr``
-   * - SRAM power (``macro_power_mw``)
-     - 16 mW
-     - ``signoff`` power run of ``tbr``
-   * - static drop of the top, per rail
-     - 2.0% at workload power
-     - ``signoff`` ir of ``tbr``
-   * - static drop of a lane, per rail
-     - 0.4% at workload power
-     - ``signoff`` ir of ``cull_lane``
-   * - flat static drop, per rail
-     - 3% at 1.25 times workload power
-     - the project's flat IR script
+     - at most 888.9 ps to the synchronizer
+     - setup -486.9 ps, no hold
+     - pending
+   * - ``s_axi_aresetn``
+     - none
+     - at most 888.9 ps to the synchronizer
+     - no arc
+     - pending
 
-The drop of a lane adds to the drop of the top at the lane's pins. If your
-chip grid adds drop above the bumps, it comes on top of these figures.
+In ``shift`` every port but the clock and the resets has 4,000 ps outside.
+The AXI ports have no arcs in the ``tbr`` model, because ``axi_clk`` is made
+inside the block and has no pin of its own. Time them with ``tbr_func.sdc``,
+whose 800 ps budgets count from the mean ``axi_clk`` arrival, or flat.
+
+.. list-table:: ``cull_lane``, ``func``
+   :header-rows: 1
+
+   * - ports
+     - budget
+     - model, first complete run
+     - run
+   * - ``tri_valid``, ``tri_data``
+     - input 400 ps
+     - setup 262.9 ps, hold 55.7 ps
+     - pending
+   * - ``tri_ready``
+     - output 550 ps
+     - 278.6 ps (SS), 155.2 ps (FF)
+     - pending
+   * - ``res_valid``, ``res_data``
+     - output 600 ps
+     - 289.3 ps (SS), 138.0 ps (FF)
+     - pending
+   * - ``res_ready``
+     - input 400 ps
+     - setup 242.7 ps, hold 53.5 ps
+     - pending
+   * - ``rst_n``
+     - input 400 ps
+     - setup 178.1 ps, hold 39.7 ps
+     - pending
+   * - ``test_mode``, ``scan_en``, ``scan_in``
+     - input 440 ps
+     - setup 116.5 ps, hold 55.0 ps
+     - pending
+   * - ``scan_out``
+     - output 440 ps
+     - 281.0 ps (SS), 154.8 ps (FF)
+     - pending
+
+Every lane port has 5,000 ps outside in ``shift``.
+
+Using the abstracts
+-------------------
+
+Read each Liberty file alone for its corner, with the LEF, and time the
+block with your chip SDC. The models were written in one OpenROAD session per
+corner from an SDC without ``set_driving_cell``, so they leave the driver in
+front of each input to your timing, and each input is taken with an ideal
+slew. Setup and hold are scalars. Clock to output is a table over the load on
+the pin. The arcs carry no on-chip-variation derate, because
+``write_timing_model`` sets derates aside while it measures, so apply your
+own derates to the block as to any cell. The 10% derate that the top's SDC
+puts on the SRAMs, whose Liberty is typical only, is left out in the same
+way. Each clock-to-output arc holds the latest path to its pin, at FF too,
+so a hold check on the receiving side against it is optimistic by the spread
+between that pin's earliest and latest paths.
+
+For a flat run, read ``tbr.v`` and ``cull_lane.v``, link ``tbr``, read
+``tbr.spef``, and read ``cull_lane.spef`` once for each lane with
+``-path u_lane_0`` to ``-path u_lane_7``. Give the SRAMs the build's copy of
+the ``fakeregfile_64x64`` Liberty (``build/tbr/macro_lib``).
+
+Checking the views
+~~~~~~~~~~~~~~~~~~
+
+``make handoff`` runs ``scripts/check_views.sh``, which opens one OpenROAD
+session for each level and corner and compares the hand-off views with the
+level's final database and SPEF:
+
+* the LEF outline with the die, and each LEF pin with the database pin of
+  that name, by layer, edge and position within 5 nm, supply pins shape by
+  shape;
+* each setup and hold arc of the Liberty with OpenSTA's worst margin from
+  that input to the registers of its clock, each clock-to-output arc at the
+  pin's own load with OpenSTA's latest arrival, and the clock-tree arcs with
+  ``report_clock_latency``, all at the view's corner without derates, port
+  drivers, loads or port delays, as the views were written.
+
+A Liberty figure may differ by 1% or 0.5 ps, whichever is larger, which is
+``signoff``'s bar for a committed view against a rebuilt one. The check fails
+on any mismatch, a missing file, pin or arc, and any line of a view that it
+cannot parse. ``tests/cases/check_views_bad.sh`` then moves a lane pin to M4
+and another one track along, delays a setup arc by 50 ps, adds a line that no
+parser knows and removes a Liberty file, and each of these must fail the
+check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - figures compared per corner
+     - worst difference, first complete run
+     - run
+   * - ``tbr``
+     - 717 pins, 1,214 setup and hold, 358 clock to output, 4 latency
+     - 0.004 ps at SS, TT and FF
+     - pending
+   * - ``cull_lane``
+     - 405 pins, 1,048 setup and hold, 274 clock to output, 4 latency
+     - 0.005 ps at SS, 0.004 ps at TT, 0.002 ps at FF
+     - pending
+
+To check another build's views without rebuilding it, run
+``make handoff-copy HANDOFF_LANE=DIR HANDOFF_TOP=DIR``.
