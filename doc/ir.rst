@@ -1,0 +1,211 @@
+IR sign-off
+===========
+
+``tbr`` has one power domain with the nets VDD and VSS at 0.7 V. Both are fed
+from bumps on M9 over the whole block, and current reaches a lane cell
+through the top's grid, the lane's M6 supply pins and the lane's own grid.
+Static drop must be at most 3% on each rail, flat from the bumps to every
+cell pin, at 1.25 times the power-virus power. The power virus is the
+``+test=workload`` run, which keeps all eight lanes busy in every cycle.
+
+How the figure is computed
+--------------------------
+
+The flat figure comes from ``scripts/flat_ir.tcl`` (``make flat-ir``), which
+you run on the final databases of both levels after their sign-off runs. It
+works as follows:
+
+#. Every cell and supply shape of the lane is copied into the top at each
+   lane's place and orientation, and the lane instances are removed, so one
+   PDNSim solution runs from the bumps to every cell pin of both levels.
+   Left as macros, the lanes would be joined to the top through one
+   terminal node each, which shorts a lane's M6 straps together and reads
+   low.
+#. Each instance draws its total power from the power reports that
+   ``signoff`` wrote (``build/signoff/LEVEL/power/instances.tsv``), that is
+   Liberty power at the typical corner with the workload's activity and
+   extracted parasitics. Every lane copy draws the lane report's power, and
+   each SRAM draws the 1 mW that ``macro_mw`` sets under ``[power]`` in
+   ``signoff/tbr.limits.toml``. Every power is multiplied by 1.25.
+#. A voltage source sits at each M9 strap point under each bump.
+   ``flow/scripts/top_bumps.tcl`` writes these points to
+   ``build/tbr/power_sources.toml`` when the top's grid is built, and ``make
+   bump-sources`` commits a copy as ``signoff/tbr_power_sources.toml``, the
+   ``[power]`` sources that ``signoff`` reads. ``make floorplan-check`` fails
+   while the two differ. Each 16 um bump pad covers three 1.6 um M9 straps of
+   its net, and each strap is tapped at three points under the pad, so a bump
+   feeds up to nine points.
+#. Layer resistances are the platform's ``set_layer_rc`` values. M8 and M9
+   get the extraction rules' values (8.4e-3 and 8.9e-3), since the platform
+   gives those layers none.
+#. VDD and VSS are solved separately. The figure for each rail is the worst
+   drop over every cell pin, in percent of 0.7 V.
+
+Drop is linear in current, so 3% at 1.25 times the power is 2.4% at the
+workload's power, which is the power that ``signoff`` computes. Each level is
+judged by ``signoff``'s ir check at that power against its own share, with its
+own supply pins ideal. The top is fed at the same bump points (the
+``[power]`` sources in ``signoff/tbr.toml``), and the lane over its 15 VDD
+and 15 VSS pin shapes on M6. The limits are ``ir_drop_pct`` in
+``signoff/tbr.limits.toml`` and ``signoff/cull_lane.limits.toml``.
+
+The split between the levels
+----------------------------
+
+The same current flows through the top's grid and then through a lane's
+grid, so the two drops add at a lane cell, and the flat limit is split
+between the levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - path
+     - limit at workload power
+   * - ``tbr``
+     - bumps to lane pins and to the top's cell pins
+     - 2.0%
+   * - ``cull_lane``
+     - lane M6 pins to lane cells
+     - 0.4%
+   * - flat
+     - bumps to every cell pin
+     - 2.4% (3% at 1.25 times the power)
+
+A first split of 1.8% and 0.6% missed at the top. A lane drops about 0.2%
+from its own pins, while the top's grid at the lanes' power density drops
+about 1.7 to 2.1% (*Design review*, R8). The shares were moved to 2.0% and
+0.4% and locked. The lane's own M5 straps are at 2.7 um, half the platform's
+pitch, to keep it inside 0.4% (*Specification*, Power grid and IR drop).
+
+Maps
+----
+
+``scripts/ir_maps.py`` (``make ir-maps``) draws the maps from the tables
+that ``make flat-ir`` leaves in ``build/ir``. It writes them to
+``build/tbr/reports`` and ``build/cull_lane/reports``, and ``make
+handoff-power`` copies them into each level's ``power`` folder of the
+hand-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - map
+     - what it shows
+   * - ``tbr`` ``ir_VDD.png``, ``ir_VSS.png``
+     - the flat drop of each rail over the whole block, the worst cell pin in
+       each 2 um square, with a cross at the worst pin
+   * - ``cull_lane`` ``ir_VDD.png``, ``ir_VSS.png``
+     - the flat drop in the lane copy that holds the worst lane pin, in the
+       lane's own coordinates in 0.75 um squares, so it includes the top's
+       part
+   * - ``tbr`` ``power_density.png``
+     - the power at 1.25 times the workload, spread over each cell's box, in
+       W/mm2 per 5 um square
+   * - ``cull_lane`` ``power_density.png``
+     - the same for one lane, per 2 um square
+
+Each map's colour scale runs from zero to its own worst value, which is
+printed in its title, so compare maps by their titles before their colours.
+
+Grid changes
+------------
+
+Each row records one state of the power grid, from the first complete run
+on. When you change the grid, run ``make flat-ir ir-maps`` on the new
+layouts, copy the six maps to ``runs/`` with a suffix that names the change
+(``runs/ir_VDD_tbr_NAME.png`` and so on), and add a row. The maps before a
+change are those of the row above. The tracks taken are each signal layer's
+routing tracks that a supply shape blocks, weighted by the length it blocks
+and counted by ``scripts/grid_tracks.tcl``:
+
+.. code-block:: text
+
+   GRID_DB=build/tbr/6_final.odb openroad -no_init -exit scripts/grid_tracks.tcl
+
+.. list-table:: Flat drop per rail
+   :header-rows: 1
+
+   * - state
+     - grid
+     - VDD
+     - VSS
+     - where
+     - maps
+   * - first complete run (``f933c62``)
+     - top: followpins, M5 at 10.8 um and M6 at 4.32 um in the spine, M7 at
+       5.4 um, M8 at 10 um, three M9 straps under each bump, SRAMs crossed
+       by M5 only. Lane: followpins, M5 at 2.7 um, M6 at 5.4 um
+     - 6.935% (48.54 mV)
+     - 6.380% (44.66 mV)
+     - both at ``clkbuf_2_0_0_clock_root_sram`` (81.2, 136.1 um), the SRAM
+       group's clock buffers between the SRAM stacks in the west spine
+     - ``runs/ir_VDD_tbr_first.png``, ``runs/ir_VSS_tbr_first.png``,
+       ``runs/power_density_tbr_first.png``,
+       ``runs/ir_VDD_cull_lane_first.png``,
+       ``runs/ir_VSS_cull_lane_first.png``,
+       ``runs/power_density_cull_lane_first.png``
+
+.. list-table:: Drop of each level against its share
+   :header-rows: 1
+
+   * - state
+     - level
+     - VDD
+     - VSS
+     - where
+   * - first complete run (``f933c62``)
+     - ``tbr``
+     - 5.58% (39.1 mV)
+     - 5.07% (35.5 mV)
+     - ``clkbuf_2_0_0_clock_root_sram``, as flat
+   * - first complete run (``f933c62``)
+     - ``cull_lane``
+     - 0.154% (1.08 mV)
+     - 0.167% (1.17 mV)
+     - lane clock buffers ``clkbuf_4_6_0_clk`` (44.3, 53.2 um) and
+       ``clkbuf_4_2_0_clk`` (42.7, 16.2 um)
+   * - first complete run (``f933c62``)
+     - lane, flat
+     - 0.73% (5.10 mV) in ``u_lane_7``
+     - 0.50% (3.47 mV) in ``u_lane_5``
+     - VDD in the east third of the lane, VSS near the pin edge
+
+.. list-table:: Tracks taken from signal routing
+   :header-rows: 1
+
+   * - state
+     - level
+     - M1
+     - M2
+     - M3
+     - M5
+     - M6
+     - M7
+   * - first complete run (``f933c62``)
+     - ``tbr``
+     - 3.1%
+     - 13.0%
+     - 0.1%
+     - 2.6%
+     - 9.4%
+     - 23.7%
+   * - first complete run (``f933c62``)
+     - ``cull_lane``
+     - 6.4%
+     - 25.9%
+     - 0.6%
+     - 13.6%
+     - 13.6%
+     - not routed
+
+M4 carries no supply shape at either level, and M8 and M9 carry power only.
+The top's M1 and M2 figures count only its own rows, since the lanes are
+macros in its database.
+
+In the first complete run the flat analysis drew 213.4 mW, 1.25 times a
+workload power of 170.7 mW (the top's own cells, sixteen SRAMs at 1 mW and
+eight lanes at 15.7 mW). Its worst drop sat in the west spine between the SRAM stacks,
+where the top's densest logic lies between macros whose grid carries only
+M5, and where the spine's M5 and M6 straps stop at the macros
+(``runs/first_signoff.rst``).

@@ -117,7 +117,8 @@ Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, and
 | `make ci` | the test command: the bench with coverage and mutants at both levels, the lane and top flows through placement, the early constraint checks, the floorplan and scan check, the four-state reset simulation and the lane unit bench |
 | `make signoff` | both levels to GDS, the hand-off views, `signoff` at both levels, and the project's own checks (hours, outside CI) |
 | `make lane-final`, `make top-final` | each level to GDS |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in `build/handoff/`, each LEF and Liberty checked against its level's final database, then the check's bad cases |
+| `make handoff-power` | the workload activity and the IR maps of the last sign-off run, into the hand-off (run by `make signoff`) |
 | `make scan-shift` | the scan shift simulation through all 40 chains, and its broken-chain cases |
 | `make own-checks` | lane utilization, channels, SLVT share, flat insertion delay and skew, flat timing, and their bad cases |
 | `make flat-ir`, `make ir-maps` | the flat IR figure per rail at 1.25 times the workload power, and the IR and power maps |
@@ -135,5 +136,9 @@ Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, and
 - `doc/constraints.rst`: clocks, modes, port budgets and exceptions
 - `doc/protocol_models.rst`: the Murphi models of the credit loop and merge
 - `doc/design_review.rst`: the review findings and the test or run for each
-- `doc/integration.rst`: notes for chip integration
+- `doc/integration.rst`: the integration guide, with the hand-off views,
+  outline, pins, clocks, resets, bumps, scan, BIST and port timing of both
+  levels
+- `doc/ir.rst`: the IR sign-off, its split between the levels, the maps,
+  and a record of each power-grid change
 - `runs/`: the run table and records
