@@ -94,6 +94,7 @@ set groups {}
 set group_source {}
 set gated_sinks {}
 set gated_nets {}
+set gate_names {}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   set master [$inst getMaster]
@@ -101,6 +102,8 @@ foreach iterm [$clock_net getITerms] {
   set x [to_um $x]
   set y [to_um $y]
   set half [expr {$y >= $centerline ? "north" : "south"}]
+  set quarter [expr {$y >= $centerline ? ($y >= ($centerline + $spine_top) / 2 ? "north_outer" : "north_inner") \
+    : ($y < ($centerline + $spine_bottom) / 2 ? "south_outer" : "south_inner")}]
   if {[$master getName] eq "cull_lane"} {
     regexp {u_lane_([0-9])} [$inst getName] -> lane
     set group lane_$lane
@@ -111,6 +114,7 @@ foreach iterm [$clock_net getITerms] {
     dict set group_source $group 0
   } elseif {[string match ICG* [$master getName]]} {
     set group gate_[dict size $gated_sinks]
+    dict set gate_names $group [$inst getName]
     set column [column_of $x]
     dict set group_source $group [expr {$column eq "head" ? 0 : $column}]
     set gated_net [[$inst findITerm GCLK] getNet]
@@ -118,7 +122,7 @@ foreach iterm [$clock_net getITerms] {
     dict set gated_sinks $group [lmap load [$gated_net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
   } else {
     set column [column_of $x]
-    set group [expr {$column eq "head" ? "head_$half" : "column_${column}_$half"}]
+    set group [expr {$column eq "head" ? "head_$quarter" : "column_${column}_$half"}]
     dict set group_source $group [expr {$column eq "head" ? 0 : $column}]
   }
   dict lappend groups $group $iterm
@@ -191,17 +195,30 @@ set branch_net(west) [trunk_run clock_trunk_west $split_net $split_x $centerline
 set branch_net(east) [trunk_run clock_trunk_east_branch $split_net $split_x $centerline $east_x $centerline]
 
 # Add a tap at each lane column
+# The first column's tap sits just east of the SRAM stacks. On the stacks it
+# would stand in a strip that the FIFO logic fills, and the buffers around it
+# were legalized up to 65 um away in the second try.
 for {set column 0} {$column < 4} {incr column} {
   set branch [expr {$column < 2 ? "west" : "east"}]
   set branch_x [expr {$column < 2 ? $west_x : $east_x}]
-  set tap_x [clear_of_macros $column_x($column) $centerline]
+  set tap_x $column_x($column)
+  if {$tap_x < $sram_east + 4.0} {
+    set tap_x [expr {$sram_east + 4.0}]
+  }
   set tap_net($column) [trunk_run clock_tap_$column $branch_net($branch) $branch_x $centerline $tap_x $centerline]
+  set tap_location($column) [list $tap_x $centerline]
 }
 
 # Give every group a root buffer
-# A lane group's root stands 2 um from the lane pin, a flop group's at the
-# centroid of its sinks, an SRAM group's beside its macros' clock pins, and a
-# gate group's beside the gate. Padding buffers are later put between the
+# A lane group's root stands at its column's tap and drives the 70 um to the
+# lane pin, so that both lanes of a column see the same short tap net. In the
+# first try the lane roots stood by the lane pins on the shared tap net, and
+# lane 1 arrived 40 ps after the other lanes. Gate and SRAM group roots also
+# stand at the tap, spread along the centerline: placed beside their gates in
+# the full FIFO strips and head column, they and their padding were legalized
+# up to 65 um away and arrived 50 to 100 ps late. A flop group's root stands
+# at the centroid of its sinks, and the head column's flops form four groups
+# by height, because one group of 564 sinks arrived 44 ps late unpadded. Padding buffers are later put between the
 # tap and the root until the group arrives on time.
 proc add_group_root {group source_net x y members} {
   global driver_cell group_root
@@ -229,20 +246,16 @@ set cts_nets $gated_nets
 dict for {group members} $groups {
   set source [dict get $group_source $group]
   if {[regexp {^lane_([0-9])$} $group -> lane]} {
-    set x $lane_pin_x($lane)
-    set y [expr {$lane % 2 ? $spine_bottom + 2.0 : $spine_top - 2.0}]
+    lassign $tap_location($source) x y
+    set y [expr {$lane % 2 ? $y - 3.0 : $y + 3.0}]
     add_group_root $group $tap_net($source) $x $y $members
     continue
   }
-  if {[string match gate_* $group]} {
-    lassign [[[lindex $members 0] getInst] getLocation] x y
-    set x [expr {[to_um $x] - 2.0}]
-    set y [to_um $y]
+  if {[string match gate_* $group] || [string match sram_* $group]} {
+    lassign $tap_location($source) x y
+    set x [expr {$x + 1.5 * ([incr tap_roots($source)] % 8)}]
   } else {
     lassign [centroid $members] x y
-  }
-  if {[string match sram_* $group]} {
-    set x [clear_of_macros $x $y]
   }
   set net [add_group_root $group $tap_net($source) $x $y $members]
   if {![string match gate_* $group]} {
@@ -291,22 +304,20 @@ puts "Lane insertion delay at SS: $lane_latency ps"
 # Arrivals are measured on global routes of the clock nets, because the
 # first layout, balanced on an estimate, arrived 300 to 400 ps later once
 # routed.
-proc clock_nets {} {
-  set names {}
+# The nets are handed over as database objects, because set_nets_to_route
+# finds no net whose name holds an escaped bracket. The router is called
+# once: a second call in the same session stopped with GRT-0226. Padding
+# buffers stand on their group root, so their short nets are left unrouted.
+proc route_clock_nets {} {
+  set count 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] == "CLOCK"} {
-      lappend names [$net getName]
+      grt::add_net_to_route $net
+      incr count
     }
   }
-  return $names
-}
-
-proc route_clock_nets {} {
-  set names [clock_nets]
-  puts "Global route of [llength $names] clock nets"
-  set_nets_to_route $names
+  puts "Global route of $count clock nets"
   global_route -allow_congestion
-  estimate_parasitics -global_routing
 }
 
 # Measure a group's mean arrival at SS
@@ -358,7 +369,9 @@ proc unpad_group {group index} {
 }
 
 # Pad each group to its target arrival
-# The lane pins are padded to the latest of them. The top's flops then go to
+# The lane pins are padded to the latest of them, as measured before any
+# padding, so that a pad that overshoots does not raise every target. The
+# top's flops then go to
 # that arrival plus the lane's own insertion delay, so that they meet the lane
 # flops. The SRAM clock pins are set 90 ps earlier than the flops, because
 # their inputs need 55 ps of hold and padding shrinks to about 60% at FF. Each
@@ -377,13 +390,16 @@ set first_arrival [dict create]
 foreach group [dict keys $sink_pins] {
   dict set pad_count $group 0
 }
+route_clock_nets
 for {set round 1} {$round <= 5} {incr round} {
-  route_clock_nets
-  set lane_target 0.0
-  for {set lane 0} {$lane < 8} {incr lane} {
-    set lane_target [expr {max($lane_target, [group_arrival [dict get $sink_pins lane_$lane]])}]
+  estimate_parasitics -global_routing
+  if {$round == 1} {
+    set lane_target 0.0
+    for {set lane 0} {$lane < 8} {incr lane} {
+      set lane_target [expr {max($lane_target, [group_arrival [dict get $sink_pins lane_$lane]])}]
+    }
+    set flop_target [expr {$lane_target + $lane_latency}]
   }
-  set flop_target [expr {$lane_target + $lane_latency}]
   set changes [dict create]
   dict for {group pins} $sink_pins {
     set arrival [group_arrival $pins]
@@ -446,8 +462,9 @@ close $report
 set report [open $build/reports/top_cts_groups.rpt w]
 puts $report [format "lane_latency_ps %.1f" $lane_latency]
 dict for {group pins} $sink_pins {
-  puts $report [format "%-15s sinks %5d arrival %6.1f ps pads %d" $group [llength $pins] [group_arrival $pins] \
-    [dict get $pad_count $group]]
+  set gate [expr {[dict exists $gate_names $group] ? [dict get $gate_names $group] : ""}]
+  puts $report [format "%-15s sinks %5d arrival %6.1f ps pads %d %s" $group [llength $pins] [group_arrival $pins] \
+    [dict get $pad_count $group] $gate]
 }
 close $report
 tee -file $build/reports/top_cts_clock.rpt {report_clock_skew -setup}
