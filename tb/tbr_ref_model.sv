@@ -290,6 +290,7 @@ package tbr_ref_model;
     int chunks;
     int next_chunk;
     bit seen;
+    int lane;
     int alternatives[$];
   endclass
 
@@ -331,6 +332,9 @@ package tbr_ref_model;
     int retire_cycle[$];
     int result_cycle[$];
     int receive_cycle[$];
+    int survivors;
+    int retired_lane;
+    lane_record_t retired_record;
 
     // Counters and status
     int unsigned counter[COUNTERS];
@@ -376,6 +380,7 @@ package tbr_ref_model;
       retire_cycle.delete();
       result_cycle.delete();
       receive_cycle.delete();
+      survivors = 0;
       clear_counters();
       status_must = '0;
       status_may = '0;
@@ -756,6 +761,8 @@ package tbr_ref_model;
       entry.record = record;
       entry.chunks = chunk_count(record);
       entry.next_chunk = 0;
+      entry.lane = survivors % 8;
+      survivors++;
       last_version = version;
       counter[CNT_DISPATCHED]++;
     endfunction
@@ -828,6 +835,8 @@ package tbr_ref_model;
         if (entry.next_chunk >= entry.chunks) begin
           counter[CNT_RETIRED]++;
           retire_cycle.push_back(cycle + 1);
+          retired_lane = entry.lane;
+          retired_record = entry.record;
           void'(pending.pop_front());
         end
       end

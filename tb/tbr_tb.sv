@@ -171,6 +171,8 @@ module tbr_tb;
   int flits_overflowed = 0;
   int retire_edge[$];
   realtime retire_time[$];
+  int retire_lane[$];
+  lane_record_t retire_record[$];
   int distinct_order[4];
   int distinct_left = 0;
   int credit_run[SOURCES];
@@ -360,6 +362,8 @@ module tbr_tb;
       if (model.counter[CNT_RETIRED] != retired) begin
         retire_edge.push_back(cycle + 1);
         retire_time.push_back($realtime);
+        retire_lane.push_back(model.retired_lane);
+        retire_record.push_back(model.retired_record);
       end
     end
     previous_valid = rast_valid;
@@ -1032,33 +1036,152 @@ module tbr_tb;
     return real'(last - first) * 1000.0 / real'(retire_edge[last] - retire_edge[first]);
   endfunction
 
+  function automatic void forget_retires();
+    retire_edge.delete();
+    retire_time.delete();
+    retire_lane.delete();
+    retire_record.delete();
+  endfunction
+
+  function automatic int walk_cycles(lane_record_t record);
+    return (tile_count(record) + TILES - 1) / TILES;
+  endfunction
+
+  // Measure each lane's busy share between its first and last retire of the window
+  // A lane retires one triangle per walk, so the walk cycles of every later
+  // triangle fill the gap between those two retires when the lane never idles.
+  function automatic real lane_occupancy(int lane, int first, int last);
+    int first_edge;
+    int last_edge;
+    int busy;
+    first_edge = -1;
+    last_edge = -1;
+    busy = 0;
+    for (int i = first; i <= last; i++)
+      if (retire_lane[i] == lane) begin
+        if (first_edge >= 0)
+          busy += walk_cycles(retire_record[i]);
+        else
+          first_edge = retire_edge[i];
+        last_edge = retire_edge[i];
+      end
+    if (last_edge <= first_edge)
+      return 0.0;
+    return 100.0 * real'(busy) / real'(last_edge - first_edge);
+  endfunction
+
+  // Evaluate one edge of one slot as the lane's 32-bit running value
+  function automatic logic [31:0] slot_edge_value(lane_record_t record, int tile, int e);
+    longint a;
+    longint b;
+    longint c;
+    int x;
+    int y;
+    x = 2 * (int'(record.u0) + tile % int'(record.w)) + int'(record.die[0]);
+    y = 2 * (int'(record.v0) + tile / int'(record.w)) + int'(record.die[1]);
+    a = longint'($signed(record.edges[e].a));
+    b = longint'($signed(record.edges[e].b));
+    c = longint'($signed(record.edges[e].c));
+    return 32'(a * (x + (a >= 0 ? 1 : 0)) + b * (y + (b >= 0 ? 1 : 0)) + c);
+  endfunction
+
+  // Count edge-value toggles of every slot from one walk cycle to the next, over the lanes' walks in the window
+  function automatic real lane_edge_toggle_pct(int first, int last);
+    logic [31:0] previous[8][TILES][3];
+    logic [31:0] value;
+    bit started[8];
+    longint toggles;
+    longint bits;
+    int lane;
+    toggles = 0;
+    bits = 0;
+    for (int k = 0; k < 8; k++)
+      started[k] = 1'b0;
+    for (int i = first; i <= last; i++) begin
+      lane = retire_lane[i];
+      for (int step = 0; step < walk_cycles(retire_record[i]); step++) begin
+        for (int slot = 0; slot < TILES; slot++)
+          for (int e = 0; e < 3; e++) begin
+            value = slot_edge_value(retire_record[i], step * TILES + slot, e);
+            if (started[lane]) begin
+              toggles += $countones(value ^ previous[lane][slot][e]);
+              bits += 32;
+            end
+            previous[lane][slot][e] = value;
+          end
+        started[lane] = 1'b1;
+      end
+    end
+    return bits == 0 ? 0.0 : 100.0 * real'(toggles) / real'(bits);
+  endfunction
+
+  // Count result bits that change between consecutive results on rast_data
+  function automatic real result_toggle_pct(int first, int last);
+    result_t previous;
+    result_t current;
+    longint toggles;
+    longint bits;
+    toggles = 0;
+    bits = 0;
+    for (int i = first; i <= last; i++) begin
+      current = make_result(retire_record[i], 0);
+      if (i > first) begin
+        toggles += $countones(current ^ previous);
+        bits += RESULT_BITS;
+      end
+      previous = current;
+    end
+    return bits == 0 ? 0.0 : 100.0 * real'(toggles) / real'(bits);
+  endfunction
+
   // Run the power-virus workload
+  // Every box holds 60 to 64 owned tiles, so each lane walks 8 cycles per
+  // triangle and, at one triangle per cycle, never idles. The edges take
+  // random signs over the full coefficient range.
   task automatic run_workload();
     int widths[] = '{CHUNK_TILES / TILES, 5, 7, 1};
     int heights[] = '{TILES, 12, 9, CHUNK_TILES};
     logic [1:0] die;
     int total;
+    int first;
+    int last;
     real rate;
+    real occupancy;
+    real toggle;
     die = 2'($urandom);
     total = 3000;
+    first = 200;
+    last = total - 100;
     configure(die, 0, 1023, 0, 1023, 256);
     ready_mode = READY_HIGH;
     send_rate = 100;
     next_seq = 16'($urandom);
-    retire_edge.delete();
-    retire_time.delete();
+    forget_retires();
     $display("workload: die %0d, %0d triangles of 8x8, 5x12, 7x9 and 1x64 owned tiles", die, total);
     queue_shapes(total, die, 2, widths, heights);
     wait_idle("workload");
 
     // Measure the sustained window
-    rate = retire_rate("workload", total, 200, total - 100);
+    rate = retire_rate("workload", total, first, last);
     $display("FIGURE triangles_per_kilocycle %0.1f", rate);
     if (rate < 990.0)
       fail($sformatf("workload retires %0.1f triangles per 1,000 cycles, below the goal of 990", rate));
     if (retire_edge.size() >= total) begin
-      $display("FIGURE sustain_start_ns %0.3f", retire_time[200]);
-      $display("FIGURE sustain_end_ns %0.3f", retire_time[total - 100]);
+      $display("FIGURE sustain_start_ns %0.3f", retire_time[first]);
+      $display("FIGURE sustain_end_ns %0.3f", retire_time[last]);
+
+      // Report every lane's occupancy and the datapath activity
+      for (int lane = 0; lane < 8; lane++) begin
+        occupancy = lane_occupancy(lane, first, last);
+        $display("FIGURE lane_%0d_occupancy_pct %0.2f", lane, occupancy);
+        if (occupancy < 99.0)
+          fail($sformatf("lane %0d busy %0.2f%% of the sustained window, below 99%%", lane, occupancy));
+      end
+      toggle = lane_edge_toggle_pct(first, last);
+      $display("FIGURE lane_edge_toggle_pct %0.1f", toggle);
+      if (toggle < 30.0)
+        fail($sformatf("lane edge values toggle %0.1f%% of their bits per walk cycle, too few for a power virus", toggle));
+      $display("FIGURE lane_result_toggle_pct %0.1f", result_toggle_pct(first, last));
     end
     check_all("after workload");
   endtask
@@ -1181,8 +1304,7 @@ module tbr_tb;
     // Hold a stream of two-result boxes to one result per 8 cycles in each lane
     $display("boxes: sustained boxes of %0d owned tiles", 2 * CHUNK_TILES);
     ready_mode = READY_HIGH;
-    retire_edge.delete();
-    retire_time.delete();
+    forget_retires();
     queue_shapes(600, die, 2, '{16, 8, 1, 128, 4, 64}, '{8, 16, 128, 1, 32, 2});
     wait_idle("large boxes");
     rate = retire_rate("large boxes", 600, 100, 500);
@@ -1780,8 +1902,7 @@ module tbr_tb;
       queue_flit(2, placed_box_flit(next_seq, die, random_range(1, 8), random_range(1, 8), 0));
       next_seq++;
     end
-    retire_edge.delete();
-    retire_time.delete();
+    forget_retires();
     wait_idle("single source");
     first = 50;
     last = 350;
