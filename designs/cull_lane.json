@@ -57,7 +57,7 @@
       "+test=boxes",
       "+test=core_reset",
       "+test=axi_reset",
-      "+test=both_resets",
+      "+test=domain_resets",
       "+test=registers",
       "+test=config_commit",
       "+test=merge_gaps",

@@ -38,6 +38,10 @@ package tbr_ref_model;
   localparam int STATUS_DROPPED = 3;
   localparam int STATUS_OVERFLOW = 4;
   localparam int STATUS_SYNCED = 8;
+  localparam int STATUS_COMMITTED = 9;
+
+  // Farthest a record in flight may lie from the expected number
+  localparam int SEQ_WINDOW = 32766;
 
   // Counters in address order from 0x40
   localparam int CNT_RECEIVED = 0;
@@ -256,6 +260,13 @@ package tbr_ref_model;
     return word == ADDR_STATUS || word == ADDR_EXPECTED || (word >= ADDR_COUNTERS && word < ADDR_COUNTERS + 8'(4 * COUNTERS));
   endfunction
 
+  // Working-set registers, read from the core domain
+  function automatic bit register_working(logic [7:0] address);
+    logic [7:0] word;
+    word = {address[7:2], 2'b00};
+    return word >= ADDR_WORK_DIE && word <= ADDR_WORK_TIMEOUT;
+  endfunction
+
   function automatic logic [31:0] scissor_value(logic [9:0] low, logic [9:0] high);
     return {6'd0, high, 6'd0, low};
   endfunction
@@ -306,6 +317,8 @@ package tbr_ref_model;
     bit eager_resync;
 
     // Merge state and FIFOs
+    bit committed;
+    int commit_cycle;
     bit synced;
     logic [15:0] expected;
     flit_t fifo_flit[SOURCES][$];
@@ -315,6 +328,14 @@ package tbr_ref_model;
     int last_take_pop[SOURCES];
     int credits_returned[SOURCES];
     int write_cycle[SOURCES][$];
+
+    // Unwrapped sequence numbers of the records in flight
+    int fifo_true[SOURCES][$];
+    int expected_true;
+    int source_true[SOURCES];
+    bit source_known[SOURCES];
+    int last_true;
+    bit any_known;
 
     // Configuration
     logic [31:0] shadow_die;
@@ -344,14 +365,7 @@ package tbr_ref_model;
 
     function new();
       eager_resync = 1'b1;
-      shadow_die = 32'd0;
-      shadow_scissor_x = scissor_value(10'd0, 10'd1023);
-      shadow_scissor_y = scissor_value(10'd0, 10'd1023);
-      shadow_timeout = 32'd256;
-      version_set.push_back(reset_working_set());
-      version_edge.push_back(-1000);
-      version_slack.push_back(0);
-      last_version = 0;
+      reset_shadows();
       core_reset();
     endfunction
 
@@ -362,10 +376,30 @@ package tbr_ref_model;
       $display("BENCH FAIL %s", text);
     endfunction
 
-    // Clear the core domain
+    function void reset_shadows();
+      shadow_die = 32'd0;
+      shadow_scissor_x = scissor_value(10'd0, 10'd1023);
+      shadow_scissor_y = scissor_value(10'd0, 10'd1023);
+      shadow_timeout = 32'd256;
+    endfunction
+
+    // Clear the core domain, the working set included
     function void core_reset();
+      version_set.delete();
+      version_edge.delete();
+      version_slack.delete();
+      version_set.push_back(reset_working_set());
+      version_edge.push_back(-1000);
+      version_slack.push_back(0);
+      last_version = 0;
+      committed = 1'b0;
+      commit_cycle = -1000;
+      any_known = 1'b0;
+      expected_true = 0;
       for (int s = 0; s < SOURCES; s++) begin
         fifo_flit[s].delete();
+        fifo_true[s].delete();
+        source_known[s] = 1'b0;
         fifo_cycle[s].delete();
         accepted[s] = 0;
         popped[s] = 0;
@@ -428,17 +462,21 @@ package tbr_ref_model;
       version_slack.push_back(slack);
     endfunction
 
-    function void commit(int edge_cycle);
-      add_version(shadow_set(), edge_cycle, 1);
+    // Load the working set at the core edge after the write's AXI edge
+    function void commit(working_set_t set, int edge_cycle);
+      add_version(set, edge_cycle, 1);
+      commit_cycle = edge_cycle;
+      if (committed)
+        return;
+      committed = 1'b1;
+      if (eager_resync && !synced)
+        resync();
+      merge_run();
     endfunction
 
-    // Reset the AXI domain at the edge where the reset reaches the slave
+    // Reset the AXI domain at the edge where the reset reaches the slave, which leaves the working set alone
     function void axi_reset(int edge_cycle);
-      shadow_die = 32'd0;
-      shadow_scissor_x = scissor_value(10'd0, 10'd1023);
-      shadow_scissor_y = scissor_value(10'd0, 10'd1023);
-      shadow_timeout = 32'd256;
-      add_version(reset_working_set(), edge_cycle, 1);
+      reset_shadows();
     endfunction
 
     function int version_certain(int cycle);
@@ -486,8 +524,9 @@ package tbr_ref_model;
 
     // Write an AXI register and return the core effects
     function void axi_write(logic [7:0] address, logic [31:0] data, logic [3:0] strobe, int edge_cycle,
-                            output bit skip, output bit clear, output logic [4:0] status_clear);
+                            output bit skip, output bit clear, output logic [4:0] status_clear, output bit load);
       logic [31:0] mask;
+      load = 1'b0;
       skip = 1'b0;
       clear = 1'b0;
       status_clear = '0;
@@ -497,9 +536,7 @@ package tbr_ref_model;
         ADDR_SCISSOR_X: shadow_scissor_x = merge_bytes(shadow_scissor_x, data, strobe, mask);
         ADDR_SCISSOR_Y: shadow_scissor_y = merge_bytes(shadow_scissor_y, data, strobe, mask);
         ADDR_TIMEOUT: shadow_timeout = merge_bytes(shadow_timeout, data, strobe, mask);
-        ADDR_COMMIT:
-          if (data[0])
-            commit(edge_cycle);
+        ADDR_COMMIT: load = data[0];
         ADDR_COMMAND: begin
           skip = data[0];
           clear = data[1];
@@ -527,18 +564,56 @@ package tbr_ref_model;
         return FLIT_OVERFLOW;
       end
       fifo_flit[source].push_back(flit);
+      fifo_true[source].push_back(unwrap(source, flit.seq));
       fifo_cycle[source].push_back(cycle + WRITE_LATENCY);
       write_cycle[source].push_back(cycle + WRITE_LATENCY);
       accepted[source]++;
       counter[CNT_RECEIVED]++;
       receive_cycle.push_back(cycle + WRITE_LATENCY);
       // Resync on the first record of in-order traffic, which is the oldest head whenever the design resyncs
-      if (eager_resync && !synced) begin
+      if (eager_resync && committed && !synced) begin
         synced = 1'b1;
         expected = flit.seq;
+        expected_true = fifo_true[source][$];
       end
+      if (synced)
+        check_window(source, fifo_flit[source].size() - 1);
       merge_run();
       return FLIT_ACCEPTED;
+    endfunction
+
+    // Unwrap a number to the nearest of its source's last, or of any source's last after a reset
+    function int unwrap(int source, logic [15:0] seq);
+      int base;
+      logic [15:0] step;
+      if (source_known[source])
+        base = source_true[source];
+      else if (any_known)
+        base = last_true;
+      else
+        base = 65536 + int'(seq);
+      step = seq - 16'(base);
+      base = base + int'($signed(step));
+      source_true[source] = base;
+      source_known[source] = 1'b1;
+      last_true = base;
+      any_known = 1'b1;
+      return base;
+    endfunction
+
+    // Check the sender rule on one record in flight
+    function void check_window(int source, int index);
+      int distance;
+      distance = fifo_true[source][index] - expected_true;
+      if (distance > SEQ_WINDOW || distance < -SEQ_WINDOW)
+        fail($sformatf("sender rule: seq %h from source %0d lies %0d from the expected number %h, more than %0d",
+                       fifo_flit[source][index].seq, source, distance, expected, SEQ_WINDOW));
+    endfunction
+
+    function void check_all_windows();
+      for (int s = 0; s < SOURCES; s++)
+        for (int i = 0; i < fifo_flit[s].size(); i++)
+          check_window(s, i);
     endfunction
 
     function bit head_present(int source);
@@ -586,7 +661,9 @@ package tbr_ref_model;
           end
         end
       expected = head_seq(best);
+      expected_true = fifo_true[best][0];
       synced = 1'b1;
+      check_all_windows();
     endfunction
 
     function void skip_to_oldest();
@@ -604,12 +681,14 @@ package tbr_ref_model;
           end
         end
       expected = head_seq(best);
+      expected_true = fifo_true[best][0];
       counter[CNT_SKIPS]++;
       set_status(STATUS_SKIPPED);
     endfunction
 
     function void pop(int source);
       void'(fifo_flit[source].pop_front());
+      void'(fifo_true[source].pop_front());
       void'(fifo_cycle[source].pop_front());
       popped[source]++;
     endfunction
@@ -621,6 +700,7 @@ package tbr_ref_model;
       entry.source = source;
       entry.accept_cycle = fifo_cycle[source][0];
       entry.version_low = version_certain(entry.accept_cycle + TAKE_LATENCY);
+      expected_true = fifo_true[source][0] + 1;
       pop(source);
       last_take_pop[source] = popped[source];
       for (int s = 0; s < SOURCES; s++)
@@ -633,6 +713,8 @@ package tbr_ref_model;
     // Apply take, stale and skip
     function void merge_run();
       int found;
+      if (!committed)
+        return;
       forever begin
         if (!synced) begin
           if (!all_heads())
@@ -666,7 +748,7 @@ package tbr_ref_model;
 
     // Resync on timeout
     function void resync_timeout();
-      if (!synced && any_head()) begin
+      if (committed && !synced && any_head()) begin
         resync();
         merge_run();
       end

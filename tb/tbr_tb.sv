@@ -23,6 +23,7 @@ module tbr_tb;
     int data_delay;
     int response_delay;
     bit check_data;
+    bit working_read;
     logic [31:0] expected_data;
     logic [1:0] expected_response;
     bit done;
@@ -145,6 +146,14 @@ module tbr_tb;
   bit axi_reset_reached = 1'b0;
   int edges_since_fall = 0;
   int edges_since_rise = 0;
+  int hold_start = -1000;
+  int release_start = -1000;
+
+  // Commits on their way to the core
+  int commit_edge[$];
+  working_set_t commit_set[$];
+  int commits_lost = 0;
+  int commits_applied = 0;
 
   // Rasterizer side
   int ready_mode = READY_HIGH;
@@ -263,9 +272,13 @@ module tbr_tb;
     if (hold) begin
       hold_cycles++;
       release_cycles = 0;
+      if (hold_cycles == 1)
+        hold_start = cycle;
     end else begin
       release_cycles++;
       hold_cycles = 0;
+      if (release_cycles == 1)
+        release_start = cycle;
     end
     if (mbist_en) begin
       mbist_cycles++;
@@ -284,6 +297,7 @@ module tbr_tb;
     end
 
     track_axi_reset();
+    load_commits(hold);
     axi_phase = axi_master_clk;
     rast_ready = next_ready();
 
@@ -297,6 +311,28 @@ module tbr_tb;
     if (outputs_judged)
       check_outputs(hold);
     drive_bus(hold);
+  endfunction
+
+  // Load each COMMIT at its core edge, unless the core domain is in reset there
+  // The reset ends one to three cycles after the core first samples rst_n
+  // high, so a COMMIT in those cycles has no defined outcome and fails the test.
+  function automatic void load_commits(bit hold);
+    int edge_cycle;
+    working_set_t set;
+    while (commit_edge.size() != 0 && commit_edge[0] <= cycle) begin
+      edge_cycle = commit_edge.pop_front();
+      set = commit_set.pop_front();
+      if (hold || edge_cycle <= release_start) begin
+        commits_lost++;
+        $display("%s: COMMIT at cycle %0d lost in the core reset", test_name, edge_cycle);
+      end else if (edge_cycle - release_start <= 3)
+        fail($sformatf("COMMIT at cycle %0d, %0d cycles after the core reset input rose, where its outcome is open", edge_cycle,
+                       edge_cycle - release_start));
+      else begin
+        commits_applied++;
+        model.commit(set, edge_cycle);
+      end
+    end
   endfunction
 
   function automatic void check_outputs(bit hold);
@@ -511,6 +547,8 @@ module tbr_tb;
       if (!read_owed)
         fail($sformatf("cycle %0d: rvalid with no read outstanding", cycle));
       else if (!r_hold) begin
+        if (active_read.working_read)
+          active_read.expected_data = model.axi_value(active_read.address);
         if (s_axi_rresp != active_read.expected_response)
           fail($sformatf("cycle %0d: rresp %b for read of 0x%h, expected %b", cycle, s_axi_rresp, active_read.address,
                          active_read.expected_response));
@@ -611,6 +649,7 @@ module tbr_tb;
       active_read.edge_cycle = next_edge;
       active_read.address_edge = next_edge;
       active_read.check_data = !register_core_domain(active_read.address);
+      active_read.working_read = register_working(active_read.address);
       active_read.expected_data = register_mapped(active_read.address) ? model.axi_value(active_read.address) : 32'd0;
       if (!register_mapped(active_read.address))
         active_read.check_data = 1'b1;
@@ -639,11 +678,18 @@ module tbr_tb;
   function automatic void apply_write(axi_request request);
     bit skip;
     bit clear;
+    bit load;
     logic [4:0] status_clear;
     last_write_edge = request.edge_cycle;
     if (!register_mapped(request.address))
       return;
-    model.axi_write(request.address, request.data, request.strobe, request.edge_cycle, skip, clear, status_clear);
+    model.axi_write(request.address, request.data, request.strobe, request.edge_cycle, skip, clear, status_clear, load);
+
+    // Take the shadows now, since a later write can take effect before the core edge
+    if (load) begin
+      commit_edge.push_back(request.edge_cycle + 1);
+      commit_set.push_back(model.shadow_set());
+    end
     if (skip)
       model.skip_command();
     if (clear) begin
@@ -746,11 +792,14 @@ module tbr_tb;
   endtask
 
   // Drive resets
-  task automatic pulse_core_reset(int length);
+  // Pulse the core reset and, as at bring-up, commit the shadows again
+  task automatic pulse_core_reset(int length, bit load = 1'b1);
     $display("%s: rst_n low for %0d cycles from cycle %0d", test_name, length, cycle);
     rst_n = 1'b0;
     wait_cycles(length);
     rst_n = 1'b1;
+    if (load)
+      commit_shadows("after core reset");
   endtask
 
   task automatic assert_axi_reset();
@@ -840,8 +889,40 @@ module tbr_tb;
     axi_write(ADDR_SCISSOR_X, scissor_value(10'(x0), 10'(x1)));
     axi_write(ADDR_SCISSOR_Y, scissor_value(10'(y0), 10'(y1)));
     axi_write(ADDR_TIMEOUT, 32'(timeout));
+    commit_shadows("configure");
+  endtask
+
+  // Write COMMIT and read back STATUS.COMMITTED and the working set
+  task automatic commit_shadows(string where);
+    int applied;
+    logic [31:0] value;
+    while (release_cycles < 4)
+      wait_cycles(1);
+    applied = commits_applied;
     axi_write(ADDR_COMMIT, 32'd1, 4'($urandom));
-    expect_read(ADDR_WORK_DIE, {30'd0, die}, "configure");
+    wait_cycles(4);
+    if (commits_applied == applied)
+      fail($sformatf("%s: COMMIT was not loaded", where));
+    axi_read(ADDR_STATUS, value);
+    if (!value[STATUS_COMMITTED])
+      fail($sformatf("%s: STATUS reads %h after COMMIT, without COMMITTED", where, value));
+    check_working_set(where);
+  endtask
+
+  task automatic check_working_set(string where);
+    logic [7:0] address;
+    for (int i = 0; i < 4; i++) begin
+      address = ADDR_WORK_DIE + 8'(4 * i);
+      expect_read(address, model.axi_value(address), where);
+    end
+  endtask
+
+  task automatic check_shadows(string where);
+    logic [7:0] address;
+    for (int i = 0; i < 4; i++) begin
+      address = ADDR_DIE + 8'(4 * i);
+      expect_read(address, model.axi_value(address), where);
+    end
   endtask
 
   task automatic set_timeout(int timeout);
@@ -870,8 +951,8 @@ module tbr_tb;
     logic [31:0] must;
     logic [31:0] may;
     axi_read(ADDR_STATUS, value);
-    must = {23'd0, model.synced, 3'd0, model.status_must};
-    may = {23'd0, model.synced, 3'd0, model.status_may};
+    must = {22'd0, model.committed && cycle > model.commit_cycle + 8, model.synced, 3'd0, model.status_must};
+    may = {22'd0, model.committed || commit_edge.size() != 0, model.synced, 3'd0, model.status_may};
     if ((value & must) != must || (value & ~may) != 0)
       fail($sformatf("%s: STATUS reads %h, expected %h (bits %h may be set)", where, value, must, may ^ must));
     model.status_must = value[4:0];
@@ -1363,6 +1444,7 @@ module tbr_tb;
       if (length > 8) begin
         wait_cycles(4);
         expect_core_zero("during core reset");
+        check_working_set("working set during core reset");
       end
       while (hold_cycles < length)
         wait_cycles(1);
@@ -1388,6 +1470,13 @@ module tbr_tb;
       wait_bus_ready();
       expect_read(ADDR_COUNTERS + 8'(4 * CNT_DROPPED), 32'd1, "flit dropped after core reset");
       expect_status_low(5'b01000, "after core reset");
+
+      // Hold the merge until COMMIT, with the shadows kept and the working set at reset
+      check_working_set("working set after core reset");
+      check_shadows("shadows after core reset");
+      wait_cycles(40);
+      expect_counter(CNT_MERGED, 0, "before COMMIT");
+      commit_shadows("after core reset");
     end
     wait_idle("after core resets");
     check_all("after core resets");
@@ -1413,12 +1502,13 @@ module tbr_tb;
       wait_cycles(round % 4);
       pulse_axi_reset(8);
 
-      // Access after the reset
-      expect_read(ADDR_WORK_DIE, 32'd0, "first access after AXI reset");
+      // Access after the reset, which leaves the committed set in force
+      expect_read(ADDR_WORK_DIE, model.axi_value(ADDR_WORK_DIE), "first access after AXI reset");
       axi_wait(request);
+      check_shadows("shadows after AXI reset");
       expect_read(ADDR_DIE, 32'd0, "DIE after AXI reset");
-      expect_read(ADDR_WORK_SCISSOR_X, scissor_value(10'd0, 10'd1023), "WORK_SCISSOR_X after AXI reset");
-      expect_read(ADDR_WORK_TIMEOUT, 32'd256, "WORK_TIMEOUT after AXI reset");
+      check_working_set("working set after AXI reset");
+      expect_status_committed(1'b1, "after AXI reset");
       expect_read(ADDR_ID, ID_VALUE, "ID after AXI reset");
 
       // Configure during traffic
@@ -1429,15 +1519,116 @@ module tbr_tb;
     check_all("after AXI resets");
   endtask
 
-  // Run minimum-length resets
-  task automatic run_both_resets();
+  task automatic expect_status_committed(bit committed, string where);
+    logic [31:0] value;
+    axi_read(ADDR_STATUS, value);
+    if (value[STATUS_COMMITTED] != committed)
+      fail($sformatf("%s: STATUS reads %h, expected COMMITTED %b", where, value, committed));
+  endtask
+
+  // Keep the sender busy through the reset cases
+  function automatic void top_up_traffic();
+    if (send_queue.size() < 600)
+      queue_traffic(600, 0);
+  endfunction
+
+  // Wait with records in the FIFOs and check that the merge takes none
+  task automatic expect_merge_held(string where);
+    wait_bus_ready();
+    wait_cycles(320);
+    expect_counter(CNT_MERGED, 0, where);
+    expect_range(ADDR_COUNTERS + 8'(4 * CNT_RECEIVED), 1, 32'hFFFF_FFFF, where);
+    expect_read(ADDR_STATUS, 32'd0, where);
+    expect_read(ADDR_EXPECTED, 32'd0, where);
+  endtask
+
+  // Run each reset alone and both together at the minimum length, in traffic
+  task automatic run_domain_resets();
     axi_request request;
     int kind;
+    int lost;
     ready_mode = READY_RANDOM;
-    ready_percent = 75;
+    ready_percent = 80;
     next_seq = 16'($urandom);
+
+    $display("domain_resets: AXI reset alone after a commit of die 2 and a narrow scissor");
+    configure(2'd2, 40, 980, 24, 1001, 64);
+    queue_traffic(600, 0);
+    wait_cycles(150);
+    pulse_axi_reset(8);
+    request = new_request(1'b0, ADDR_WORK_SCISSOR_X, 32'd0, 4'd0);
+    request.address_delay = 0;
+    axi_submit(request);
+    axi_wait(request);
+    if (request.abandoned || request.response != RESP_OKAY || request.read_data != scissor_value(10'd40, 10'd980))
+      fail($sformatf("first access after AXI reset: WORK_SCISSOR_X reads %h, response %b", request.read_data, request.response));
+    check_shadows("shadows after AXI reset");
+    check_working_set("working set after AXI reset");
+    expect_status_committed(1'b1, "after AXI reset");
+    wait_cycles(300);
+
+    // Commit the reset shadows
+    commit_shadows("COMMIT after AXI reset without shadow writes");
+    expect_read(ADDR_WORK_SCISSOR_Y, scissor_value(10'd0, 10'd1023), "COMMIT after AXI reset");
+    wait_cycles(200);
+
+    $display("domain_resets: core reset alone, shadows of die 1 written before it");
+    top_up_traffic();
+    axi_write(ADDR_DIE, 32'd1);
+    axi_write(ADDR_SCISSOR_X, scissor_value(10'd100, 10'd900));
+    axi_write(ADDR_SCISSOR_Y, scissor_value(10'd64, 10'd700));
+    axi_write(ADDR_TIMEOUT, 32'd48);
+    pulse_core_reset(8, 1'b0);
+    spread_sources();
+    expect_read(ADDR_STATUS, 32'd0, "first access after core reset");
+    check_working_set("working set after core reset");
+    check_shadows("shadows after core reset");
+    expect_merge_held("no COMMIT after core reset");
+    commit_shadows("COMMIT after core reset");
+    wait_cycles(300);
+
+    $display("domain_resets: COMMIT inside a core reset, shadows of die 3");
+    top_up_traffic();
+    axi_write(ADDR_DIE, 32'd3);
+    axi_write(ADDR_SCISSOR_X, scissor_value(10'd7, 10'd1016));
+    axi_write(ADDR_SCISSOR_Y, scissor_value(10'd9, 10'd1014));
+    lost = commits_lost;
+    request = new_request(1'b1, ADDR_COMMIT, 32'd1, 4'hF);
+    request.address_delay = 0;
+    request.data_delay = 0;
+    axi_submit(request);
+    pulse_core_reset(8, 1'b0);
+    spread_sources();
+    expect_read(ADDR_STATUS, 32'd0, "first access after a core reset with a COMMIT inside");
+    axi_wait(request);
+    if (request.abandoned || request.response != RESP_OKAY)
+      fail("COMMIT under a core reset did not complete");
+    if (commits_lost != lost + 1)
+      fail($sformatf("COMMIT took effect at cycle %0d, outside the core reset from cycle %0d", request.edge_cycle + 1, hold_start));
+    check_working_set("working set after a lost COMMIT");
+    expect_merge_held("lost COMMIT");
+    commit_shadows("COMMIT after a lost COMMIT");
+    wait_cycles(300);
+
+    $display("domain_resets: both resets together");
+    top_up_traffic();
+    rst_n = 1'b0;
+    assert_axi_reset();
+    wait_cycles(8);
+    rst_n = 1'b1;
+    release_axi_reset();
+    spread_sources();
+    expect_read(ADDR_STATUS, 32'd0, "first access after both resets");
+    check_working_set("working set after both resets");
+    check_shadows("shadows after both resets");
+    expect_merge_held("no COMMIT after both resets");
+    commit_shadows("COMMIT after both resets");
+    wait_idle("after the directed resets");
+    check_all("after the directed resets");
+
+    // Meet transfers at each offset and AXI phase
     configure(2'd1, 0, 1023, 0, 1023, 256);
-    queue_traffic(1500, 0);
+    queue_traffic(1200, 0);
     for (int phase = 0; phase < 2; phase++)
       for (int offset = 0; offset < 4; offset++)
         for (kind = 0; kind < 3; kind++) begin
@@ -1447,7 +1638,7 @@ module tbr_tb;
           request.data_delay = 0;
           axi_submit(request);
           wait_cycles(offset);
-          $display("both_resets: %s reset, AXI phase %0d, %0d cycles into a transfer, cycle %0d",
+          $display("domain_resets: %s reset, AXI phase %0d, %0d cycles into a transfer, cycle %0d",
                    kind == 0 ? "both" : kind == 1 ? "core" : "AXI", phase, offset, cycle);
           if (kind != 2)
             rst_n = 1'b0;
@@ -1466,14 +1657,16 @@ module tbr_tb;
 
           // Access after the reset
           if (kind == 2)
-            expect_read(ADDR_WORK_SCISSOR_Y, scissor_value(10'd0, 10'd1023), "first access after AXI reset");
+            expect_read(ADDR_WORK_SCISSOR_Y, model.axi_value(ADDR_WORK_SCISSOR_Y), "first access after AXI reset");
           else
             expect_core_zero("first access after core reset");
           axi_wait(request);
           if (kind == 1 && (request.abandoned || request.response != RESP_OKAY))
             fail("AXI read under a core reset did not complete");
-          if (kind != 2)
+          if (kind != 2) begin
             wait_bus_ready();
+            commit_shadows("after core reset");
+          end
         end
     wait_idle("after both resets");
     check_all("after both resets");
@@ -1747,21 +1940,26 @@ module tbr_tb;
     wait_idle("missing number arrives");
     check_all("after the missing number");
 
-    // Send every head within a few cycles so that the heads seen at the timeout are known.
-    $display("merge_gaps: resync by timeout after a core reset");
-    pulse_core_reset(8);
+    // Hold the heads for longer than TIMEOUT before the COMMIT, so that the timeout counts from the commit alone.
+    $display("merge_gaps: resync by timeout after a core reset and a late COMMIT");
+    pulse_core_reset(8, 1'b0);
     wait_bus_ready();
-    start = cycle;
     queue_flit(2, visible_flit(16'd5000));
     queue_flit(2, visible_flit(16'd5001));
     queue_flit(0, visible_flit(16'd5003));
     while (bus_busy())
       wait_cycles(1);
+    wait_cycles(60);
+    expect_counter(CNT_MERGED, 0, "heads held before COMMIT");
+    axi_write(ADDR_COMMIT, 32'd1, 4'($urandom));
+    while (!model.committed)
+      wait_cycles(1);
+    start = model.commit_cycle;
     model.resync_timeout();
     while (!rast_valid && cycle - start < 200)
       wait_cycles(1);
     if (cycle - start < 16)
-      fail($sformatf("resync after %0d cycles, before the timeout of 16", cycle - start));
+      fail($sformatf("resync %0d cycles after COMMIT, before the timeout of 16", cycle - start));
     wait_cycles(60);
     model.set_status(STATUS_STALL);
     queue_flit(1, visible_flit(16'd5002));
@@ -1779,7 +1977,7 @@ module tbr_tb;
     // Wait past 65,535 cycles so that a wait counter that wraps would fire a late resync
     watchdog_cycles = cycle + 80000;
     wait_cycles(66000);
-    expect_read(ADDR_STATUS, 32'd0, "three heads with TIMEOUT of zero");
+    expect_read(ADDR_STATUS, 32'h1 << STATUS_COMMITTED, "three heads with TIMEOUT of zero");
     queue_flit(3, visible_flit(16'd7003));
     wait_idle("four heads with TIMEOUT of zero");
     check_all("after TIMEOUT of zero");
@@ -1854,7 +2052,7 @@ module tbr_tb;
     model.resync_timeout();
     wait_idle("protocol_order_across_reset, 100");
     expect_counter(CNT_STALE, 0, "protocol_order_across_reset");
-    expect_read(ADDR_STATUS, 32'h1 << STATUS_SYNCED, "protocol_order_across_reset");
+    expect_read(ADDR_STATUS, (32'h1 << STATUS_SYNCED) | (32'h1 << STATUS_COMMITTED), "protocol_order_across_reset");
     check_all("protocol_order_across_reset");
 
     $display("merge_gaps: protocol_stale_credit");
@@ -1985,13 +2183,14 @@ module tbr_tb;
     check_all("after overflow");
 
     $display("credits: flit while mc_ready is low");
-    pulse_core_reset(8);
+    pulse_core_reset(8, 1'b0);
     while (release_cycles < 12)
       wait_cycles(1);
     force_flit(1, visible_flit(expected + 16'd2000));
     wait_bus_ready();
     check_counters("after a dropped flit");
     expect_status_low(5'b01000, "after a dropped flit");
+    commit_shadows("after a dropped flit");
     fresh_sources();
     queue_traffic(100, 0);
     wait_idle("after a dropped flit");
@@ -2013,6 +2212,7 @@ module tbr_tb;
     start = cycle;
     wait_cycles(6);
     expect_core_zero("during BIST");
+    check_working_set("working set during BIST");
     while (!mbist_done && cycle - start < 20000) begin
       if (cycle % 3 == 0)
         force_flit(random_range(0, 3), random_flit(16'($urandom)));
@@ -2028,6 +2228,8 @@ module tbr_tb;
     spread_sources();
     wait_cycles(6);
     wait_bus_ready();
+    expect_status_committed(1'b0, "after BIST");
+    commit_shadows("after BIST");
     queue_traffic(200, 0);
     wait_idle("after BIST");
     check_all("after BIST");
@@ -2040,6 +2242,7 @@ module tbr_tb;
     run_faulty_mbist(fakeregfile_fault::FAULT_COUPLING);
 
     wait_bus_ready();
+    commit_shadows("after faulty BIST");
     queue_traffic(200, 0);
     wait_idle("after faulty BIST");
     check_all("after faulty BIST");
@@ -2119,7 +2322,7 @@ module tbr_tb;
     $display("tbr_tb: test %s, seed %0d, clk %0.4f ns, AXI phase %0d", test_name, seed, period_ns, axi_phase_select);
 
     // Reset both domains
-    reset_length = test_name == "both_resets" ? 8 : 12;
+    reset_length = test_name == "domain_resets" ? 8 : 12;
     sequences.wait_cycles(reset_length);
     rst_n = 1'b1;
     sequences.release_axi_reset();
@@ -2134,7 +2337,7 @@ module tbr_tb;
       "boxes": sequences.run_boxes();
       "core_reset": sequences.run_core_reset();
       "axi_reset": sequences.run_axi_reset();
-      "both_resets": sequences.run_both_resets();
+      "domain_resets": sequences.run_domain_resets();
       "registers": sequences.run_registers();
       "config_commit": sequences.run_config_commit();
       "merge_gaps": sequences.run_merge_gaps();
