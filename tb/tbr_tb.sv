@@ -1981,7 +1981,39 @@ module tbr_tb;
     queue_flit(3, visible_flit(16'd7003));
     wait_idle("four heads with TIMEOUT of zero");
     check_all("after TIMEOUT of zero");
+    run_idle_startup();
     replay_protocol_cases();
+  endtask
+
+  // Send 1 one cycle before 0 after the bus has been idle for longer than TIMEOUT
+  // The timeout counts only cycles with a head present, so both numbers are
+  // heads when it expires and the merge resyncs to 0, the older one.
+  task automatic run_idle_startup();
+    int start;
+    $display("merge_gaps: start-up timeout on an idle bus, 1 one cycle before 0");
+    set_timeout(16);
+    pulse_core_reset(8);
+    wait_bus_ready();
+    wait_cycles(100);
+    expect_read(ADDR_STATUS, 32'h1 << STATUS_COMMITTED, "idle bus after COMMIT");
+    force_flit(1, visible_flit(16'd1));
+    force_flit(3, visible_flit(16'd0));
+    start = cycle;
+    while (bus_busy())
+      wait_cycles(1);
+    model.resync_timeout();
+    while (!rast_valid && cycle - start < 200)
+      wait_cycles(1);
+    $display("merge_gaps: first result %0d cycles after record 1 was sent", cycle - start);
+    if (cycle - start < 16)
+      fail($sformatf("idle bus: resync %0d cycles after record 1 arrived, before the timeout of 16", cycle - start));
+    wait_idle("start-up timeout on an idle bus");
+    expect_counter(CNT_MERGED, 2, "idle bus");
+    expect_counter(CNT_STALE, 0, "idle bus");
+    expect_counter(CNT_SKIPS, 0, "idle bus");
+    expect_read(ADDR_EXPECTED, 32'd2, "idle bus");
+    expect_read(ADDR_STATUS, (32'h1 << STATUS_SYNCED) | (32'h1 << STATUS_COMMITTED), "idle bus");
+    check_all("after the start-up timeout on an idle bus");
   endtask
 
   // Restart the merge with EXPECTED at a chosen number and every FIFO empty
