@@ -1985,20 +1985,29 @@ module tbr_tb;
     replay_protocol_cases();
   endtask
 
-  // Send 1 one cycle before 0 after the bus has been idle for longer than TIMEOUT
+  // Send 1 before 0 after the bus has been idle for longer than TIMEOUT
   // The timeout counts only cycles with a head present, so both numbers are
-  // heads when it expires and the merge resyncs to 0, the older one.
+  // heads when it expires and the merge resyncs to 0, the older one. The
+  // merge waits a cycle for its heads to settle, which a gap of one cycle
+  // alone would hide, so the gap also takes 5 and 12 cycles.
   task automatic run_idle_startup();
-    int start;
-    $display("merge_gaps: start-up timeout on an idle bus, 1 one cycle before 0");
+    int gaps[] = '{1, 5, 12};
     set_timeout(16);
+    foreach (gaps[i])
+      idle_startup(gaps[i]);
+  endtask
+
+  task automatic idle_startup(int gap);
+    int start;
+    $display("merge_gaps: start-up timeout on an idle bus, record 1 %0d cycles before record 0", gap);
     pulse_core_reset(8);
     wait_bus_ready();
     wait_cycles(100);
     expect_read(ADDR_STATUS, 32'h1 << STATUS_COMMITTED, "idle bus after COMMIT");
     force_flit(1, visible_flit(16'd1));
-    force_flit(3, visible_flit(16'd0));
     start = cycle;
+    wait_cycles(gap);
+    force_flit(3, visible_flit(16'd0));
     while (bus_busy())
       wait_cycles(1);
     model.resync_timeout();
