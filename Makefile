@@ -7,7 +7,7 @@ include flow/flow.mk
 
 SIGNOFF_CORES ?= 6
 
-.PHONY: help ci ci-checks bench-tbr bench-lane early-lane early-tbr lane-unit reset-x model scan-shift flat-ir ir-maps own-checks flat-timing formal signoff
+.PHONY: help ci ci-checks bench-tbr bench-lane bench-bad early-lane early-tbr lane-unit reset-x model scan-shift flat-ir ir-maps own-checks flat-timing formal signoff
 
 help:
 	@echo "make ci            what CI runs: bench and mutants, lane placement, early checks, floorplan check"
@@ -26,6 +26,10 @@ bench-tbr:
 
 bench-lane:
 	signoff run signoff/cull_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_cull_lane
+
+# Bench failure case: a stimulus that breaks the sender's sequence window
+bench-bad:
+	bash tests/cases/bench_sequence_alias_bad.sh
 
 # Constraints and taps before routing
 early-lane: lane-place
@@ -119,4 +123,4 @@ model:
 ci:
 	$(MAKE) ci-checks TOP_LANE_VIEWS=$(LANE_BUILD)/views_place
 
-ci-checks: bench-tbr bench-lane lane-place early-lane early-tbr top-place floorplan-check reset-x lane-unit
+ci-checks: bench-tbr bench-lane bench-bad lane-place early-lane early-tbr top-place floorplan-check reset-x lane-unit

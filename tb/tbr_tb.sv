@@ -2120,6 +2120,27 @@ module tbr_tb;
     check_all("protocol_stale_credit");
   endtask
 
+  // Break the sender rule, which the bench must report
+  // Two skips of 30,000 move the expected number 60,001 past source 1's
+  // last record, whose next number then reads as 5,534 ahead. This run is
+  // not in the bench list, since it must fail.
+  task automatic run_sequence_alias();
+    configure(2'($urandom), 0, 1023, 0, 1023, 256);
+    ready_mode = READY_HIGH;
+    for (int s = 0; s < SOURCES; s++)
+      queue_flit(s, visible_flit(16'(100 + s)));
+    wait_idle("sequence_alias, first records");
+    for (int jump = 1; jump <= 2; jump++) begin
+      queue_flit(0, visible_flit(16'(104 + 30000 * jump + jump - 1)));
+      wait_cycles(30);
+      axi_write(ADDR_COMMAND, 32'd1, 4'($urandom));
+      wait_idle("sequence_alias, skip");
+    end
+    $display("sequence_alias: source 1 sends 104 with 60106 expected");
+    queue_flit(1, visible_flit(16'd104));
+    wait_cycles(100);
+  endtask
+
   // Run credit cases
   task automatic run_credits();
     int first;
@@ -2384,6 +2405,7 @@ module tbr_tb;
       "merge_gaps": sequences.run_merge_gaps();
       "credits": sequences.run_credits();
       "mbist": sequences.run_mbist();
+      "sequence_alias": sequences.run_sequence_alias();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
