@@ -40,7 +40,7 @@ to the architecture goes through the same review, you add its rows here.
      - ``axi_phase`` comes in from the die divider that clocks the master and
        is registered to enable ``u_axi_clock_gate``. No reset of the block
        touches the divider.
-     - ``+test=axi_reset``, ``+test=core_reset`` and ``+test=both_resets``
+     - ``+test=axi_reset``, ``+test=core_reset`` and ``+test=domain_resets``
        with ``axi_phase`` from the bench's master, and the four-state reset
        simulation.
    * - R3
