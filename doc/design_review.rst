@@ -173,6 +173,43 @@ to the architecture goes through the same review, you add its rows here.
        immediately before each AXI edge. The bench's AXI master runs on a
        clock generated apart from the block's gated clock.
      - ``+test=registers`` and ``+test=axi_reset``.
+   * - C4
+     - After a reset the bus can stay idle for longer than ``TIMEOUT``. If
+       the resync timeout counted from the reset, record 1 arriving one
+       cycle before record 0 would be taken as the oldest head, and record 0
+       would then be discarded as stale.
+     - minor
+     - None needed. The interface counts the timeout only over cycles with a
+       head present, from the ``COMMIT``, so both records are heads when it
+       can expire and the merge resyncs to 0.
+     - ``+test=merge_gaps`` sends record 1 one, five and twelve cycles before
+       record 0 on a bus idle for longer than ``TIMEOUT``, and checks that 0
+       and 1 leave in order with no stale record and no skip.
+   * - C5
+     - ``s_axi_aresetn`` alone returned the working set (``DIE``, the
+       scissor, ``TIMEOUT``) to its reset values while traffic went on, so
+       die 3 silently culled with die 0's tiles. A directed run after the
+       change's RTL showed 287 of 400 triangles culled with the old RTL.
+     - serious
+     - The working set is held on ``clk`` under the core reset and loaded
+       only by ``COMMIT``. An AXI reset leaves it in force, and after a core
+       reset the merge takes nothing until the first ``COMMIT``
+       (``STATUS.COMMITTED``). This changed the RTL after freeze
+       (``axi_regs``, ``reset_ctrl``, ``tbr``).
+     - ``+test=domain_resets`` (each domain reset alone and both together
+       in mid-traffic, every result checked against the committed set),
+       ``+test=axi_reset``, ``+test=core_reset``, and the four-state reset
+       simulation, which now commits before traffic.
+   * - C6
+     - Sequence numbers are 16 bits and compared with wrap, so a record more
+       than 32,766 behind the expected number is taken for a newer one and
+       leaves out of order.
+     - minor
+     - None in the RTL. The interface states the sender rule that every
+       record in flight lies within 32,766 of the expected number.
+     - The bench's sender checks the rule on every record, and
+       ``make bench-bad`` runs ``+test=sequence_alias``, which breaks it and
+       must fail.
    * - P1
      - The SRAM clock pins hung on the trunk's corner tap while the receiver
        and FIFO flops that write them hung on the column taps, so 620 to
