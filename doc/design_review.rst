@@ -188,8 +188,9 @@ to the architecture goes through the same review, you add its rows here.
    * - C5
      - ``s_axi_aresetn`` alone returned the working set (``DIE``, the
        scissor, ``TIMEOUT``) to its reset values while traffic went on, so
-       die 3 silently culled with die 0's tiles. A directed run after the
-       change's RTL showed 287 of 400 triangles culled with the old RTL.
+       die 3 silently culled with die 0's tiles. A directed simulation of the
+       old RTL culled 287 of 400 triangles meant for die 3 after such a
+       reset.
      - serious
      - The working set is held on ``clk`` under the core reset and loaded
        only by ``COMMIT``. An AXI reset leaves it in force, and after a core
