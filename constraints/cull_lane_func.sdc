@@ -14,6 +14,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
+# Limit the clock slew
+# Sign-off allows 60 ps at clock pins at TT. The limit binds at every corner,
+# so a tree built to it at SS cannot fail at TT.
+set_max_transition -clock_path 60 [all_clocks]
+
 # Drive and load the ports
 # Leave the clock undriven while the lane's views are written, because write_timing_model
 # would add that driver to every arc, and the top drives the pin from its own tree.

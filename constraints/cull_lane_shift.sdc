@@ -10,6 +10,11 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# Limit the clock slew
+# Sign-off allows 60 ps at clock pins at TT. The limit binds at every corner,
+# so a tree built to it at SS cannot fail at TT.
+set_max_transition -clock_path 60 [all_clocks]
+
 # Drive and load the ports
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
