@@ -35,9 +35,10 @@ proc open_block {path} {
 }
 
 # Placement targets
-# The clock tree and routing repair still add 8 to 24% of cell area after
-# placement, so a lane that is to end at 60% is placed at 48% to 56%.
-set lane_util_band {48.0 56.0}
+# The lane built at the 60% outline grew from 4,466 um2 placed to 4,534 um2
+# routed (1.5%), so a lane that is to end at 60% within one point is placed
+# at 57% to 61%.
+set lane_util_band {57.0 61.0}
 set min_keepout 1.0
 set max_channel 12.0
 set corner_reach 10.0

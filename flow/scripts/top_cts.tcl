@@ -146,11 +146,13 @@ foreach members [dict values $groups] {
 # head column to the centerline and runs east to the middle of the spine,
 # where it splits into a west and an east branch, each feeding two column
 # taps, so the four taps have nearly equal wire lengths from the root.
-# Repeaters stand every 80 um: on the routed first layout a BUFx12f stage of
-# that length on M6 gave about 25 ps and a slew well under 60 ps at SS. A
+# Repeaters stand every 120 um. On global routes of the clock nets a BUFx12f
+# stage took 29.5 ps over 49 um and 34 ps over 72 um at SS, with slews under
+# 35 ps, so the buffer's own delay dominates and longer stages cost less per
+# um; at 120 um the slew stays well under 60 ps. A
 # repeater that would fall on an SRAM or its halo is moved to the nearer
 # free side, so no stage is longer than a step plus one macro's width.
-set trunk_step 80.0
+set trunk_step 120.0
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
@@ -213,12 +215,12 @@ for {set column 0} {$column < 4} {incr column} {
 # A lane group's root stands at its column's tap and drives the 70 um to the
 # lane pin, so that both lanes of a column see the same short tap net. In the
 # first try the lane roots stood by the lane pins on the shared tap net, and
-# lane 1 arrived 40 ps after the other lanes. Gate and SRAM group roots also
+# lane 1 arrived 40 ps after the other lanes. The other group roots also
 # stand at the tap, spread along the centerline: placed beside their gates in
 # the full FIFO strips and head column, they and their padding were legalized
-# up to 65 um away and arrived 50 to 100 ps late. A flop group's root stands
-# at the centroid of its sinks, and the head column's flops form four groups
-# by height, because one group of 564 sinks arrived 44 ps late unpadded. Padding buffers are later put between the
+# up to 65 um away and arrived 50 to 100 ps late. The head column's flops form
+# four groups by height, because one group of 564 sinks arrived 44 ps late
+# unpadded. Padding buffers are later put between the
 # tap and the root until the group arrives on time.
 proc add_group_root {group source_net x y members} {
   global driver_cell group_root
@@ -242,6 +244,12 @@ proc centroid {iterms} {
   return [list [to_um [expr {$x / $count}]] [to_um [expr {$y / $count}]]]
 }
 
+# Feed a far group through repeaters
+# Every group root stands at its tap, so the tap net stays short. A group whose
+# sinks lie more than 60 um from the tap is fed through a repeater run that
+# ends at its sinks' centroid or its gate. Without the runs the AXI clock gate,
+# 200 um from the first tap, arrived 20 ps after every other group.
+set feed_limit 60.0
 set cts_nets $gated_nets
 dict for {group members} $groups {
   set source [dict get $group_source $group]
@@ -251,13 +259,22 @@ dict for {group members} $groups {
     add_group_root $group $tap_net($source) $x $y $members
     continue
   }
-  if {[string match gate_* $group] || [string match sram_* $group]} {
-    lassign $tap_location($source) x y
-    set x [expr {$x + 1.5 * ([incr tap_roots($source)] % 8)}]
+  lassign $tap_location($source) x y
+  set x [expr {$x + 1.5 * ([incr tap_roots($source)] % 8)}]
+  if {[string match gate_* $group]} {
+    lassign [[[lindex $members 0] getInst] getLocation] anchor_x anchor_y
+    set anchor_x [to_um $anchor_x]
+    set anchor_y [to_um $anchor_y]
   } else {
-    lassign [centroid $members] x y
+    lassign [centroid $members] anchor_x anchor_y
   }
-  set net [add_group_root $group $tap_net($source) $x $y $members]
+  set net [add_group_root $group $tap_net($source) $x $y {}]
+  if {abs($anchor_x - $x) + abs($anchor_y - $y) > $feed_limit} {
+    set net [trunk_run clock_feed_$group $net $x $y $anchor_x $anchor_y]
+  }
+  foreach iterm $members {
+    $iterm connect $net
+  }
   if {![string match gate_* $group]} {
     lappend cts_nets $net
   }
@@ -268,7 +285,7 @@ dict for {group members} $groups {
 # used, because the kit forbids even multiples of the minimum width (W.3).
 create_ndr -name clock_trunk -spacing {M6:M7 *2}
 foreach net [$block getNets] {
-  if {[string match clock_trunk* [$net getName]] || [string match clock_tap* [$net getName]] || [$net getName] eq "clk"} {
+  if {[string match clock_trunk* [$net getName]] || [string match clock_tap* [$net getName]] || [string match clock_feed* [$net getName]] || [$net getName] eq "clk"} {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
 }
@@ -450,7 +467,7 @@ for {set round 1} {$round <= 5} {incr round} {
 file mkdir $build/reports
 set report [open $build/reports/top_cts_trunk.rpt w]
 foreach inst [$block getInsts] {
-  if {![string match clock_trunk* [$inst getName]] && ![string match clock_tap* [$inst getName]]} {
+  if {![string match clock_trunk* [$inst getName]] && ![string match clock_tap* [$inst getName]] && ![string match clock_feed* [$inst getName]]} {
     continue
   }
   set pin [get_pins [$inst getName]/Y]
