@@ -73,6 +73,32 @@ foreach inst [$block getInsts] {
 }
 puts [format "Spine %.1f to %.1f um, SRAM stacks x %.1f to %.1f um" $spine_bottom $spine_top $sram_west $sram_east]
 
+# Move each clock gate to its registers
+# Placement puts a gate by its enable logic, up to 100 um from the registers
+# it clocks, and the tree below it then starts with that wire. The five
+# slowest gated groups arrived 70 ps after the flop target.
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sinks [lmap load [[[$inst findITerm GCLK] getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] - pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  $inst setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+  incr moved_gates
+}
+detailed_placement -max_displacement {150 100}
+puts "Moved $moved_gates clock gates to their registers"
+
 # Sort the clock sinks into groups
 # Each lane pin is a group of its own, and so is each clock gate, which is
 # judged by the flops behind it. The top's flops go to the column whose span
@@ -244,11 +270,12 @@ proc centroid {iterms} {
   return [list [to_um [expr {$x / $count}]] [to_um [expr {$y / $count}]]]
 }
 
-# Feed a far group through repeaters
-# Every group root stands at its tap, so the tap net stays short. A group whose
-# sinks lie more than 60 um from the tap is fed through a repeater run that
-# ends at its sinks' centroid or its gate. Without the runs the AXI clock gate,
-# 200 um from the first tap, arrived 20 ps after every other group.
+# Feed a far flop group through repeaters
+# Every group root stands at its tap, so the tap net stays short. A flop or
+# SRAM group whose sinks lie more than 60 um from the tap is fed through a
+# repeater run that ends at its sinks' centroid. Gates are driven straight
+# from their root: fed through repeaters, the five slowest gates arrived 20
+# to 40 ps later than without.
 set feed_limit 60.0
 set cts_nets $gated_nets
 dict for {group members} $groups {
@@ -269,7 +296,7 @@ dict for {group members} $groups {
     lassign [centroid $members] anchor_x anchor_y
   }
   set net [add_group_root $group $tap_net($source) $x $y {}]
-  if {abs($anchor_x - $x) + abs($anchor_y - $y) > $feed_limit} {
+  if {![string match gate_* $group] && abs($anchor_x - $x) + abs($anchor_y - $y) > $feed_limit} {
     set net [trunk_run clock_feed_$group $net $x $y $anchor_x $anchor_y]
   }
   foreach iterm $members {
