@@ -59,11 +59,15 @@ add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Cross SRAM stripes with M5 and carry M6 on over the stacks
 # The macro grid replaces the spine's straps over each macro and its halo, so
-# it repeats the spine's M6 straps at their pitch and joins them to M7. The
-# M7 and M8 straps then reach the macros' M4 stripes through M6 and M5.
+# it adds M6 straps and joins them to M7. The M7 and M8 straps then reach the
+# macros' M4 stripes through M6 and M5. Over a macro M6 is the only
+# horizontal layer left for signals, so its straps there stand at three times
+# the spine's pitch: at the spine's pitch, global routing overflowed 1,501
+# times on M6 over the stacks. A macro draws 1 mW, which one pair of straps
+# every 13 um carries easily.
 define_pdn_grid -macro -name srams -cells fakeregfile_64x64 -halo {1 1 1 1} -voltage_domains CORE
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
-add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch [expr {3 * $m6_pitch}] -offset $m6_offset
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch {0.34 0.08}
