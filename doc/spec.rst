@@ -484,7 +484,9 @@ equal wire length from the root. Each tap feeds both lane pins of its column
 and the top's flops of that column. The first column's tap also feeds the
 head column's flops and the SRAM clock pins, because the receiver and the
 FIFO logic that write the SRAMs sit there, and a common tap keeps the clock
-path that launching flop and macro do not share short.
+path that launching flop and macro do not share short. That tap stands just
+east of the SRAM stacks, where the spine has room for the group roots and
+their padding.
 
 The path from the port to the farthest lane pin is about 640 um in the
 placed outline: 147 um north to the centerline, 418 um east to the tap of
@@ -539,9 +541,10 @@ skew.
 
 The top's tree is built by ``flow/scripts/top_cts.tcl`` in these steps:
 
-#. The trunk buffers (``BUFx12f``, LVT) are placed along the trunk at a
-   spacing set from the stage delay and slew measured on routed trunk
-   segments. Where a buffer would fall on an SRAM stack or its halo, it is
+#. The trunk buffers (``BUFx12f``, LVT) are placed along the trunk every
+   120 um, a spacing set from the stage delay and slew measured on routed
+   trunk segments (29.5 ps over 49 um and 34 ps over 72 um at SS, slews
+   under 35 ps, so longer stages cost less per um). Where a buffer would fall on an SRAM stack or its halo, it is
    moved to the nearer side of the stack, so that no stage is longer than
    the spacing plus the stack's width. The buffers are spread along the
    trunk rather than clustered, because clusters show up as hot spots in the
@@ -551,15 +554,17 @@ The top's tree is built by ``flow/scripts/top_cts.tcl`` in these steps:
    spacing at the minimum width. A wider rule is not used: ASAP7 forbids even
    multiples of the minimum width (W.3), and the first layout's double-width
    trunk broke that rule.
+#. Each clock gate is moved to the centroid of the registers that it
+   clocks, since placement puts it by its enable logic, up to 100 um away.
 #. The clock sinks are sorted into groups: each lane pin, each clock gate
    (judged by the flops behind it), the top's flops of each column split
-   into a north and a south half, the flops of the head column, and the SRAM
-   clock pins of each FIFO. Each group gets a root buffer on its tap. A
-   flop group's root sits at the centroid of its sinks, and an SRAM group's
-   root sits in the strip that its macros' pins face, so the upper levels of
-   the trees below stay short. The clock tree builder makes the tree below
-   each group root and each gated clock, with clusters of at most 24 sinks
-   within 40 um.
+   into a north and a south half, the flops of the head column in four
+   groups by height, and the SRAM clock pins of each FIFO. Each group gets a
+   root buffer beside its tap, so the tap nets stay short. A flop or SRAM
+   group whose sinks lie more than 60 um from the tap is fed through a
+   repeater run that ends at its sinks' centroid. The clock tree builder
+   makes the tree below each group root and each gated clock, with clusters
+   of at most 24 sinks within 40 um.
 #. The clock nets are then routed globally, and each group's arrival is
    measured on the parasitics of those routes, not on an estimate. Padding
    buffers (``BUFx2``) are put between each tap and group root until every

@@ -1,0 +1,103 @@
+Top clock tree balanced on routed clock nets
+============================================
+
+The first complete run balanced the top's clock groups on an estimate with
+M6 wire values. Routed, the lane pins arrived at 646 to 729 ps instead of 466
+to 474, and the flat insertion delay reached 998.4 ps. ``top_cts.tcl`` was
+rewritten for the revised plan (*Specification*, Clock tree): a trunk on M6
+and M7 with repeaters beside the SRAM stacks, every net above the leaves
+routed on M6 and M7 with a double-spacing rule, an SRAM group per FIFO, and
+the padding loop run on parasitics of global routes of the clock nets.
+Five versions of the stage ran on the same placement of the new outline
+(``3_place.odb`` of commit ``eceaf03``), each in a build folder of its own.
+The figures below are mean arrivals at SS on those clock routes, taken in the
+first round of the padding loop, before any padding.
+
+.. list-table::
+   :header-rows: 1
+
+   * - version
+     - change
+     - lane pins (ps)
+     - flop and gate groups (ps)
+     - SRAM groups (ps)
+   * - 2
+     - lane roots by their pins, gate roots by their gates, one tap net per
+       column
+     - 394 to 437
+     - 436 to 635
+     - 491 to 501
+   * - 3
+     - lane, gate and SRAM roots at the tap, first tap east of the SRAMs,
+       head flops in four groups
+     - 389 to 427
+     - 411 to 591
+     - 497 to 539
+   * - 4
+     - trunk repeaters every 120 um instead of 80, repeater feeds to every
+       group more than 60 um from its tap
+     - 366 to 402
+     - 389 to 614
+     - 469 to 517
+   * - 5
+     - clock gates moved to the centroid of their registers, feeds only for
+       flop and SRAM groups
+     - 367 to 401
+     - 390 to 557
+     - 466 to 517
+
+In version 2 the legalizer moved gate roots and their padding up to 65 um
+from their gates, into the FIFO strips and the head column that placement
+had filled, and the tap net of the first column carried about 35 roots. The
+second call of ``global_route`` in the same session then stopped with
+GRT-0226 and a failed assertion, and ``set_nets_to_route`` found none of the
+nets whose names hold escaped brackets (STA-0361), so the gated trees went
+unrouted. Version 3 routes the clock nets once, handed over as database
+objects, and does not route again for the padding, since each pad stands on
+its group root. The trunk stages measured there set the repeater spacing:
+
+.. code-block:: text
+
+   clock_trunk_root             at     4.0     3.0 um  arrival   28.2 ps  slew  20.3 ps
+   clock_trunk_north_1          at     5.0    75.3 um  arrival   61.9 ps  slew  20.6 ps
+   clock_trunk_north_2          at     6.0   147.2 um  arrival   96.2 ps  slew  23.2 ps
+   clock_trunk_east_1           at    79.3   147.4 um  arrival  130.8 ps  slew  19.2 ps
+   clock_trunk_east_2           at   128.2   147.4 um  arrival  160.3 ps  slew  21.5 ps
+   clock_tap_0_1                at    82.7   147.4 um  arrival  345.0 ps  slew  46.4 ps
+
+A stage took 29.5 ps over 49 um and 34 ps over 72 um, so the buffer's own
+delay dominates. Version 4's 120 um stages brought the lane pins 23 ps
+earlier. Its repeater feeds made the five slowest gated groups 20 to 40 ps
+later, and version 5 drives gates straight from their roots again.
+
+The gated groups were late because placement puts each clock gate by its
+enable logic, up to 100 um from the 254 registers that it clocks. Version 5
+moves the 41 gates to the centroid of their registers before the tree,
+which brought the latest gated group from 614 to 557 ps. With the lane
+target at 401 ps and the lane's own 135 ps, the flop target is 536 ps, and
+three groups remain late: the AXI clock gate (557 ps, in the southwest
+corner 200 um from its tap), one retire gate (550 ps) and the outer half of
+the head column's south flops (557 ps). The SRAM groups arrive 20 to 70 ps
+before the flop target instead of 90, so hold repair must cover the rest at
+the SRAM inputs.
+
+Global routing after the tree
+-----------------------------
+
+The first global route of every net after version 3 had not finished after
+33 minutes. A short run with three congestion passes showed where:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1106569        177098           16.00%             2 /  0 / 103
+   M4             1960177        351800           17.95%             3 /  0 / 276
+   M6             1378251        242257           17.58%             4 /  1 / 1501
+   Total          9338408       1460885           15.64%            12 /  6 / 2023
+
+Usage was low overall, and the overflow sat over and under the back-to-back
+stacks of FIFOs 1 and 2 (x 50 to 80 um). Over a macro M6 is the only
+horizontal layer left to signals, and the revised grid had carried the
+spine's M6 straps over the stacks at their full pitch. The macro grid's M6
+straps now stand at three times that pitch, and the M2 and M3 adjustments
+were eased from 0.55 and 0.45 to 0.45 and 0.4.
