@@ -57,7 +57,7 @@ on their typical-only view and are estimates.
 | flat IR drop | 3% per rail at 1.25 times the workload power | VDD 6.94%, VSS 6.38% (213.4 mW), between the SRAM stacks | `scripts/flat_ir.tcl`, maps `runs/ir_*_first.png` |
 | DRC, LVS, routing | no violation | lane 0 and 0, LVS passes (metal traced to pins; ASAP7 has no LVS deck); top 226 router violations, 231 DRC markers in 9 rules on a sample of windows, 5 shorts, 1,040 untapped n-wells, lanes 6 and 7 over the die edge | `signoff` |
 | credit return | at most 4 cycles after the pop | proved by k-induction (`formal/credit.sby`), and a bench assertion | `make formal` |
-| merge order, no loss | records leave in order, none lost | bounded check, 12 cycles after `mc_ready` rises | `make formal` |
+| merge order, no loss | records leave in order, none lost, none discarded as stale | not proved: bounded check to 12 cycles after `mc_ready` rises (stale to 10), `abc bmc3`, 58 s. The first record needs 9 cycles from the bus to its credit | `make formal` |
 
 ## Open items and known weaknesses
 
@@ -94,8 +94,17 @@ causes, read from the first complete run (`runs/first_signoff.rst`,
   free for hold repair, and those paths to the lane pins miss by up to
   150 ps in the flow. Sign-off holds `scan_en` by case analysis in `func` and
   `mbist` and times it at 10 ns in `shift`.
-- The merge's order and loss properties are proved only to a bound of 12
-  cycles after `mc_ready` rises; a full induction did not finish.
+- The merge's order and loss properties are checked only to 12 cycles
+  after `mc_ready` rises, and the stale property to 10. The first record
+  needs 7 cycles from the bus to its take and 9 to its credit on
+  `mc_credit`, so the bound covers one record's whole path and the resync,
+  but not a FIFO that holds more than a few records (filling one takes 64
+  cycles). A full proof needs invariants on every valid word of the four
+  FIFOs' SRAMs: each word in the window, and each of the owner's words
+  below or above the tracked number by its place in the queue. With these
+  added as assertions, the induction step did not finish in 15 minutes in
+  z3, `abc pdr` did not converge, and a deeper `abc bmc3` run grows too
+  slow past about 14 cycles.
 - No SDC sets a clock-path slew limit, so the clock-tree slew check of
   `scripts/flat_clock.tcl` only reports the slews.
 - Order holds only between core resets, and the merge waits (with
