@@ -83,20 +83,11 @@ if {[llength $members(0)] == 0} {
 # Pull column registers under their column
 # With the band blockages in place, the placer's own regions counted them as
 # fixed area inside every region and diverged (GPL-0305). Registers that land
-# outside their column are therefore moved into the band under it here. The
-# first column's registers are kept east of the SRAM stacks: left in the
-# strips between the stacks, their buses crossed the stacks on M6 and global
-# routing overflowed there.
-set sram_east 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
-    set sram_east [expr {max($sram_east, [[$inst getBBox] xMax] + 3 * $dbu)}]
-  }
-}
+# outside their column are therefore moved into the band under it here.
 set moved 0
 for {set column 0} {$column < 4} {incr column} {
   set lane_box [[$block findInst u_lane_[expr {2 * $column}]] getBBox]
-  set west [expr {max([$lane_box xMin], $sram_east)}]
+  set west [$lane_box xMin]
   set east [expr {[$lane_box xMax] - 2 * $dbu}]
   foreach inst $members($column) {
     lassign [$inst getLocation] x y
