@@ -98,6 +98,38 @@ The first global route of every net after version 3 had not finished after
 Usage was low overall, and the overflow sat over and under the back-to-back
 stacks of FIFOs 1 and 2 (x 50 to 80 um). Over a macro M6 is the only
 horizontal layer left to signals, and the revised grid had carried the
-spine's M6 straps over the stacks at their full pitch. The macro grid's M6
-straps now stand at three times that pitch, and the M2 and M3 adjustments
-were eased from 0.55 and 0.45 to 0.45 and 0.4.
+spine's M6 straps over the stacks at their full pitch. The same short run
+(three congestion passes, on the tree of version 5 unless stated) then
+followed each change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - overflow (M6)
+     - total overflow
+   * - macro grid's M6 straps at the spine's pitch, M2 0.55, M3 0.45, M4 to
+       M7 0.2 (tree of version 3)
+     - 1,501
+     - 2,023
+   * - M6 straps over the stacks at three times the pitch, M2 0.45, M3 0.4
+     - 712
+     - 918
+   * - the first column's fan-out and retire registers pulled east of the
+       stacks
+     - 4,652
+     - 9,715
+   * - that move undone, M2 0.35, M3 0.3
+     - 735
+     - 884
+   * - M6 and M7 at 0.1
+     - 245
+     - 330
+
+Pulling the first column's registers east of the stacks made it far worse:
+that column's lane pins lie above and below the stacks, so the buses then
+ran along the 15 um channels between the stacks and the lanes, which
+overflowed on M2, M4 and M6. The move was undone. In the last state the
+global router found 7 M6 tracks where 8 were needed in 417 gcells over the
+stacks, so M6 and M7 keep 90% of their capacity, since no pin needs access
+room over a macro. The run that followed uses that last state.
