@@ -133,3 +133,53 @@ overflowed on M2, M4 and M6. The move was undone. In the last state the
 global router found 7 M6 tracks where 8 were needed in 417 gcells over the
 stacks, so M6 and M7 keep 90% of their capacity, since no pin needs access
 room over a macro. The run that followed uses that last state.
+
+Repair after global routing
+---------------------------
+
+With the last state the functional repair stage (``top_grt.tcl``) ran on the
+tree of version 5. Its global route of every net took about 20 minutes and
+ended without an error, so the 330 overflows of the short run were cleared.
+On global-route parasitics, before repair:
+
+.. code-block:: text
+
+   Design area 73693 um^2 53% utilization.
+   wns max -358.92
+   worst slack max -358.92
+   worst slack min -544.07
+   test_mode_tree_0_3/A                  320.00 3884.35 -3564.35 (VIOLATED)
+
+The worst setup path ran from the fan-out register of column 1 to that of
+column 2 (112 um of unbuffered bus, and a capture clock 72 ps earlier than
+the launch). ``repair_design`` then inserted 514 buffers on 252 nets and
+``repair_timing -setup`` brought the worst setup slack to -33.0 ps with two
+endpoints left, the worst at the scan input of lane 7.
+
+Hold repair found 2,101 endpoints, the worst -544.5 ps at
+``u_filter.clip_edges_q[93]`` SI, fed by the scan chain from
+``u_fanout.g_column[0].data_q[145]``. The same path reads -6.6 ps on
+placement parasitics, so one of the two clocks takes a long detour once every
+net is routed: the nets above the leaves may use only M6 and M7, which the
+signal nets over and beside the SRAM stacks fill, and the router dropped the
+spacing rule on three of them to reduce congestion (GRT-0273). The hold
+repair inserted no buffer in 15 minutes: after each buffer the parasitics
+are updated by an incremental global route, and each such route ran the
+router's overflow passes again (a stack trace showed
+``FastRouteCore::getOverflow3D`` under ``RepairHold::makeHoldDelay``). The
+run was stopped there, before the other modes and corners and before
+detailed routing.
+
+What follows from this run:
+
+* Route the clock nets first and keep their routes while the signal nets
+  are routed, or widen the clock nets' layer range to M4 to M7 for all but
+  the trunk, so that no clock net takes a detour that the tree was not
+  balanced for.
+* Order the scan chains by clock group after the tree, so that scan hops
+  do not cross groups, which leaves hold repair the real hold paths.
+* Repair hold with parasitics that are not updated by a global route after
+  each buffer, or reach zero overflow first, so that hold repair finishes.
+* The mode and corner sessions each route every net again, 20 minutes each
+  at this congestion. They need the routes of the previous session (written
+  guides) or a faster router setting.
