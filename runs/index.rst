@@ -159,3 +159,23 @@ check) and the armed invariant checks (``gatesim`` from random starts).
 The records are ``lane_size.rst``, ``lane_place.rst``, ``top_place.rst``,
 ``lane_route.rst``, ``top_cts.rst``, ``top_route.rst`` and
 ``first_signoff.rst`` in this folder.
+   * - cull_lane
+     - 60% outline (*Lane at the 60% outline*)
+     - routed, ``signoff`` (bench-based checks in a second run)
+     - +20.8
+     - 0
+     - +7.6
+     - not printed
+     - 0
+     - die 8,001, 32,848 cells
+   * - tbr
+     - new outline, tree version 5, functional repair (*Top clock tree
+       balanced on routed clock nets*)
+     - global route, hold repair stopped
+     - -33.0
+     - not printed
+     - -544.5 (before hold repair)
+     - 330 after three passes, 0 at the end
+     - not routed
+     - 73,693 cells
+

@@ -163,7 +163,8 @@ placement parasitics, so one of the two clocks takes a long detour once every
 net is routed: the nets above the leaves may use only M6 and M7, which the
 signal nets over and beside the SRAM stacks fill, and the router dropped the
 spacing rule on three of them to reduce congestion (GRT-0273). The hold
-repair inserted no buffer in 15 minutes: after each buffer the parasitics
+repair did not finish its first pass in 15 minutes: after each buffer the
+parasitics
 are updated by an incremental global route, and each such route ran the
 router's overflow passes again (a stack trace showed
 ``FastRouteCore::getOverflow3D`` under ``RepairHold::makeHoldDelay``). The
