@@ -175,7 +175,7 @@ The records are ``lane_size.rst``, ``lane_place.rst``, ``top_place.rst``,
      - -33.0
      - not printed
      - -544.5 (before hold repair)
-     - 330 after three passes, 0 at the end
+     - 330 after three passes; the full route ended without the congestion error
      - not routed
      - 73,693 cells
 

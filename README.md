@@ -13,34 +13,47 @@ behind an AXI4-Lite port. The process is ASAP7 and the core clock is
 ![Routed lane: logic packed toward the pin edge at the bottom, M5 and M6 straps, the far quarter nearly empty](runs/lane_final.png)
 
 The design is **not signed off**. The first complete `make signoff` ran
-from a clean checkout (commit `f933c62`, resumed at the top's detailed
-route after `e80ae48`; `runs/first_signoff.rst`). It built both levels to
-GDS and the hand-off views and ran every check. The lane (`cull_lane`)
-gives SIGNOFF PASS. The top (`tbr`) is routed with 226 router violations
-left and fails timing, slew, IR drop, DRC and LVS by wide margins, each
-listed in `signoff/pending` with its figure. Since that run the top's
-floorplan keeps the east lane column inside the die and the top's
-`[[allow]]` list names its constant outputs and unread inputs; the top has
-not been rebuilt with them. RTL freeze is declared at
-commit `5a1d193`: later RTL changes need a reason from a report, a review
-or a failing test.
+from a clean checkout (commit `f933c62`; `runs/first_signoff.rst`) and gave
+SIGNOFF PASS for `cull_lane` and SIGNOFF FAIL for `tbr`. Since then:
+
+- The lane was resized from its measured growth to 60% utilization
+  (105.84 x 75.60 um, 8,001 um2 against the 8,100 um2 goal) and passes
+  every `signoff` check at the new outline (`runs/lane_outline.rst`).
+- The working set (`DIE`, the scissor, `TIMEOUT`) moved to the core domain
+  and is loaded only by `COMMIT`, after the second review's case 5 showed
+  that an AXI reset alone made the die cull with die 0's tiles. This is an
+  RTL change after the freeze at `5a1d193` (`axi_regs`, `reset_ctrl`,
+  `tbr`), with `+test=domain_resets` and the review rows C4 to C6 in
+  `doc/design_review.rst`.
+- The top's outline, clock tree, power grid and routing settings were
+  revised and reviewed (rows P1 to P7). The top has been rebuilt through
+  global routing and functional repair only: the clock tree now balances on
+  routed clock nets (lane pins 396 to 409 ps, flop groups 527 to 557 ps at
+  SS on those routes), but hold repair stalled and the top was not routed
+  in detail (`runs/top_clock_tree.rst`). No `signoff` run of `tbr` has
+  been made since the first complete run, so the top's figures below are
+  that run's.
 
 ## Targets and results
 
-Figures come from the first complete `make signoff` run
-(`runs/first_signoff.rst`): `signoff` at both levels and the project's own
-scripts, on the layouts of that run. Timing is at SS with 5% OCV and 27 ps
+Top and flat figures come from the first complete `make signoff` run
+(`runs/first_signoff.rst`, commit `f933c62`): `signoff` at both levels and
+the project's own scripts, on the layouts of that run. Lane figures come
+from the lane rebuilt at the 60% outline (`runs/lane_outline.rst`, commit
+`40ced7d` with the working-set RTL), checked by `signoff` and
+`scripts/check_layout_targets.tcl`. Timing is at SS with 5% OCV and 27 ps
 of setup uncertainty, and hold at FF and SS. Top paths into the SRAMs rest
 on their typical-only view and are estimates.
 
 | target | limit | result | from |
 |---|---|---|---|
-| lane size | about 24,000 placed instances, `TILES` 8 to 16 | 32,806 placed cells at `TILES` = 8 (no accepted value reaches 24,000) | `runs/lane_size.rst`, `signoff` |
+| lane size | about 24,000 placed instances, `TILES` 8 to 16 | 32,848 placed cells at `TILES` = 8 (no accepted value reaches 24,000) | `runs/lane_size.rst`, `signoff` |
+| lane outline | at most 8,100 um2 (goal) | 105.84 x 75.60 um, 8,001.5 um2 | `signoff` cull_lane |
 | top's own size | about 15,000 instances | 44,543 after routing repair, 9,454 of them hold buffers (about 28,500 synthesized) | `runs/top_route.rst` |
-| lane setup and hold, every mode and corner | met | setup +15.2 ps, hold +6.7 ps (FF) | `signoff` cull_lane |
+| lane setup and hold, every mode and corner | met | setup +20.8 ps, hold +7.6 ps | `signoff` cull_lane |
 | top setup and hold | met | setup -752.7 ps (1,562 endpoints), hold -814.8 ps at FF (4,330 endpoints), both worst at the SRAMs | `signoff` tbr |
 | top slew and load | within Liberty limits | 289 pins over the 320 ps slew limit at SS (worst 1.642 ns), 4 over their load | `signoff` tbr |
-| lane clock | insertion within 220 ps, skew | 146 ps, skew 11 ps, clock slew 32.6 ps | `signoff` cull_lane |
+| lane clock | insertion within 180 ps (the revised split), clock-path slew 60 ps | 126 to 161 ps at SS, skew 35 ps, no clock pin over 60 ps at SS | `runs/lane_outline.rst` |
 | insertion delay, flat from `clk` | at most 600 ps at every flop | 998.4 ps at SS (741.5 at FF); lane flops 733 to 841 ps | `scripts/flat_clock.tcl` |
 | skew, flat | at most 100 ps | 430.3 ps at SS | `scripts/flat_clock.tcl` |
 | flat setup and hold | met in every mode at SS and FF | setup -752.7 ps, hold -814.8 ps, the same paths as `signoff`'s; 3,215 top drivers only partly annotated by the SPEF | `scripts/flat_timing.tcl` |
@@ -50,9 +63,9 @@ on their typical-only view and are estimates.
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff` coverage |
 | SLVT share | at most 25% of instances | lane 12.4%, top 5.6%, 11.4% flat, on the final layouts | `scripts/check_layout_targets.tcl` |
 | scan chains | every chain shifts, synchronizers paired | 40 of 40 chains shift at 10 ns on the final layouts of both levels, longest 1,151 flops | `scripts/scan_shift.sh` |
-| lane utilization | 60% on the final layout | 49.7% (miss, in `signoff/pending`) | `scripts/check_layout_targets.tcl` |
+| lane utilization | 60% on the final layout, within one point | 59.96% | `scripts/check_layout_targets.tcl` |
 | channels between lanes | at most 12 um | widest 6.26 um | `scripts/check_layout_targets.tcl` |
-| lane IR drop | 0.4% (the lane's share) | 0.167% | `signoff` cull_lane |
+| lane IR drop | 0.4% (the lane's share) | 0.288% | `signoff` cull_lane |
 | top IR drop | 2.0% (the top's share) | VDD 5.58%, VSS 5.07%, at the SRAM group's clock buffers | `signoff` tbr |
 | flat IR drop | 3% per rail at 1.25 times the workload power | VDD 6.94%, VSS 6.38% (213.4 mW), between the SRAM stacks | `scripts/flat_ir.tcl`, maps `runs/ir_*_first.png` |
 | DRC, LVS, routing | no violation | lane 0 and 0, LVS passes (metal traced to pins; ASAP7 has no LVS deck); top 226 router violations, 231 DRC markers in 9 rules on a sample of windows, 5 shorts, 1,040 untapped n-wells, lanes 6 and 7 over the die edge | `signoff` |
@@ -61,39 +74,43 @@ on their typical-only view and are estimates.
 
 ## Open items and known weaknesses
 
-Every `signoff` miss stands in `signoff/pending` with its figure. The main
-causes, read from the first complete run (`runs/first_signoff.rst`,
-`runs/top_route.rst`):
+Every `signoff` miss stands in `signoff/pending` with its figure. The top's
+state after the revision (`runs/top_clock_tree.rst`):
 
-- The top's clock tree was balanced on an estimate with M6 wire values.
-  With routed parasitics its groups arrive 300 to 400 ps later and far
-  apart, the trunk has a 200 um gap without a repeater over the SRAM stacks,
-  and the trees below the column roots have upper levels 300 um long. The
-  tree must be balanced on global-route parasitics, with repeaters beside
-  the SRAMs.
-- The router put most long nets on M2 and M3, so 289 pins exceed the slew
-  limit and the worst setup path has a 711 ps wire.
-- The detailed router was stopped after passes 0 to 3 with 226 violations
-  left (5 shorts), while the count was still falling fast.
-- The trunk's non-default rule doubles the wire width, which the kit's
-  W.3 rules forbid on M4 to M7. An odd multiple is needed.
-- The top's IR drop of 5.6% is at the SRAM group in the west spine, where
-  the grid over the macros has only M5 straps.
-- The east lane column overhung the die by 0.162 um. `top_floorplan.tcl`
-  is fixed, and the top has not been rebuilt since.
-- The M1 and M2 followpins are joined by vias along every row, 7.8 million
-  V1 shapes at the top, which makes the detailed router slow and large.
-- The top carries 9,454 hold buffers, many of them on scan hops between
-  differently padded clock groups.
-- The lane's utilization is 49.7% against 60%: the lane grew less than the
-  plan allowed, and a smaller outline changes the top's floorplan too.
+- The top's clock tree is built on the revised plan and balanced on global
+  routes of the clock nets. Lane pins arrive at 396 to 409 ps and the flop
+  and gate groups at 527 to 557 ps at SS on those routes, against a flop
+  target of 536 ps. The AXI clock gate, one retire gate and part of the head
+  column stay 13 to 21 ps late, and the SRAM groups arrive only 20 to 70 ps
+  before the flops instead of 90 ps. These are figures of the clock routes
+  before the signal nets are routed.
+- Once every net is routed, at least one clock net takes a detour: a scan
+  hop that reads -6.6 ps of hold on placement parasitics reads -544.5 ps.
+  The nets above the leaves may use only M6 and M7, which the signal nets
+  over the SRAM stacks fill. The clock nets must be routed first and kept,
+  or given more layers.
+- Hold repair on global-route parasitics stalls, because each buffer
+  triggers an incremental global route with the router's overflow passes.
+  2,101 endpoints missed hold before repair, many of them scan hops between
+  clock groups; the chains are not yet ordered by clock group.
+- Each mode and corner session routes every net again, about 20 minutes at
+  this congestion, so the complete flow is slow.
+- Global routing overflowed over and beside the back-to-back SRAM stacks of
+  FIFOs 1 and 2, where M6 is the only horizontal layer over the macros. M6
+  and M7 now keep 90% of their capacity, and the grid's M6 straps over the
+  stacks stand at three times the spine's pitch.
+- The power grid changes (M5 straps every 5.4 um in the spine, M6 over the
+  stacks, followpin vias every 0.54 um) and the spacing-only rule on the
+  clock nets are not yet routed or signed off, so the IR, DRC and W.3
+  figures of the first run stand.
+- Setup after the functional repair is -33.0 ps at global route, at the
+  scan input of lane 7.
 - Both levels are larger than planned: no accepted `TILES` brings the lane
   to 24,000 instances, and the top's retire and fan-out registers take about
   twice the planned 15,000 (`runs/lane_size.rst`, `runs/top_place.rst`).
-- The flow times `scan_en` at the core period because it leaves the input
-  free for hold repair, and those paths to the lane pins miss by up to
-  150 ps in the flow. Sign-off holds `scan_en` by case analysis in `func` and
-  `mbist` and times it at 10 ns in `shift`.
+- The flow's functional repair now holds `test_mode`, `scan_en` and
+  `mbist_en` by case analysis, as sign-off does, and the test modes and the
+  fast corner are repaired in sessions of their own.
 - The merge's order and loss properties are checked only to 12 cycles
   after `mc_ready` rises, and the stale property to 10. The first record
   needs 7 cycles from the bus to its take and 9 to its credit on
@@ -105,8 +122,10 @@ causes, read from the first complete run (`runs/first_signoff.rst`,
   added as assertions, the induction step did not finish in 15 minutes in
   z3, `abc pdr` did not converge, and a deeper `abc bmc3` run grows too
   slow past about 14 cycles.
-- No SDC sets a clock-path slew limit, so the clock-tree slew check of
-  `scripts/flat_clock.tcl` only reports the slews.
+- Every SDC now sets a 60 ps clock-path slew limit, which
+  `scripts/flat_clock.tcl` checks at every pin of the tree and fails on;
+  the lane has not been rebuilt since its SDCs gained the limit, although
+  its routed tree meets it.
 - Order holds only between core resets, and the merge waits (with
   `STATUS.STALL`) rather than skip when a number lost in a reset is followed
   by silence, so software must answer `STALL` with `COMMAND.SKIP` at the end
