@@ -742,7 +742,10 @@ results, counters and status. Each run passes when its last line is
        ``FIGURE triangles_per_kilocycle N`` over a sustained window and
        gives the activity for power. Over the same window it prints each
        lane's occupancy, which fails the run below 99%, and the toggle rates
-       of the lanes' edge values and of the results.
+       of the lanes' edge values and of the results. The sustained window
+       lasts about 2,700 cycles (338 to 2,736 ns of simulated time in the
+       run that ``signoff`` made for the lane's power at the 60% outline),
+       and that window's activity is what ``signoff`` annotates.
    * - ``+test=boxes``
      - The partial last cycle of a box, slots past the box end, boxes of
        several chunks, 1 x N and N x 1 boxes, widths below and above
