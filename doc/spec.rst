@@ -744,8 +744,9 @@ results, counters and status. Each run passes when its last line is
        lane's occupancy, which fails the run below 99%, and the toggle rates
        of the lanes' edge values and of the results. The sustained window
        lasts about 2,700 cycles (338 to 2,736 ns of simulated time in the
-       run that ``signoff`` made for the lane's power at the 60% outline),
-       and that window's activity is what ``signoff`` annotates.
+       run that ``signoff`` made for the lane's power at the 60% outline).
+       ``signoff`` annotates the activity of the whole run, start-up
+       included.
    * - ``+test=boxes``
      - The partial last cycle of a box, slots past the box end, boxes of
        several chunks, 1 x N and N x 1 boxes, widths below and above
