@@ -190,7 +190,7 @@ $(TOP_BUILD)/reports/top_place.rpt: $(TOP_BUILD)/3_place.odb flow/scripts/top_re
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/3_report.log flow/scripts/top_report.tcl
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb flow/scripts/top_cts.tcl flow/scripts/top_layers.tcl \
-  flow/scripts/stage_report.tcl $(TOP_STAGE_DEPS)
+  flow/scripts/scan_order.tcl flow/scripts/stage_report.tcl $(TOP_STAGE_DEPS)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_cts.log flow/scripts/top_cts.tcl
 
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/scripts/top_grt.tcl flow/scripts/top_layers.tcl $(TOP_SDC)

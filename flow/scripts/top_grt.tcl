@@ -35,6 +35,15 @@ detailed_placement -max_displacement {150 100}
 global_route -end_incremental -congestion_report_file $build/reports/top_congestion_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
+report_stage $build/reports/top_grt_setup.rpt
+
+# Repair hold on placement parasitics
+# On global-route parasitics each hold buffer starts an incremental global
+# route that runs the router's overflow passes again, and the first pass over
+# 2,101 endpoints had not ended after 15 minutes. Hold is therefore repaired
+# on placement parasitics, and the report after the incremental route shows
+# what global routing makes of it.
+estimate_parasitics -placement
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
