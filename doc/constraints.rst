@@ -212,12 +212,14 @@ leaves 207 ps of margin inside.
 
 The scan ports and the static test controls carry nothing at speed. Scan data
 shifts at 10 ns, and ``test_mode``, ``scan_en`` and ``mbist_en`` are held by
-case analysis in every sign-off mode. They take 100 ps outside in ``func`` and
-``mbist``, so that the flow, which leaves them free, gives the chains of the
-east lanes the whole period to reach the south edge. Even so the flow's
-``scan_en`` paths to the lane pins miss the core period by up to 142 ps,
-since they cross up to 715 um and meet the lane's own ``scan_en`` tree. Only
-the flow times them, and in ``shift`` they have 10 ns.
+case analysis in every mode of the top, in the flow as in sign-off. They take
+100 ps outside in ``func`` and ``mbist``, which binds only where a tool
+leaves them free. The top's flow repairs ``func`` at SS first and then each
+other mode and corner (``func`` at FF, ``mbist`` at SS and FF, ``shift`` at
+SS and FF) in a session of its own, so the scan paths get their hold repair
+in ``shift`` at 10 ns rather than at the core period. The lane's flow still
+leaves its test inputs free, so it also repairs its scan paths at the core
+period.
 
 In ``shift`` the die's scan access sets the outside paths at 100 MHz. Inside,
 no port path is longer than about 0.5 ns at the slow corner, so 40% of the
@@ -338,9 +340,13 @@ Exceptions
      - where
      - reason
    * - ``set_case_analysis`` on ``test_mode``, ``scan_en`` and ``mbist_en``
-     - every mode of both levels, ``func`` only in sign-off
-     - defines the mode. The flow leaves the test inputs free, so that it
-       also repairs the scan and BIST paths at speed.
+     - every mode of both levels (the lane's ``func`` only in sign-off)
+     - defines the mode. The lane's flow leaves its test inputs free, so that
+       it also repairs the scan paths at speed.
+   * - ``set_max_transition -clock_path 60``
+     - every mode of both levels
+     - sign-off's clock-pin slew limit at TT, held at every corner so that a
+       tree built to it at SS meets it at TT
    * - ``set_max_delay -ignore_clock_latency 888.9`` from ``rst_n`` and
        ``s_axi_aresetn``
      - ``tbr``, every mode
@@ -364,10 +370,11 @@ bypass exists. The scan ports are listed under ``[[inserted]]`` with
 How the flow reads the SDC
 --------------------------
 
-The flow reads ``constraints/LEVEL_func.sdc`` for each level. Its line
-``set clk_period 888.9`` gives synthesis the period. ``SIGNOFF_MODE`` is not
-set in the flow, so the test inputs stay free and take their at-speed
-budgets.
+The flow reads ``constraints/LEVEL_func.sdc`` for each level, and the top's
+repair sessions read ``constraints/tbr_MODE.sdc``. The line ``set clk_period
+888.9`` gives synthesis the period. ``SIGNOFF_MODE`` is not set in the flow,
+so the lane's test inputs stay free and take their at-speed budgets, while
+the top's are held in every mode.
 
 Before the clock tree, ``at_mean_arrival`` gives ``-clock clk`` alone and the
 clocks are ideal. After clock tree synthesis you must set
