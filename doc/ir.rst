@@ -165,6 +165,13 @@ and counted by ``scripts/grid_tracks.tcl``:
      - 0.167% (1.17 mV)
      - lane clock buffers ``clkbuf_4_6_0_clk`` (44.3, 53.2 um) and
        ``clkbuf_4_2_0_clk`` (42.7, 16.2 um)
+   * - lane at the 60% outline (``40ced7d``), followpin vias every
+       0.54 um
+     - ``cull_lane``
+     - 0.288% (2.01 mV)
+     - 0.188% (1.31 mV)
+     - lane clock buffer ``clkbuf_4_1_0_clk`` (17.3, 17.0 um) and
+       ``place5846`` (43.8, 16.7 um), near the pin edge
    * - first complete run (``f933c62``)
      - lane, flat
      - 0.73% (5.10 mV) in ``u_lane_7``
