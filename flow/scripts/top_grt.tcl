@@ -42,11 +42,14 @@ report_stage $build/reports/top_grt_setup.rpt
 # route that runs the router's overflow passes again, and the first pass over
 # 2,101 endpoints had not ended after 15 minutes. Hold is therefore repaired
 # on placement parasitics, and the report after the incremental route shows
-# what global routing makes of it.
+# what global routing makes of it. The incremental route starts first, so
+# that the router learns of every new net: started after the repair, the
+# legalizer's update of a hold buffer's net crashed the router (GRT
+# addDirtyNet, signal 11).
+global_route -start_incremental
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 repair_design -slew_margin 10 -cap_margin 10
-global_route -start_incremental
 detailed_placement -max_displacement {150 100}
 global_route -end_incremental -congestion_report_file $build/reports/top_congestion_timing.rpt
 estimate_parasitics -global_routing
