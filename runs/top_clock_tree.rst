@@ -184,3 +184,31 @@ What follows from this run:
 * The mode and corner sessions each route every net again, 20 minutes each
   at this congestion. They need the routes of the previous session (written
   guides) or a faster router setting.
+
+Scan order and hold repair
+--------------------------
+
+``top_cts.tcl`` now orders each scan chain by clock leaf once the tree is
+built (``flow/scripts/scan_order.tcl``): a chain keeps its flops and
+synchronizer pairs but visits them leaf by leaf. On the tree of version 5 it
+cut the hops between leaves from 7,314 to 701, and the hold misses on
+placement parasitics from 719 to 279 endpoints. Hold is now repaired on
+placement parasitics inside an incremental global route.
+
+The functional repair then ran again on the tree with ordered chains. On
+global-route parasitics before repair:
+
+.. code-block:: text
+
+   wns max -266.72
+   worst slack min -144.95
+
+The worst hold slack went from -544.5 to -145.0 ps, so the detour that the
+first repair saw was on the scan hops between groups. Setup repair reached
+-37.1 ps (two endpoints, both scan inputs of lane 7), and hold repair found
+402 endpoints and inserted 1,632 hold buffers, leaving -10.7 ps at
+``axi_phase_q`` D. The legalizer then crashed the router
+(``grt::GlobalRouter::addDirtyNet``, signal 11), because the incremental
+route had been started only after the hold buffers were added.
+``top_grt.tcl`` now starts it before the hold repair.
+
