@@ -84,15 +84,14 @@ state after the revision (`runs/top_clock_tree.rst`):
   column stay 13 to 21 ps late, and the SRAM groups arrive only 20 to 70 ps
   before the flops instead of 90 ps. These are figures of the clock routes
   before the signal nets are routed.
-- Once every net is routed, at least one clock net takes a detour: a scan
-  hop that reads -6.6 ps of hold on placement parasitics reads -544.5 ps.
-  The nets above the leaves may use only M6 and M7, which the signal nets
-  over the SRAM stacks fill. The clock nets must be routed first and kept,
-  or given more layers.
-- Hold repair on global-route parasitics stalls, because each buffer
-  triggers an incremental global route with the router's overflow passes.
-  2,101 endpoints missed hold before repair, many of them scan hops between
-  clock groups; the chains are not yet ordered by clock group.
+- The scan chains are now ordered by clock leaf after the tree (hops
+  between leaves from 7,314 to 701), and the worst hold slack on
+  global-route parasitics before repair went from -544.5 to -145.0 ps.
+  Hold is repaired on placement parasitics, because on global-route
+  parasitics each buffer starts an incremental global route and the repair
+  stalled. The clock nets above the leaves may use only M6 and M7, which the
+  signal nets over the SRAM stacks fill, so their routed delay is not yet
+  checked against the balance.
 - Each mode and corner session routes every net again, about 20 minutes at
   this congestion, so the complete flow is slow.
 - Global routing overflowed over and beside the back-to-back SRAM stacks of
