@@ -29,9 +29,12 @@ global_route -start_incremental
 if {$mode eq "mbist" && $::env(TOP_CORNER) eq "SS"} {
   repair_timing -setup -setup_margin 5 -repair_tns 100
 }
-# Repair hold on placement parasitics, as in the functional session, since
-# each buffer would otherwise start an incremental global route.
+# Repair slew and hold on placement parasitics, as in the functional
+# session, since each buffer would otherwise start an incremental global
+# route. The test inputs are constant in the functional session, so their
+# trees get their slew repair here (scan_en reached 1.8 ns there).
 estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 detailed_placement -max_displacement {150 100}
 check_placement -verbose
