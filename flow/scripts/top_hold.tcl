@@ -31,8 +31,7 @@ if {$mode eq "mbist" && $::env(TOP_CORNER) eq "SS"} {
 }
 # Repair slew and hold on placement parasitics, as in the functional
 # session, since each buffer would otherwise start an incremental global
-# route. The test inputs are constant in the functional session, so their
-# trees get their slew repair here (scan_en reached 1.8 ns there).
+# route.
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
