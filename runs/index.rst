@@ -178,4 +178,14 @@ The records are ``lane_size.rst``, ``lane_place.rst``, ``top_place.rst``,
      - 330 after three passes; the full route ended without the congestion error
      - not routed
      - 73,693 cells
+   * - tbr
+     - scan chains ordered by clock leaf, hold repair on placement
+       parasitics (*Top clock tree balanced on routed clock nets*)
+     - global route, functional repair at SS
+     - -37.1
+     - -129.3
+     - -22.1
+     - ended without the congestion error
+     - not routed
+     - 73,917 um2 of cells (53%)
 

@@ -212,3 +212,43 @@ first repair saw was on the scan hops between groups. Setup repair reached
 route had been started only after the hold buffers were added.
 ``top_grt.tcl`` now starts it before the hold repair.
 
+With that order the stage ran to its end and wrote ``5_1_grt.odb``. On
+global-route parasitics after the functional repair:
+
+.. code-block:: text
+
+   Design area 73917 um^2 53% utilization.
+   tns max -129.27
+   wns max -37.07
+   worst slack min -22.14
+   scan_en_tree_2_1/A                    320.00 1828.34 -1508.34 (VIOLATED)
+   test_mode_tree_0_3/A                  320.00 1739.41 -1419.41 (VIOLATED)
+   hold_buffers     1632
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (functional mode, SS, global routes)
+     - first complete run
+     - this run
+   * - setup WNS after repair
+     - -39.7 ps (flow's final report)
+     - -37.1 ps
+   * - hold WNS after repair
+     - not reported at global route
+     - -22.1 ps
+   * - hold buffers
+     - 9,454
+     - 1,632
+   * - top's own instances (logic)
+     - 44,543
+     - 34,550
+
+The worst slews sit on the ``scan_en`` and ``test_mode`` trees, which
+``repair_design`` leaves alone while case analysis holds the inputs.
+``top_grt.tcl`` now repairs them with the inputs free and sets the case
+analysis again; that change has not run yet. The other modes and the fast
+corner were not repaired in this run, because each of their sessions routes
+every net again for about 20 minutes. A detailed route of this database was
+started last and is not part of this record.
+
