@@ -49,7 +49,7 @@ on their typical-only view and are estimates.
 |---|---|---|---|
 | lane size | about 24,000 placed instances, `TILES` 8 to 16 | 32,848 placed cells at `TILES` = 8 (no accepted value reaches 24,000) | `runs/lane_size.rst`, `signoff` |
 | lane outline | at most 8,100 um2 (goal) | 105.84 x 75.60 um, 8,001.5 um2 | `signoff` cull_lane |
-| top's own size | about 15,000 instances | 44,543 after routing repair, 9,454 of them hold buffers (about 28,500 synthesized) | `runs/top_route.rst` |
+| top's own size | about 15,000 instances | 34,550 logic instances at global route after the functional repair, 1,632 of them hold buffers (first complete run: 44,543 after routing, 9,454 hold buffers) | `runs/top_clock_tree.rst` |
 | lane setup and hold, every mode and corner | met | setup +20.8 ps, hold +7.6 ps | `signoff` cull_lane |
 | top setup and hold | met | setup -752.7 ps (1,562 endpoints), hold -814.8 ps at FF (4,330 endpoints), both worst at the SRAMs | `signoff` tbr |
 | top slew and load | within Liberty limits | 289 pins over the 320 ps slew limit at SS (worst 1.642 ns), 4 over their load | `signoff` tbr |
@@ -102,8 +102,9 @@ state after the revision (`runs/top_clock_tree.rst`):
   stacks, followpin vias every 0.54 um) and the spacing-only rule on the
   clock nets are not yet routed or signed off, so the IR, DRC and W.3
   figures of the first run stand.
-- Setup after the functional repair is -33.0 ps at global route, at the
-  scan input of lane 7.
+- After the functional repair on global routes, setup is -37.1 ps (the scan
+  inputs of lane 7) and hold -22.1 ps, with 1,632 hold buffers. The other
+  modes and the fast corner were not repaired in that run.
 - Both levels are larger than planned: no accepted `TILES` brings the lane
   to 24,000 instances, and the top's retire and fan-out registers take about
   twice the planned 15,000 (`runs/lane_size.rst`, `runs/top_place.rst`).
