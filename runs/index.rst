@@ -188,4 +188,13 @@ The records are ``lane_size.rst``, ``lane_place.rst``, ``top_place.rst``,
      - ended without the congestion error
      - not routed
      - 73,917 um2 of cells (53%)
+   * - tbr
+     - detailed route of the functional repair above
+     - detailed route, 30 passes
+     - not extracted
+     - not extracted
+     - not extracted
+     - not applicable
+     - 113 router violations, all on M4 at the east pins
+     - 73,917 um2 of cells
 

@@ -249,6 +249,47 @@ The worst slews sit on the ``scan_en`` and ``test_mode`` trees, which
 ``top_grt.tcl`` now repairs them with the inputs free and sets the case
 analysis again; that change has not run yet. The other modes and the fast
 corner were not repaired in this run, because each of their sessions routes
-every net again for about 20 minutes. A detailed route of this database was
-started last and is not part of this record.
+every net again for about 20 minutes.
+
+Detailed routing
+----------------
+
+A detailed route of this database (functional repair only, 14 threads, the
+stage script pointed at ``5_1_grt.odb``) ran all 30 passes:
+
+.. code-block:: text
+
+   violations after passes 0 to 4: 13,553  1,690  1,199  138  114
+   passes 5 to 29: 114, then 113
+   113 left: 68 Lef58EolKeepOut, 23 Short, 22 Metal Spacing, all on M4
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first complete run
+     - this run
+   * - violations after pass 0
+     - 17,291
+     - 13,553
+   * - violations after pass 3
+     - 226 (router stopped)
+     - 138
+   * - violations left
+     - 226
+     - 113 after 30 passes
+   * - first pass
+     - about 14 minutes
+     - about 11 minutes
+   * - peak memory
+     - about 22 GB
+     - about 14 GB
+
+Every remaining violation lies on M4 at x 460 to 480 um and y 120 to 160 um,
+at the east edge where the 258 rasterizer ports sit on M4 at the spine's
+height. ``top_floorplan.tcl`` places pins two tracks apart, and the router
+cannot reach pins that close without end-of-line and spacing faults. The
+pins need a wider spacing on that edge. This route was not extracted or
+signed off.
+
 

@@ -94,6 +94,10 @@ state after the revision (`runs/top_clock_tree.rst`):
   checked against the balance.
 - Each mode and corner session routes every net again, about 20 minutes at
   this congestion, so the complete flow is slow.
+- A detailed route of the functional repair (not of the complete flow)
+  converged in 30 passes to 113 violations, all on M4 at the east edge,
+  where the 258 rasterizer pins stand two tracks apart. The first complete
+  run's router was stopped at 226. The east pins need a wider spacing.
 - Global routing overflowed over and beside the back-to-back SRAM stacks of
   FIFOs 1 and 2, where M6 is the only horizontal layer over the macros. M6
   and M7 now keep 90% of their capacity, and the grid's M6 straps over the
