@@ -183,7 +183,8 @@ $(TOP_BUILD)/3_scan.odb: $(TOP_BUILD)/2_pdn.odb flow/scripts/scan_swap.tcl
 	$(TOP_ENV) LANE_BUILD=$(TOP_BUILD) openroad -threads 4 -no_init -exit \
 	  -log $(TOP_BUILD)/logs/3_scan.log flow/scripts/scan_swap.tcl
 
-$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_scan.odb flow/scripts/top_place.tcl flow/scripts/scan_stitch.tcl $(TOP_SDC) $(TOP_STAGE_DEPS)
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_scan.odb flow/scripts/top_place.tcl flow/scripts/scan_stitch.tcl \
+  flow/scripts/top_limits.tcl $(TOP_SDC) $(TOP_STAGE_DEPS)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/3_place.log flow/scripts/top_place.tcl
 
 $(TOP_BUILD)/reports/top_place.rpt: $(TOP_BUILD)/3_place.odb flow/scripts/top_report.tcl
@@ -193,14 +194,16 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb flow/scripts/top_cts.tcl flow/s
   flow/scripts/scan_order.tcl flow/scripts/stage_report.tcl $(TOP_STAGE_DEPS)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_cts.log flow/scripts/top_cts.tcl
 
-$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/scripts/top_grt.tcl flow/scripts/top_layers.tcl $(TOP_SDC)
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/scripts/top_grt.tcl flow/scripts/top_layers.tcl \
+  flow/scripts/top_limits.tcl flow/scripts/top_hold_routed.tcl $(TOP_SDC)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_1_grt.log flow/scripts/top_grt.tcl
 
 # Repair each other mode and corner in a session of its own, in a chain
 # from the functional repair at SS. With several corners loaded, the AXI
 # clock behind its gate takes the slow latency at the fast corner too.
 define top_repair_rule
-$$(TOP_BUILD)/5_2_$(1).odb: $$(TOP_BUILD)/$(2).odb flow/scripts/top_hold.tcl flow/scripts/top_layers.tcl constraints/tbr_$(word 1,$(subst _, ,$(1))).sdc
+$$(TOP_BUILD)/5_2_$(1).odb: $$(TOP_BUILD)/$(2).odb flow/scripts/top_hold.tcl flow/scripts/top_layers.tcl \
+  flow/scripts/top_limits.tcl flow/scripts/top_hold_routed.tcl constraints/tbr_$(word 1,$(subst _, ,$(1))).sdc
 	TOP_MODE=$(word 1,$(subst _, ,$(1))) TOP_REPAIR_CORNER=$(shell echo $(word 2,$(subst _, ,$(1))) | tr a-z A-Z) \
 	  TOP_REPAIR_IN=$(2) TOP_REPAIR_OUT=5_2_$(1) $$(TOP_OPENROAD) -log $$(TOP_BUILD)/logs/5_2_$(1).log flow/scripts/top_hold.tcl
 endef

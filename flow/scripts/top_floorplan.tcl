@@ -170,7 +170,6 @@ create_blockage -region "$sram_east $band_top $width $spine_top" -soft
 # Place ports by interface
 set spine_ports "$spine_bottom-$spine_top"
 set_io_pin_constraint -pin_names [get_ports mc_*] -region left:$spine_ports
-set_io_pin_constraint -pin_names [get_ports rast_*] -region right:$spine_ports
 set_io_pin_constraint -pin_names [get_ports s_axi_*] -region bottom:3.0-14.0
 set_io_pin_constraint -pin_names [get_ports {test_mode scan_en scan_in* scan_out* mbist_*}] \
   -region bottom:14.5-[expr {$head - 2.0}]
@@ -183,6 +182,20 @@ foreach port {clk rst_n s_axi_aresetn axi_phase} {
   place_pin -pin_name $port -layer M5 -location "$track 0.1" -pin_size {0.024 0.2} -force_to_die_boundary
   set x [expr {$x + 0.48}]
 }
+
+# Spread the rasterizer pins four M4 tracks apart about the centerline
+# At two tracks apart, the detailed router left 113 violations on M4 at
+# these pins after 30 passes, where the pin vias of neighbours collide.
+set m4_offset 0.012
+set east_pitch [expr {4 * $m4_pitch}]
+set east_ports [concat [get_ports rast_valid] [get_ports rast_ready] [get_ports rast_data*]]
+set y [expr {$centerline - ([llength $east_ports] - 1) * $east_pitch / 2}]
+set y [expr {$m4_offset + round(($y - $m4_offset) / $m4_pitch) * $m4_pitch}]
+foreach port $east_ports {
+  place_pin -pin_name [get_full_name $port] -layer M4 -location "$width $y" -pin_size {0.2 0.024} -force_to_die_boundary
+  set y [expr {$y + $east_pitch}]
+}
+puts [format "rasterizer pins from %.3f to %.3f um" [expr {$y - [llength $east_ports] * $east_pitch}] [expr {$y - $east_pitch}]]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks -corner_avoidance 1.0
 
 # Save the floorplan

@@ -7,6 +7,7 @@ source $scripts/top_libs.tcl
 source $scripts/stage_report.tcl
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
+source $scripts/top_limits.tcl
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* SDF* DFFHQx4_ASAP7_75t_*}
@@ -60,7 +61,7 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement -max_displacement {150 100}
 global_route -end_incremental -congestion_report_file $build/reports/top_congestion_timing.rpt
-estimate_parasitics -global_routing
+source $scripts/top_hold_routed.tcl
 report_stage $build/reports/top_grt.rpt
 file delete $build/reports/top_grt_count.rpt
 count_instances $build/reports/top_grt_count.rpt

@@ -9,15 +9,16 @@ source $scripts/top_libs.tcl
 source $scripts/stage_report.tcl
 set ::clock_tree_built 1
 read_sdc constraints/tbr_$mode.sdc
+source $scripts/top_limits.tcl
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* SDF* DFFHQx4_ASAP7_75t_*}
 set_routing_layers -signal M2-M7 -clock M6-M7
 source $scripts/top_layers.tcl
 
-# Route globally and extract
-puts "Global route for $mode at $::env(TOP_CORNER)"
-global_route -congestion_iterations 50
+# Extract from the saved global routes
+# The database keeps the global routes as guides, which the router reloads
+# here instead of routing every net again (about 20 minutes a session).
 estimate_parasitics -global_routing
 set report $build/reports/top_repair_${mode}_[string tolower $::env(TOP_CORNER)]
 report_stage ${report}_before.rpt
@@ -29,15 +30,17 @@ global_route -start_incremental
 if {$mode eq "mbist" && $::env(TOP_CORNER) eq "SS"} {
   repair_timing -setup -setup_margin 5 -repair_tns 100
 }
-# Repair slew and hold on placement parasitics, as in the functional
-# session, since each buffer would otherwise start an incremental global
-# route.
+
+# Repair slew and most hold misses on placement parasitics
+# On global-route parasitics each of a few thousand hold buffers starts an
+# incremental route, which stalled the first repair of this kind.
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 detailed_placement -max_displacement {150 100}
 check_placement -verbose
 global_route -end_incremental
+source $scripts/top_hold_routed.tcl
 
 # Report and save
 estimate_parasitics -global_routing

@@ -6,6 +6,7 @@ read_db $build/3_scan.odb
 source $scripts/top_libs.tcl
 source $scripts/scan_stitch.tcl
 read_sdc $::env(TOP_SDC)
+source $scripts/top_limits.tcl
 source $platform_dir/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* SDF* DFFHQx4_ASAP7_75t_*}
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -296,6 +297,13 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
 repair_design -slew_margin 10 -cap_margin 10
+
+# Repair the test-input trees with the inputs free
+# Held by case analysis, their nets are left alone by repair_design, and the
+# roots of the scan_en and test_mode trees kept up to 1.8 ns of slew.
+unset_case_analysis [get_ports {test_mode scan_en mbist_en}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {test_mode scan_en mbist_en}]
 
 # Legalize
 # Repair drops some buffers over the lanes, more than 100 rows from a free
