@@ -21,7 +21,7 @@ source $scripts/top_layers.tcl
 # Route globally
 puts "Global route"
 file mkdir $build/reports
-global_route -congestion_report_file $build/reports/top_congestion.rpt -congestion_iterations 50
+global_route -verbose -congestion_report_file $build/reports/top_congestion.rpt -congestion_iterations 50
 estimate_parasitics -global_routing
 report_stage $build/reports/top_grt_before.rpt
 

@@ -144,6 +144,23 @@ foreach fifo {0 1 2 3} {
 # Stitch the top's own chains
 stitch_scan_chains 8
 
+# Move each scan_out buffer beside its port
+# The stitcher leaves it at the chain's tail, up to 420 um from the port in
+# the southwest corner, and repair_design left that port net unbuffered
+# (2.4 ns of slew at scan_out[7], -141 ps). Beside the port, the long run is
+# the internal net from the tail, which repair buffers.
+foreach port [get_ports scan_out*] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    set buffer [$iterm getInst]
+    if {[string match scan_out_buffer* [$buffer getName]]} {
+      set box [$bterm getBBox]
+      $buffer setLocation [$box xMin] [expr {max([$box yMin], 2 * [[[lindex [$block getRows] 0] getSite] getHeight])}]
+    }
+  }
+}
+
 # Put each synchronizer's second stage right behind its first
 # The lane's stitcher pairs the stages by the name second_stage, but synthesis
 # names that flop after the wrapper's output (data_out).
