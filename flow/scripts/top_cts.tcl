@@ -11,10 +11,15 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M6
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* SDF* DFFHQx4_ASAP7_75t_*}
 
-# Keep every net above the leaves on M6 and M7
+# Keep every net above the leaves on M4 to M7
 # The global router gives the clock range only to nets that drive no clock
-# sink, so the leaf nets stay on the signal layers.
-set_routing_layers -signal M2-M7 -clock M6-M7
+# sink, so the leaf nets stay on the signal layers. With that range on M6 and
+# M7 only, the full global route ran all 50 overflow passes for about
+# 15 minutes, and nets between clock buffers detoured around the crowded
+# head column (u_merge.out_clk: guides 127 um tall over loads 53 um apart,
+# 494 ps of slew, 3,200 hold buffers at FF). On M4 to M7 it ended without
+# overflow after 11 passes in about a minute.
+set_routing_layers -signal M2-M7 -clock M4-M7
 source $scripts/top_layers.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]

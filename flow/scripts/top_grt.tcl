@@ -13,9 +13,9 @@ source $platform_dir/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* SDF* DFFHQx4_ASAP7_75t_*}
 set_max_fanout 24 [current_design]
 
-# Keep signals on M2 to M7 and the upper clock nets on M6 and M7
+# Keep signals on M2 to M7 and the upper clock nets on M4 to M7
 # M8 and M9 carry only the supply mesh.
-set_routing_layers -signal M2-M7 -clock M6-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 source $scripts/top_layers.tcl
 
 # Route globally

@@ -13,7 +13,7 @@ source $scripts/top_limits.tcl
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* SDF* DFFHQx4_ASAP7_75t_*}
-set_routing_layers -signal M2-M7 -clock M6-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 source $scripts/top_layers.tcl
 
 # Extract from the saved global routes
