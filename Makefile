@@ -100,22 +100,15 @@ formal:
 # Full sign-off of both levels from the committed sources
 # Every step runs even when an earlier one fails, so that one run shows every
 # miss. signoff exits 0 when every failure is on signoff/pending.
-# The two levels run side by side, the top with most of the cores, since its
-# run is the longer one.
-SIGNOFF_LANE_CORES ?= 5
-SIGNOFF_TOP_CORES ?= 9
+# The top's run reads the lane's report (its levels check), so the lane
+# runs first.
+SIGNOFF_RUN_CORES ?= 8
 signoff: handoff
 	@status=0; \
-	echo "signoff: cull_lane and tbr"; \
-	mkdir -p build/signoff; \
-	signoff run signoff/cull_lane.toml -j $(SIGNOFF_LANE_CORES) --record --out build/signoff/cull_lane \
-	  > build/signoff/cull_lane.log 2>&1 & lane=$$!; \
-	signoff run signoff/tbr.toml -j $(SIGNOFF_TOP_CORES) --record --out build/signoff/tbr \
-	  > build/signoff/tbr.log 2>&1 & top=$$!; \
-	wait $$lane || status=1; \
-	tail -40 build/signoff/cull_lane.log; \
-	wait $$top || status=1; \
-	tail -60 build/signoff/tbr.log; \
+	for level in cull_lane tbr; do \
+	  echo "signoff: $$level"; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_RUN_CORES) --record --out build/signoff/$$level || status=1; \
+	done; \
 	for target in scan-shift own-checks flat-ir ir-maps handoff-power formal; do \
 	  echo "signoff: make $$target"; \
 	  $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
