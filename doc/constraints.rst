@@ -384,6 +384,13 @@ delays then take the register nearest the mean arrival as their reference
 pin. Source the file only once after the tree, because ``sdc.tcl`` refuses to
 move an input delay to another reference pin.
 
+The top's stages from placement on also source
+``flow/scripts/top_limits.tcl``, which sets the libraries' 320 ps as a
+design slew limit. The lane's timing views carry no ``max_transition``, so
+without it nothing limits the slew at a lane pin, and lane 7's scan inputs
+reached 1.2 ns at global route (``runs/top_repair_routes.rst``). The limit is
+a repair setting and is not in the SDC.
+
 When you write the lane's timing views, set ``::writing_timing_model`` to 1
 before you read ``cull_lane_func.sdc``, and load one corner per session. The
 clock port then has no driver, because ``write_timing_model`` would add that

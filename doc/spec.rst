@@ -477,7 +477,7 @@ Clock tree
 ~~~~~~~~~~
 
 ``clk`` enters at the southwest corner. A trunk runs north in the head column
-to the spine centerline on M7 and then east along the centerline on M6. It
+to the spine centerline and then east along the centerline. It
 splits in the middle of the spine into a west and an east branch, and each
 branch ends in the taps of its two lane columns, so the four taps have nearly
 equal wire length from the root. Each tap feeds both lane pins of its column
@@ -550,10 +550,14 @@ The top's tree is built by ``flow/scripts/top_cts.tcl`` in these steps:
    trunk rather than clustered, because clusters show up as hot spots in the
    IR map.
 #. Every net above the leaves (trunk, taps, group roots and the upper levels
-   of each group's tree) is routed on M6 and M7 only, with a rule of double
-   spacing at the minimum width. A wider rule is not used: ASAP7 forbids even
-   multiples of the minimum width (W.3), and the first layout's double-width
-   trunk broke that rule.
+   of each group's tree) is routed on M4 to M7, and the trunk nets get a
+   rule of double spacing at the minimum width on M6 and M7. A wider rule is
+   not used: ASAP7 forbids even multiples of the minimum width (W.3), and the
+   first layout's double-width trunk broke that rule. The first revision of
+   this plan held those nets to M6 and M7. Once every signal was routed, the
+   global router then ran all its overflow passes, and nets between clock
+   buffers detoured around the crowded head column (``runs/top_repair_routes.rst``),
+   so the range now starts at M4 and the router chooses each net's layers.
 #. Each clock gate is moved to the centroid of the registers that it
    clocks, since placement puts it by its enable logic, up to 100 um away.
 #. The clock sinks are sorted into groups: each lane pin, each clock gate
