@@ -5,8 +5,12 @@ Before design work began, the plan was checked against the requirements by
 working concrete cases through it. Each row below is a fault shown with such
 a case. Rows R and M come from the first design review, rows C from a
 second one of the corrected plan, and rows P from a review of the revised
-outline, clock tree and power grid that followed the first complete layout. Each fix is now part of the specification,
-and the last column names the test or run that shows it. When a later change
+outline, clock tree and power grid that followed the first complete layout.
+Rows P8 to P13 come from a review of the move of the upper clock nets from
+M6 and M7 to M4 to M7, read against the clock tree that it built. Each fix
+is now part of the specification, apart from those of rows P8 to P13, which
+are open and marked so. The last column names the test or run that shows
+each fix. When a later change
 to the architecture goes through the same review, you add its rows here.
 
 .. list-table::
@@ -270,3 +274,57 @@ to the architecture goes through the same review, you add its rows here.
      - minor
      - The plan states at least two per rail.
      - The IR map of ``tbr`` and ``scripts/flat_ir.tcl``.
+   * - P8
+     - With the clock nets above the leaves on M4 to M7, the lane pins
+       arrive at 434.8 to 441.7 ps at SS on the clock routes, over the
+       420 ps trunk share, so the lane flops arrive at up to 576.8 ps. The
+       north trunk stages take 39.9 and 40.6 ps over 72 um against 34 ps on
+       M6 and M7.
+     - serious
+     - Open. The global router takes one layer range for every clock net
+       above the leaves, so the trunk cannot be held to M6 and M7 alone
+       while the group trees use M4. The next tree revision routes the
+       trunk nets first on M6 and M7 and keeps their routes.
+     - ``scripts/flat_clock.tcl`` on the final layout; the group report of
+       ``top_cts.tcl``.
+   * - P9
+     - Four groups have no padding and arrive late at SS: the retire gate
+       ``u_retire.g_buffer[0].g_entry[0]`` at 622.6 ps, the AXI gate at
+       614.8, the filter's record gate at 610.0 and the southern head flops
+       (548 sinks) at 606.1, over the 600 ps limit.
+     - serious
+     - Open. Clock-gate groups get the repeater feed that distant flop
+       groups have, and the southern head group is split in two.
+     - The group report of ``top_cts.tcl`` (every group at most 570 ps) and
+       ``scripts/flat_clock.tcl``.
+   * - P10
+     - The SRAM groups lead the flops by 19.9 to 70.3 ps instead of 90 ps,
+       about 12 to 43 ps at FF, under the 55 ps that the macro inputs need,
+       so hold repair reaches the macro inputs (about 3,300 buffers in the
+       FF session). Their path from tap 0 takes 149 to 199 ps where 129 ps
+       is needed.
+     - serious
+     - Open. Each SRAM group is driven from one strong root at its stack's
+       pin edge, with no tree below it.
+     - The group report of ``top_cts.tcl`` and the hold-buffer count of the
+       FF session.
+   * - P11
+     - Tap 0 drives 29 loads at 63.3 ps of slew, over the 60 ps clock-path
+       limit.
+     - serious
+     - Open. Tap 0 is split into two buffers, one for the head and SRAM
+       roots and one for column 0.
+     - ``scripts/flat_clock.tcl`` and ``signoff`` clocks.
+   * - P12
+     - The trunk's double-spacing rule is defined on M6 and M7 only, while
+       the trunk may now run on M4 and M5.
+     - minor
+     - Open. Removed by the fix of P8, or the rule is defined on M4 to M7.
+     - The trunk's routed layers, reported after detailed routing.
+   * - P13
+     - The head column's fourth flop group (north, outer) does not appear in
+       the group report.
+     - minor
+     - Open. ``top_cts.tcl`` prints every planned group, empty ones too,
+       and fails when the groups' sinks do not add up to the clock sinks.
+     - The group report of ``top_cts.tcl``.

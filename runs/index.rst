@@ -198,3 +198,23 @@ The records are ``lane_size.rst``, ``lane_place.rst``, ``top_place.rst``,
      - 113 router violations, all on M4 at the east pins
      - 73,917 um2 of cells
 
+   * - tbr
+     - pins four tracks apart, lane pin slew limit, repair on saved routes,
+       clock range M6 to M7 (*Top repair on saved global routes*)
+     - every mode and corner repaired at global route
+     - -141.0 (``scan_out[7]``, port net unbuffered)
+     - -141.0
+     - +3.7 (FF)
+     - 50 overflow passes, about 15 minutes, figure not printed
+     - not routed
+     - 5,020 hold buffers
+   * - tbr
+     - same tree, clock range M4 to M7 (*Top repair on saved global
+       routes*)
+     - functional repair at global route
+     - -63.2
+     - -68.4
+     - +5.4
+     - 0 after 11 passes
+     - not routed
+     - 1,577 hold buffers
