@@ -46,9 +46,11 @@ if [ "$status" -eq 0 ]; then
   echo "missed: the simulation passed"
   failures=$((failures + 1))
 fi
+# Expect chain 3 one flop shorter, with its polarity flipped (1 = inverted)
 length=$(awk 'NR == 4 {print $1 - 1}' "$chain_build/netlist/tbr_expected.txt")
-expect "$chain_build/simulate.log" "^FAIL scan_out\[3\] .* measured $length flops, true " \
-  "scan_out[3] measured at $length flops, not inverted"
+polarity=$(awk 'NR == 4 {print ($2 == 0) ? "inverted" : "true"}' "$chain_build/netlist/tbr_expected.txt")
+expect "$chain_build/simulate.log" "^FAIL scan_out\[3\] .* measured $length flops, $polarity " \
+  "scan_out[3] measured at $length flops, $polarity"
 expect "$chain_build/simulate.log" '^SCAN_SHIFT FAIL: 1 of 40 chains fail' "the other 39 chains pass"
 
 # Plant rule faults in a copy of the top database
