@@ -400,3 +400,32 @@ Sign-off reads each mode's file from the project root, in one session for
 each mode and corner, with ``SIGNOFF_MODE`` set. You can check the SDC of a
 level before layout with ``signoff run signoff/LEVEL.toml --early`` on the
 synthesized netlist.
+
+Flow and sign-off figures
+-------------------------
+
+The flow's last report (``top_final.tcl``) reads the functional SDC at SS
+on the flow's own extraction. ``signoff`` extracts again and times every
+mode and corner. In the second complete run (``runs/second_signoff.rst``)
+the two compared as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS, ``func``
+     - flow report
+     - ``signoff``
+     - worst path
+   * - setup
+     - -241.3 ps
+     - -222.9 ps
+     - ``axi_phase`` to ``axi_phase_q`` in both
+   * - hold
+     - -46.7 ps
+     - +4.0 ps
+     - flow: ``u_retire.g_buffer[0].due_data[66]`` to ``delay_q[4]``;
+       ``signoff``: ``u_filter.clip_edges_q[98]`` to ``out_data[154]``
+
+Setup agreed within 18.4 ps on the same path, with the flow on the safe
+side. Hold did not agree, and the difference has not been traced, so no
+margin between the two is stated yet. Use ``signoff``'s figures.

@@ -10,11 +10,11 @@ for a flat timing or IR run across the hierarchy. The ports, formats and
 registers are given in *Interface*, and the plan behind them in
 *Specification*.
 
-Figures in this guide come from the first complete run (commit ``f933c62``,
-``runs/first_signoff.rst``) where a table says so. That run used an older
-outline, and the next build changes the outline and the top's clock tree, so
-its figures show the form of each view and not its closing values. The column
-*run* is filled in from the closing run and reads *pending* until then.
+Figures in this guide come from the second complete run (commit
+``d771e2f``, ``runs/second_signoff.rst``), which built the views that
+``make handoff`` hands over. That run did not pass sign-off at the top, so
+its views show the final form of each view but not signed-off values
+(see the README).
 
 Hand-off views
 --------------
@@ -83,16 +83,13 @@ around the spine at 1:1.6).
 
    * - level
      - planned outline
-     - first complete run (``f933c62``)
-     - run
+     - second complete run
    * - ``cull_lane``
      - at most 8,100 um2, about 105 x 76 um
-     - 115.56 x 83.16 um (9,610 um2)
-     - pending
+     - 105.84 x 75.60 um (8,001.5 um2)
    * - ``tbr``
      - at most 141,000 um2, about 474 x 296 um
-     - 510.246 x 319.14 um (162,840 um2)
-     - pending
+     - 471.366 x 294.84 um (138,978 um2)
 
 Both abstracts have their origin at the lower left corner of the die.
 
@@ -108,31 +105,27 @@ layers and the order along each edge.
    * - edge
      - layer
      - ports, in order along the edge
-     - pins in the first complete run
-     - run
+     - pins
    * - west
      - M4
      - ``mc_source``, ``mc_valid``, ``mc_ready``, ``mc_data``,
-       ``mc_credit`` (y = 153 to 178 um, at the spine)
+       ``mc_credit`` (y = 136.4 to 161.6 um, at the spine)
      - 264
-     - pending
    * - east
      - M4
-     - ``rast_data``, ``rast_valid``, ``rast_ready`` (y = 141 to 165 um, at
-       the spine)
+     - ``rast_valid``, ``rast_ready``, then ``rast_data[255]`` down to
+       ``rast_data[0]``, four tracks (0.192 um) apart (y = 122.7 to
+       172.1 um, about the spine's centerline)
      - 258
-     - pending
    * - south, by the southwest corner
      - M5
      - ``clk``, ``rst_n``, ``s_axi_*`` with ``s_axi_aresetn``,
-       ``axi_phase``, then the test ports (x = 1 to 28 um)
+       ``axi_phase``, then the test ports (x = 1.0 to 28.0 um)
      - 193
-     - pending
    * - supply
      - M1, M2, M6, M8, M9
      - ``VDD``, ``VSS``
      - 2
-     - pending
 
 .. list-table:: ``cull_lane``
    :header-rows: 1
@@ -140,20 +133,17 @@ layers and the order along each edge.
    * - edge
      - layer
      - ports, in order along the edge
-     - pins in the first complete run
-     - run
+     - pins
    * - south (spine-facing)
      - M5
      - ``tri_valid``, ``tri_ready``, ``tri_data``, ``rst_n``, ``clk``,
        ``res_valid``, ``res_ready``, ``res_data``, ``test_mode``,
        ``scan_en``, ``scan_in``, ``scan_out``
      - 403
-     - pending
    * - supply
      - M6
      - ``VDD``, ``VSS``, straps across the whole lane
      - 2
-     - pending
 
 North lanes are placed R0 and south lanes MX, so every lane's pins face the
 spine. The top routes signals on M1 to M7 and uses M8 and M9 for its power
@@ -166,7 +156,7 @@ Clocks
 ``clk`` enters at the south edge by the southwest corner, at 888.9 ps in
 ``func`` and ``mbist`` and at 10 ns in ``shift``. Inside the top a trunk
 carries it to one tap per lane column. The targets are flat from the ``clk``
-port: at most 330 ps to the lane pins, at most 220 ps from a lane pin to its
+port: at most 420 ps to the lane pins, at most 180 ps from a lane pin to its
 flops, at most 600 ps to any flop and at most 100 ps of skew.
 
 Each Liberty model gives the insertion delay behind its clock pin as
@@ -178,36 +168,28 @@ latest register over the level.
 
    * - clock pin
      - corner
-     - latency, rising edge, first complete run
-     - run
+     - latency, rising edge
    * - ``tbr`` ``clk``
      - SS
-     - 505.7 to 1,316.4 ps
-     - pending
+     - 413.3 to 578.4 ps
    * - ``tbr`` ``clk``
      - TT
-     - 374.7 to 1,206.0 ps
-     - pending
+     - 322.6 to 444.9 ps
    * - ``tbr`` ``clk``
      - FF
-     - 298.8 to 1,142.7 ps
-     - pending
+     - 272.8 to 373.4 ps
    * - ``cull_lane`` ``clk``
      - SS
-     - 118.0 to 138.1 ps
-     - pending
+     - 115.3 to 135.1 ps
    * - ``cull_lane`` ``clk``
      - TT
-     - 89.5 to 106.2 ps
-     - pending
+     - 87.8 to 103.7 ps
    * - ``cull_lane`` ``clk``
      - FF
-     - 73.5 to 88.8 ps
-     - pending
+     - 72.1 to 86.5 ps
 
-The top's spread in that run is the clock-tree miss recorded in
-``signoff/pending`` (998.4 ps flat to the latest flop at SS, 430.3 ps of
-skew), which the next build's tree is to remove.
+The flat insertion delay and skew from the ``clk`` port to every flop of
+both levels are in the README.
 
 ``axi_clk`` is made inside the block by gating ``clk``, and it must rise on
 the same ``clk`` edges as the clock of the AXI master. You drive ``axi_phase``
@@ -326,9 +308,9 @@ that feed them, and the chip's bump map must match it.
    * - M9 straps under each pad
      - three of 1.6 um, at -6, 0 and +6 um in x
      - the same
-   * - bumps and source points, first complete run
-     - 70 bumps, 630 points
+   * - bumps and source points
      - 60 bumps, 540 points
+     - 54 bumps, 486 points
 
 Below M9 the top has an M8 mesh, M7 straps over the whole block, M5 and M6
 straps in the spine, and M1 and M2 followpins. The M7 straps cross each lane's
@@ -348,20 +330,16 @@ reasons for the split and the maps.
 
    * - level
      - share
-     - first complete run
-     - run
+     - second complete run
    * - ``tbr``
      - 2.0% at workload power
-     - VDD 5.58%, VSS 5.07% (miss)
-     - pending
+     - VDD 2.079% (miss), VSS 1.68%
    * - ``cull_lane``
      - 0.4% at workload power
-     - 0.167%
-     - pending
+     - VDD 0.288%, VSS 0.188%
    * - flat
      - 3% at 1.25 times workload power
-     - VDD 6.935%, VSS 6.380% at 213.4 mW (miss)
-     - pending
+     - VDD 2.550%, VSS 2.158% at 209.1 mW
 
 The drop of a lane adds to that of the top at the lane's pins. If your chip
 grid adds drop above the bumps, it comes on top of these figures.
@@ -379,24 +357,19 @@ inverted output, so a chain with an odd number of flops inverts.
 
    * - ``scan_in`` and ``scan_out`` bits of ``tbr``
      - chain
-     - length and polarity, first complete run
-     - run
+     - length and polarity
    * - 0 to 6
      - the top's own flops
-     - 1,151 flops each, inverted
-     - pending
+     - 1,152 flops each, true
    * - 7
      - the top's own flops
-     - 1,149 flops, inverted
-     - pending
+     - 1,145 flops, inverted
    * - 8 + 4k to 10 + 4k
      - chains 0 to 2 of lane ``k`` (k = 0 to 7)
      - 970 flops each, true
-     - pending
    * - 11 + 4k
      - chain 3 of lane ``k``
      - 969 flops, inverted
-     - pending
 
 A lane's ``scan_in[3:0]`` and ``scan_out[3:0]`` carry its four chains. No
 chain crosses from the top into a lane, and the two stages of each
@@ -429,9 +402,9 @@ was signed off with a ``BUFx4`` driving each input and 4 fF on each output.
 
 The model figures are the worst over the port group in each Liberty view,
 relative to the clock pin: setup at SS, hold at FF, and clock to output at
-the pin's own load, for the latest pin at SS and the earliest pin at FF. A
-negative setup means that the port's registers are clocked that much later
-than the pin.
+4 fF (the load that the block was signed off with), for the latest pin at SS
+and the earliest pin at FF. A negative setup means that the port's
+registers are clocked that much later than the pin.
 
 .. list-table:: ``tbr``, ``func`` and ``mbist``
    :header-rows: 1
@@ -439,63 +412,51 @@ than the pin.
    * - ports
      - clock
      - budget
-     - model, first complete run
-     - run
+     - model
    * - ``mc_valid``, ``mc_source``, ``mc_data``
      - ``clk``
      - input 480 ps
-     - setup -259.6 ps, hold 267.4 ps
-     - pending
+     - setup -101.6 ps, hold 216.0 ps
    * - ``mc_credit``, ``mc_ready``
      - ``clk``
      - output 480 ps
-     - 688.9 ps (SS), 391.2 ps (FF)
-     - pending
+     - 691.3 ps (SS), 409.4 ps (FF)
    * - ``rast_ready``
      - ``clk``
      - input 320 ps
-     - setup -89.7 ps, hold 428.7 ps
-     - pending
+     - setup -37.2 ps, hold 229.0 ps
    * - ``rast_valid``, ``rast_data``
      - ``clk``
      - output 320 ps
-     - 939.8 ps (SS), 548.8 ps (FF)
-     - pending
+     - 699.0 ps (SS), 367.2 ps (FF)
    * - ``s_axi_*``
      - ``axi_clk``
      - input and output 800 ps
      - no arc
-     - pending
    * - ``axi_phase``
      - ``clk``
      - input 600 ps
-     - setup -328.7 ps, hold 251.5 ps
-     - pending
+     - setup -106.5 ps, hold 185.1 ps
    * - ``test_mode``, ``scan_en``, ``mbist_en``, ``scan_in``
      - ``clk``
      - input 100 ps
-     - setup 94.0 ps, hold 502.7 ps
-     - pending
+     - setup 140.6 ps, hold 222.2 ps
    * - ``scan_out``
      - ``clk``
      - output 100 ps
-     - 1,475.3 ps (SS), 613.0 ps (FF)
-     - pending
+     - 1,111.8 ps (SS), 471.9 ps (FF)
    * - ``mbist_done``, ``mbist_fail``
      - ``clk``
      - output 440 ps
-     - 1,161.2 ps (SS), 814.7 ps (FF)
-     - pending
+     - 788.0 ps (SS), 472.2 ps (FF)
    * - ``rst_n``
      - none
      - at most 888.9 ps to the synchronizer
-     - setup -486.9 ps, no hold
-     - pending
+     - setup -484.7 ps, no hold
    * - ``s_axi_aresetn``
      - none
      - at most 888.9 ps to the synchronizer
      - no arc
-     - pending
 
 In ``shift`` every port but the clock and the resets has 4,000 ps outside.
 The AXI ports have no arcs in the ``tbr`` model, because ``axi_clk`` is made
@@ -507,36 +468,28 @@ whose 800 ps budgets count from the mean ``axi_clk`` arrival, or flat.
 
    * - ports
      - budget
-     - model, first complete run
-     - run
+     - model
    * - ``tri_valid``, ``tri_data``
      - input 400 ps
-     - setup 262.9 ps, hold 55.7 ps
-     - pending
+     - setup 260.5 ps, hold 53.7 ps
    * - ``tri_ready``
      - output 550 ps
-     - 278.6 ps (SS), 155.2 ps (FF)
-     - pending
+     - 288.2 ps (SS), 159.5 ps (FF)
    * - ``res_valid``, ``res_data``
      - output 600 ps
-     - 289.3 ps (SS), 138.0 ps (FF)
-     - pending
+     - 279.0 ps (SS), 138.6 ps (FF)
    * - ``res_ready``
      - input 400 ps
-     - setup 242.7 ps, hold 53.5 ps
-     - pending
+     - setup 244.3 ps, hold 50.4 ps
    * - ``rst_n``
      - input 400 ps
-     - setup 178.1 ps, hold 39.7 ps
-     - pending
+     - setup 176.0 ps, hold 42.9 ps
    * - ``test_mode``, ``scan_en``, ``scan_in``
      - input 440 ps
-     - setup 116.5 ps, hold 55.0 ps
-     - pending
+     - setup 124.1 ps, hold 55.3 ps
    * - ``scan_out``
      - output 440 ps
-     - 281.0 ps (SS), 154.8 ps (FF)
-     - pending
+     - 265.2 ps (SS), 151.3 ps (FF)
 
 Every lane port has 5,000 ps outside in ``shift``.
 
@@ -590,16 +543,13 @@ check.
 
    * - level
      - figures compared per corner
-     - worst difference, first complete run
-     - run
+     - worst difference
    * - ``tbr``
-     - 717 pins, 1,214 setup and hold, 358 clock to output, 4 latency
-     - 0.004 ps at SS, TT and FF
-     - pending
+     - 717 pins, 1,206 setup and hold, 358 clock to output, 4 latency
+     - 0.005 ps at SS and FF, 0.004 ps at TT
    * - ``cull_lane``
      - 405 pins, 1,048 setup and hold, 274 clock to output, 4 latency
-     - 0.005 ps at SS, 0.004 ps at TT, 0.002 ps at FF
-     - pending
+     - 0.004 ps at SS and FF, 0.005 ps at TT
 
 To check another build's views without rebuilding it, run
 ``make handoff-copy HANDOFF_LANE=DIR HANDOFF_TOP=DIR``.

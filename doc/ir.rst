@@ -49,6 +49,43 @@ own supply pins ideal. The top is fed at the same bump points (the
 and 15 VSS pin shapes on M6. The limits are ``ir_drop_pct`` in
 ``signoff/tbr.limits.toml`` and ``signoff/cull_lane.limits.toml``.
 
+Workload power
+--------------
+
+``signoff``'s power check computes each level's power at TT on the final
+layout with the workload's activity. The flat figure uses the same powers
+times 1.25. Figures from the second complete run (``d771e2f``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - workload power (mW)
+     - 1.25 times (mW)
+   * - one lane (of it, its clock tree 2.56 mW)
+     - 15.75
+     - 19.69
+   * - eight lanes
+     - 126.00
+     - 157.50
+   * - spine logic (the top's registers and logic)
+     - 19.07
+     - 23.84
+   * - the top's clock tree
+     - 6.18
+     - 7.72
+   * - SRAMs, the rest of the top's macro power (estimate)
+     - 18.21
+     - 22.76
+   * - ``tbr`` flat
+     - 169.46
+     - 211.82
+
+The SRAM line is the top's macro power (144.21 mW) less the eight lanes,
+and rests on the macros' typical-only Liberty, so it is an estimate. The
+flat IR analysis takes each SRAM at the 1 mW that ``[power]`` sets, 16 mW
+in all, and so drew 209.1 mW at 1.25 times the power.
+
 The split between the levels
 ----------------------------
 
@@ -145,6 +182,21 @@ and counted by ``scripts/grid_tracks.tcl``:
        ``runs/ir_VDD_cull_lane_first.png``,
        ``runs/ir_VSS_cull_lane_first.png``,
        ``runs/power_density_cull_lane_first.png``
+   * - second complete run (``d771e2f``)
+     - top: followpins joined by one V1 cut every 0.54 um, M5 at 5.4 um and
+       M6 at 4.32 um in the spine, M6 carried over the SRAM stacks in their
+       macro grid at three times that pitch, M7 at 5.4 um, M8 at 10 um,
+       three M9 straps under each bump. Lane: followpins joined every
+       0.54 um, M5 at 2.7 um, M6 at 5.4 um
+     - 2.550% (17.85 mV)
+     - 2.158% (15.11 mV)
+     - both at ``clkbuf_1_0__f_clock_root_sram_2`` (79.8, 138.8 um), the SRAM
+       group's clock buffer between the stacks, at 209.1 mW
+     - ``runs/ir_VDD_tbr_second.png``, ``runs/ir_VSS_tbr_second.png``,
+       ``runs/power_density_tbr_second.png``,
+       ``runs/ir_VDD_cull_lane_second.png``,
+       ``runs/ir_VSS_cull_lane_second.png``,
+       ``runs/power_density_cull_lane_second.png``
 
 .. list-table:: Drop of each level against its share
    :header-rows: 1
@@ -172,6 +224,17 @@ and counted by ``scripts/grid_tracks.tcl``:
      - 0.188% (1.31 mV)
      - lane clock buffer ``clkbuf_4_1_0_clk`` (17.3, 17.0 um) and
        ``place5846`` (43.8, 16.7 um), near the pin edge
+   * - second complete run (``d771e2f``)
+     - ``tbr``
+     - 2.079% (14.6 mV)
+     - 1.68% (11.7 mV)
+     - ``clkbuf_1_0__f_clock_root_sram_2`` (79.8, 138.8 um), as flat
+   * - second complete run (``d771e2f``)
+     - ``cull_lane``
+     - 0.288% (2.01 mV)
+     - 0.188% (1.31 mV)
+     - lane clock buffer ``clkbuf_4_1_0_clk`` (17.3, 17.0 um) and
+       ``place5846`` (43.8, 16.7 um), as at the 60% outline
    * - first complete run (``f933c62``)
      - lane, flat
      - 0.73% (5.10 mV) in ``u_lane_7``
@@ -205,6 +268,22 @@ and counted by ``scripts/grid_tracks.tcl``:
      - 13.6%
      - 13.6%
      - not routed
+   * - second complete run (``d771e2f``)
+     - ``tbr``
+     - 3.1%
+     - 13.0%
+     - 0.2%
+     - 4.4%
+     - 8.8%
+     - 23.7%
+   * - second complete run (``d771e2f``)
+     - ``cull_lane``
+     - 6.4%
+     - 25.8%
+     - 0.6%
+     - 13.4%
+     - 13.9%
+     - not routed
 
 M4 carries no supply shape at either level, and M8 and M9 carry power only.
 The top's M1 and M2 figures count only its own rows, since the lanes are
@@ -216,3 +295,12 @@ eight lanes at 15.7 mW). Its worst drop sat in the west spine between the SRAM s
 where the top's densest logic lies between macros whose grid carries only
 M5, and where the spine's M5 and M6 straps stop at the macros
 (``runs/first_signoff.rst``).
+
+In the second complete run (``runs/second_signoff.rst``) the flat drop fell
+to 2.550% on VDD and 2.158% on VSS at 209.1 mW, within the 3% limit but
+over the 2.5% aim on VDD. The worst point is still the SRAM group's clock
+buffers between the stacks, now with straps across the strip on M5 at
+5.4 um and M6 carried over the stacks. The top alone reads 2.079% on VDD,
+just over its 2.0% share, at the same buffer. A clock root with fewer
+loads there, or one more M5 strap pair in that strip, is the next change
+to try.

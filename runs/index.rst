@@ -152,13 +152,6 @@ with hold taken at the worst corner. Global routing ran without
      - 231 markers in 9 rules (sampled windows), 226 router violations
      - 87,755 with macros, die 162,840
 
-RTL freeze is declared at commit ``5a1d193``. The last RTL changes before it
-came from these runs: the lane's per-phase mask registers (the ``rtl``
-check) and the armed invariant checks (``gatesim`` from random starts).
-
-The records are ``lane_size.rst``, ``lane_place.rst``, ``top_place.rst``,
-``lane_route.rst``, ``top_cts.rst``, ``top_route.rst`` and
-``first_signoff.rst`` in this folder.
    * - cull_lane
      - 60% outline (*Lane at the 60% outline*)
      - routed, ``signoff`` (bench-based checks in a second run)
@@ -218,3 +211,31 @@ The records are ``lane_size.rst``, ``lane_place.rst``, ``top_place.rst``,
      - 0 after 11 passes
      - not routed
      - 1,577 hold buffers
+   * - cull_lane
+     - second complete run (*Second complete sign-off run*)
+     - routed, ``signoff`` and ``--release``
+     - +20.8
+     - 0
+     - +7.6
+     - not printed
+     - 0
+     - die 8,001.5, 32,848 cells
+   * - tbr
+     - second complete run, clock range M4 to M7, seven detailed-route
+       passes (*Second complete sign-off run*)
+     - routed, ``signoff``
+     - -222.9
+     - -2,926 (func, SS)
+     - -52.8 (shift, FF); -10.1 in func at FF
+     - 0 after 11 passes
+     - 354 router violations, 26 DRC markers
+     - die 138,978, 39,987 cells
+
+RTL freeze is declared at commit ``5a1d193``. The last RTL changes before it
+came from these runs: the lane's per-phase mask registers (the ``rtl``
+check) and the armed invariant checks (``gatesim`` from random starts).
+
+The records are ``lane_size.rst``, ``lane_place.rst``, ``top_place.rst``,
+``lane_route.rst``, ``top_cts.rst``, ``top_route.rst``,
+``first_signoff.rst``, ``lane_outline.rst``, ``top_clock_tree.rst``,
+``top_repair_routes.rst`` and ``second_signoff.rst`` in this folder.

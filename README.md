@@ -10,111 +10,92 @@ on a 256-bit valid/ready bus to the rasterizer. Configuration and counters sit
 behind an AXI4-Lite port. The process is ASAP7 and the core clock is
 1.125 GHz (888.9 ps).
 
-![Routed lane: logic packed toward the pin edge at the bottom, M5 and M6 straps, the far quarter nearly empty](runs/lane_final.png)
+![Routed top: the eight lanes in two rows, the spine between them with the SRAM stacks at its west end](runs/top_final_second_small.png)
 
-The design is **not signed off**. The first complete `make signoff` ran
-from a clean checkout (commit `f933c62`; `runs/first_signoff.rst`) and gave
-SIGNOFF PASS for `cull_lane` and SIGNOFF FAIL for `tbr`. Since then:
-
-- The lane was resized from its measured growth to 60% utilization
-  (105.84 x 75.60 um, 8,001 um2 against the 8,100 um2 goal) and passes
-  every `signoff` check at the new outline (`runs/lane_outline.rst`).
-- The working set (`DIE`, the scissor, `TIMEOUT`) moved to the core domain
-  and is loaded only by `COMMIT`, after the second review's case 5 showed
-  that an AXI reset alone made the die cull with die 0's tiles. This is an
-  RTL change after the freeze at `5a1d193` (`axi_regs`, `reset_ctrl`,
-  `tbr`), with `+test=domain_resets` and the review rows C4 to C6 in
-  `doc/design_review.rst`.
-- The top's outline, clock tree, power grid and routing settings were
-  revised and reviewed (rows P1 to P7). The top has been rebuilt through
-  global routing and functional repair only: the clock tree now balances on
-  routed clock nets (lane pins 396 to 409 ps, flop groups 527 to 557 ps at
-  SS on those routes), but hold repair stalled and the top was not routed
-  in detail (`runs/top_clock_tree.rst`). No `signoff` run of `tbr` has
-  been made since the first complete run, so the top's figures below are
-  that run's.
+The design is **not signed off**. The second complete run
+(`runs/second_signoff.rst`) rebuilt both levels in a clean clone, and its
+databases are those that `make` builds from commit `d771e2f`. `signoff`
+gave SIGNOFF PASS for `cull_lane` and SIGNOFF FAIL for `tbr`, and the
+project's flat clock checks fail at the top. Every miss stands in
+`signoff/pending` with its figure and cause. Release 1.0 has not been
+made, because the top has not passed.
 
 ## Targets and results
 
-Top and flat figures come from the first complete `make signoff` run
-(`runs/first_signoff.rst`, commit `f933c62`): `signoff` at both levels and
-the project's own scripts, on the layouts of that run. Lane figures come
-from the lane rebuilt at the 60% outline (`runs/lane_outline.rst`, commit
-`40ced7d` with the working-set RTL), checked by `signoff` and
-`scripts/check_layout_targets.tcl`. Timing is at SS with 5% OCV and 27 ps
-of setup uncertainty, and hold at FF and SS. Top paths into the SRAMs rest
-on their typical-only view and are estimates.
+Figures come from the second complete run (`runs/second_signoff.rst`,
+commit `d771e2f`): `signoff` at both levels and the project's own scripts
+on the final layouts. Timing is at SS with 5% OCV and 27 ps of setup
+uncertainty, and hold at FF and SS. Top paths into the SRAMs rest on their
+typical-only view and are estimates.
 
 | target | limit | result | from |
 |---|---|---|---|
 | lane size | about 24,000 placed instances, `TILES` 8 to 16 | 32,848 placed cells at `TILES` = 8 (no accepted value reaches 24,000) | `runs/lane_size.rst`, `signoff` |
 | lane outline | at most 8,100 um2 (goal) | 105.84 x 75.60 um, 8,001.5 um2 | `signoff` cull_lane |
-| top's own size | about 15,000 instances | 34,550 logic instances at global route after the functional repair, 1,632 of them hold buffers (first complete run: 44,543 after routing, 9,454 hold buffers) | `runs/top_clock_tree.rst` |
+| top outline | at most 141,000 um2 (goal) | 471.37 x 294.84 um, 138,978 um2 | `signoff` tbr |
+| top's own size | about 15,000 instances | 38,820 logic instances, 5,025 of them hold buffers (first complete run: 44,543 and 9,454) | flow report, `runs/second_signoff.rst` |
 | lane setup and hold, every mode and corner | met | setup +20.8 ps, hold +7.6 ps | `signoff` cull_lane |
-| top setup and hold | met | setup -752.7 ps (1,562 endpoints), hold -814.8 ps at FF (4,330 endpoints), both worst at the SRAMs | `signoff` tbr |
-| top slew and load | within Liberty limits | 289 pins over the 320 ps slew limit at SS (worst 1.642 ns), 4 over their load | `signoff` tbr |
-| lane clock | insertion within 180 ps (the revised split), clock-path slew 60 ps | 126 to 161 ps at SS, skew 35 ps, no clock pin over 60 ps at SS | `runs/lane_outline.rst` |
-| insertion delay, flat from `clk` | at most 600 ps at every flop | 998.4 ps at SS (741.5 at FF); lane flops 733 to 841 ps | `scripts/flat_clock.tcl` |
-| skew, flat | at most 100 ps | 430.3 ps at SS | `scripts/flat_clock.tcl` |
-| flat setup and hold | met in every mode at SS and FF | setup -752.7 ps, hold -814.8 ps, the same paths as `signoff`'s; 3,215 top drivers only partly annotated by the SPEF | `scripts/flat_timing.tcl` |
-| throughput, boxes up to 64 owned tiles | at least 990 triangles per 1,000 cycles | 1,000 (RTL, `+test=workload`) | testbench |
-| throughput, boxes of 128 owned tiles | one result per 8 cycles per lane (500) | 500 (RTL, `+test=boxes`) | testbench |
+| top setup and hold | met | setup -222.9 ps at SS from the `axi_phase` input (221 of 21,794 endpoints); hold -10.1 ps at FF into SRAM write data (95 endpoints) and -52.8 ps in shift at the AXI inputs (145). First complete run: -752.7 and -814.8 ps | `signoff` tbr |
+| top slew and load | within Liberty limits | 138 pins over the 320 ps slew limit at SS, worst 417.9 ps; no load over its limit (first complete run: 289 pins, worst 1.642 ns, and 4 loads) | `signoff` tbr |
+| insertion delay, flat from `clk` | at most 600 ps at every flop | 619.4 ps at SS (latest `u_filter.out_data[75]`), 397.4 ps at FF; lane flops 501.6 to 543.7 ps | `scripts/flat_clock.tcl` |
+| skew, flat | at most 100 ps | 117.8 ps at SS, 77.5 ps at FF | `scripts/flat_clock.tcl` |
+| clock-path slew | at most 60 ps at every pin of the tree | 153.9 ps at SS, at a leaf buffer of the fan-out's column-0 gate | `scripts/flat_clock.tcl` |
+| flat setup and hold | met in every mode at SS and FF | setup -202.1 ps at SS (`axi_phase`), hold -10.1 ps at FF and -63.4 ps in shift at SS | `scripts/flat_timing.tcl` |
+| throughput, boxes up to 64 owned tiles | at least 990 triangles per 1,000 cycles | 1,000 (`+test=workload`) | `signoff` bench |
+| throughput, boxes of 128 owned tiles | one result per 8 cycles per lane (500) | 500 (`+test=boxes`) | `signoff` bench |
 | mutants | 26 of 30, and 14 of 20 in control logic | top 30 of 30 and 20 of 20, lane 30 of 30 and 20 of 20 | `signoff` mutants |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff` coverage |
-| SLVT share | at most 25% of instances | lane 12.4%, top 5.6%, 11.4% flat, on the final layouts | `scripts/check_layout_targets.tcl` |
-| scan chains | every chain shifts, synchronizers paired | 40 of 40 chains shift at 10 ns on the final layouts of both levels, longest 1,151 flops | `scripts/scan_shift.sh` |
+| SLVT share | at most 25% of instances | lane 11.85%, top 3.45%, 10.75% flat | `scripts/check_layout_targets.tcl` |
+| scan chains | every chain shifts, synchronizers paired | 40 of 40 chains shift at 10 ns, longest 1,152 flops | `scripts/scan_shift.sh` |
 | lane utilization | 60% on the final layout, within one point | 59.96% | `scripts/check_layout_targets.tcl` |
-| channels between lanes | at most 12 um | widest 6.26 um | `scripts/check_layout_targets.tcl` |
-| lane IR drop | 0.4% (the lane's share) | 0.288% | `signoff` cull_lane |
-| top IR drop | 2.0% (the top's share) | VDD 5.58%, VSS 5.07%, at the SRAM group's clock buffers | `signoff` tbr |
-| flat IR drop | 3% per rail at 1.25 times the workload power | VDD 6.94%, VSS 6.38% (213.4 mW), between the SRAM stacks | `scripts/flat_ir.tcl`, maps `runs/ir_*_first.png` |
-| DRC, LVS, routing | no violation | lane 0 and 0, LVS passes (metal traced to pins; ASAP7 has no LVS deck); top 226 router violations, 231 DRC markers in 9 rules on a sample of windows, 5 shorts, 1,040 untapped n-wells, lanes 6 and 7 over the die edge | `signoff` |
+| channels between lanes | at most 12 um | 6.05 um | `scripts/check_layout_targets.tcl` |
+| lane IR drop | 0.4% (the lane's share) | VDD 0.288%, VSS 0.188% | `signoff` cull_lane |
+| top IR drop | 2.0% (the top's share) | VDD 2.079%, VSS 1.68%, at the SRAM group's clock buffers (first complete run: 5.58% and 5.07%) | `signoff` tbr |
+| flat IR drop | 3% per rail at 1.25 times the workload power | VDD 2.550%, VSS 2.158% at 209.1 mW, both at the SRAM group's clock buffer `clkbuf_1_0__f_clock_root_sram_2` (first complete run: 6.94% and 6.38%) | `scripts/flat_ir.tcl` |
+| DRC, LVS, routing | no violation | lane: none. Top: 354 routing rule faults, 137 shorts and 26 DRC markers, all but one over the westmost SRAM of FIFO 0, and 1,088 n-wells without a tap (first complete run: 209, 8, 225 and 1,040) | `signoff` |
 | credit return | at most 4 cycles after the pop | proved by k-induction (`formal/credit.sby`), and a bench assertion | `make formal` |
-| merge order, no loss | records leave in order, none lost, none discarded as stale | not proved: bounded check to 12 cycles after `mc_ready` rises (stale to 10), `abc bmc3`, 58 s. The first record needs 9 cycles from the bus to its credit | `make formal` |
+| merge order, no loss | records leave in order, none lost, none discarded as stale | not proved: bounded check to 12 cycles after `mc_ready` rises (stale to 10). The first record needs 9 cycles from the bus to its credit | `make formal` |
 
 ## Open items and known weaknesses
 
-Every `signoff` miss stands in `signoff/pending` with its figure. The top's
-state after the revision (`runs/top_clock_tree.rst`):
-
-- The top's clock tree is built on the revised plan and balanced on global
-  routes of the clock nets. Lane pins arrive at 396 to 409 ps and the flop
-  and gate groups at 527 to 557 ps at SS on those routes, against a flop
-  target of 536 ps. The AXI clock gate, one retire gate and part of the head
-  column stay 13 to 21 ps late, and the SRAM groups arrive only 20 to 70 ps
-  before the flops instead of 90 ps. These are figures of the clock routes
-  before the signal nets are routed.
-- The scan chains are now ordered by clock leaf after the tree (hops
-  between leaves from 7,314 to 701), and the worst hold slack on
-  global-route parasitics before repair went from -544.5 to -145.0 ps.
-  Hold is repaired on placement parasitics, because on global-route
-  parasitics each buffer starts an incremental global route and the repair
-  stalled. The clock nets above the leaves may use only M6 and M7, which the
-  signal nets over the SRAM stacks fill, so their routed delay is not yet
-  checked against the balance.
-- Each mode and corner session routes every net again, about 20 minutes at
-  this congestion, so the complete flow is slow.
-- A detailed route of the functional repair (not of the complete flow)
-  converged in 30 passes to 113 violations, all on M4 at the east edge,
-  where the 258 rasterizer pins stand two tracks apart. The first complete
-  run's router was stopped at 226. The east pins need a wider spacing.
-- Global routing overflowed over and beside the back-to-back SRAM stacks of
-  FIFOs 1 and 2, where M6 is the only horizontal layer over the macros. M6
-  and M7 now keep 90% of their capacity, and the grid's M6 straps over the
-  stacks stand at three times the spine's pitch.
-- The power grid changes (M5 straps every 5.4 um in the spine, M6 over the
-  stacks, followpin vias every 0.54 um) and the spacing-only rule on the
-  clock nets are not yet routed or signed off, so the IR, DRC and W.3
-  figures of the first run stand.
-- After the functional repair on global routes, setup is -37.1 ps (the scan
-  inputs of lane 7) and hold -22.1 ps, with 1,632 hold buffers. The other
-  modes and the fast corner were not repaired in that run.
+- The top's clock tree misses its flat targets. The clock nets above the
+  leaves were moved from M6 and M7 to M4 to M7, because on M6 and M7 they
+  detoured around the crowded head column once every signal was routed
+  (`runs/top_repair_routes.rst`). Global routing then ends without overflow,
+  but the trunk is about 35 ps slower, four groups without padding arrive
+  late, the SRAM groups lead the flops by only 20 to 70 ps instead of
+  90 ps, and tap 0 drives 29 loads. A review of that change gave rows P8 to
+  P13 of `doc/design_review.rst`, which are open.
+- All but one of the remaining routing faults lie over the westmost SRAM
+  of FIFO 0 (`u_fifo_0.u_sram_0`, x 33 to 42 um, y 94 to 110 um), whose
+  pins face away from the receiver, so its nets cross the macro on M5 and
+  M6. The router stalled there (345 faults after nine passes, 277 after
+  eleven), so `top_route.tcl` stops after six passes until that SRAM's
+  pins face the receiver or signals are kept off the macro.
+- The `axi_phase` input carries 15 hold buffers (about 400 ps at SS) and
+  misses setup by 222.9 ps, and the AXI inputs miss hold in `shift` by up
+  to 52.8 ps. The hold requirement that the flow repaired on `axi_phase`
+  has not been traced.
+- The top's VDD drop is 2.079% against its 2.0% share, at the SRAM
+  group's clock buffers. The flat figure at 1.25 times the power is within
+  3% (VDD 2.550%, VSS 2.158%).
+- 1,088 n-wells reach no tap in the top's layout, at the same places in
+  the north lanes' area. The lane alone passes, and the cause has not been
+  found.
+- Hold repair adds 5,025 buffers, about 3,300 of them in the FF session,
+  mostly on SRAM inputs, because the SRAM groups lead too little (row
+  P10). The top's own logic is 38,820 instances against the planned
+  15,000.
+- The flow's final report predicts `signoff`'s worst setup at SS within 18.4 ps (-241.3 against -222.9 ps, the same path), but reads hold at SS 50.7 ps worse (-46.7 against +4.0 ps). No margin is stated in `doc/constraints.rst` yet, and the cause of the hold difference has not been traced.
+- The flat scripts find 16 unannotated and 3,199 partly annotated
+  drivers, the same counts as in the first complete run on a different
+  layout. The count is close to the 8 x 403 lane signal pins, which
+  suggests the nets that cross a lane's boundary, whose parasitics are
+  split between the top's and the lane's SPEF. This has not been traced,
+  and the figures stay as failures.
 - Both levels are larger than planned: no accepted `TILES` brings the lane
   to 24,000 instances, and the top's retire and fan-out registers take about
   twice the planned 15,000 (`runs/lane_size.rst`, `runs/top_place.rst`).
-- The flow's functional repair now holds `test_mode`, `scan_en` and
-  `mbist_en` by case analysis, as sign-off does, and the test modes and the
-  fast corner are repaired in sessions of their own.
 - The merge's order and loss properties are checked only to 12 cycles
   after `mc_ready` rises, and the stale property to 10. The first record
   needs 7 cycles from the bus to its take and 9 to its credit on
@@ -126,17 +107,17 @@ state after the revision (`runs/top_clock_tree.rst`):
   added as assertions, the induction step did not finish in 15 minutes in
   z3, `abc pdr` did not converge, and a deeper `abc bmc3` run grows too
   slow past about 14 cycles.
-- Every SDC now sets a 60 ps clock-path slew limit, which
-  `scripts/flat_clock.tcl` checks at every pin of the tree and fails on;
-  the lane has not been rebuilt since its SDCs gained the limit, although
-  its routed tree meets it.
 - Order holds only between core resets, and the merge waits (with
   `STATUS.STALL`) rather than skip when a number lost in a reset is followed
   by silence, so software must answer `STALL` with `COMMAND.SKIP` at the end
   of a stream (`doc/protocol_models.rst`).
+- The working set (`DIE`, the scissor, `TIMEOUT`) moved to the core domain
+  after the RTL freeze at `5a1d193`, because the second review's case 5
+  showed that an AXI reset alone made the die cull with die 0's tiles
+  (`axi_regs`, `reset_ctrl`, `tbr`; rows C4 to C6 of
+  `doc/design_review.rst`, `+test=domain_resets`).
 - Figures that rest on the SRAMs' typical-only Liberty (their timing and
   the 1 mW each for IR) are estimates.
-
 ## Using the repository
 
 You need the installed tools: `signoff` (the project's sign-off command,
