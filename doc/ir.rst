@@ -240,6 +240,13 @@ and counted by ``scripts/grid_tracks.tcl``:
      - 0.73% (5.10 mV) in ``u_lane_7``
      - 0.50% (3.47 mV) in ``u_lane_5``
      - VDD in the east third of the lane, VSS near the pin edge
+   * - second complete run (``d771e2f``)
+     - lane, flat
+     - 0.65% (4.53 mV) in ``u_lane_4``
+     - 0.74% (5.18 mV) in ``u_lane_7``
+     - both in the lane's far half, away from its pin edge (maps
+       ``runs/ir_VDD_cull_lane_second.png``,
+       ``runs/ir_VSS_cull_lane_second.png``)
 
 .. list-table:: Tracks taken from signal routing
    :header-rows: 1

@@ -337,8 +337,11 @@ final layouts of this run. The IR and power-density maps are in
 Not done in this run
 --------------------
 
-- ``signoff run --release`` on ``tbr`` was not run, since the top fails
-  its bars. The lane's release run passed.
+- The release runs (``signoff run --release``) gave SIGNOFF PASS for
+  ``cull_lane`` (28 passed) and SIGNOFF FAIL for ``tbr`` (22 passed;
+  failed: macros, routing, ir, drc, lvs, slack, clocks, electrical). The
+  top's ``macros`` failed only on the stale pending row, and its
+  ``record`` check found all 29 figures within 2% of ``runs/signoff.csv``.
 - No ECO stage was run on the routed top.
 - The flow's final hold figure at SS (-46.7 ps) and ``signoff``'s (+4.0
   ps) disagree, and the difference has not been traced

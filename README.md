@@ -17,8 +17,29 @@ The design is **not signed off**. The second complete run
 databases are those that `make` builds from commit `d771e2f`. `signoff`
 gave SIGNOFF PASS for `cull_lane` and SIGNOFF FAIL for `tbr`, and the
 project's flat clock checks fail at the top. Every miss stands in
-`signoff/pending` with its figure and cause. Release 1.0 has not been
-made, because the top has not passed.
+`signoff/pending` with its figure and cause.
+
+## Release 1.0
+
+Release 1.0 is the commit that adds this section. Its design sources (RTL,
+testbench, constraints, flow scripts and sign-off configuration) are those
+of `d771e2f`, which built the second complete run, and it carries that
+run's records, maps and documents. `make handoff` builds the hand-off views
+of both levels from those sources (GDS, LEF, Liberty per corner, netlist,
+SPEF and SDC by mode, each checked against its database), and `make
+signoff` adds the workload activity and the IR maps (`doc/integration.rst`).
+
+`signoff run --release` ran at both levels on the second run's databases:
+
+| level | release verdict |
+|---|---|
+| `cull_lane` | SIGNOFF PASS, 28 passed |
+| `tbr` | SIGNOFF FAIL, 22 passed; failed: macros, routing, ir, drc, lvs, slack, clocks, electrical |
+
+The top's `macros` check failed only on a pending row that this run made
+stale, and which is now removed. The rest are the misses in the table
+below and in `signoff/pending`. The release is therefore **not signed
+off**: the lane is, the top and the flat clock targets are not.
 
 ## Targets and results
 
