@@ -104,10 +104,14 @@ typical-only view and are estimates.
   the north lanes' area. The lane alone passes, and the cause has not been
   found.
 - Hold repair adds 5,025 buffers, about 3,300 of them in the FF session,
-  mostly on SRAM inputs, because the SRAM groups lead too little (row
-  P10). The top's own logic is 38,820 instances against the planned
-  15,000.
-- The flow's final report predicts `signoff`'s worst setup at SS within 18.4 ps (-241.3 against -222.9 ps, the same path), but reads hold at SS 50.7 ps worse (-46.7 against +4.0 ps). No margin is stated in `doc/constraints.rst` yet, and the cause of the hold difference has not been traced.
+  whose worst endpoints were SRAM inputs, since the SRAM groups lead too
+  little (row P10). The top's own logic is 38,820 instances against the
+  planned 15,000.
+- The flow's final report predicts `signoff`'s worst setup at SS within
+  18.4 ps (-241.3 against -222.9 ps, the same path), but reads hold at SS
+  50.7 ps worse (-46.7 against +4.0 ps). No margin is stated in
+  `doc/constraints.rst` yet, and the cause of the hold difference has not
+  been traced.
 - The flat scripts find 16 unannotated and 3,199 partly annotated
   drivers, the same counts as in the first complete run on a different
   layout. The count is close to the 8 x 403 lane signal pins, which
