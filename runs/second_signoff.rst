@@ -29,17 +29,21 @@ whose scripts had changed:
      - placement
    * - ``b659494``
      - clock nets above the leaves on M4 to M7
-     - clock tree to detailed route
+     - clock tree, global route and the repair sessions
    * - ``2d726af``
      - ``make signoff`` runs the lane before the top
      - nothing (Makefile only)
+   * - ``d771e2f``
+     - detailed route stops after six passes
+     - detailed route and everything after it
 
 No stage's inputs changed after the stage was built, so the databases are
-those that ``make`` builds from ``2d726af``. The make process was stopped
-during the detailed route to reorder the sign-off steps; the router ran
-on. The rest ran by hand in the order of ``make signoff``: ``signoff run``
-on ``cull_lane`` while the top was routed, then ``make handoff``, ``signoff
-run`` on ``tbr``, and the project's checks. Those that read only the final
+those that ``make`` builds from ``d771e2f``. The make process was stopped
+during the first detailed route to reorder the sign-off steps, and that
+route was stopped after eleven passes (see Detailed route). The rest ran by
+hand in the order of ``make signoff``: ``signoff run`` on ``cull_lane``
+while the top was routed, then ``make handoff`` (which routed the top
+again), ``signoff run`` on ``tbr``, and the project's checks. Those that read only the final
 layouts (``scan-shift``, ``own-checks``, ``formal``) ran beside the top's
 ``signoff`` run, and ``flat-ir``, ``ir-maps`` and ``handoff-power`` after
 it, since they read its power report.
