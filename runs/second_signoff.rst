@@ -245,7 +245,9 @@ The top's remaining misses, and what causes them:
 - 1,088 n-wells that reach no tap, listed at (306.5, 220.6) and
   (418.4, 220.6) um and at the same offsets in the other north lanes. The
   lanes are inside the die now, so the first run's overhang was not the
-  cause. The lane alone passes this item, and the cause has not been found.
+  cause. Those points lie inside the lanes' merged layout (lane 4 at 52.9,
+  1.4 um in its own coordinates), where the top's DEF has no cell. The
+  lane alone passes this item, and the cause has not been found.
 
 Project checks
 --------------
