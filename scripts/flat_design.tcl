@@ -166,13 +166,16 @@ if {$linked_lanes != $lane_count || [llength $black_boxes] > 0} {
 }
 
 # Read the parasitics
-note "Reading $lane_spef into u_lane_0 to u_lane_[expr {$lane_count - 1}], and $top_spef"
+# Read the top SPEF before the lanes. A lane's port net is added to the
+# parasitics of the top net it joins, and a later read of the top replaces
+# those parasitics, which drops the lane part of every boundary net.
+note "Reading $top_spef, and $lane_spef into u_lane_0 to u_lane_[expr {$lane_count - 1}]"
 set spef_text ""
 if {[catch {
+  append spef_text [captured {read_spef $top_spef} 0]
   for {set k 0} {$k < $lane_count} {incr k} {
     append spef_text [captured {read_spef -path u_lane_$k $lane_spef} 0]
   }
-  append spef_text [captured {read_spef $top_spef} 0]
 } message]} {
   give_up "read_spef: $message"
 }
@@ -187,13 +190,18 @@ if {![regexp {Found (\d+) unannotated drivers.\n(.*)Found (\d+) partially unanno
 }
 
 # Leave out drivers that drive nothing
-# Dummy clock-tree loads and some tie cells have no load, so no SPEF holds
-# their nets.
+# Dummy clock-tree loads, some tie cells and unused input ports have no load,
+# so no SPEF holds their nets. An input port is listed by its own name, which
+# get_pins does not find, so its net is checked instead.
 set floating 0
 foreach name [split [string trim $driver_list] "\n"] {
-  set pin [get_pins -quiet [string trim $name]]
+  set name [string trim $name]
+  set pin [get_pins -quiet $name]
   if {[llength $pin] == 1 && ([sta::Pin_net $pin] eq "NULL"
       || [llength [get_pins -quiet -of_objects [get_nets -of_objects $pin]]] <= 1)} {
+    incr floating
+  } elseif {[llength $pin] == 0 && [llength [get_ports -quiet $name]] == 1
+      && [llength [get_pins -quiet -of_objects [get_nets -quiet $name]]] == 0} {
     incr floating
   }
 }
