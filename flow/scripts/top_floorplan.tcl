@@ -20,7 +20,7 @@ link_design tbr
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set site [[$db findMaster TAPCELL_ASAP7_75t_R] getSite]
+set site [[$db findMaster TAPCELL_ASAP7_75t_L] getSite]
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 
@@ -134,7 +134,10 @@ for {set fifo 0} {$fifo < 4} {incr fifo} {
 set sram_east [expr {$x + $halo_x}]
 
 # Cut rows around macros and add taps
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+# The top uses the lane's tap cell. Sign-off's wells check takes as taps only
+# the tap masters that the top itself places, and with the RVT tap here the
+# lanes' 1,088 n-wells read as untapped although every one holds an LVT tap.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo_x -halo_width_y $halo_y
 
 # Size the spine band from its logic
