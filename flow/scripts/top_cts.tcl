@@ -143,27 +143,72 @@ foreach iterm [$clock_net getITerms] {
   } elseif {[$master getName] eq "fakeregfile_64x64"} {
     regexp {u_fifo_([0-3])} [$inst getName] -> fifo
     set group sram_$fifo
-    dict set group_source $group 0
+    dict set group_source $group head
   } elseif {[string match ICG* [$master getName]]} {
     set group gate_[dict size $gated_sinks]
     dict set gate_names $group [$inst getName]
     set column [column_of $x]
-    dict set group_source $group [expr {$column eq "head" ? 0 : $column}]
+    dict set group_source $group $column
     set gated_net [[$inst findITerm GCLK] getNet]
     lappend gated_nets $gated_net
     dict set gated_sinks $group [lmap load [$gated_net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
   } else {
     set column [column_of $x]
     set group [expr {$column eq "head" ? "head_$quarter" : "column_${column}_$half"}]
-    dict set group_source $group [expr {$column eq "head" ? 0 : $column}]
+    dict set group_source $group $column
   }
   dict lappend groups $group $iterm
 }
-puts "Clock groups: [dict size $groups], of which [dict size $gated_sinks] clock gates"
-dict for {group members} $groups {
-  if {![string match gate_* $group]} {
-    puts [format "Clock group %-15s %5d sinks" $group [llength $members]]
+
+# Split large flop groups at their median
+# A group of 548 sinks in the southwest corner took 106 ps below its feed
+# and arrived 29 ps after the flop target, so groups over 300 sinks are cut
+# in two across their longer side.
+set split_limit 300
+foreach group [dict keys $groups] {
+  set members [dict get $groups $group]
+  if {[regexp {^(lane|sram|gate)_} $group] || [llength $members] <= $split_limit} {
+    continue
   }
+  set xs [lmap iterm $members {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $members {lindex [$iterm getAvgXY] 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index 0 [lmap iterm $members {list [lindex [$iterm getAvgXY] $axis] $iterm}]]
+  set half_count [expr {[llength $sorted] / 2}]
+  dict set groups ${group}_a [lmap pair [lrange $sorted 0 [expr {$half_count - 1}]] {lindex $pair 1}]
+  dict set groups ${group}_b [lmap pair [lrange $sorted $half_count end] {lindex $pair 1}]
+  dict set group_source ${group}_a [dict get $group_source $group]
+  dict set group_source ${group}_b [dict get $group_source $group]
+  dict unset groups $group
+  dict unset group_source $group
+}
+
+# Report every planned group and check that it holds every sink
+# Quarters of the head column and halves of a column that hold no sink are
+# listed as empty.
+set planned {}
+foreach quarter {north_outer north_inner south_inner south_outer} {
+  lappend planned head_$quarter
+}
+for {set column 0} {$column < 4} {incr column} {
+  lappend planned column_${column}_north column_${column}_south
+}
+set grouped 0
+foreach group [lsort -unique [concat $planned [dict keys $groups]]] {
+  set count [expr {[dict exists $groups $group] ? [llength [dict get $groups $group]] : 0}]
+  incr grouped $count
+  if {![string match gate_* $group]} {
+    set note ""
+    if {![dict exists $groups $group]} {
+      set note [expr {[dict exists $groups ${group}_a] ? "split" : "empty"}]
+    }
+    puts [format "Clock group %-22s %5d sinks %s" $group $count $note]
+  }
+}
+set clock_sinks [llength [$clock_net getITerms]]
+puts "Clock groups: [dict size $groups], of which [dict size $gated_sinks] clock gates, $grouped of $clock_sinks sinks"
+if {$grouped != $clock_sinks} {
+  error "clock groups hold $grouped sinks, the clock net has $clock_sinks"
 }
 
 # Free the clock port net
@@ -228,6 +273,11 @@ set east_x [expr {($column_x(2) + $column_x(3)) / 2}]
 set branch_net(west) [trunk_run clock_trunk_west $split_net $split_x $centerline $west_x $centerline]
 set branch_net(east) [trunk_run clock_trunk_east_branch $split_net $split_x $centerline $east_x $centerline]
 
+# Strengthen the split buffer
+# It drives both branches, 224 um of wide wire, and a BUFx12f there gave
+# 58 ps of slew against the 60 ps clock-path limit.
+[[$split_net getFirstOutput] getInst] swapMaster [$db findMaster BUFx16f_ASAP7_75t_L]
+
 # Add a tap at each lane column
 # The first column's tap sits just east of the SRAM stacks. On the stacks it
 # would stand in a strip that the FIFO logic fills, and the buffers around it
@@ -241,7 +291,17 @@ for {set column 0} {$column < 4} {incr column} {
   }
   set tap_net($column) [trunk_run clock_tap_$column $branch_net($branch) $branch_x $centerline $tap_x $centerline]
   set tap_location($column) [list $tap_x $centerline]
+  set tap_source($column) $branch_net($branch)
 }
+
+# Add a second tap for the head column and the SRAMs
+# One tap for the first column, the head column and the SRAM groups drove
+# 29 roots at 63 ps of slew, over the 60 ps clock-path limit. The head tap
+# stands beside the first column's tap, on the same branch.
+lassign $tap_location(0) tap_x tap_y
+set tap_net(head) [trunk_run clock_tap_head $branch_net(west) $west_x $centerline $tap_x [expr {$centerline - 3.0}]]
+set tap_location(head) [list $tap_x [expr {$centerline - 3.0}]]
+set tap_source(head) $branch_net(west)
 
 # Give every group a root buffer
 # A lane group's root stands at its column's tap and drives the 70 um to the
@@ -254,9 +314,12 @@ for {set column 0} {$column < 4} {incr column} {
 # four groups by height, because one group of 564 sinks arrived 44 ps late
 # unpadded. Padding buffers are later put between the
 # tap and the root until the group arrives on time.
-proc add_group_root {group source_net x y members} {
+proc add_group_root {group source_net x y members {cell ""}} {
   global driver_cell group_root
-  set net [add_buffer clock_root_$group $driver_cell $source_net $x $y]
+  if {$cell eq ""} {
+    set cell $driver_cell
+  }
+  set net [add_buffer clock_root_$group $cell $source_net $x $y]
   foreach iterm $members {
     $iterm connect $net
   }
@@ -289,7 +352,21 @@ dict for {group members} $groups {
   if {[regexp {^lane_([0-9])$} $group -> lane]} {
     lassign $tap_location($source) x y
     set y [expr {$lane % 2 ? $y - 3.0 : $y + 3.0}]
-    add_group_root $group $tap_net($source) $x $y $members
+    add_group_root $group $tap_net($source) $x $y $members $trunk_cell
+    continue
+  }
+
+  # Root each SRAM stack at its pin edge
+  # Below a root at the tap, a feed and a tree took 149 to 199 ps to the
+  # macro clock pins, where 129 ps leaves them 90 ps ahead of the flops. The
+  # root stands just outside the stack's halo, halfway up its pin edge, and
+  # a small tree below it drives the eight clock pins of 25 fF each.
+  if {[string match sram_* $group]} {
+    lassign [centroid $members] anchor_x anchor_y
+    set macro_box [[[lindex $members 0] getInst] getBBox]
+    set macro_middle [to_um [expr {([$macro_box xMin] + [$macro_box xMax]) / 2}]]
+    set x [expr {$anchor_x > $macro_middle ? $anchor_x + 3.5 : $anchor_x - 3.5}]
+    lappend cts_nets [add_group_root $group $tap_net($source) $x $anchor_y $members $trunk_cell]
     continue
   }
   lassign $tap_location($source) x y
@@ -313,15 +390,20 @@ dict for {group members} $groups {
   }
 }
 
-# Put the nets above the leaves on a spacing rule
-# Double spacing at the minimum width lowers coupling. A wider wire is not
-# used, because the kit forbids even multiples of the minimum width (W.3).
-create_ndr -name clock_trunk -spacing {M6:M7 *2}
+# Put the nets above the leaves on a wide rule
+# These nets may take any layer from M4 to M7, so the rule covers all four.
+# At the minimum width the trunk reached the column taps at 354 ps on global
+# routes, and at three times the width at 296 ps. Even multiples of the
+# minimum width break the kit's W.3 rule. Double spacing lowers coupling.
+create_ndr -name clock_trunk -width {M4:M7 *3} -spacing {M4:M7 *2}
+set wide_nets 0
 foreach net [$block getNets] {
-  if {[string match clock_trunk* [$net getName]] || [string match clock_tap* [$net getName]] || [string match clock_feed* [$net getName]] || [$net getName] eq "clk"} {
+  if {[regexp {^(clock_trunk|clock_tap|clock_feed|clock_root)} [$net getName]] || [$net getName] eq "clk"} {
     assign_ndr -ndr clock_trunk -net [$net getName]
+    incr wide_nets
   }
 }
+puts "Wide rule on $wide_nets clock nets"
 
 # Build the trees below the group roots
 puts "Clock tree below [llength $cts_nets] group roots"
@@ -424,14 +506,17 @@ proc unpad_group {group index} {
 }
 
 # Pad each group to its target arrival
-# The lane pins are padded to the latest of them, as measured before any
-# padding, so that a pad that overshoots does not raise every target. The
-# top's flops then go to
-# that arrival plus the lane's own insertion delay, so that they meet the lane
-# flops. The SRAM clock pins are set 90 ps earlier than the flops, because
-# their inputs need 55 ps of hold and padding shrinks to about 60% at FF. Each
-# clock gate is judged by the flops behind it. A padding buffer is first
-# taken as 20 ps, and later as what the group's own pads gave.
+# The top's flops go to the latest of two arrivals, both measured before any
+# padding: the latest lane pin plus the lane's own insertion delay, and the
+# latest flop or gate group of the top. A group that cannot be padded earlier
+# then sets the target for the rest, as the farthest clock gates did by 29 to
+# 46 ps on the second layout. The ceiling keeps the flops 40 ps under the
+# 600 ps insertion limit, and a group past it is reported. The lane pins go
+# to the target less the lane's insertion delay. The SRAM clock pins are set
+# 90 ps earlier than the flops, because their inputs need 55 ps of hold and
+# padding shrinks to about 60% at FF. Each clock gate is judged by the flops
+# behind it. A padding buffer is first taken as 20 ps, and later as what the
+# group's own pads gave.
 set sink_pins [dict create]
 dict for {group members} $groups {
   if {[string match gate_* $group]} {
@@ -440,6 +525,7 @@ dict for {group members} $groups {
   dict set sink_pins $group [pin_names $members]
 }
 set sram_advance 90.0
+set flop_ceiling 560.0
 set pad_count [dict create]
 set first_arrival [dict create]
 foreach group [dict keys $sink_pins] {
@@ -454,6 +540,17 @@ for {set round 1} {$round <= 5} {incr round} {
       set lane_target [expr {max($lane_target, [group_arrival [dict get $sink_pins lane_$lane]])}]
     }
     set flop_target [expr {$lane_target + $lane_latency}]
+    dict for {group pins} $sink_pins {
+      if {![regexp {^(lane|sram)_} $group]} {
+        set flop_target [expr {max($flop_target, [group_arrival $pins])}]
+      }
+    }
+    if {$flop_target > $flop_ceiling} {
+      puts [format "Warning: latest top group arrives at %.1f ps, over the %.1f ps ceiling" $flop_target $flop_ceiling]
+      set flop_target $flop_ceiling
+    }
+    set lane_target [expr {$flop_target - $lane_latency}]
+    puts [format "Targets: top flops %.1f ps, lane pins %.1f ps" $flop_target $lane_target]
   }
   set changes [dict create]
   dict for {group pins} $sink_pins {
@@ -480,9 +577,9 @@ for {set round 1} {$round <= 5} {incr round} {
     dict set changes $group $stages
   }
 
+  set changed 0
   # Change the pads only once every group is measured, because a changed
   # net has no parasitics until the next route.
-  set changed 0
   dict for {group stages} $changes {
     for {set stage 0} {$stage < $stages} {incr stage} {
       dict incr pad_count $group
