@@ -10,6 +10,13 @@ read_sdc $::env(TOP_SDC)
 source $scripts/top_limits.tcl
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
+
+# Estimate clock wires at M6 values
+# The platform's clock wire of 51 ohm/um made the wide clock nets up to
+# 120 ps slower at FF under placement parasitics than on their global
+# routes, so the FF session added 3,211 hold buffers where 820 endpoints
+# missed by the global routes.
+set_wire_rc -clock -layer M6
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* SDF* DFFHQx4_ASAP7_75t_*}
 set_max_fanout 24 [current_design]
 
@@ -47,6 +54,10 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 report_stage $build/reports/top_grt_setup.rpt
 
 # Repair hold on placement parasitics
+# The AXI phase input is left to the pass on global-route parasitics.
+# Placement parasitics misjudged the clock at axi_phase_q and put 8 to 15
+# hold buffers on the input, 230 to 400 ps of its setup margin at SS, where
+# global routes show a need for about two at FF.
 # On global-route parasitics each hold buffer starts an incremental global
 # route that runs the router's overflow passes again, and the first pass over
 # 2,101 endpoints had not ended after 15 minutes. Hold is therefore repaired
@@ -57,6 +68,7 @@ report_stage $build/reports/top_grt_setup.rpt
 # addDirtyNet, signal 11).
 global_route -start_incremental
 estimate_parasitics -placement
+set_dont_touch [phase_path_nets]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement -max_displacement {150 100}

@@ -12,6 +12,13 @@ read_sdc constraints/tbr_$mode.sdc
 source $scripts/top_limits.tcl
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
+
+# Estimate clock wires at M6 values
+# The platform's clock wire of 51 ohm/um made the wide clock nets up to
+# 120 ps slower at FF under placement parasitics than on their global
+# routes, so the FF session added 3,211 hold buffers where 820 endpoints
+# missed by the global routes.
+set_wire_rc -clock -layer M6
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* SDF* DFFHQx4_ASAP7_75t_*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 source $scripts/top_layers.tcl
@@ -25,10 +32,12 @@ report_stage ${report}_before.rpt
 
 # Repair this mode and corner
 # Setup is repaired only in the at-speed BIST mode at SS, since the functional
-# session covered the rest and shift runs at 10 ns.
+# session covered the rest and shift runs at 10 ns. Removing hold buffers
+# inside the incremental route stopped the router with GRT-0228 (edge usage
+# 65535), so buffers are not removed.
 global_route -start_incremental
 if {$mode eq "mbist" && $::env(TOP_CORNER) eq "SS"} {
-  repair_timing -setup -setup_margin 5 -repair_tns 100
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 }
 
 # Repair slew and most hold misses on placement parasitics
@@ -36,6 +45,7 @@ if {$mode eq "mbist" && $::env(TOP_CORNER) eq "SS"} {
 # incremental route, which stalled the first repair of this kind.
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
+set_dont_touch [phase_path_nets]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 detailed_placement -max_displacement {150 100}
 check_placement -verbose

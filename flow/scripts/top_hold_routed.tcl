@@ -7,6 +7,12 @@
 # the incremental route after each buffer stays short.
 global_route -start_incremental
 estimate_parasitics -global_routing
+unset_dont_touch [phase_path_nets]
+
+# Repair slew with a quarter of margin
+# Sign-off read 138 pins up to 418 ps over the 320 ps limit where the flow
+# had none, most of them the fan-out registers' outputs to the lane pins.
+repair_design -slew_margin 25 -cap_margin 10
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 detailed_placement -max_displacement {150 100}
 check_placement -verbose
