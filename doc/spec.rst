@@ -481,12 +481,12 @@ to the spine centerline and then east along the centerline. It
 splits in the middle of the spine into a west and an east branch, and each
 branch ends in the taps of its two lane columns, so the four taps have nearly
 equal wire length from the root. Each tap feeds both lane pins of its column
-and the top's flops of that column. The first column's tap also feeds the
-head column's flops and the SRAM clock pins, because the receiver and the
-FIFO logic that write the SRAMs sit there, and a common tap keeps the clock
-path that launching flop and macro do not share short. That tap stands just
-east of the SRAM stacks, where the spine has room for the group roots and
-their padding.
+and the top's flops of that column. A head tap beside the first column's tap,
+on the same branch, feeds the head column's flops and the SRAM groups,
+because the receiver and the FIFO logic that write the SRAMs sit there, and
+a common branch keeps the clock path that launching flop and macro do not
+share short. Both taps stand just east of the SRAM stacks, where the spine
+has room for the group roots and their padding.
 
 The path from the port to the farthest lane pin is about 640 um in the
 placed outline: 147 um north to the centerline, 418 um east to the tap of
@@ -524,7 +524,8 @@ The lane's own tree takes 140 ps at SS, and the routed trunk to the far
 column needs close to 400 ps, so the split is now 420 ps and 180 ps, which
 still adds up to the 600 ps limit. All lane pins see equal arrival, and the
 top's flops are balanced to the lane pin arrival plus the lane's own
-insertion delay. The clock-path slew limit is sign-off's 60 ps typical
+insertion delay, or the lane pins are padded later where a top group
+arrives later than that. The clock-path slew limit is sign-off's 60 ps typical
 figure applied at every corner, so a stage that meets it at SS cannot fail
 at TT.
 
@@ -550,33 +551,44 @@ The top's tree is built by ``flow/scripts/top_cts.tcl`` in these steps:
    trunk rather than clustered, because clusters show up as hot spots in the
    IR map.
 #. Every net above the leaves (trunk, taps, group roots and the upper levels
-   of each group's tree) is routed on M4 to M7, and the trunk nets get a
-   rule of double spacing at the minimum width on M6 and M7. A wider rule is
-   not used: ASAP7 forbids even multiples of the minimum width (W.3), and the
-   first layout's double-width trunk broke that rule. The first revision of
-   this plan held those nets to M6 and M7. Once every signal was routed, the
-   global router then ran all its overflow passes, and nets between clock
-   buffers detoured around the crowded head column (``runs/top_repair_routes.rst``),
-   so the range now starts at M4 and the router chooses each net's layers.
+   of each group's tree) is routed on M4 to M7. The trunk, tap, feed and
+   group root nets get a rule of three times the minimum width on M6 and M7
+   and double spacing on all four layers. Wide wires on M4 and M5 left
+   faults of the kit's rectangles-only rule where they met their vias. ASAP7 forbids even multiples of the minimum
+   width (W.3), and the first layout's double-width trunk broke that rule.
+   On global routes the wide rule brought the column taps from 354 ps to
+   296 ps at SS. The first revision of this plan held those nets to M6 and
+   M7. Once every signal was routed, the global router then ran all its
+   overflow passes, and nets between clock buffers detoured around the
+   crowded head column (``runs/top_repair_routes.rst``), so the range now
+   starts at M4 and the router chooses each net's layers. The buffer at the
+   split drives both branches and is a ``BUFx16f``.
 #. Each clock gate is moved to the centroid of the registers that it
    clocks, since placement puts it by its enable logic, up to 100 um away.
 #. The clock sinks are sorted into groups: each lane pin, each clock gate
    (judged by the flops behind it), the top's flops of each column split
    into a north and a south half, the flops of the head column in four
-   groups by height, and the SRAM clock pins of each FIFO. Each group gets a
-   root buffer beside its tap, so the tap nets stay short. A flop or SRAM
-   group whose sinks lie more than 60 um from the tap is fed through a
-   repeater run that ends at its sinks' centroid. The clock tree builder
-   makes the tree below each group root and each gated clock, with clusters
-   of at most 24 sinks within 40 um.
+   groups by height, and the SRAM clock pins of each FIFO. A flop group of
+   more than 300 sinks is split in two at its median. Every planned group is
+   reported, empty ones too, and the stage fails if the groups do not hold
+   every clock sink. Each group gets a root buffer beside its tap, so the
+   tap nets stay short. A flop group whose sinks lie more than 60 um from
+   the tap is fed through a repeater run that ends at its sinks' centroid.
+   Each SRAM group's root stands at its stack's pin edge, halfway up the
+   stack. The clock tree builder makes the tree below each group root and
+   each gated clock, with clusters of at most 24 sinks within 40 um.
 #. The clock nets are then routed globally, and each group's arrival is
    measured on the parasitics of those routes, not on an estimate. Padding
-   buffers (``BUFx2``) are put between each tap and group root until every
-   lane pin arrives with the latest one, every flop group arrives at that
-   time plus the lane's own insertion delay (read from the lane's slow
-   timing view), and each SRAM group 90 ps before the flops. The routing,
-   measurement and padding repeat until no group moves by more than one
-   padding step.
+   buffers (``BUFx2``) are put between each tap and group root. The flop
+   target is the later of two arrivals measured before any padding: the
+   latest lane pin plus the lane's own insertion delay (read from the lane's
+   slow timing view), and the latest flop or gate group of the top, under a
+   ceiling of 560 ps. Every flop group is padded to that target, every lane
+   pin to the target less the lane's insertion delay, and each SRAM group
+   to 90 ps before the target. A group that cannot be padded earlier, such
+   as a far clock gate, thus sets the target instead of adding to the skew.
+   The measurement and padding repeat until no group moves by more than
+   one padding step.
 
 The flat figures on the routed layout come from ``scripts/flat_clock.tcl``,
 which also reads the slew at every pin of the tree (buffers, clock gates,
