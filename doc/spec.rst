@@ -552,9 +552,8 @@ The top's tree is built by ``flow/scripts/top_cts.tcl`` in these steps:
    IR map.
 #. Every net above the leaves (trunk, taps, group roots and the upper levels
    of each group's tree) is routed on M4 to M7. The trunk, tap, feed and
-   group root nets get a rule of three times the minimum width on M6 and M7
-   and double spacing on all four layers. Wide wires on M4 and M5 left
-   faults of the kit's rectangles-only rule where they met their vias. ASAP7 forbids even multiples of the minimum
+   group root nets get a rule of three times the minimum width and double
+   spacing on all four layers. ASAP7 forbids even multiples of the minimum
    width (W.3), and the first layout's double-width trunk broke that rule.
    On global routes the wide rule brought the column taps from 354 ps to
    296 ps at SS. The first revision of this plan held those nets to M6 and

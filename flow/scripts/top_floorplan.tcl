@@ -178,11 +178,8 @@ set_io_pin_constraint -pin_names [get_ports {test_mode scan_en scan_in* scan_out
   -region bottom:14.5-[expr {$head - 2.0}]
 
 # Put the clock and resets at the southwest corner
-# The pins stand between the first two M5 straps (1.5 to 1.81 um and from
-# 6.9 um). At 1.0 um the rst_n pin touched the first strap, whose vias the
-# grid then dropped, and left an M5 spacing fault.
 set m5_pitch 0.048
-set x 2.2
+set x 1.0
 foreach port {clk rst_n s_axi_aresetn axi_phase} {
   set track [expr {0.012 + round(($x - 0.012) / $m5_pitch) * $m5_pitch}]
   place_pin -pin_name $port -layer M5 -location "$track 0.1" -pin_size {0.024 0.2} -force_to_die_boundary
