@@ -406,26 +406,32 @@ Flow and sign-off figures
 
 The flow's last report (``top_final.tcl``) reads the functional SDC at SS
 on the flow's own extraction. ``signoff`` extracts again and times every
-mode and corner. In the second complete run (``runs/second_signoff.rst``)
-the two compared as follows.
+mode and corner. The SPEF that the flow writes equals the one that
+``signoff`` extracts, apart from its date and hierarchy divider. Timing on
+the parasitics that ``extract_parasitics`` leaves in the session does not:
+it put the top's flops at about 330 ps at SS where the written SPEF gives
+about 600 ps. The final report therefore reads its own SPEF back before it
+times anything (``runs/third_layout.rst``).
 
 .. list-table::
    :header-rows: 1
 
    * - figure at SS, ``func``
-     - flow report
-     - ``signoff``
-     - worst path
+     - second run, in-session parasitics
+     - third layout, SPEF read back
+     - ``signoff``, third layout
    * - setup
-     - -241.3 ps
-     - -222.9 ps
-     - ``axi_phase`` to ``axi_phase_q`` in both
+     - -241.3 ps (``signoff`` -222.9 ps)
+     - -26.11 ps
+     - -26.11 ps, ``u_axi.committed`` to ``u_fifo_3.head_data[10]``
    * - hold
-     - -46.7 ps
-     - +4.0 ps
-     - flow: ``u_retire.g_buffer[0].due_data[66]`` to ``delay_q[4]``;
-       ``signoff``: ``u_filter.clip_edges_q[98]`` to ``out_data[154]``
+     - -46.7 ps (``signoff`` +4.0 ps)
+     - +8.51 ps
+     - +8.5 ps
 
-Setup agreed within 18.4 ps on the same path, with the flow on the safe
-side. Hold did not agree, and the difference has not been traced, so no
-margin between the two is stated yet. Use ``signoff``'s figures.
+With the SPEF read back, the flow's final report and ``signoff`` agree to
+0.01 ps at SS, so the margin between them is that figure for the
+functional mode. The repair sessions still time on global-route estimates,
+and in shift mode at FF a session on the same SPEF read -0.6 ps of hold
+where ``signoff`` reads -35.3 ps at the AXI inputs. That difference is not
+traced, so for the test modes use ``signoff``'s figures.

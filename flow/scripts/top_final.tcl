@@ -26,6 +26,13 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $build/6_final.v
 # M8 and M9 carry no signal, so their missing resistance does not matter here.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/6_final.spef
+
+# Report on the written SPEF
+# Timing on the parasitics that extract_parasitics leaves in the session put
+# the top's flops at about 330 ps at SS, against about 600 ps from the same
+# SPEF read back, which is what sign-off reads. The final report of the
+# second run read -241.3 ps of setup and -46.7 ps of hold so.
+read_spef $build/6_final.spef
 report_stage $build/reports/top_final.rpt
 count_instances $build/reports/top_final.rpt
 
