@@ -7,9 +7,9 @@ a case. Rows R and M come from the first design review, rows C from a
 second one of the corrected plan, and rows P from a review of the revised
 outline, clock tree and power grid that followed the first complete layout.
 Rows P8 to P13 come from a review of the move of the upper clock nets from
-M6 and M7 to M4 to M7, read against the clock tree that it built. Each fix
-is now part of the specification, apart from those of rows P8 to P13, which
-are open and marked so. The last column names the test or run that shows
+M6 and M7 to M4 to M7, read against the clock tree that it built, and rows
+P14 to P17 from a review of the revised tree of the third layout. Each fix
+is now part of the specification, apart from the rows marked open. The last column names the test or run that shows
 each fix. When a later change
 to the architecture goes through the same review, you add its rows here.
 
@@ -281,10 +281,12 @@ to the architecture goes through the same review, you add its rows here.
        north trunk stages take 39.9 and 40.6 ps over 72 um against 34 ps on
        M6 and M7.
      - serious
-     - Open. The global router takes one layer range for every clock net
-       above the leaves, so the trunk cannot be held to M6 and M7 alone
-       while the group trees use M4. The next tree revision routes the
-       trunk nets first on M6 and M7 and keeps their routes.
+     - Fixed in the clock stage, open on the routed layout. The trunk,
+       tap and root nets take three times the minimum width on M4 to M7,
+       and the taps arrive at 290 to 301 ps on global routes (was 353 to
+       358). The lane pins are padded to the flop target less the lane's
+       delay (P15). The wide wires leave 48 RECTONLY faults and 18 bends on
+       M4 and M5 (``runs/third_layout.rst``).
      - ``scripts/flat_clock.tcl`` on the final layout; the group report of
        ``top_cts.tcl``.
    * - P9
@@ -293,8 +295,11 @@ to the architecture goes through the same review, you add its rows here.
        614.8, the filter's record gate at 610.0 and the southern head flops
        (548 sinks) at 606.1, over the 600 ps limit.
      - serious
-     - Open. Clock-gate groups get the repeater feed that distant flop
-       groups have, and the southern head group is split in two.
+     - Fixed in the clock stage. The flop target is the latest unpadded
+       top group (553.8 ps on the third layout), so no group is left late,
+       and flop groups over 300 sinks are split (the southern head group in
+       two of 274). On the routed layout the flops arrive up to 625.1 ps
+       (P14).
      - The group report of ``top_cts.tcl`` (every group at most 570 ps) and
        ``scripts/flat_clock.tcl``.
    * - P10
@@ -304,27 +309,74 @@ to the architecture goes through the same review, you add its rows here.
        FF session). Their path from tap 0 takes 149 to 199 ps where 129 ps
        is needed.
      - serious
-     - Open. Each SRAM group is driven from one strong root at its stack's
-       pin edge, with no tree below it.
+     - Fixed in the clock stage. Each SRAM group's root stands at its
+       stack's pin edge on the head tap, and the groups arrive 91.5 to
+       98.6 ps ahead of the flop target. FF hold repair found no SRAM input
+       among its endpoints. The leaf that drives several macros reads
+       140.9 ps of slew at SS on the routed layout (open).
      - The group report of ``top_cts.tcl`` and the hold-buffer count of the
        FF session.
    * - P11
      - Tap 0 drives 29 loads at 63.3 ps of slew, over the 60 ps clock-path
        limit.
      - serious
-     - Open. Tap 0 is split into two buffers, one for the head and SRAM
-       roots and one for column 0.
+     - Fixed. A head tap beside tap 0 drives the head and SRAM roots, and
+       tap 0 drives at 51.7 ps.
      - ``scripts/flat_clock.tcl`` and ``signoff`` clocks.
    * - P12
      - The trunk's double-spacing rule is defined on M6 and M7 only, while
        the trunk may now run on M4 and M5.
      - minor
-     - Open. Removed by the fix of P8, or the rule is defined on M4 to M7.
+     - Fixed. The rule covers M4 to M7.
      - The trunk's routed layers, reported after detailed routing.
    * - P13
      - The head column's fourth flop group (north, outer) does not appear in
        the group report.
      - minor
-     - Open. ``top_cts.tcl`` prints every planned group, empty ones too,
-       and fails when the groups' sinks do not add up to the clock sinks.
+     - Fixed. ``top_cts.tcl`` prints every planned group, empty ones too
+       (``head_north_outer`` is empty), and fails when the groups' sinks do
+       not add up to the clock sinks (935 of 935).
      - The group report of ``top_cts.tcl``.
+   * - P14
+     - The padding buffers stand on their group roots and their nets are
+       not routed while the groups are measured, so each pad reads as no
+       wire. The lane pins read 413 to 428 ps in the clock stage and 416
+       to 451 ps once every net is globally routed; on the routed layout
+       the flops arrive at up to 625.1 ps at SS against the 600 ps limit.
+     - serious
+     - Open. Measure and pad on the full global route in the repair stage,
+       with an incremental route after each round, and stop with an error
+       when a group ends more than half a pad off target. Routing the pads
+       inside the clock stage crashed the router.
+     - ``scripts/flat_clock.tcl``; the group report.
+   * - P15
+     - With the flop target set by the latest top group, the lane pins go to
+       the target less 135 ps, 419 ps on the third layout and up to 425 ps
+       at the 560 ps ceiling, plus up to half a pad, so the 420 ps trunk
+       limit cannot hold.
+     - minor
+     - Fixed in the plan. The lane pin limit is 600 ps less the lane's own
+       135 ps, 465 ps.
+     - ``scripts/flat_clock.tcl`` (lane flops within 600 ps).
+   * - P16
+     - Flops that write the SRAMs and sit in the strips east of x 27 um are
+       grouped under tap 0, not the head tap, so their clock path and the
+       SRAM's share only the west branch. About 290 ps at FF are unshared,
+       15 ps of 5% variation, and the 90 ps lead at SS gives 49 to 55 ps at
+       FF, under the 55 ps plus uncertainty that the macro inputs need.
+     - serious
+     - Open. Group each FIFO's write flops on the head tap and measure the
+       lead against the earliest group that writes each FIFO. On the third
+       layout the hold report of ``signoff`` at FF shows no SRAM input.
+     - ``signoff`` hold at FF; the FF session's endpoints.
+   * - P17
+     - The lanes are padded 85 to 95 ps with ``BUFx2`` cells to meet the
+       target that the latest top group sets. Padding shrinks to about 60%
+       at FF and wire does not, so paths between lanes and ``u_retire`` or
+       ``u_fanout`` lose about 35 ps of hold margin at FF, which matches
+       the 800 hold endpoints between groups at FF.
+     - serious
+     - Open. Bring the slowest top groups earlier (repeaters on the far
+       gate roots) so that the lanes need less padding, and check every
+       group's arrival at FF in the clock stage.
+     - Hold buffers after the FF session (2,985 on the third layout).

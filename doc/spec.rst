@@ -500,8 +500,8 @@ flat, from the ``clk`` port to every flop of both levels.
      - limit
      - build target at SS
    * - port to lane clock pins (trunk)
-     - 420 ps
-     - 420 ps
+     - 465 ps (600 ps less the lane's own 135 ps)
+     - the flop target less 135 ps (419 ps on the third layout)
    * - lane clock pin to lane flops, gating included
      - 180 ps
      - 140 ps (the lane's slow view)
@@ -520,9 +520,9 @@ flat, from the ``clk`` port to every flop of both levels.
        SDC)
 
 The first plan split the 600 ps as 330 ps of trunk and 220 ps of lane tree.
-The lane's own tree takes 140 ps at SS, and the routed trunk to the far
-column needs close to 400 ps, so the split is now 420 ps and 180 ps, which
-still adds up to the 600 ps limit. All lane pins see equal arrival, and the
+The lane's own tree takes 135 ps at SS, and the routed trunk to the far
+column needs close to 400 ps, so the lane pins may take up to 465 ps. Their
+build target follows the flop target, as described below. All lane pins see equal arrival, and the
 top's flops are balanced to the lane pin arrival plus the lane's own
 insertion delay, or the lane pins are padded later where a top group
 arrives later than that. The clock-path slew limit is sign-off's 60 ps typical

@@ -230,6 +230,16 @@ with hold taken at the worst corner. Global routing ran without
      - 0 after 11 passes
      - 354 router violations, 26 DRC markers
      - die 138,978, 39,987 cells
+   * - tbr
+     - third layout: wide clock rule, head tap, target from the latest
+       group, clock wires at M6 values in repair (*Third top layout*)
+     - routed, ``signoff``
+     - -26.1
+     - -113.6 (func, SS)
+     - -35.3 (shift, FF); -8.4 in func at FF
+     - 0
+     - 52 router violations, 20 DRC markers
+     - die 138,978, 37,525 logic instances
 
 RTL freeze is declared at commit ``5a1d193``. The last RTL changes before it
 came from these runs: the lane's per-phase mask registers (the ``rtl``
@@ -238,4 +248,5 @@ check) and the armed invariant checks (``gatesim`` from random starts).
 The records are ``lane_size.rst``, ``lane_place.rst``, ``top_place.rst``,
 ``lane_route.rst``, ``top_cts.rst``, ``top_route.rst``,
 ``first_signoff.rst``, ``lane_outline.rst``, ``top_clock_tree.rst``,
-``top_repair_routes.rst`` and ``second_signoff.rst`` in this folder.
+``top_repair_routes.rst``, ``second_signoff.rst`` and ``third_layout.rst``
+in this folder.

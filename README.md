@@ -10,14 +10,17 @@ on a 256-bit valid/ready bus to the rasterizer. Configuration and counters sit
 behind an AXI4-Lite port. The process is ASAP7 and the core clock is
 1.125 GHz (888.9 ps).
 
-![Routed top: the eight lanes in two rows, the spine between them with the SRAM stacks at its west end](runs/top_final_second_small.png)
+![Routed top: the eight lanes in two rows, the spine between them with the SRAM stacks at its west end](runs/top_final_third_small.png)
 
-The design is **not signed off**. The second complete run
-(`runs/second_signoff.rst`) rebuilt both levels in a clean clone, and its
-databases are those that `make` builds from commit `d771e2f`. `signoff`
-gave SIGNOFF PASS for `cull_lane` and SIGNOFF FAIL for `tbr`, and the
-project's flat clock checks fail at the top. Every miss stands in
-`signoff/pending` with its figure and cause.
+The design is **not signed off**. `signoff` gives SIGNOFF PASS for
+`cull_lane` (second complete run, `runs/second_signoff.rst`) and SIGNOFF
+FAIL for `tbr`. The top's latest layout is the third
+(`runs/third_layout.rst`), built by `make` from commit `456f468` on the
+second run's lane: its misses are small (setup -26.1 ps, hold -35.3 ps in
+shift, 20 slew pins, VDD drop 2.072%), and its DRC and routing faults come
+from the clock tree's wide wires on M4 and M5 and from one pin. The flat
+clock targets still fail on insertion delay and clock-path slew. Every miss
+stands in `signoff/pending` with its figure and cause.
 
 ## Release 1.0
 
@@ -43,9 +46,10 @@ off**: the lane is, the top and the flat clock targets are not.
 
 ## Targets and results
 
-Figures come from the second complete run (`runs/second_signoff.rst`,
-commit `d771e2f`): `signoff` at both levels and the project's own scripts
-on the final layouts. Timing is at SS with 5% OCV and 27 ps of setup
+Lane figures come from the second complete run (`runs/second_signoff.rst`,
+commit `d771e2f`) and top and flat figures from the third layout
+(`runs/third_layout.rst`, commit `456f468`): `signoff` at each level and
+the project's own scripts on the final layouts. Timing is at SS with 5% OCV and 27 ps of setup
 uncertainty, and hold at FF and SS. Top paths into the SRAMs rest on their
 typical-only view and are estimates.
 
@@ -54,70 +58,57 @@ typical-only view and are estimates.
 | lane size | about 24,000 placed instances, `TILES` 8 to 16 | 32,848 placed cells at `TILES` = 8 (no accepted value reaches 24,000) | `runs/lane_size.rst`, `signoff` |
 | lane outline | at most 8,100 um2 (goal) | 105.84 x 75.60 um, 8,001.5 um2 | `signoff` cull_lane |
 | top outline | at most 141,000 um2 (goal) | 471.37 x 294.84 um, 138,978 um2 | `signoff` tbr |
-| top's own size | about 15,000 instances | 38,820 logic instances, 5,025 of them hold buffers (first complete run: 44,543 and 9,454) | flow report, `runs/second_signoff.rst` |
+| top's own size | about 15,000 instances | 37,525 logic instances, 2,985 of them hold buffers (second run: 38,820 and 5,025) | flow report, `runs/third_layout.rst` |
 | lane setup and hold, every mode and corner | met | setup +20.8 ps, hold +7.6 ps | `signoff` cull_lane |
-| top setup and hold | met | setup -222.9 ps at SS from the `axi_phase` input (221 of 21,794 endpoints); hold -10.1 ps at FF into SRAM write data (95 endpoints) and -52.8 ps in shift at the AXI inputs (145). First complete run: -752.7 and -814.8 ps | `signoff` tbr |
-| top slew and load | within Liberty limits | 138 pins over the 320 ps slew limit at SS, worst 417.9 ps; no load over its limit (first complete run: 289 pins, worst 1.642 ns, and 4 loads) | `signoff` tbr |
-| insertion delay, flat from `clk` | at most 600 ps at every flop | 619.4 ps at SS (latest `u_filter.out_data[75]`), 397.4 ps at FF; lane flops 501.6 to 543.7 ps | `scripts/flat_clock.tcl` |
-| skew, flat | at most 100 ps | 117.8 ps at SS, 77.5 ps at FF | `scripts/flat_clock.tcl` |
-| clock-path slew | at most 60 ps at every pin of the tree | 153.9 ps at SS, at a leaf buffer of the fan-out's column-0 gate | `scripts/flat_clock.tcl` |
-| flat setup and hold | met in every mode at SS and FF | setup -202.1 ps at SS (`axi_phase`), hold -10.1 ps at FF and -63.4 ps in shift at SS | `scripts/flat_timing.tcl` |
+| top setup and hold | met | setup -26.1 ps at SS (`u_axi.committed` to `u_fifo_3.head_data[10]`, 12 of 21,794 endpoints); hold -8.4 ps at FF (75 endpoints) and -35.3 ps in shift at FF at the AXI inputs (124). Second run: -222.9 and -52.8 ps | `signoff` tbr |
+| top slew and load | within Liberty limits | 20 pins over the 320 ps slew limit at SS, worst 356.1 ps; no load over its limit (second run: 138 pins, worst 417.9 ps) | `signoff` tbr |
+| insertion delay, flat from `clk` | at most 600 ps at every flop | 625.1 ps at SS (latest `u_fanout.g_column[0].data_q[81]`), 409.8 ps at FF; lane flops 579.8 to 621.1 ps | `scripts/flat_clock.tcl` |
+| skew, flat | at most 100 ps | 86.3 ps at SS, 78.9 ps at TT, 75.3 ps at FF (second run: 117.8 ps at SS) | `scripts/flat_clock.tcl` |
+| clock-path slew | at most 60 ps at every pin of the tree | 140.9 ps at SS, at an SRAM `wclk` pin behind a leaf that drives several macros | `scripts/flat_clock.tcl` |
+| flat setup and hold | met in every mode at SS and FF | setup -26.1 ps at SS, hold -8.4 ps at FF and -14.6 ps in shift at FF | `scripts/flat_timing.tcl` |
 | throughput, boxes up to 64 owned tiles | at least 990 triangles per 1,000 cycles | 1,000 (`+test=workload`) | `signoff` bench |
 | throughput, boxes of 128 owned tiles | one result per 8 cycles per lane (500) | 500 (`+test=boxes`) | `signoff` bench |
 | mutants | 26 of 30, and 14 of 20 in control logic | top 30 of 30 and 20 of 20, lane 30 of 30 and 20 of 20 | `signoff` mutants |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff` coverage |
-| SLVT share | at most 25% of instances | lane 11.85%, top 3.45%, 10.75% flat | `scripts/check_layout_targets.tcl` |
+| SLVT share | at most 25% of instances | lane 11.85%, top 3.64%, 10.80% flat | `scripts/check_layout_targets.tcl` |
 | scan chains | every chain shifts, synchronizers paired | 40 of 40 chains shift at 10 ns, longest 1,152 flops | `scripts/scan_shift.sh` |
 | lane utilization | 60% on the final layout, within one point | 59.96% | `scripts/check_layout_targets.tcl` |
 | channels between lanes | at most 12 um | 6.05 um | `scripts/check_layout_targets.tcl` |
 | lane IR drop | 0.4% (the lane's share) | VDD 0.288%, VSS 0.188% | `signoff` cull_lane |
-| top IR drop | 2.0% (the top's share) | VDD 2.079%, VSS 1.68%, at the SRAM group's clock buffers (first complete run: 5.58% and 5.07%) | `signoff` tbr |
+| top IR drop | 2.0% (the top's share) | VDD 2.072% at a buffer of the SRAM group's clock tree (second run: 2.079%; first complete run: 5.58%) | `signoff` tbr |
 | flat IR drop | 3% per rail at 1.25 times the workload power | VDD 2.550%, VSS 2.158% at 209.1 mW, both at the SRAM group's clock buffer `clkbuf_1_0__f_clock_root_sram_2` (first complete run: 6.94% and 6.38%) | `scripts/flat_ir.tcl` |
-| DRC, LVS, routing | no violation | lane: none. Top: 354 routing rule faults, 137 shorts and 26 DRC markers, all but one over the westmost SRAM of FIFO 0, and 1,088 n-wells without a tap (first complete run: 209, 8, 225 and 1,040) | `signoff` |
+| DRC, LVS, routing | no violation | lane: none. Top: LVS clean; 20 DRC markers (18 bends of the wide clock wires on M4 and M5, 2 at the `rst_n` pin) and 52 routing faults (48 RECTONLY at the same wires). Second run: 354 routing faults, 137 shorts, 26 DRC markers and 1,088 untapped n-wells | `signoff` |
 | credit return | at most 4 cycles after the pop | proved by k-induction (`formal/credit.sby`), and a bench assertion | `make formal` |
 | merge order, no loss | records leave in order, none lost, none discarded as stale | not proved: bounded check to 12 cycles after `mc_ready` rises (stale to 10). The first record needs 9 cycles from the bus to its credit | `make formal` |
 
 ## Open items and known weaknesses
 
-- The top's clock tree misses its flat targets. The clock nets above the
-  leaves were moved from M6 and M7 to M4 to M7, because on M6 and M7 they
-  detoured around the crowded head column once every signal was routed
-  (`runs/top_repair_routes.rst`). Global routing then ends without overflow,
-  but the trunk is about 35 ps slower, four groups without padding arrive
-  late, the SRAM groups lead the flops by only 20 to 70 ps instead of
-  90 ps, and tap 0 drives 29 loads. A review of that change gave rows P8 to
-  P13 of `doc/design_review.rst`, which are open.
-- All but one of the remaining routing faults lie over the westmost SRAM
-  of FIFO 0 (`u_fifo_0.u_sram_0`, x 33 to 42 um, y 94 to 110 um), whose
-  pins face away from the receiver, so its nets cross the macro on M5 and
-  M6. The router stalled there (345 faults after nine passes, 277 after
-  eleven), so `top_route.tcl` stops after six passes until that SRAM's
-  pins face the receiver or signals are kept off the macro.
-- The `axi_phase` input carries 15 hold buffers (about 400 ps at SS) and
-  misses setup by 222.9 ps, and the AXI inputs miss hold in `shift` by up
-  to 52.8 ps. The hold requirement that the flow repaired on `axi_phase`
-  has not been traced.
-- The top's VDD drop is 2.079% against its 2.0% share, at the SRAM
-  group's clock buffers. The flat figure at 1.25 times the power is within
-  3% (VDD 2.550%, VSS 2.158%).
-- 1,088 n-wells reach no tap in the top's layout, at the same places in
-  the north lanes' area. The lane alone passes, and the cause has not been
-  found.
-- Hold repair adds 5,025 buffers, about 3,300 of them in the FF session,
-  whose worst endpoints were SRAM inputs, since the SRAM groups lead too
-  little (row P10). The top's own logic is 38,820 instances against the
-  planned 15,000.
-- The flow's final report predicts `signoff`'s worst setup at SS within
-  18.4 ps (-241.3 against -222.9 ps, the same path), but reads hold at SS
-  50.7 ps worse (-46.7 against +4.0 ps). No margin is stated in
-  `doc/constraints.rst` yet, and the cause of the hold difference has not
-  been traced.
-- The flat scripts find 16 unannotated and 3,199 partly annotated
-  drivers, the same counts as in the first complete run on a different
-  layout. The count is close to the 8 x 403 lane signal pins, which
-  suggests the nets that cross a lane's boundary, whose parasitics are
-  split between the top's and the lane's SPEF. This has not been traced,
-  and the figures stay as failures.
+- The clock tree's trunk, tap and root nets take three times the minimum
+  width on M4 to M7. Where those wires meet their vias on M4 and M5 they
+  leave 48 RECTONLY routing faults and 18 bends in the DRC deck. With the
+  wide rule on M6 and M7 only, the far clock gates arrived 50 ps later, so
+  that version was not routed (`runs/third_layout.rst`).
+- The routed clock tree arrives 30 to 60 ps later than the clock stage
+  measured, because the padding buffers' nets are not routed while the
+  groups are balanced (row P14 of `doc/design_review.rst`). The flat
+  insertion delay is 625.1 ps against 600. The lanes carry 85 to 95 ps of
+  padding to meet the latest top group, which costs hold margin at FF
+  (P17), and the SRAM groups' leaves drive several macros, 140.9 ps of
+  clock-path slew at SS.
+- The AXI inputs miss hold in `shift` by up to 35.3 ps at FF in `signoff`,
+  where the flow's repair session, on the same SPEF and SDC, reads -0.6 ps.
+  That difference is not traced.
+- The `rst_n` pin at x 1.48 um touches the first VSS M5 strap (2 DRC
+  markers, 1 routing fault). Starting the clock and reset pins at x 2.2 um
+  clears it; that change is not built yet.
+- The top's VDD drop is 2.072% against its 2.0% share, at a buffer of the
+  SRAM group's clock tree between the stacks.
+- Hold repair adds 2,985 buffers (second run: 5,025). The top's own logic is
+  37,525 instances against the planned 15,000.
+- The flow's final report now reads its own SPEF back and matches
+  `signoff` at SS to 0.01 ps (`doc/constraints.rst`). Timing on the
+  parasitics that `extract_parasitics` leaves in the session was about
+  half the clock latency.
 - Both levels are larger than planned: no accepted `TILES` brings the lane
   to 24,000 instances, and the top's retire and fan-out registers take about
   twice the planned 15,000 (`runs/lane_size.rst`, `runs/top_place.rst`).
