@@ -197,6 +197,15 @@ and counted by ``scripts/grid_tracks.tcl``:
        ``runs/ir_VDD_cull_lane_second.png``,
        ``runs/ir_VSS_cull_lane_second.png``,
        ``runs/power_density_cull_lane_second.png``
+   * - third top layout (``456f468``)
+     - grid as in the second run; the SRAM groups' roots moved to their
+       stacks' pin edges and the hold buffers fell from 5,025 to 2,985
+     - 2.542% (17.80 mV)
+     - 2.146% (15.02 mV)
+     - both at ``clkbuf_1_0__f_clock_root_sram_2`` (79.8, 138.8 um), a
+       buffer of the SRAM group's tree between the stacks, at 208.8 mW
+     - ``runs/ir_VDD_tbr_third.png``, ``runs/ir_VSS_tbr_third.png``,
+       ``runs/power_density_tbr_third.png``
 
 .. list-table:: Drop of each level against its share
    :header-rows: 1
@@ -228,6 +237,11 @@ and counted by ``scripts/grid_tracks.tcl``:
      - ``tbr``
      - 2.079% (14.6 mV)
      - 1.68% (11.7 mV)
+     - ``clkbuf_1_0__f_clock_root_sram_2`` (79.8, 138.8 um), as flat
+   * - third top layout (``456f468``)
+     - ``tbr``
+     - 2.072% (14.5 mV)
+     - 1.666% (11.7 mV)
      - ``clkbuf_1_0__f_clock_root_sram_2`` (79.8, 138.8 um), as flat
    * - second complete run (``d771e2f``)
      - ``cull_lane``

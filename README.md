@@ -75,8 +75,8 @@ typical-only view and are estimates.
 | lane utilization | 60% on the final layout, within one point | 59.96% | `scripts/check_layout_targets.tcl` |
 | channels between lanes | at most 12 um | 6.05 um | `scripts/check_layout_targets.tcl` |
 | lane IR drop | 0.4% (the lane's share) | VDD 0.288%, VSS 0.188% | `signoff` cull_lane |
-| top IR drop | 2.0% (the top's share) | VDD 2.072% at a buffer of the SRAM group's clock tree (second run: 2.079%; first complete run: 5.58%) | `signoff` tbr |
-| flat IR drop | 3% per rail at 1.25 times the workload power | VDD 2.550%, VSS 2.158% at 209.1 mW, both at the SRAM group's clock buffer `clkbuf_1_0__f_clock_root_sram_2` (first complete run: 6.94% and 6.38%) | `scripts/flat_ir.tcl` |
+| top IR drop | 2.0% (the top's share) | VDD 2.072%, VSS 1.666%, at a buffer of the SRAM group's clock tree (second run: 2.079% and 1.68%; first complete run: 5.58% and 5.07%) | `signoff` tbr |
+| flat IR drop | 3% per rail at 1.25 times the workload power | VDD 2.542%, VSS 2.146% at 208.8 mW, both at the SRAM group's clock buffer `clkbuf_1_0__f_clock_root_sram_2` (second run: 2.550% and 2.158%; first complete run: 6.94% and 6.38%) | `scripts/flat_ir.tcl` |
 | DRC, LVS, routing | no violation | lane: none. Top: LVS clean; 20 DRC markers (18 bends of the wide clock wires on M4 and M5, 2 at the `rst_n` pin) and 52 routing faults (48 RECTONLY at the same wires). Second run: 354 routing faults, 137 shorts, 26 DRC markers and 1,088 untapped n-wells | `signoff` |
 | credit return | at most 4 cycles after the pop | proved by k-induction (`formal/credit.sby`), and a bench assertion | `make formal` |
 | merge order, no loss | records leave in order, none lost, none discarded as stale | not proved: bounded check to 12 cycles after `mc_ready` rises (stale to 10). The first record needs 9 cycles from the bus to its credit | `make formal` |
