@@ -10,11 +10,13 @@ for a flat timing or IR run across the hierarchy. The ports, formats and
 registers are given in *Interface*, and the plan behind them in
 *Specification*.
 
-Figures in this guide come from the second complete run (commit
-``d771e2f``, ``runs/second_signoff.rst``), which built the views that
-``make handoff`` hands over. That run did not pass sign-off at the top, so
-its views show the final form of each view but not signed-off values
-(see the README).
+Figures of ``tbr`` in this guide come from the third layout (commit
+``456f468``, ``runs/third_layout.rst``), and those of ``cull_lane`` from the
+second complete run (commit ``d771e2f``, ``runs/second_signoff.rst``). The
+third layout rebuilt only the top, so the lane views that ``make handoff``
+hands over are still those of the second run. The top did not pass
+sign-off, so its views show the final form of each view but not signed-off
+values (see the README).
 
 Hand-off views
 --------------
@@ -83,7 +85,7 @@ around the spine at 1:1.6).
 
    * - level
      - planned outline
-     - second complete run
+     - as built
    * - ``cull_lane``
      - at most 8,100 um2, about 105 x 76 um
      - 105.84 x 75.60 um (8,001.5 um2)
@@ -171,13 +173,13 @@ latest register over the level.
      - latency, rising edge
    * - ``tbr`` ``clk``
      - SS
-     - 413.3 to 578.4 ps
+     - 418.7 to 583.8 ps
    * - ``tbr`` ``clk``
      - TT
-     - 322.6 to 444.9 ps
+     - 327.8 to 455.8 ps
    * - ``tbr`` ``clk``
      - FF
-     - 272.8 to 373.4 ps
+     - 278.2 to 382.5 ps
    * - ``cull_lane`` ``clk``
      - SS
      - 115.3 to 135.1 ps
@@ -330,16 +332,16 @@ reasons for the split and the maps.
 
    * - level
      - share
-     - second complete run
+     - result
    * - ``tbr``
      - 2.0% at workload power
-     - VDD 2.079% (miss), VSS 1.68%
+     - VDD 2.072% (miss), VSS 1.67%
    * - ``cull_lane``
      - 0.4% at workload power
      - VDD 0.288%, VSS 0.188%
    * - flat
      - 3% at 1.25 times workload power
-     - VDD 2.550%, VSS 2.158% at 209.1 mW
+     - VDD 2.542%, VSS 2.146% at 208.8 mW
 
 The drop of a lane adds to that of the top at the lane's pins. If your chip
 grid adds drop above the bumps, it comes on top of these figures.
@@ -416,19 +418,19 @@ registers are clocked that much later than the pin.
    * - ``mc_valid``, ``mc_source``, ``mc_data``
      - ``clk``
      - input 480 ps
-     - setup -101.6 ps, hold 216.0 ps
+     - setup -223.4 ps, hold 278.4 ps
    * - ``mc_credit``, ``mc_ready``
      - ``clk``
      - output 480 ps
-     - 691.3 ps (SS), 409.4 ps (FF)
+     - 689.3 ps (SS), 399.2 ps (FF)
    * - ``rast_ready``
      - ``clk``
      - input 320 ps
-     - setup -37.2 ps, hold 229.0 ps
+     - setup -100.5 ps, hold 284.6 ps
    * - ``rast_valid``, ``rast_data``
      - ``clk``
      - output 320 ps
-     - 699.0 ps (SS), 367.2 ps (FF)
+     - 736.3 ps (SS), 392.4 ps (FF)
    * - ``s_axi_*``
      - ``axi_clk``
      - input and output 800 ps
@@ -436,23 +438,23 @@ registers are clocked that much later than the pin.
    * - ``axi_phase``
      - ``clk``
      - input 600 ps
-     - setup -106.5 ps, hold 185.1 ps
+     - setup -345.6 ps, hold 291.6 ps
    * - ``test_mode``, ``scan_en``, ``mbist_en``, ``scan_in``
      - ``clk``
      - input 100 ps
-     - setup 140.6 ps, hold 222.2 ps
+     - setup 61.3 ps, hold 292.6 ps
    * - ``scan_out``
      - ``clk``
      - output 100 ps
-     - 1,111.8 ps (SS), 471.9 ps (FF)
+     - 1,154.3 ps (SS), 493.8 ps (FF)
    * - ``mbist_done``, ``mbist_fail``
      - ``clk``
      - output 440 ps
-     - 788.0 ps (SS), 472.2 ps (FF)
+     - 821.8 ps (SS), 458.1 ps (FF)
    * - ``rst_n``
      - none
      - at most 888.9 ps to the synchronizer
-     - setup -484.7 ps, no hold
+     - setup -496.2 ps, no hold
    * - ``s_axi_aresetn``
      - none
      - at most 888.9 ps to the synchronizer
