@@ -347,7 +347,10 @@ to the architecture goes through the same review, you add its rows here.
      - Open. Measure and pad on the full global route in the repair stage,
        with an incremental route after each round, and stop with an error
        when a group ends more than half a pad off target. Routing the pads
-       inside the clock stage crashed the router.
+       inside the clock stage crashed the router. One round on the full
+       global route brought the flop groups to 532 to 570 ps and the lane
+       pins to 396 to 415 ps, but left the ``axi_phase`` input at -89 ps of
+       hold (``runs/third_layout.rst``), so it was not adopted.
      - ``scripts/flat_clock.tcl``; the group report.
    * - P15
      - With the flop target set by the latest top group, the lane pins go to

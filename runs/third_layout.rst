@@ -241,6 +241,38 @@ from about 477,000 violations, as if every net were new, and was stopped.
 A second try, with the saved global routes loaded first, found nothing to
 repair in shift mode at FF, for the reason above. No ECO was applied.
 
+Balance on the full global route
+--------------------------------
+
+A balance step was tried on the third layout's clock tree at the end of the
+global-route stage, not routed further: it walked each group root's tree to
+its sinks, measured them on the full global route, changed the pads by the
+offset from the clock stage's targets (553.8 ps for flops, 418.7 ps for lane
+pins, 463.8 ps for SRAMs) and routed the change incrementally.
+
+.. list-table::
+   :header-rows: 1
+
+   * - groups at SS, global routes
+     - before the step
+     - after one round
+   * - top flop and gate groups
+     - 560.6 to 599.6 ps
+     - 532.3 to 569.9 ps
+   * - lane pins
+     - 451.1 to 467.5 ps
+     - 396.2 to 414.7 ps
+   * - SRAM groups
+     - 480.5 to 485.3 ps
+     - 436.8 to 445.8 ps
+
+A second round of changes stopped the next parasitic estimate with EST-0104
+(inconsistent parasitics state), so one round is all that ran. After the
+step, the hold pass on global routes read -89.2 ps at the ``axi_phase``
+input at SS, even with the SDC read again, and would put hold buffers back
+on that input. The step was not adopted; the cause of that hold figure is
+not traced.
+
 Not done
 --------
 
