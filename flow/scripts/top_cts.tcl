@@ -359,14 +359,28 @@ dict for {group members} $groups {
   # Root each SRAM stack at its pin edge
   # Below a root at the tap, a feed and a tree took 149 to 199 ps to the
   # macro clock pins, where 129 ps leaves them 90 ps ahead of the flops. The
-  # root stands just outside the stack's halo, halfway up its pin edge, and
-  # a small tree below it drives the eight clock pins of 25 fF each.
+  # root stands just outside the stack's halo, halfway up its pin edge.
   if {[string match sram_* $group]} {
     lassign [centroid $members] anchor_x anchor_y
     set macro_box [[[lindex $members 0] getInst] getBBox]
     set macro_middle [to_um [expr {([$macro_box xMin] + [$macro_box xMax]) / 2}]]
-    set x [expr {$anchor_x > $macro_middle ? $anchor_x + 3.5 : $anchor_x - 3.5}]
-    lappend cts_nets [add_group_root $group $tap_net($source) $x $anchor_y $members $trunk_cell]
+    set side [expr {$anchor_x > $macro_middle ? 3.5 : -3.5}]
+    set root_net [add_group_root $group $tap_net($source) [expr {$anchor_x + $side}] $anchor_y {} $trunk_cell]
+
+    # Drive each macro's two clock pins from a buffer beside them
+    # One leaf of the tree builder drove several macros' pins of 25 fF each
+    # and gave 140.9 ps of slew at SS, over the 60 ps clock-path limit.
+    set macro_pins [dict create]
+    foreach iterm $members {
+      dict lappend macro_pins [[$iterm getInst] getName] $iterm
+    }
+    dict for {macro pins} $macro_pins {
+      lassign [centroid $pins] pin_x pin_y
+      set leaf_net [add_buffer clock_leaf_[string map {. _} $macro] $driver_cell $root_net [expr {$pin_x + $side}] $pin_y]
+      foreach iterm $pins {
+        $iterm connect $leaf_net
+      }
+    }
     continue
   }
   lassign $tap_location($source) x y

@@ -178,8 +178,11 @@ set_io_pin_constraint -pin_names [get_ports {test_mode scan_en scan_in* scan_out
   -region bottom:14.5-[expr {$head - 2.0}]
 
 # Put the clock and resets at the southwest corner
+# The pins start at 2.2 um, between the first pair of M5 straps (1.5 to
+# 1.81 um) and the next (6.9 um). From 1.0 um the rst_n pin at 1.48 um met
+# the VSS strap at 1.5 um, and sign-off found two M5 spacing faults there.
 set m5_pitch 0.048
-set x 1.0
+set x 2.2
 foreach port {clk rst_n s_axi_aresetn axi_phase} {
   set track [expr {0.012 + round(($x - 0.012) / $m5_pitch) * $m5_pitch}]
   place_pin -pin_name $port -layer M5 -location "$track 0.1" -pin_size {0.024 0.2} -force_to_die_boundary
