@@ -10,6 +10,9 @@ source $scripts/stage_report.tcl
 set ::clock_tree_built 1
 read_sdc constraints/tbr_$mode.sdc
 source $scripts/top_limits.tcl
+if {$mode eq "shift"} {
+  time_axi_registers_in_shift
+}
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 

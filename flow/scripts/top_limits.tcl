@@ -24,3 +24,15 @@ proc phase_path_nets {} {
   }
   return $nets
 }
+
+# Time the AXI registers in shift mode
+# test_mode holds the AXI clock gate's SE pin at 1 in shift, and OpenSTA then
+# passes no clock edge through the ICG cell, so the flow left the AXI
+# registers untimed where sign-off times them: sign-off read -35.3 ps of hold
+# at FF from the AXI inputs on the third layout. In the flow's own sessions SE
+# is set to 0 instead, so that the edge passes with the gate's delay under the
+# axi_phase register's enable. A session on the third layout's SPEF then read
+# -32.0 ps on that path.
+proc time_axi_registers_in_shift {} {
+  set_case_analysis 0 [get_pins {u_axi_clock_gate.u_cell/SE}]
+}
