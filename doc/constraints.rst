@@ -431,7 +431,22 @@ times anything (``runs/third_layout.rst``).
 
 With the SPEF read back, the flow's final report and ``signoff`` agree to
 0.01 ps at SS, so the margin between them is that figure for the
-functional mode. The repair sessions still time on global-route estimates,
-and in shift mode at FF a session on the same SPEF read -0.6 ps of hold
-where ``signoff`` reads -35.3 ps at the AXI inputs. That difference is not
-traced, so for the test modes use ``signoff``'s figures.
+functional mode. Two further causes made the flow's own sessions read
+differently from ``signoff``, and both are now handled in the flow:
+
+* Nets that share a name with an instance (the flow's own clock and
+  scan-enable buffers name their output nets after themselves) lose their
+  parasitics when a SPEF is read back, because the SPEF reader takes their
+  nodes for instance pins. ``rename_clashing_nets`` renames them before any
+  extraction. On the routed third layout the ECO stage read -13.9 ps of
+  setup without it and -26.1 ps, ``signoff``'s figure, with it.
+* In ``shift`` the SDC holds ``test_mode`` at 1, which holds the AXI clock
+  gate's ``SE`` pin at 1. OpenSTA then passes no clock edge through the ICG
+  cell, and the flow left the AXI registers untimed, while ``signoff``
+  times them: it read -35.3 ps of hold at FF from the AXI inputs on the
+  third layout. The flow's repair and ECO sessions in ``shift`` set that
+  pin to 0 (``time_axi_registers_in_shift`` in ``top_limits.tcl``), so that
+  the edge passes with the gate's delay. A session on the third layout then
+  read -32.0 ps on that path. The remaining 3.3 ps come from the register
+  that ``at_mean_arrival`` picks, which in ``signoff``'s flat view is chosen
+  among the lanes' flops too.

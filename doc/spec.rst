@@ -574,8 +574,11 @@ The top's tree is built by ``flow/scripts/top_cts.tcl`` in these steps:
    tap nets stay short. A flop group whose sinks lie more than 60 um from
    the tap is fed through a repeater run that ends at its sinks' centroid.
    Each SRAM group's root stands at its stack's pin edge, halfway up the
-   stack. The clock tree builder makes the tree below each group root and
-   each gated clock, with clusters of at most 24 sinks within 40 um.
+   stack, and drives one ``BUFx6f`` beside each macro's two clock pins of
+   25 fF. On the third layout one leaf of the tree builder drove several
+   macros and gave 140.9 ps of slew at SS. The clock tree builder makes the
+   tree below each flop group root and each gated clock, with clusters of
+   at most 24 sinks within 40 um.
 #. The clock nets are then routed globally, and each group's arrival is
    measured on the parasitics of those routes, not on an estimate. Padding
    buffers (``BUFx2``) are put between each tap and group root. The flop
@@ -588,6 +591,14 @@ The top's tree is built by ``flow/scripts/top_cts.tcl`` in these steps:
    as a far clock gate, thus sets the target instead of adding to the skew.
    The measurement and padding repeat until no group moves by more than
    one padding step.
+#. After detailed routing, the ECO stage (``flow/scripts/top_eco.tcl``)
+   measures every group again at SS on the extracted parasitics of the
+   routed layout. The clock stage measures with the padding buffers' nets
+   unrouted, and on the third layout the padded groups arrived 20 to 40 ps
+   later once routed. The ECO sets a new flop target, the latest arrival
+   that any flop or gate group reaches with all its padding taken off and
+   at least 550 ps, and takes off each group's padding above it, the SRAM
+   groups' above the target less 90 ps. Every net is then routed again.
 
 The flat figures on the routed layout come from ``scripts/flat_clock.tcl``,
 which also reads the slew at every pin of the tree (buffers, clock gates,

@@ -146,13 +146,14 @@ TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) LANE_VIEWS=$(TOP_LANE_VIEWS)
 TOP_OPENROAD = $(TOP_ENV) openroad -threads 6 -no_init -exit
 TOP_STAGE_DEPS = flow/scripts/top_libs.tcl $(TOP_LANE_VIEWS)/cull_lane.lef $(TOP_SRAM_LIB)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final floorplan-check
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final floorplan-check
 
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_pdn.odb
 top-place: $(TOP_BUILD)/reports/top_place.rpt
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-route: $(TOP_BUILD)/5_route.odb
+top-eco: $(TOP_BUILD)/5_4_eco_route.odb
 top-final: $(TOP_BUILD)/6_final.gds
 
 $(TOP_SRAM_LIB): flow/scripts/macro_lib_strip.py
@@ -217,7 +218,26 @@ $(eval $(call top_repair_rule,shift_ff,5_2_shift_ss))
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_2_shift_ff.odb flow/scripts/top_route.tcl
 	$(TOP_ENV) openroad -threads 14 -no_init -exit -log $(TOP_BUILD)/logs/5_route.log flow/scripts/top_route.tcl
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_route.odb flow/scripts/top_final.tcl flow/scripts/rename_nets.tcl
+# Repair the routed database by ECO, on its extracted parasitics: first the
+# functional mode at SS (clock padding, slew, setup and hold),
+# then hold in the functional mode at FF and in shift at FF, each in a
+# session of its own. Every net is then routed again in detail, which runs
+# alone on 14 threads.
+TOP_ECO_DEPS = flow/scripts/top_eco.tcl flow/scripts/rename_nets.tcl flow/scripts/top_limits.tcl
+
+define top_eco_rule
+$$(TOP_BUILD)/5_3_eco_$(1).odb: $$(TOP_BUILD)/$(2).odb $$(TOP_ECO_DEPS) constraints/tbr_$(word 1,$(subst _, ,$(1))).sdc
+	TOP_MODE=$(word 1,$(subst _, ,$(1))) TOP_CORNER=$(shell echo $(word 2,$(subst _, ,$(1))) | tr a-z A-Z) \
+	  TOP_ECO_IN=$(2) TOP_ECO_OUT=5_3_eco_$(1) $$(TOP_OPENROAD) -log $$(TOP_BUILD)/logs/5_3_eco_$(1).log flow/scripts/top_eco.tcl
+endef
+$(eval $(call top_eco_rule,func_ss,5_route))
+$(eval $(call top_eco_rule,func_ff,5_3_eco_func_ss))
+$(eval $(call top_eco_rule,shift_ff,5_3_eco_func_ff))
+
+$(TOP_BUILD)/5_4_eco_route.odb: $(TOP_BUILD)/5_3_eco_shift_ff.odb flow/scripts/top_eco_route.tcl
+	$(TOP_ENV) openroad -threads 14 -no_init -exit -log $(TOP_BUILD)/logs/5_4_eco_route.log flow/scripts/top_eco_route.tcl
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_4_eco_route.odb flow/scripts/top_final.tcl flow/scripts/rename_nets.tcl
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_final.log flow/scripts/top_final.tcl
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(LANE_BUILD)/6_final.gds

@@ -1,0 +1,247 @@
+# Top ECO on the routed database
+
+set build $::env(TOP_BUILD)
+set scripts [file dirname [info script]]
+set corner $::env(TOP_CORNER)
+set mode $::env(TOP_MODE)
+read_db $build/$::env(TOP_ECO_IN).odb
+source $scripts/top_libs.tcl
+source $scripts/stage_report.tcl
+source $scripts/rename_nets.tcl
+set ::clock_tree_built 1
+read_sdc constraints/tbr_$mode.sdc
+source $scripts/top_limits.tcl
+if {$mode eq "shift"} {
+  time_axi_registers_in_shift
+}
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M6
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* SDF* DFFHQx4_ASAP7_75t_*}
+set_routing_layers -signal M2-M7 -clock M4-M7
+source $scripts/top_layers.tcl
+set block [ord::get_db_block]
+set report $build/reports/top_eco_${mode}_[string tolower $corner]
+file mkdir $build/eco
+
+# Extract the routes
+# Nets that share an instance's name are renamed first, because the SPEF
+# reader takes their nodes for instance pins and leaves them unannotated
+# (the clock trunk and the scan enable tree among them).
+rename_clashing_nets
+# Timing on the parasitics that extract_parasitics leaves in the session is
+# wrong for this design (see top_final.tcl), so the SPEF is written and read
+# back. Each corner is repaired in a session of its own: with both loaded,
+# the AXI clock behind its gate took the slow latency at FF, and 125 ps hold
+# misses into the AXI registers appeared that sign-off does not see.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/eco/route_${mode}_$corner.spef
+
+# Load the saved global routes, then the routed parasitics
+# Changed nets get placement estimates until they are routed again.
+estimate_parasitics -global_routing
+global_route -start_incremental
+estimate_parasitics -placement
+read_spef $build/eco/route_${mode}_$corner.spef
+report_stage ${report}_before.rpt
+
+# Note each net's pins and each cell's place
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+}
+set place_before [dict create]
+foreach inst [$block getInsts] {
+  dict set place_before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+proc place_of {inst} {
+  return [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Find the register clock pins below a clock net
+proc clock_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master] || [string match ICG* $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        } else {
+          lappend sinks [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Balance the clock groups and repair setup in the functional mode at SS
+if {$mode eq "func" && $corner eq "SS"} {
+  # Measure each clock group on the routed parasitics at SS
+  # The clock stage balanced the groups on global routes of the clock nets,
+  # where the padding buffers' nets were not yet routed. Routed, the top's
+  # flops arrived 538.8 to 625.1 ps flat at SS and the lanes' flops up to
+  # 621.1 ps, against the 600 ps insertion limit. A lane counts at its pin
+  # plus its own insertion delay from the slow view.
+  set view [open $lane_views/cull_lane_ss.lib]
+  set text [read $view]
+  close $view
+  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> lane_latency]} {
+    error "no max_clock_tree_path in $lane_views/cull_lane_ss.lib"
+  }
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^clock_root_(.+)$} [$inst getName] -> group]} {
+      continue
+    }
+    set pads 0
+    while {[$block findInst clock_pad_${group}_[expr {$pads + 1}]] ne "NULL"} {
+      incr pads
+    }
+    if {[string match lane_* $group]} {
+      set sinks [list [lindex [clock_sinks [[$inst findITerm Y] getNet]] 0]]
+      set arrival [expr {[mean_arrival $sinks] + $lane_latency}]
+    } else {
+      set arrival [mean_arrival [clock_sinks [[$inst findITerm Y] getNet]]]
+    }
+    set pad_delay 0.0
+    if {$pads > 0} {
+      set first [get_property [get_pins clock_pad_${group}_1/A] arrival_max_rise]
+      set last [get_property [get_pins clock_root_$group/A] arrival_max_rise]
+      set pad_delay [expr {($last - $first) / $pads}]
+    }
+    dict set groups $group [list $arrival $pads $pad_delay]
+  }
+
+  # Take padding off the late groups
+  # The flops' target is the latest arrival that a group reaches with all its
+  # padding taken off, and no earlier than 550 ps. The SRAM clock pins stay
+  # 90 ps ahead of it, as in the clock stage.
+  set sram_advance 90.0
+  set target 550.0
+  dict for {group figures} $groups {
+    lassign $figures arrival pads pad_delay
+    if {![string match sram_* $group]} {
+      set target [expr {max($target, $arrival - $pads * $pad_delay)}]
+    }
+  }
+  puts [format "ECO clock target: flops %.1f ps, SRAM clock pins %.1f ps" $target [expr {$target - $sram_advance}]]
+  set removed 0
+  dict for {group figures} $groups {
+    lassign $figures arrival pads pad_delay
+    set goal [expr {[string match sram_* $group] ? $target - $sram_advance : $target}]
+    set count 0
+    if {$pads > 0} {
+      set count [expr {min($pads, max(0, round(($arrival - $goal) / $pad_delay)))}]
+    }
+    puts [format "ECO clock group %-20s arrival %6.1f ps, %2d pads of %4.1f ps, goal %6.1f ps, remove %d" \
+      $group $arrival $pads $pad_delay $goal $count]
+    set root [$block findInst clock_root_$group]
+    for {set index $pads} {$index > $pads - $count} {incr index -1} {
+      set pad [$block findInst clock_pad_${group}_$index]
+      set input [$root findITerm A]
+      set pad_output [$input getNet]
+      set source [[$pad findITerm A] getNet]
+      $input disconnect
+      $input connect $source
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $pad_output
+      incr removed
+    }
+  }
+  puts "ECO: removed $removed padding buffers"
+
+  # Give the changed nets placement estimates
+  # The padding changes went past the repair commands' own bookkeeping,
+  # which then stops with EST-0104 until parasitics are estimated again.
+  estimate_parasitics -placement
+  read_spef $build/eco/route_${mode}_$corner.spef
+
+  # Repair slew and setup
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
+}
+
+# Repair hold
+# The AXI phase input is left alone: hold buffers put on it at FF took its
+# setup at SS to -16.2 ps on the routed layout. Its hold is repaired on
+# global routes (top_hold_routed.tcl).
+set_dont_touch [phase_path_nets]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+unset_dont_touch [phase_path_nets]
+
+# Legalize the new and resized cells only
+# The rest are locked, so that their global routes stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $place_before $name] && [dict get $place_before $name] eq [place_of $inst]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement {20 10}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Take the wires off every changed net
+# A net whose pins changed, or whose cells moved or were resized, gets a new
+# global route.
+set changed_nets {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} {
+    continue
+  }
+  set pins [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![dict exists $place_before [$inst getName]] || [dict get $place_before [$inst getName]] ne [place_of $inst]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed} {
+    lappend changed_nets $net
+  }
+}
+foreach net $changed_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO: [llength $changed_nets] nets to route again"
+global_route -end_incremental
+
+# Report and save
+# Every net is routed again in detail in the next stage.
+report_stage ${report}.rpt
+file delete ${report}_count.rpt
+count_instances ${report}_count.rpt
+write_db $build/$::env(TOP_ECO_OUT).odb
