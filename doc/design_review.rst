@@ -286,7 +286,10 @@ to the architecture goes through the same review, you add its rows here.
        and the taps arrive at 290 to 301 ps on global routes (was 353 to
        358). The lane pins are padded to the flop target less the lane's
        delay (P15). The wide wires leave 48 RECTONLY faults and 18 bends on
-       M4 and M5 (``runs/third_layout.rst``).
+       M4 and M5 (``runs/third_layout.rst``), and 60 RECTONLY faults on the
+       fourth layout. The trunk itself runs on M4 (200 um of the split
+       buffer's net on the third layout), and the global router has no
+       per-net layer range to hold it on M6 and M7.
      - ``scripts/flat_clock.tcl`` on the final layout; the group report of
        ``top_cts.tcl``.
    * - P9
@@ -312,8 +315,10 @@ to the architecture goes through the same review, you add its rows here.
      - Fixed in the clock stage. Each SRAM group's root stands at its
        stack's pin edge on the head tap, and the groups arrive 91.5 to
        98.6 ps ahead of the flop target. FF hold repair found no SRAM input
-       among its endpoints. The leaf that drives several macros reads
-       140.9 ps of slew at SS on the routed layout (open).
+       among its endpoints. The leaf that drove several macros read
+       140.9 ps of slew at SS on the third layout; each macro now has a
+       ``BUFx6f`` of its own, and on the fourth layout the worst clock-path
+       slew is no longer at an SRAM pin (``runs/fourth_layout.rst``).
      - The group report of ``top_cts.tcl`` and the hold-buffer count of the
        FF session.
    * - P11
@@ -344,13 +349,15 @@ to the architecture goes through the same review, you add its rows here.
        to 451 ps once every net is globally routed; on the routed layout
        the flops arrive at up to 625.1 ps at SS against the 600 ps limit.
      - serious
-     - Open. Measure and pad on the full global route in the repair stage,
-       with an incremental route after each round, and stop with an error
-       when a group ends more than half a pad off target. Routing the pads
-       inside the clock stage crashed the router. One round on the full
-       global route brought the flop groups to 532 to 570 ps and the lane
-       pins to 396 to 415 ps, but left the ``axi_phase`` input at -89 ps of
-       hold (``runs/third_layout.rst``), so it was not adopted.
+     - Partly fixed. Routing the pads inside the clock stage crashed the
+       router, and a balance round on the full global route left the
+       ``axi_phase`` input at -89 ps of hold (``runs/third_layout.rst``).
+       The ECO stage now measures every group on the routed layout's
+       extraction and takes padding off the late ones (43 pads on the
+       fourth layout, flop target 566.3 ps). The whole top is then routed
+       again, which moves groups by up to 20 ps, and one gated group's own
+       tree (``u_filter.clip_clk``, a 191 um net at 164.7 ps of slew) ends
+       at 620.6 ps (``runs/fourth_layout.rst``). Open.
      - ``scripts/flat_clock.tcl``; the group report.
    * - P15
      - With the flop target set by the latest top group, the lane pins go to

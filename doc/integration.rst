@@ -10,11 +10,11 @@ for a flat timing or IR run across the hierarchy. The ports, formats and
 registers are given in *Interface*, and the plan behind them in
 *Specification*.
 
-Figures of ``tbr`` in this guide come from the third layout (commit
-``456f468``, ``runs/third_layout.rst``), and those of ``cull_lane`` from the
+Figures of ``tbr`` in this guide come from the fourth layout (commit
+``684ad0b``, ``runs/fourth_layout.rst``), and those of ``cull_lane`` from the
 second complete run (commit ``d771e2f``, ``runs/second_signoff.rst``). The
-third layout rebuilt only the top, so the lane views that ``make handoff``
-hands over are still those of the second run. The top did not pass
+third and fourth layouts rebuilt only the top, so the lane views that
+``make handoff`` hands over are still those of the second run. The top did not pass
 sign-off, so its views show the final form of each view but not signed-off
 values (see the README).
 
@@ -158,7 +158,7 @@ Clocks
 ``clk`` enters at the south edge by the southwest corner, at 888.9 ps in
 ``func`` and ``mbist`` and at 10 ns in ``shift``. Inside the top a trunk
 carries it to one tap per lane column. The targets are flat from the ``clk``
-port: at most 420 ps to the lane pins, at most 180 ps from a lane pin to its
+port: at most 465 ps to the lane pins, at most 180 ps from a lane pin to its
 flops, at most 600 ps to any flop and at most 100 ps of skew.
 
 Each Liberty model gives the insertion delay behind its clock pin as
@@ -173,13 +173,13 @@ latest register over the level.
      - latency, rising edge
    * - ``tbr`` ``clk``
      - SS
-     - 418.7 to 583.8 ps
+     - 427.6 to 579.9 ps
    * - ``tbr`` ``clk``
      - TT
-     - 327.8 to 455.8 ps
+     - 333.5 to 459.9 ps
    * - ``tbr`` ``clk``
      - FF
-     - 278.2 to 382.5 ps
+     - 280.1 to 391.1 ps
    * - ``cull_lane`` ``clk``
      - SS
      - 115.3 to 135.1 ps
@@ -335,13 +335,13 @@ reasons for the split and the maps.
      - result
    * - ``tbr``
      - 2.0% at workload power
-     - VDD 2.072% (miss), VSS 1.67%
+     - VDD 1.223%, VSS 1.333%
    * - ``cull_lane``
      - 0.4% at workload power
      - VDD 0.288%, VSS 0.188%
    * - flat
      - 3% at 1.25 times workload power
-     - VDD 2.542%, VSS 2.146% at 208.8 mW
+     - VDD 1.488%, VSS 1.653% at 209.0 mW
 
 The drop of a lane adds to that of the top at the lane's pins. If your chip
 grid adds drop above the bumps, it comes on top of these figures.
@@ -548,7 +548,7 @@ check.
      - worst difference
    * - ``tbr``
      - 717 pins, 1,206 setup and hold, 358 clock to output, 4 latency
-     - 0.005 ps at SS and FF, 0.004 ps at TT
+     - 0.004 ps at SS and FF, 0.001 ps at TT
    * - ``cull_lane``
      - 405 pins, 1,048 setup and hold, 274 clock to output, 4 latency
      - 0.004 ps at SS and FF, 0.005 ps at TT

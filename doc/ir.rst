@@ -206,6 +206,15 @@ and counted by ``scripts/grid_tracks.tcl``:
        buffer of the SRAM group's tree between the stacks, at 208.8 mW
      - ``runs/ir_VDD_tbr_third.png``, ``runs/ir_VSS_tbr_third.png``,
        ``runs/power_density_tbr_third.png``
+   * - fourth top layout (``684ad0b``)
+     - grid as in the second run; one ``BUFx6f`` beside each SRAM macro in
+       place of the tree builder's cluster between the stacks
+     - 1.488% (10.41 mV)
+     - 1.653% (11.57 mV)
+     - VDD at a filler by the first column's tap (107.2, 147.4 um), VSS at
+       ``clock_root_gate_34`` (106.9, 147.7 um), at 209.0 mW
+     - ``runs/ir_VDD_tbr_fourth.png``, ``runs/ir_VSS_tbr_fourth.png``,
+       ``runs/power_density_tbr_fourth.png``
 
 .. list-table:: Drop of each level against its share
    :header-rows: 1
@@ -243,6 +252,12 @@ and counted by ``scripts/grid_tracks.tcl``:
      - 2.072% (14.5 mV)
      - 1.666% (11.7 mV)
      - ``clkbuf_1_0__f_clock_root_sram_2`` (79.8, 138.8 um), as flat
+   * - fourth top layout (``684ad0b``)
+     - ``tbr``
+     - 1.223% (8.56 mV)
+     - 1.333% (9.33 mV)
+     - VDD at ``wire11649`` (90.8, 173.3 um), VSS at ``clock_root_gate_34``
+       (106.9, 147.7 um)
    * - second complete run (``d771e2f``)
      - ``cull_lane``
      - 0.288% (2.01 mV)

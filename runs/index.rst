@@ -240,6 +240,17 @@ with hold taken at the worst corner. Global routing ran without
      - 0
      - 52 router violations, 20 DRC markers
      - die 138,978, 37,525 logic instances
+   * - tbr
+     - fourth layout: a buffer per SRAM macro, pins clear of the M5 strap,
+       shift timing through the AXI gate, ECO on the routed parasitics
+       (*Fourth top layout*)
+     - routed, ``signoff``
+     - -13.0
+     - -13.0 (func, SS)
+     - -7.4 (shift, FF); -7.3 in func at FF
+     - 0
+     - 60 router violations, 24 DRC markers
+     - die 138,978, 38,179 logic instances
 
 RTL freeze is declared at commit ``5a1d193``. The last RTL changes before it
 came from these runs: the lane's per-phase mask registers (the ``rtl``
@@ -248,5 +259,5 @@ check) and the armed invariant checks (``gatesim`` from random starts).
 The records are ``lane_size.rst``, ``lane_place.rst``, ``top_place.rst``,
 ``lane_route.rst``, ``top_cts.rst``, ``top_route.rst``,
 ``first_signoff.rst``, ``lane_outline.rst``, ``top_clock_tree.rst``,
-``top_repair_routes.rst``, ``second_signoff.rst`` and ``third_layout.rst``
-in this folder.
+``top_repair_routes.rst``, ``second_signoff.rst``, ``third_layout.rst`` and
+``fourth_layout.rst`` in this folder.

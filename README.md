@@ -10,17 +10,18 @@ on a 256-bit valid/ready bus to the rasterizer. Configuration and counters sit
 behind an AXI4-Lite port. The process is ASAP7 and the core clock is
 1.125 GHz (888.9 ps).
 
-![Routed top: the eight lanes in two rows, the spine between them with the SRAM stacks at its west end](runs/top_final_third_small.png)
+![Routed top: the eight lanes in two rows, the spine between them with the SRAM stacks at its west end](runs/top_final_fourth_small.png)
 
 The design is **not signed off**. `signoff` gives SIGNOFF PASS for
-`cull_lane` (second complete run, `runs/second_signoff.rst`) and SIGNOFF
-FAIL for `tbr`. The top's latest layout is the third
-(`runs/third_layout.rst`), built by `make` from commit `456f468` on the
-second run's lane: its misses are small (setup -26.1 ps, hold -35.3 ps in
-shift, 20 slew pins, VDD drop 2.072%), and its DRC and routing faults come
-from the clock tree's wide wires on M4 and M5 and from one pin. The flat
-clock targets still fail on insertion delay and clock-path slew. Every miss
-stands in `signoff/pending` with its figure and cause.
+`cull_lane` (second complete run, `runs/second_signoff.rst`) and not for
+`tbr`. The top's latest layout is the fourth (`runs/fourth_layout.rst`),
+built by `make` from commit `684ad0b` on the second run's lane, with an ECO
+stage on the routed database. Its misses are one setup endpoint (-13.0 ps),
+one hold endpoint (-7.4 ps at FF), two clock pins over the slew limit, and
+the DRC and routing faults of the clock tree's wide wires on M4 and M5. IR
+drop now passes at the top's share. The flat clock targets still fail on
+insertion delay (620.6 ps) and clock-path slew. Every miss stands in
+`signoff/pending` with its figure and cause.
 
 ## Release 1.0
 
@@ -47,8 +48,8 @@ off**: the lane is, the top and the flat clock targets are not.
 ## Targets and results
 
 Lane figures come from the second complete run (`runs/second_signoff.rst`,
-commit `d771e2f`) and top and flat figures from the third layout
-(`runs/third_layout.rst`, commit `456f468`): `signoff` at each level and
+commit `d771e2f`) and top and flat figures from the fourth layout
+(`runs/fourth_layout.rst`, commit `684ad0b`): `signoff` at each level and
 the project's own scripts on the final layouts. Timing is at SS with 5% OCV and 27 ps of setup
 uncertainty, and hold at FF and SS. Top paths into the SRAMs rest on their
 typical-only view and are estimates.
@@ -58,26 +59,26 @@ typical-only view and are estimates.
 | lane size | about 24,000 placed instances, `TILES` 8 to 16 | 32,848 placed cells at `TILES` = 8 (no accepted value reaches 24,000) | `runs/lane_size.rst`, `signoff` |
 | lane outline | at most 8,100 um2 (goal) | 105.84 x 75.60 um, 8,001.5 um2 | `signoff` cull_lane |
 | top outline | at most 141,000 um2 (goal) | 471.37 x 294.84 um, 138,978 um2 | `signoff` tbr |
-| top's own size | about 15,000 instances | 37,525 logic instances, 2,985 of them hold buffers (second run: 38,820 and 5,025) | flow report, `runs/third_layout.rst` |
+| top's own size | about 15,000 instances | 38,179 logic instances, 3,651 of them hold buffers (third layout: 37,525 and 2,985) | flow report, `runs/fourth_layout.rst` |
 | lane setup and hold, every mode and corner | met | setup +20.8 ps, hold +7.6 ps | `signoff` cull_lane |
-| top setup and hold | met | setup -26.1 ps at SS (`u_axi.committed` to `u_fifo_3.head_data[10]`, 12 of 21,794 endpoints); hold -8.4 ps at FF (75 endpoints) and -35.3 ps in shift at FF at the AXI inputs (124). Second run: -222.9 and -52.8 ps | `signoff` tbr |
-| top slew and load | within Liberty limits | 20 pins over the 320 ps slew limit at SS, worst 356.1 ps; no load over its limit (second run: 138 pins, worst 417.9 ps) | `signoff` tbr |
-| insertion delay, flat from `clk` | at most 600 ps at every flop | 625.1 ps at SS (latest `u_fanout.g_column[0].data_q[81]`), 409.8 ps at FF; lane flops 579.8 to 621.1 ps | `scripts/flat_clock.tcl` |
-| skew, flat | at most 100 ps | 86.3 ps at SS, 78.9 ps at TT, 75.3 ps at FF (second run: 117.8 ps at SS) | `scripts/flat_clock.tcl` |
-| clock-path slew | at most 60 ps at every pin of the tree | 140.9 ps at SS, at an SRAM `wclk` pin behind a leaf that drives several macros | `scripts/flat_clock.tcl` |
-| flat setup and hold | met in every mode at SS and FF | setup -26.1 ps at SS, hold -8.4 ps at FF and -14.6 ps in shift at FF | `scripts/flat_timing.tcl` |
+| top setup and hold | met | setup -13.0 ps at SS (`mc_valid` to the enable of `u_receiver.u_flit_gate`, 1 of 21,794 endpoints); hold -7.3 ps at FF and -7.4 ps in shift at FF, both at the `axi_phase` input (1 endpoint). Third layout: -26.1, -8.4 and -35.3 ps | `signoff` tbr |
+| top slew and load | within Liberty limits | no pin over its limit (third layout: 20 pins over 320 ps at SS) | `signoff` tbr |
+| insertion delay, flat from `clk` | at most 600 ps at every flop | 620.6 ps at SS (latest `u_filter.clip_edges_q[134]`), 415.8 ps at FF; lane flops up to 600.4 ps, in lane 2 (third layout: 625.1 ps) | `scripts/flat_clock.tcl` |
+| skew, flat | at most 100 ps | 98.7 ps at SS, 90.8 ps at TT, 84.2 ps at FF (third layout: 86.3 ps at SS) | `scripts/flat_clock.tcl` |
+| clock-path slew | at most 60 ps at every pin of the tree | 164.7 ps at SS at `clkbuf_leaf_6_u_filter.clip_clk/A`, below a 191 um net of the clip gate's tree; the SRAM pins are no longer the worst (third layout: 140.9 ps at an SRAM `wclk`) | `scripts/flat_clock.tcl` |
+| flat setup and hold | met in every mode at SS and FF | setup -31.1 ps at SS (lane 5 to `scan_out[29]`); hold met, worst +1.7 ps at FF | `scripts/flat_timing.tcl` |
 | throughput, boxes up to 64 owned tiles | at least 990 triangles per 1,000 cycles | 1,000 (`+test=workload`) | `signoff` bench |
 | throughput, boxes of 128 owned tiles | one result per 8 cycles per lane (500) | 500 (`+test=boxes`) | `signoff` bench |
 | mutants | 26 of 30, and 14 of 20 in control logic | top 30 of 30 and 20 of 20, lane 30 of 30 and 20 of 20 | `signoff` mutants |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff` coverage |
-| SLVT share | at most 25% of instances | lane 11.85%, top 3.64%, 10.80% flat | `scripts/check_layout_targets.tcl` |
+| SLVT share | at most 25% of instances | lane 11.85%, top 3.53%, 10.77% flat | `scripts/check_layout_targets.tcl` |
 | scan chains | every chain shifts, synchronizers paired | 40 of 40 chains shift at 10 ns, longest 1,152 flops | `scripts/scan_shift.sh` |
 | lane utilization | 60% on the final layout, within one point | 59.96% | `scripts/check_layout_targets.tcl` |
 | channels between lanes | at most 12 um | 6.05 um | `scripts/check_layout_targets.tcl` |
 | lane IR drop | 0.4% (the lane's share) | VDD 0.288%, VSS 0.188% | `signoff` cull_lane |
-| top IR drop | 2.0% (the top's share) | VDD 2.072%, VSS 1.666%, at a buffer of the SRAM group's clock tree (second run: 2.079% and 1.68%; first complete run: 5.58% and 5.07%) | `signoff` tbr |
-| flat IR drop | 3% per rail at 1.25 times the workload power | VDD 2.542%, VSS 2.146% at 208.8 mW, both at the SRAM group's clock buffer `clkbuf_1_0__f_clock_root_sram_2` (second run: 2.550% and 2.158%; first complete run: 6.94% and 6.38%) | `scripts/flat_ir.tcl` |
-| DRC, LVS, routing | no violation | lane: none. Top: LVS clean; 20 DRC markers (18 bends of the wide clock wires on M4 and M5, 2 at the `rst_n` pin) and 52 routing faults (48 RECTONLY at the same wires). Second run: 354 routing faults, 137 shorts, 26 DRC markers and 1,088 untapped n-wells | `signoff` |
+| top IR drop | 2.0% (the top's share) | VDD 1.223%, VSS 1.333% (third layout: 2.072% and 1.666%; first complete run: 5.58% and 5.07%) | `signoff` tbr |
+| flat IR drop | 3% per rail at 1.25 times the workload power | VDD 1.488%, VSS 1.653% at 209.0 mW, both by the first column's clock tap (third layout: 2.542% and 2.146%; first complete run: 6.94% and 6.38%) | `scripts/flat_ir.tcl` |
+| DRC, LVS, routing | no violation | lane: none. Top: LVS clean; 24 DRC markers, all bends of the wide clock wires on M4 and M5, and 60 routing faults, all RECTONLY at the same wires. Third layout: 20 markers (2 at the `rst_n` pin) and 52 faults | `signoff` |
 | credit return | at most 4 cycles after the pop | proved by k-induction (`formal/credit.sby`), and a bench assertion | `make formal` |
 | merge order, no loss | records leave in order, none lost, none discarded as stale | not proved: bounded check to 12 cycles after `mc_ready` rises (stale to 10). The first record needs 9 cycles from the bus to its credit | `make formal` |
 
@@ -85,30 +86,29 @@ typical-only view and are estimates.
 
 - The clock tree's trunk, tap and root nets take three times the minimum
   width on M4 to M7. Where those wires meet their vias on M4 and M5 they
-  leave 48 RECTONLY routing faults and 18 bends in the DRC deck. With the
-  wide rule on M6 and M7 only, the far clock gates arrived 50 ps later, so
-  that version was not routed (`runs/third_layout.rst`).
-- The routed clock tree arrives 30 to 60 ps later than the clock stage
-  measured, because the padding buffers' nets are not routed while the
-  groups are balanced (row P14 of `doc/design_review.rst`). The flat
-  insertion delay is 625.1 ps against 600. The lanes carry 85 to 95 ps of
-  padding to meet the latest top group, which costs hold margin at FF
-  (P17), and the SRAM groups' leaves drive several macros, 140.9 ps of
-  clock-path slew at SS.
-- The AXI inputs miss hold in `shift` by up to 35.3 ps at FF in `signoff`,
-  where the flow's repair session, on the same SPEF and SDC, reads -0.6 ps.
-  That difference is not traced.
-- The `rst_n` pin at x 1.48 um touches the first VSS M5 strap (2 DRC
-  markers, 1 routing fault). Starting the clock and reset pins at x 2.2 um
-  clears it; that change is not built yet.
-- The top's VDD drop is 2.072% against its 2.0% share, at a buffer of the
-  SRAM group's clock tree between the stacks.
-- Hold repair adds 2,985 buffers (second run: 5,025). The top's own logic is
-  37,525 instances against the planned 15,000.
-- The flow's final report now reads its own SPEF back and matches
-  `signoff` at SS to 0.01 ps (`doc/constraints.rst`). Timing on the
-  parasitics that `extract_parasitics` leaves in the session was about
-  half the clock latency.
+  leave 60 RECTONLY routing faults and 24 bends in the DRC deck. The
+  trunk's horizontal runs lie on M4, and the global router has no per-net
+  layer range that would hold them on M6 and M7 (`runs/fourth_layout.rst`).
+- The upper levels of the tree builder's trees behind some clock gates run
+  long: the filter's clip group has a 191 um net that gives 164.7 ps of
+  clock-path slew at SS and sets the flat insertion delay (620.6 ps against
+  600) and most of the 98.7 ps skew.
+- The ECO stage (`flow/scripts/top_eco.tcl`) repairs the routed top on its
+  extracted parasitics and then routes every net again, because a detailed
+  route that kept the unchanged wires did not work. The new route moves
+  timing: setup read +5.4 ps in the ECO and -13.0 ps at sign-off. It
+  leaves the `axi_phase` input without hold buffers, 7.4 ps short of hold
+  at FF, because the buffers that FF wants cost its setup at SS, which a
+  one-corner session cannot weigh.
+- Two clock pins in the retire buffer read 90.9 ps of slew at TT against
+  sign-off's 60 ps.
+- Hold repair adds 3,651 buffers. The top's own logic is 38,179 instances
+  against the planned 15,000.
+- The flow's final report and the ECO read their own SPEF back, and match
+  `signoff` at SS (`doc/constraints.rst`). In shift mode the flow sets the
+  AXI clock gate's `SE` pin to 0 in its own sessions, since OpenSTA passes
+  no edge through an ICG whose `SE` is held at 1, so the flow now times the
+  AXI registers as `signoff` does.
 - Both levels are larger than planned: no accepted `TILES` brings the lane
   to 24,000 instances, and the top's retire and fan-out registers take about
   twice the planned 15,000 (`runs/lane_size.rst`, `runs/top_place.rst`).
