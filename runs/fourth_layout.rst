@@ -159,7 +159,10 @@ Sign-off
 ir, drc and electrical, open routing, slack and clocks. The three failures
 are pending rows of the third layout that nothing fails under any more:
 the VDD drop, the M5 spacing faults at ``rst_n`` and the slew pins.
-``signoff/pending`` was rewritten from this run.
+``signoff/pending`` was rewritten from this run, and a second ``signoff run
+--record`` on the same layout gave SIGNOFF OPEN, 25 passed, open routing,
+drc, slack and clocks, every miss on a pending row. It renewed
+``runs/signoff.csv``.
 
 .. code-block:: text
 

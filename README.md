@@ -16,7 +16,8 @@ The design is **not signed off**. `signoff` gives SIGNOFF PASS for
 `cull_lane` (second complete run, `runs/second_signoff.rst`) and not for
 `tbr`. The top's latest layout is the fourth (`runs/fourth_layout.rst`),
 built by `make` from commit `684ad0b` on the second run's lane, with an ECO
-stage on the routed database. Its misses are one setup endpoint (-13.0 ps),
+stage on the routed database. `signoff run --record` on it gives SIGNOFF
+OPEN (25 passed, open routing, drc, slack and clocks). Its misses are one setup endpoint (-13.0 ps),
 one hold endpoint (-7.4 ps at FF), two clock pins over the slew limit, and
 the DRC and routing faults of the clock tree's wide wires on M4 and M5. IR
 drop now passes at the top's share. The flat clock targets still fail on
