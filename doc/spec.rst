@@ -549,19 +549,27 @@ The top's tree is built by ``flow/scripts/top_cts.tcl`` in these steps:
    moved to the nearer side of the stack, so that no stage is longer than
    the spacing plus the stack's width. The buffers are spread along the
    trunk rather than clustered, because clusters show up as hot spots in the
-   IR map.
+   IR map. At the split, each branch is driven by a buffer of its own. On
+   the fourth layout one ``BUFx16f`` drove both branches, 224 um of wire,
+   and the first buffers of the branches saw 100 and 120 ps of slew at SS.
 #. Every net above the leaves (trunk, taps, group roots and the upper levels
    of each group's tree) is routed on M4 to M7. The trunk, tap, feed and
-   group root nets get a rule of three times the minimum width and double
-   spacing on all four layers. ASAP7 forbids even multiples of the minimum
+   group root nets get double spacing on all four layers and three times the
+   minimum width on M6 and M7. ASAP7 forbids even multiples of the minimum
    width (W.3), and the first layout's double-width trunk broke that rule.
    On global routes the wide rule brought the column taps from 354 ps to
-   296 ps at SS. The first revision of this plan held those nets to M6 and
-   M7. Once every signal was routed, the global router then ran all its
-   overflow passes, and nets between clock buffers detoured around the
-   crowded head column (``runs/top_repair_routes.rst``), so the range now
-   starts at M4 and the router chooses each net's layers. The buffer at the
-   split drives both branches and is a ``BUFx16f``.
+   296 ps at SS. On M4 and M5 the wide wires met their vias in RECTONLY
+   faults and bends (60 and 24 on the fourth layout), while M6 and M7 had
+   none, so M4 and M5 keep the minimum width. The first revision of this
+   plan held the upper nets to M6 and M7. Once every signal was routed, the
+   global router then ran all its overflow passes, and nets between clock
+   buffers detoured around the crowded head column
+   (``runs/top_repair_routes.rst``), so the range starts at M4 and the
+   router chooses each net's layers. Most of M5 is held back along the
+   trunk's climb from the port, which then takes M7. A like strip of M4
+   along the centerline drove the router's derated M4 resources to 3.5
+   times the original and was dropped, so the centerline runs take M4 or M6
+   as the router finds room.
 #. Each clock gate is moved to the centroid of the registers that it
    clocks, since placement puts it by its enable logic, up to 100 um away.
 #. The clock sinks are sorted into groups: each lane pin, each clock gate
@@ -574,13 +582,25 @@ The top's tree is built by ``flow/scripts/top_cts.tcl`` in these steps:
    tap nets stay short. A flop group whose sinks lie more than 60 um from
    the tap is fed through a repeater run that ends at its sinks' centroid.
    Each SRAM group's root stands at its stack's pin edge, halfway up the
-   stack, and drives one ``BUFx6f`` beside each macro's two clock pins of
+   stack, and drives one ``BUFx16f`` beside each macro's two clock pins of
    25 fF. On the third layout one leaf of the tree builder drove several
-   macros and gave 140.9 ps of slew at SS. The clock tree builder makes the
-   tree below each flop group root and each gated clock, with clusters of
-   at most 24 sinks within 40 um.
-#. The clock nets are then routed globally, and each group's arrival is
-   measured on the parasitics of those routes, not on an estimate. Padding
+   macros and gave 140.9 ps of slew at SS, and a ``BUFx6f`` for each macro
+   still gave 112 ps on the fourth. Each lane root drives a buffer beside
+   its lane pin, so the root's net is an upper clock net. Driven straight
+   from the tap, the first column's lane pins, 93 um away on M3, saw 110 ps.
+   The clock tree builder makes the tree below each flop group root and
+   each gated clock, with clusters of at most 24 sinks within 40 um.
+#. The clock nets are routed globally, and every clock driver whose loads
+   see more than 50 ps at SS on those routes is given the next size
+   (``BUFx4f`` to ``BUFx16f``, ``ICGx1`` to ``ICGx5``). A tree or tap buffer
+   that is already the largest hands the far half of its loads to a copy of
+   itself on the same input net. Up to four rounds are run, and any driver
+   left over 50 ps is reported. The tree builder takes its slew limit from
+   the buffers' Liberty (320 ps), so on the fourth layout one gated tree
+   kept a 191 um net of 165 ps at SS, and 246 pins of the top's tree were
+   over 60 ps.
+#. Each group's arrival is then measured on the parasitics of the clock
+   nets' global routes, not on an estimate. Padding
    buffers (``BUFx2``) are put between each tap and group root. The flop
    target is the later of two arrivals measured before any padding: the
    latest lane pin plus the lane's own insertion delay (read from the lane's
@@ -596,9 +616,9 @@ The top's tree is built by ``flow/scripts/top_cts.tcl`` in these steps:
    routed layout. The clock stage measures with the padding buffers' nets
    unrouted, and on the third layout the padded groups arrived 20 to 40 ps
    later once routed. The ECO sets a new flop target, the latest arrival
-   that any flop or gate group reaches with all its padding taken off and
-   at least 550 ps, and takes off each group's padding above it, the SRAM
-   groups' above the target less 90 ps. Every net is then routed again.
+   that any flop or gate group reaches with all its padding taken off, and
+   takes off each group's padding above it, the SRAM groups' above the
+   target less 90 ps. Every net is then routed again.
 
 The flat figures on the routed layout come from ``scripts/flat_clock.tcl``,
 which also reads the slew at every pin of the tree (buffers, clock gates,

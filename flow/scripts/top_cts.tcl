@@ -18,7 +18,8 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* SDF* DFFHQx4_ASAP7_75t_*}
 # 15 minutes, and nets between clock buffers detoured around the crowded
 # head column (u_merge.out_clk: guides 127 um tall over loads 53 um apart,
 # 494 ps of slew, 3,200 hold buffers at FF). On M4 to M7 it ended without
-# overflow after 11 passes in about a minute.
+# overflow after 11 passes in about a minute. The trunk's climb is steered
+# to M7 in top_layers.tcl.
 set_routing_layers -signal M2-M7 -clock M4-M7
 source $scripts/top_layers.tcl
 set db [ord::get_db]
@@ -27,6 +28,7 @@ set dbu [$block getDefUnits]
 set trunk_cell BUFx12f_ASAP7_75t_L
 set driver_cell BUFx6f_ASAP7_75t_L
 set pad_cell BUFx2_ASAP7_75t_L
+set macro_leaf_cell BUFx16f_ASAP7_75t_L
 
 proc um {value} {
   return [expr {round($value * [[ord::get_db_block] getDefUnits])}]
@@ -270,13 +272,14 @@ set split_x [expr {($column_x(1) + $column_x(2)) / 2}]
 set split_net [trunk_run clock_trunk_east $corner_net 6.0 $centerline $split_x $centerline]
 set west_x [expr {($column_x(0) + $column_x(1)) / 2}]
 set east_x [expr {($column_x(2) + $column_x(3)) / 2}]
-set branch_net(west) [trunk_run clock_trunk_west $split_net $split_x $centerline $west_x $centerline]
-set branch_net(east) [trunk_run clock_trunk_east_branch $split_net $split_x $centerline $east_x $centerline]
 
-# Strengthen the split buffer
-# It drives both branches, 224 um of wide wire, and a BUFx12f there gave
-# 58 ps of slew against the 60 ps clock-path limit.
-[[$split_net getFirstOutput] getInst] swapMaster [$db findMaster BUFx16f_ASAP7_75t_L]
+# Drive each branch from a buffer of its own at the split
+# One BUFx16f drove both branches, 224 um of wide wire, and the first
+# branch buffers saw 100 and 120 ps of slew at SS on the routed fourth layout.
+set west_source [add_buffer clock_trunk_split_west $trunk_cell $split_net [expr {$split_x - 1.0}] $centerline]
+set east_source [add_buffer clock_trunk_split_east $trunk_cell $split_net [expr {$split_x + 1.0}] $centerline]
+set branch_net(west) [trunk_run clock_trunk_west $west_source $split_x $centerline $west_x $centerline]
+set branch_net(east) [trunk_run clock_trunk_east_branch $east_source $split_x $centerline $east_x $centerline]
 
 # Add a tap at each lane column
 # The first column's tap sits just east of the SRAM stacks. On the stacks it
@@ -352,7 +355,16 @@ dict for {group members} $groups {
   if {[regexp {^lane_([0-9])$} $group -> lane]} {
     lassign $tap_location($source) x y
     set y [expr {$lane % 2 ? $y - 3.0 : $y + 3.0}]
-    add_group_root $group $tap_net($source) $x $y $members $trunk_cell
+    set root_net [add_group_root $group $tap_net($source) $x $y {} $trunk_cell]
+
+    # Drive the lane pin from a buffer beside it
+    # The root's net then runs on the wide rule, where the lane pins of the
+    # first column, 93 um from their root on M3, saw 110 ps of slew.
+    set side [expr {$lane % 2 ? 2.0 : -2.0}]
+    set pin_net [add_buffer clock_lane_pin_$lane $trunk_cell $root_net $lane_pin_x($lane) [expr {$lane_pin_y($lane) + $side}]]
+    foreach iterm $members {
+      $iterm connect $pin_net
+    }
     continue
   }
 
@@ -369,14 +381,15 @@ dict for {group members} $groups {
 
     # Drive each macro's two clock pins from a buffer beside them
     # One leaf of the tree builder drove several macros' pins of 25 fF each
-    # and gave 140.9 ps of slew at SS, over the 60 ps clock-path limit.
+    # and gave 140.9 ps of slew at SS, over the 60 ps clock-path limit. A
+    # BUFx6f for each macro still gave 112 ps on the routed fourth layout.
     set macro_pins [dict create]
     foreach iterm $members {
       dict lappend macro_pins [[$iterm getInst] getName] $iterm
     }
     dict for {macro pins} $macro_pins {
       lassign [centroid $pins] pin_x pin_y
-      set leaf_net [add_buffer clock_leaf_[string map {. _} $macro] $driver_cell $root_net [expr {$pin_x + $side}] $pin_y]
+      set leaf_net [add_buffer clock_leaf_[string map {. _} $macro] $macro_leaf_cell $root_net [expr {$pin_x + $side}] $pin_y]
       foreach iterm $pins {
         $iterm connect $leaf_net
       }
@@ -404,12 +417,13 @@ dict for {group members} $groups {
   }
 }
 
-# Put the nets above the leaves on a wide rule
-# These nets may take any layer from M4 to M7, so the rule covers all four.
+# Put the trunk on a wide rule
 # At the minimum width the trunk reached the column taps at 354 ps on global
 # routes, and at three times the width at 296 ps. Even multiples of the
-# minimum width break the kit's W.3 rule. Double spacing lowers coupling.
-create_ndr -name clock_trunk -width {M4:M7 *3} -spacing {M4:M7 *2}
+# minimum width break the kit's W.3 rule. On M4 and M5 the wide wires met
+# their vias in RECTONLY faults and bends, while M6 and M7 had none, so the
+# width is raised on M6 and M7 only. Double spacing lowers coupling.
+create_ndr -name clock_trunk -width {M6:M7 *3} -spacing {M4:M7 *2}
 set wide_nets 0
 foreach net [$block getNets] {
   if {[regexp {^(clock_trunk|clock_tap|clock_feed|clock_root)} [$net getName]] || [$net getName] eq "clk"} {
@@ -545,7 +559,106 @@ set first_arrival [dict create]
 foreach group [dict keys $sink_pins] {
   dict set pad_count $group 0
 }
+# Steer the trunk's climb onto M7 now that it stands
+source $scripts/top_layers.tcl
 route_clock_nets
+
+# Upsize the clock drivers whose loads exceed the slew goal
+# Slews are read on the global routes of the clock nets at SS. The goal
+# leaves 10 ps of the 60 ps clock-path limit to the detailed route. A tree
+# or tap buffer that has no larger size left hands the far half of its loads
+# to a copy of itself beside them, on the same input net, so both halves keep
+# one arrival. Group roots are not split, because their padding would miss
+# the copy, and a driver left over the goal is reported.
+set buffer_sizes {BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f}
+set gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+set slew_goal 50.0
+
+proc split_driver {inst} {
+  global split_count
+  set output_net [[$inst findITerm Y] getNet]
+  set loads [lmap iterm [$output_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] < 2} {
+    return 0
+  }
+  set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index 0 [lmap iterm $loads {list [lindex [$iterm getAvgXY] $axis] $iterm}]]
+  set far [lmap pair [lrange $sorted [expr {[llength $sorted] / 2}] end] {lindex $pair 1}]
+  lassign [centroid $far] x y
+  set name [$inst getName]_split_[incr split_count]
+  set net [add_buffer $name [[$inst getMaster] getName] [[$inst findITerm A] getNet] $x $y]
+  if {[$output_net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule [$output_net getNonDefaultRule]
+  }
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return 1
+}
+set split_count 0
+
+proc next_size {master} {
+  global buffer_sizes gate_sizes
+  if {![regexp {^(BUFx[0-9]+f?|ICGx[0-9]+)_(ASAP7_75t_(L|R|SL))$} $master -> size suffix]} {
+    return ""
+  }
+  foreach sizes [list $buffer_sizes $gate_sizes] {
+    set index [lsearch -exact $sizes $size]
+    if {$index >= 0 && $index + 1 < [llength $sizes]} {
+      return [lindex $sizes [expr {$index + 1}]]_$suffix
+    }
+  }
+  return ""
+}
+
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -global_routing
+  set upsized 0
+  set split 0
+  set unfixed {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|ICG)} $master]} {
+      continue
+    }
+    set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+    set net [$output getNet]
+    if {$net eq "NULL" || ![sta::is_clock [get_pins [$inst getName]/[[$output getMTerm] getName]]]} {
+      continue
+    }
+    set worst 0.0
+    foreach load [pin_names [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] {
+      set slew [get_property [get_pins $load] slew_max]
+      if {[string is double -strict $slew]} {
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+    if {$worst <= $slew_goal} {
+      continue
+    }
+    set larger [next_size $master]
+    if {$larger ne ""} {
+      $inst swapMaster [$db findMaster $larger]
+      incr upsized
+    } elseif {[regexp {^(clkbuf_|clock_tap_)} [$inst getName]] && [split_driver $inst]} {
+      incr split
+    } else {
+      lappend unfixed [format "%s (%s) %.1f ps" [$inst getName] $master $worst]
+    }
+  }
+  puts "Slew round $round: $upsized clock drivers upsized, $split split, [llength $unfixed] left over $slew_goal ps"
+  if {$upsized + $split == 0} {
+    foreach line $unfixed {
+      puts "  over the slew goal: $line"
+    }
+    break
+  }
+  detailed_placement -max_displacement {150 100}
+}
+
 for {set round 1} {$round <= 5} {incr round} {
   estimate_parasitics -global_routing
   if {$round == 1} {

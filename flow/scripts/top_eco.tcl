@@ -135,10 +135,10 @@ if {$mode eq "func" && $corner eq "SS"} {
 
   # Take padding off the late groups
   # The flops' target is the latest arrival that a group reaches with all its
-  # padding taken off, and no earlier than 550 ps. The SRAM clock pins stay
-  # 90 ps ahead of it, as in the clock stage.
+  # padding taken off, so no group is asked to arrive earlier than it can.
+  # The SRAM clock pins stay 90 ps ahead of it, as in the clock stage.
   set sram_advance 90.0
-  set target 550.0
+  set target 0.0
   dict for {group figures} $groups {
     lassign $figures arrival pads pad_delay
     if {![string match sram_* $group]} {
