@@ -616,9 +616,11 @@ The top's tree is built by ``flow/scripts/top_cts.tcl`` in these steps:
    routed layout. The clock stage measures with the padding buffers' nets
    unrouted, and on the third layout the padded groups arrived 20 to 40 ps
    later once routed. The ECO sets a new flop target, the latest arrival
-   that any flop or gate group reaches with all its padding taken off, and
-   takes off each group's padding above it, the SRAM groups' above the
-   target less 90 ps. Every net is then routed again.
+   that any flop or gate group reaches with all its padding taken off,
+   under the clock stage's 560 ps ceiling. It takes padding off each group
+   above the target and adds padding ahead of each group more than half a
+   step below it, with the SRAM groups 90 ps earlier. Every net is then
+   routed again.
 
 The flat figures on the routed layout come from ``scripts/flat_clock.tcl``,
 which also reads the slew at every pin of the tree (buffers, clock gates,

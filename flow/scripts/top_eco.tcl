@@ -133,11 +133,18 @@ if {$mode eq "func" && $corner eq "SS"} {
     dict set groups $group [list $arrival $pads $pad_delay]
   }
 
-  # Take padding off the late groups
+  # Take padding off the late groups and pad the early ones
   # The flops' target is the latest arrival that a group reaches with all its
-  # padding taken off, so no group is asked to arrive earlier than it can.
-  # The SRAM clock pins stay 90 ps ahead of it, as in the clock stage.
+  # padding taken off, so no group is asked to arrive earlier than it can,
+  # under the clock stage's ceiling of 560 ps. A group still late with no
+  # padding left adds to the skew. On the fifth layout one clock gate set the
+  # target at 574.2 ps, which would have padded the lanes to about 590 ps
+  # against the 600 ps insertion limit. The SRAM clock pins stay 90 ps ahead
+  # of the target, as in the clock stage. A group that arrives more than half
+  # a padding step early gets padding buffers ahead of its root, taken as
+  # 20 ps each where it has none to measure.
   set sram_advance 90.0
+  set flop_ceiling 560.0
   set target 0.0
   dict for {group figures} $groups {
     lassign $figures arrival pads pad_delay
@@ -145,8 +152,14 @@ if {$mode eq "func" && $corner eq "SS"} {
       set target [expr {max($target, $arrival - $pads * $pad_delay)}]
     }
   }
+  if {$target > $flop_ceiling} {
+    puts [format "ECO: latest group without padding arrives at %.1f ps, over the %.1f ps ceiling" $target $flop_ceiling]
+    set target $flop_ceiling
+  }
   puts [format "ECO clock target: flops %.1f ps, SRAM clock pins %.1f ps" $target [expr {$target - $sram_advance}]]
+  set pad_cell BUFx2_ASAP7_75t_L
   set removed 0
+  set added 0
   dict for {group figures} $groups {
     lassign $figures arrival pads pad_delay
     set goal [expr {[string match sram_* $group] ? $target - $sram_advance : $target}]
@@ -154,9 +167,26 @@ if {$mode eq "func" && $corner eq "SS"} {
     if {$pads > 0} {
       set count [expr {min($pads, max(0, round(($arrival - $goal) / $pad_delay)))}]
     }
-    puts [format "ECO clock group %-20s arrival %6.1f ps, %2d pads of %4.1f ps, goal %6.1f ps, remove %d" \
-      $group $arrival $pads $pad_delay $goal $count]
+    set step [expr {$pads > 0 ? $pad_delay : 20.0}]
+    set extra [expr {max(0, round(($goal - $arrival) / $step))}]
+    puts [format "ECO clock group %-20s arrival %6.1f ps, %2d pads of %4.1f ps, goal %6.1f ps, remove %d, add %d" \
+      $group $arrival $pads $pad_delay $goal $count $extra]
     set root [$block findInst clock_root_$group]
+    for {set index [expr {$pads + 1}]} {$index <= $pads + $extra} {incr index} {
+      set input [$root findITerm A]
+      set source [$input getNet]
+      set name clock_pad_${group}_$index
+      set pad [odb::dbInst_create $block [[ord::get_db] findMaster $pad_cell] $name]
+      set pad_output [odb::dbNet_create $block $name]
+      $pad_output setSigType CLOCK
+      [$pad findITerm A] connect $source
+      [$pad findITerm Y] connect $pad_output
+      $input disconnect
+      $input connect $pad_output
+      $pad setLocation {*}[$root getLocation]
+      $pad setPlacementStatus PLACED
+      incr added
+    }
     for {set index $pads} {$index > $pads - $count} {incr index -1} {
       set pad [$block findInst clock_pad_${group}_$index]
       set input [$root findITerm A]
@@ -169,7 +199,7 @@ if {$mode eq "func" && $corner eq "SS"} {
       incr removed
     }
   }
-  puts "ECO: removed $removed padding buffers"
+  puts "ECO: removed $removed padding buffers, added $added"
 
   # Give the changed nets placement estimates
   # The padding changes went past the repair commands' own bookkeeping,
@@ -180,6 +210,41 @@ if {$mode eq "func" && $corner eq "SS"} {
   # Repair slew and setup
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
+
+  # Take hold buffers off the AXI phase input while it misses setup
+  # They were put there on global routes at FF, and on the fifth layout's
+  # route the eleven of them left -25.2 ps of setup at SS. Each one is worth
+  # about 16 ps here and about 8 ps of hold at FF, where the input is not
+  # repaired again.
+  set phase_pin [get_pins axi_phase_q\$_DFF_P_/D]
+  set trimmed 0
+  while {[get_property $phase_pin slack_max] < 5.0} {
+    set buffer ""
+    foreach net [phase_path_nets] {
+      set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == output"]]
+      if {[llength $driver] == 1 && [string match hold* [get_full_name $driver]]} {
+        set buffer [get_full_name $driver]
+      }
+    }
+    if {$buffer eq ""} {
+      break
+    }
+    set inst [$block findInst $buffer]
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    incr trimmed
+    estimate_parasitics -placement
+    read_spef $build/eco/route_${mode}_$corner.spef
+  }
+  puts [format "ECO: %d hold buffers taken off the AXI phase input, setup slack %.1f ps" $trimmed [get_property $phase_pin slack_max]]
 }
 
 # Repair hold
