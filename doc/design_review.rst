@@ -289,7 +289,12 @@ to the architecture goes through the same review, you add its rows here.
        M4 and M5 (``runs/third_layout.rst``), and 60 RECTONLY faults on the
        fourth layout. The trunk itself runs on M4 (200 um of the split
        buffer's net on the third layout), and the global router has no
-       per-net layer range to hold it on M6 and M7.
+       per-net layer range to hold it on M6 and M7. On the fifth layout the
+       wide rule covers M6 and M7 only, M5 is held back along the climb
+       (which then routes on M7), and the RECTONLY faults and M4 and M5
+       bends are gone; the taps arrive at 307.5 to 332.7 ps, and the group
+       roots' wide M6 wires crowd beside the head tap, where the router
+       left 5 shorts and the deck 8 M6 bends (``runs/fifth_layout.rst``).
      - ``scripts/flat_clock.tcl`` on the final layout; the group report of
        ``top_cts.tcl``.
    * - P9
@@ -318,7 +323,9 @@ to the architecture goes through the same review, you add its rows here.
        among its endpoints. The leaf that drove several macros read
        140.9 ps of slew at SS on the third layout; each macro now has a
        ``BUFx6f`` of its own, and on the fourth layout the worst clock-path
-       slew is no longer at an SRAM pin (``runs/fourth_layout.rst``).
+       slew is no longer at an SRAM pin (``runs/fourth_layout.rst``). That
+       ``BUFx6f`` still gave 112 ps, and the fifth layout has a ``BUFx16f``
+       per macro.
      - The group report of ``top_cts.tcl`` and the hold-buffer count of the
        FF session.
    * - P11
@@ -357,7 +364,11 @@ to the architecture goes through the same review, you add its rows here.
        fourth layout, flop target 566.3 ps). The whole top is then routed
        again, which moves groups by up to 20 ps, and one gated group's own
        tree (``u_filter.clip_clk``, a 191 um net at 164.7 ps of slew) ends
-       at 620.6 ps (``runs/fourth_layout.rst``). Open.
+       at 620.6 ps (``runs/fourth_layout.rst``). On the fifth layout the
+       ECO also pads early groups, under a 560 ps ceiling: the lanes' flops
+       arrive at 554.9 to 573.1 ps, skew is 92.8 ps, and the same clip
+       group ends at 628.5 ps behind nets that route longer than the clock
+       stage saw (``runs/fifth_layout.rst``). Open.
      - ``scripts/flat_clock.tcl``; the group report.
    * - P15
      - With the flop target set by the latest top group, the lane pins go to

@@ -215,6 +215,15 @@ and counted by ``scripts/grid_tracks.tcl``:
        ``clock_root_gate_34`` (106.9, 147.7 um), at 209.0 mW
      - ``runs/ir_VDD_tbr_fourth.png``, ``runs/ir_VSS_tbr_fourth.png``,
        ``runs/power_density_tbr_fourth.png``
+   * - fifth top layout (``d788196``)
+     - grid as in the second run; a ``BUFx16f`` beside each SRAM macro and a
+       buffer beside each lane pin
+     - 1.674% (11.72 mV)
+     - 1.769% (12.39 mV)
+     - VDD at ``clock_leaf_u_fifo_2_u_sram_1_u_macro`` (79.9, 145.8 um),
+       VSS at ``clock_root_gate_34`` (107.1, 147.7 um), at 209.6 mW
+     - ``runs/ir_VDD_tbr_fifth.png``, ``runs/ir_VSS_tbr_fifth.png``,
+       ``runs/power_density_tbr_fifth.png``
 
 .. list-table:: Drop of each level against its share
    :header-rows: 1
@@ -258,6 +267,13 @@ and counted by ``scripts/grid_tracks.tcl``:
      - 1.333% (9.33 mV)
      - VDD at ``wire11649`` (90.8, 173.3 um), VSS at ``clock_root_gate_34``
        (106.9, 147.7 um)
+   * - fifth top layout (``d788196``)
+     - ``tbr``
+     - 1.379% (9.65 mV)
+     - 1.426% (9.98 mV)
+     - VDD at ``clock_leaf_u_fifo_2_u_sram_1_u_macro`` (79.9, 145.8 um), a
+       ``BUFx16f`` beside an SRAM macro, VSS at ``clock_root_gate_34``
+       (107.1, 147.7 um)
    * - second complete run (``d771e2f``)
      - ``cull_lane``
      - 0.288% (2.01 mV)

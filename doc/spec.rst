@@ -501,7 +501,7 @@ flat, from the ``clk`` port to every flop of both levels.
      - build target at SS
    * - port to lane clock pins (trunk)
      - 465 ps (600 ps less the lane's own 135 ps)
-     - the flop target less 135 ps (419 ps on the third layout)
+     - the flop target less 135 ps (415.8 ps on the fifth layout)
    * - lane clock pin to lane flops, gating included
      - 180 ps
      - 140 ps (the lane's slow view)

@@ -251,6 +251,17 @@ with hold taken at the worst corner. Global routing ran without
      - 0
      - 60 router violations, 24 DRC markers
      - die 138,978, 38,179 logic instances
+   * - tbr
+     - fifth layout: clock slew repair on global routes, lane pin buffers,
+       wide rule on M6 and M7 only, ECO target ceiling and early padding
+       (*Fifth top layout*)
+     - routed, ``signoff``
+     - -14.2
+     - -58.1 (func, SS)
+     - +2.0 (func and mbist, FF)
+     - 0
+     - 21 router violations (5 shorts), 13 DRC markers, 3 LVS shorts
+     - die 138,978, 38,410 logic instances
 
 RTL freeze is declared at commit ``5a1d193``. The last RTL changes before it
 came from these runs: the lane's per-phase mask registers (the ``rtl``
@@ -259,5 +270,5 @@ check) and the armed invariant checks (``gatesim`` from random starts).
 The records are ``lane_size.rst``, ``lane_place.rst``, ``top_place.rst``,
 ``lane_route.rst``, ``top_cts.rst``, ``top_route.rst``,
 ``first_signoff.rst``, ``lane_outline.rst``, ``top_clock_tree.rst``,
-``top_repair_routes.rst``, ``second_signoff.rst``, ``third_layout.rst`` and
-``fourth_layout.rst`` in this folder.
+``top_repair_routes.rst``, ``second_signoff.rst``, ``third_layout.rst``,
+``fourth_layout.rst`` and ``fifth_layout.rst`` in this folder.
