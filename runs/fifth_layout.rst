@@ -166,7 +166,9 @@ The router's shorts are new: the fourth layout was LVS clean. Three of the
 five sit on M6 beside the head tap, between the wide root nets of
 ``gate_24`` and ``head_north_inner`` and two signal nets, and the two on M4
 join VDD and VSS to signal nets. ``signoff/pending`` was rewritten from this
-run.
+run, and ``signoff run --record`` on the same layout then gave SIGNOFF
+OPEN, 25 passed, open routing, drc, lvs and slack, every miss on a pending
+row. It renewed ``runs/signoff.csv``.
 
 Own checks
 ----------
@@ -248,7 +250,7 @@ Not done
   M6 bends.
 - The ``axi_phase`` input cannot meet both setup at SS and hold at FF by
   buffering. Its register needs a clock from an earlier branch.
-- ``signoff run --record`` was not run on this layout, so
-  ``runs/signoff.csv`` still holds the fourth layout's record. The hand-off
-  views, the flat IR figure's maps, formal and the lane were not run again
-  unless stated above.
+- The hand-off views, formal, ``signoff run --release`` and the lane were
+  not run again. The flat IR failure case first failed because the record
+  run had emptied ``build/signoff/tbr`` under it; run again after the
+  record's power check, it failed as expected on the off-grid bump.

@@ -17,7 +17,8 @@ The design is **not signed off**. `signoff` gives SIGNOFF PASS for
 `tbr`. The top's latest layout is the fifth (`runs/fifth_layout.rst`),
 built by `make` from commit `d788196` on the second run's lane, with a
 clock stage that repairs clock slew on global routes and an ECO stage on the
-routed database. Its `signoff` misses
+routed database. `signoff run --record` on it gives SIGNOFF OPEN (25
+passed, open routing, drc, lvs and slack). Its misses
 are 16 setup endpoints (-14.2 ps), and the router's faults beside the head
 clock tap, where the group roots' wide M6 wires crowd: 5 shorts (LVS finds 3
 of them), 8 M6 bends and 21 routing faults in all. Hold, clock-pin slew and
