@@ -552,6 +552,9 @@ The top's tree is built by ``flow/scripts/top_cts.tcl`` in these steps:
    IR map. At the split, each branch is driven by a buffer of its own. On
    the fourth layout one ``BUFx16f`` drove both branches, 224 um of wire,
    and the first buffers of the branches saw 100 and 120 ps of slew at SS.
+   Each branch runs in two stages of about 56 um, because in one stage of
+   111 um the branch buffers saw 77.5 and 82.3 ps on the routed fifth
+   layout.
 #. Every net above the leaves (trunk, taps, group roots and the upper levels
    of each group's tree) is routed on M4 to M7. The trunk, tap, feed and
    group root nets get double spacing on all four layers and three times the
@@ -578,8 +581,12 @@ The top's tree is built by ``flow/scripts/top_cts.tcl`` in these steps:
    groups by height, and the SRAM clock pins of each FIFO. A flop group of
    more than 300 sinks is split in two at its median. Every planned group is
    reported, empty ones too, and the stage fails if the groups do not hold
-   every clock sink. Each group gets a root buffer beside its tap, so the
-   tap nets stay short. A flop group whose sinks lie more than 60 um from
+   every clock sink. Each group gets a root buffer near its tap, at the
+   height of its sinks but at most 20 um from the tap, so the tap nets stay
+   short and the roots' wide wires leave the tap at different heights. On
+   the fifth layout the head tap's 20 roots stood within 4 um of the
+   centerline, beside the trunk, and the router left 14 faults and three
+   shorts among their wires. A flop group whose sinks lie more than 60 um from
    the tap is fed through a repeater run that ends at its sinks' centroid.
    Each SRAM group's root stands at its stack's pin edge, halfway up the
    stack, and drives one ``BUFx16f`` beside each macro's two clock pins of
@@ -592,13 +599,19 @@ The top's tree is built by ``flow/scripts/top_cts.tcl`` in these steps:
    each gated clock, with clusters of at most 24 sinks within 40 um.
 #. The clock nets are routed globally, and every clock driver whose loads
    see more than 50 ps at SS on those routes is given the next size
-   (``BUFx4f`` to ``BUFx16f``, ``ICGx1`` to ``ICGx5``). A tree or tap buffer
-   that is already the largest hands the far half of its loads to a copy of
-   itself on the same input net. Up to four rounds are run, and any driver
-   left over 50 ps is reported. The tree builder takes its slew limit from
-   the buffers' Liberty (320 ps), so on the fourth layout one gated tree
-   kept a 191 um net of 165 ps at SS, and 246 pins of the top's tree were
-   over 60 ps.
+   (``BUFx4f`` to ``BUFx16f``, ``ICGx1`` to ``ICGx8DC``). A tree or tap
+   buffer that is already the largest hands the far half of its loads to a
+   copy of itself on the same input net, halfway to those loads (a tap's
+   copy stands beside the tap, so that the trunk net does not grow). Up to
+   four rounds are run, and any driver left over 50 ps is reported. The
+   tree builder takes its slew limit from the buffers' Liberty (320 ps), so
+   on the fourth layout one gated tree kept a 191 um net of 165 ps at SS,
+   and 246 pins of the top's tree were over 60 ps. The same repair runs
+   again after the full global route (``flow/scripts/top_grt.tcl``, up to
+   three rounds), because among the other nets the upper nets of the
+   filter's and merge's gated trees took 190 um for loads 60 by 50 um
+   apart and read up to 177.5 ps on the fifth layout, and once more in the
+   ECO on the extracted parasitics, with a goal of 55 ps.
 #. Each group's arrival is then measured on the parasitics of the clock
    nets' global routes, not on an estimate. Padding
    buffers (``BUFx2``) are put between each tap and group root. The flop
@@ -619,8 +632,12 @@ The top's tree is built by ``flow/scripts/top_cts.tcl`` in these steps:
    that any flop or gate group reaches with all its padding taken off,
    under the clock stage's 560 ps ceiling. It takes padding off each group
    above the target and adds padding ahead of each group more than half a
-   step below it, with the SRAM groups 90 ps earlier. Every net is then
-   routed again.
+   step below it, with the SRAM groups 90 ps earlier. After timing repair,
+   a register that still misses setup gets a ``BUFx2`` ahead of its clock
+   pin, one for each leaf net that such registers share, where its own
+   outputs have the added delay plus 25 ps to spare and its input hold the
+   delay plus 10 ps. The fast corner's hold is repaired in the next ECO
+   session. Every net is then routed again.
 
 The flat figures on the routed layout come from ``scripts/flat_clock.tcl``,
 which also reads the slew at every pin of the tree (buffers, clock gates,

@@ -192,10 +192,10 @@ $(TOP_BUILD)/reports/top_place.rpt: $(TOP_BUILD)/3_place.odb flow/scripts/top_re
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/3_report.log flow/scripts/top_report.tcl
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb flow/scripts/top_cts.tcl flow/scripts/top_layers.tcl \
-  flow/scripts/scan_order.tcl flow/scripts/stage_report.tcl $(TOP_STAGE_DEPS)
+  flow/scripts/clock_slew.tcl flow/scripts/scan_order.tcl flow/scripts/stage_report.tcl $(TOP_STAGE_DEPS)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_cts.log flow/scripts/top_cts.tcl
 
-$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/scripts/top_grt.tcl flow/scripts/top_layers.tcl \
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/scripts/top_grt.tcl flow/scripts/top_layers.tcl flow/scripts/clock_slew.tcl \
   flow/scripts/top_limits.tcl flow/scripts/top_hold_routed.tcl $(TOP_SDC)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_1_grt.log flow/scripts/top_grt.tcl
 
@@ -223,7 +223,7 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_2_shift_ff.odb flow/scripts/top_route.t
 # then hold in the functional mode at FF and in shift at FF, each in a
 # session of its own. Every net is then routed again in detail, which runs
 # alone on 14 threads.
-TOP_ECO_DEPS = flow/scripts/top_eco.tcl flow/scripts/rename_nets.tcl flow/scripts/top_limits.tcl
+TOP_ECO_DEPS = flow/scripts/top_eco.tcl flow/scripts/rename_nets.tcl flow/scripts/top_limits.tcl flow/scripts/clock_slew.tcl
 
 define top_eco_rule
 $$(TOP_BUILD)/5_3_eco_$(1).odb: $$(TOP_BUILD)/$(2).odb $$(TOP_ECO_DEPS) constraints/tbr_$(word 1,$(subst _, ,$(1))).sdc

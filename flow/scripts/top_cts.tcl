@@ -6,6 +6,7 @@ read_db $build/3_place.odb
 source $scripts/top_libs.tcl
 source $scripts/stage_report.tcl
 source $scripts/scan_order.tcl
+source $scripts/clock_slew.tcl
 read_sdc $::env(TOP_SDC)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M6
@@ -252,10 +253,13 @@ proc clear_of_macros {x y} {
   return $x
 }
 
-proc trunk_run {name source x0 y0 x1 y1} {
+proc trunk_run {name source x0 y0 x1 y1 {step_length ""}} {
   global trunk_cell trunk_step
+  if {$step_length eq ""} {
+    set step_length $trunk_step
+  }
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set steps [expr {max(1, int(ceil($length / $trunk_step)))}]
+  set steps [expr {max(1, int(ceil($length / $step_length)))}]
   set net $source
   for {set step 1} {$step <= $steps} {incr step} {
     set x [expr {$x0 + ($x1 - $x0) * $step / double($steps)}]
@@ -276,10 +280,14 @@ set east_x [expr {($column_x(2) + $column_x(3)) / 2}]
 # Drive each branch from a buffer of its own at the split
 # One BUFx16f drove both branches, 224 um of wide wire, and the first
 # branch buffers saw 100 and 120 ps of slew at SS on the routed fourth layout.
+# Each branch runs in two stages: in one stage of 111 um the branch buffers
+# saw 77.5 and 82.3 ps on the routed fifth layout, where the router put part
+# of the branch on M4 at the minimum width.
 set west_source [add_buffer clock_trunk_split_west $trunk_cell $split_net [expr {$split_x - 1.0}] $centerline]
 set east_source [add_buffer clock_trunk_split_east $trunk_cell $split_net [expr {$split_x + 1.0}] $centerline]
-set branch_net(west) [trunk_run clock_trunk_west $west_source $split_x $centerline $west_x $centerline]
-set branch_net(east) [trunk_run clock_trunk_east_branch $east_source $split_x $centerline $east_x $centerline]
+set branch_step [expr {abs($split_x - $west_x) / 2 + 1.0}]
+set branch_net(west) [trunk_run clock_trunk_west $west_source $split_x $centerline $west_x $centerline $branch_step]
+set branch_net(east) [trunk_run clock_trunk_east_branch $east_source $split_x $centerline $east_x $centerline $branch_step]
 
 # Add a tap at each lane column
 # The first column's tap sits just east of the SRAM stacks. On the stacks it
@@ -343,12 +351,13 @@ proc centroid {iterms} {
 }
 
 # Feed a far flop group through repeaters
-# Every group root stands at its tap, so the tap net stays short. A flop or
+# Every group root stands near its tap, so the tap net stays short. A flop or
 # SRAM group whose sinks lie more than 60 um from the tap is fed through a
 # repeater run that ends at its sinks' centroid. Gates are driven straight
 # from their root: fed through repeaters, the five slowest gates arrived 20
 # to 40 ps later than without.
 set feed_limit 60.0
+set root_spread 20.0
 set cts_nets $gated_nets
 dict for {group members} $groups {
   set source [dict get $group_source $group]
@@ -396,8 +405,6 @@ dict for {group members} $groups {
     }
     continue
   }
-  lassign $tap_location($source) x y
-  set x [expr {$x + 1.5 * ([incr tap_roots($source)] % 8)}]
   if {[string match gate_* $group]} {
     lassign [[[lindex $members 0] getInst] getLocation] anchor_x anchor_y
     set anchor_x [to_um $anchor_x]
@@ -405,6 +412,15 @@ dict for {group members} $groups {
   } else {
     lassign [centroid $members] anchor_x anchor_y
   }
+
+  # Spread the roots across the tap toward their sinks
+  # On the fifth layout the head tap's 20 roots stood within 4 um of the
+  # centerline, beside the trunk, and their wide M6 wires left the router 14
+  # faults and three shorts there. Each root now stands at its sinks' height,
+  # up to 20 um from the tap.
+  lassign $tap_location($source) x y
+  set x [expr {$x + 1.5 * ([incr tap_roots($source)] % 8)}]
+  set y [expr {min(max($anchor_y, $y - $root_spread), $y + $root_spread)}]
   set net [add_group_root $group $tap_net($source) $x $y {}]
   if {![string match gate_* $group] && abs($anchor_x - $x) + abs($anchor_y - $y) > $feed_limit} {
     set net [trunk_run clock_feed_$group $net $x $y $anchor_x $anchor_y]
@@ -422,7 +438,9 @@ dict for {group members} $groups {
 # routes, and at three times the width at 296 ps. Even multiples of the
 # minimum width break the kit's W.3 rule. On M4 and M5 the wide wires met
 # their vias in RECTONLY faults and bends, while M6 and M7 had none, so the
-# width is raised on M6 and M7 only. Double spacing lowers coupling.
+# width is raised on M6 and M7 only. Double spacing lowers coupling. The
+# group roots keep the rule: at the minimum width the head column's roots,
+# 50 to 100 um long, read up to 191.5 ps of slew on the full global route.
 create_ndr -name clock_trunk -width {M6:M7 *3} -spacing {M4:M7 *2}
 set wide_nets 0
 foreach net [$block getNets] {
@@ -565,95 +583,10 @@ route_clock_nets
 
 # Upsize the clock drivers whose loads exceed the slew goal
 # Slews are read on the global routes of the clock nets at SS. The goal
-# leaves 10 ps of the 60 ps clock-path limit to the detailed route. A tree
-# or tap buffer that has no larger size left hands the far half of its loads
-# to a copy of itself beside them, on the same input net, so both halves keep
-# one arrival. Group roots are not split, because their padding would miss
-# the copy, and a driver left over the goal is reported.
-set buffer_sizes {BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f}
-set gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
-set slew_goal 50.0
-
-proc split_driver {inst} {
-  global split_count
-  set output_net [[$inst findITerm Y] getNet]
-  set loads [lmap iterm [$output_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {[llength $loads] < 2} {
-    return 0
-  }
-  set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
-  set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set sorted [lsort -integer -index 0 [lmap iterm $loads {list [lindex [$iterm getAvgXY] $axis] $iterm}]]
-  set far [lmap pair [lrange $sorted [expr {[llength $sorted] / 2}] end] {lindex $pair 1}]
-  lassign [centroid $far] x y
-  set name [$inst getName]_split_[incr split_count]
-  set net [add_buffer $name [[$inst getMaster] getName] [[$inst findITerm A] getNet] $x $y]
-  if {[$output_net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule [$output_net getNonDefaultRule]
-  }
-  foreach iterm $far {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  return 1
-}
-set split_count 0
-
-proc next_size {master} {
-  global buffer_sizes gate_sizes
-  if {![regexp {^(BUFx[0-9]+f?|ICGx[0-9]+)_(ASAP7_75t_(L|R|SL))$} $master -> size suffix]} {
-    return ""
-  }
-  foreach sizes [list $buffer_sizes $gate_sizes] {
-    set index [lsearch -exact $sizes $size]
-    if {$index >= 0 && $index + 1 < [llength $sizes]} {
-      return [lindex $sizes [expr {$index + 1}]]_$suffix
-    }
-  }
-  return ""
-}
-
+# leaves 10 ps of the 60 ps clock-path limit to the detailed route.
 for {set round 1} {$round <= 4} {incr round} {
   estimate_parasitics -global_routing
-  set upsized 0
-  set split 0
-  set unfixed {}
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(BUF|ICG)} $master]} {
-      continue
-    }
-    set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
-    set net [$output getNet]
-    if {$net eq "NULL" || ![sta::is_clock [get_pins [$inst getName]/[[$output getMTerm] getName]]]} {
-      continue
-    }
-    set worst 0.0
-    foreach load [pin_names [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] {
-      set slew [get_property [get_pins $load] slew_max]
-      if {[string is double -strict $slew]} {
-        set worst [expr {max($worst, $slew)}]
-      }
-    }
-    if {$worst <= $slew_goal} {
-      continue
-    }
-    set larger [next_size $master]
-    if {$larger ne ""} {
-      $inst swapMaster [$db findMaster $larger]
-      incr upsized
-    } elseif {[regexp {^(clkbuf_|clock_tap_)} [$inst getName]] && [split_driver $inst]} {
-      incr split
-    } else {
-      lappend unfixed [format "%s (%s) %.1f ps" [$inst getName] $master $worst]
-    }
-  }
-  puts "Slew round $round: $upsized clock drivers upsized, $split split, [llength $unfixed] left over $slew_goal ps"
-  if {$upsized + $split == 0} {
-    foreach line $unfixed {
-      puts "  over the slew goal: $line"
-    }
+  if {[repair_clock_slew 50.0 "Slew round $round"] == 0} {
     break
   }
   detailed_placement -max_displacement {150 100}

@@ -8,6 +8,7 @@ read_db $build/$::env(TOP_ECO_IN).odb
 source $scripts/top_libs.tcl
 source $scripts/stage_report.tcl
 source $scripts/rename_nets.tcl
+source $scripts/clock_slew.tcl
 set ::clock_tree_built 1
 read_sdc constraints/tbr_$mode.sdc
 source $scripts/top_limits.tcl
@@ -97,6 +98,13 @@ proc mean_arrival {pins} {
 
 # Balance the clock groups and repair setup in the functional mode at SS
 if {$mode eq "func" && $corner eq "SS"} {
+  # Repair the clock drivers on the routed parasitics
+  # The earlier stages read slew on global routes. The goal leaves 5 ps of
+  # the 60 ps clock-path limit to the second detailed route.
+  repair_clock_slew 55.0 "ECO clock slew"
+  estimate_parasitics -placement
+  read_spef $build/eco/route_${mode}_$corner.spef
+
   # Measure each clock group on the routed parasitics at SS
   # The clock stage balanced the groups on global routes of the clock nets,
   # where the padding buffers' nets were not yet routed. Routed, the top's
@@ -245,6 +253,85 @@ if {$mode eq "func" && $corner eq "SS"} {
     read_spef $build/eco/route_${mode}_$corner.spef
   }
   puts [format "ECO: %d hold buffers taken off the AXI phase input, setup slack %.1f ps" $trimmed [get_property $phase_pin slack_max]]
+
+  # Delay the capture clock of the setup misses that remain
+  # On the fifth layout repair_timing left 16 misses of up to 14.2 ps from
+  # the FIFO heads into the merge's key register, about 800 ps of logic,
+  # whose clock arrived 34 ps before the heads' clock. A missing register
+  # whose own outputs and input hold have room for the change gets a buffer
+  # on its clock pin, one per leaf net for the registers that share it. The
+  # fast corner's hold is repaired in the next session.
+  set skew_cell BUFx2_ASAP7_75t_L
+  set skew_step 20.0
+  set leaves [dict create]
+  set skew_need [dict create]
+  set leaf_nets [dict create]
+  foreach pin [all_registers -edge_triggered -data_pins] {
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack] || $slack >= 0.0} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set inst [sta::sta_to_db_inst $cell]
+    if {[$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set need [expr {-$slack + 3.0}]
+    set room 1e9
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      set output_slack [get_property $output slack_max]
+      if {[string is double -strict $output_slack]} {
+        set room [expr {min($room, $output_slack)}]
+      }
+    }
+    set hold [get_property $pin slack_min]
+    if {$room < $need + 25.0 || $hold < $need + 10.0} {
+      puts [format "ECO skew: %s misses by %.1f ps, outputs %.1f ps, hold %.1f ps, left alone" [get_full_name $pin] $slack $room $hold]
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set leaf [[$clock_pin getNet] getName]
+    dict set leaf_nets $leaf [$clock_pin getNet]
+    if {![dict exists $leaves $leaf] || [lsearch -exact [dict get $leaves $leaf] $clock_pin] < 0} {
+      dict lappend leaves $leaf $clock_pin
+    }
+    if {![dict exists $skew_need $leaf] || [dict get $skew_need $leaf] < $need} {
+      dict set skew_need $leaf $need
+    }
+  }
+  set skew_buffers 0
+  dict for {leaf clock_pins} $leaves {
+    set stages [expr {int(ceil([dict get $skew_need $leaf] / $skew_step))}]
+    set x 0
+    set y 0
+    foreach iterm $clock_pins {
+      lassign [$iterm getAvgXY] - pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    set x [expr {$x / [llength $clock_pins]}]
+    set y [expr {$y / [llength $clock_pins]}]
+    set source [dict get $leaf_nets $leaf]
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      set index [incr skew_buffers]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $skew_cell] clock_skew_$index]
+      set net [odb::dbNet_create $block clock_skew_$index]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set source $net
+    }
+    foreach iterm $clock_pins {
+      $iterm disconnect
+      $iterm connect $source
+    }
+    puts [format "ECO skew: %d registers on %s delayed by %d buffers" [llength $clock_pins] $leaf $stages]
+  }
+  estimate_parasitics -placement
+  read_spef $build/eco/route_${mode}_$corner.spef
+  report_worst_slack -max
 }
 
 # Repair hold

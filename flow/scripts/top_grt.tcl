@@ -5,6 +5,7 @@ set scripts [file dirname [info script]]
 read_db $build/4_cts.odb
 source $scripts/top_libs.tcl
 source $scripts/stage_report.tcl
+source $scripts/clock_slew.tcl
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 source $scripts/top_limits.tcl
@@ -31,6 +32,30 @@ file mkdir $build/reports
 global_route -verbose -congestion_report_file $build/reports/top_congestion.rpt -congestion_iterations 50
 estimate_parasitics -global_routing
 report_stage $build/reports/top_grt_before.rpt
+
+# Repair the clock drivers on the full global route
+# The clock stage repaired slew on global routes of the clock nets alone.
+# Among the other nets the filter's and merge's upper tree nets took 190 um
+# of M5 and M6 for loads within 60 by 50 um, and their leaf buffers read up
+# to 177.5 ps of slew at SS on the fifth layout's final route.
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  set changes [repair_clock_slew 50.0 "Clock slew round $round on the full global route"]
+  if {$changes > 0} {
+    detailed_placement -max_displacement {150 100}
+  }
+  global_route -end_incremental
+  if {$changes == 0} {
+    break
+  }
+}
+
+# Estimate every net again
+# After the edits above, repair_design stopped with EST-0104 on global-route
+# estimates alone.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
 
 # Repair on global-route parasitics
 # The functional SDC holds the test inputs by case analysis, so only the
