@@ -18,7 +18,11 @@ if {$mode eq "shift"} {
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M6
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* SDF* DFFHQx4_ASAP7_75t_*}
+# Let the repair size the scan flops
+# On the sixth layout the FIFO head's valid register (SDFHx1) took 104 ps
+# from its clock to a 98 ps slew at the start of a path that missed by
+# 58.7 ps. SDFL cells stay out, since their scan enable is inverted.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4_ASAP7_75t_*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 source $scripts/top_layers.tcl
 set block [ord::get_db_block]
@@ -258,13 +262,15 @@ if {$mode eq "func" && $corner eq "SS"} {
   # On the fifth layout repair_timing left 16 misses of up to 14.2 ps from
   # the FIFO heads into the merge's key register, about 800 ps of logic,
   # whose clock arrived 34 ps before the heads' clock. A missing register
-  # whose own outputs and input hold have room for the change gets a buffer
-  # on its clock pin, one per leaf net for the registers that share it. The
-  # fast corner's hold is repaired in the next session.
+  # gets buffers on its clock pin, one chain per leaf net for the registers
+  # that share it, for as much of the miss as its own outputs (less 25 ps)
+  # and its input hold (less 10 ps) can take. The fast corner's hold is
+  # repaired in the next session.
   set skew_cell BUFx2_ASAP7_75t_L
   set skew_step 20.0
   set leaves [dict create]
   set skew_need [dict create]
+  set skew_room [dict create]
   set leaf_nets [dict create]
   foreach pin [all_registers -edge_triggered -data_pins] {
     set slack [get_property $pin slack_max]
@@ -285,7 +291,8 @@ if {$mode eq "func" && $corner eq "SS"} {
       }
     }
     set hold [get_property $pin slack_min]
-    if {$room < $need + 25.0 || $hold < $need + 10.0} {
+    set usable [expr {min($room - 25.0, $hold - 10.0)}]
+    if {$usable < $skew_step / 2} {
       puts [format "ECO skew: %s misses by %.1f ps, outputs %.1f ps, hold %.1f ps, left alone" [get_full_name $pin] $slack $room $hold]
       continue
     }
@@ -298,10 +305,14 @@ if {$mode eq "func" && $corner eq "SS"} {
     if {![dict exists $skew_need $leaf] || [dict get $skew_need $leaf] < $need} {
       dict set skew_need $leaf $need
     }
+    if {![dict exists $skew_room $leaf] || [dict get $skew_room $leaf] > $usable} {
+      dict set skew_room $leaf $usable
+    }
   }
   set skew_buffers 0
   dict for {leaf clock_pins} $leaves {
-    set stages [expr {int(ceil([dict get $skew_need $leaf] / $skew_step))}]
+    set delay [expr {min([dict get $skew_need $leaf], [dict get $skew_room $leaf])}]
+    set stages [expr {max(1, int(round($delay / $skew_step)))}]
     set x 0
     set y 0
     foreach iterm $clock_pins {
