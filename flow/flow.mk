@@ -153,7 +153,7 @@ top-floorplan: $(TOP_BUILD)/2_pdn.odb
 top-place: $(TOP_BUILD)/reports/top_place.rpt
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-route: $(TOP_BUILD)/5_route.odb
-top-eco: $(TOP_BUILD)/5_4_eco_route.odb
+top-eco: $(TOP_BUILD)/5_5_route_fix.odb
 top-final: $(TOP_BUILD)/6_final.gds
 
 $(TOP_SRAM_LIB): flow/scripts/macro_lib_strip.py
@@ -237,7 +237,11 @@ $(eval $(call top_eco_rule,shift_ff,5_3_eco_func_ff))
 $(TOP_BUILD)/5_4_eco_route.odb: $(TOP_BUILD)/5_3_eco_shift_ff.odb flow/scripts/top_eco_route.tcl
 	$(TOP_ENV) openroad -threads 14 -no_init -exit -log $(TOP_BUILD)/logs/5_4_eco_route.log flow/scripts/top_eco_route.tcl
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_4_eco_route.odb flow/scripts/top_final.tcl flow/scripts/rename_nets.tcl
+# Route the nets of the last violations again, on 14 threads
+$(TOP_BUILD)/5_5_route_fix.odb: $(TOP_BUILD)/5_4_eco_route.odb flow/scripts/top_route_fix.tcl
+	$(TOP_ENV) openroad -threads 14 -no_init -exit -log $(TOP_BUILD)/logs/5_5_route_fix.log flow/scripts/top_route_fix.tcl
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_5_route_fix.odb flow/scripts/top_final.tcl flow/scripts/rename_nets.tcl
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_final.log flow/scripts/top_final.tcl
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(LANE_BUILD)/6_final.gds
