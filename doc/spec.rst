@@ -637,7 +637,10 @@ The top's tree is built by ``flow/scripts/top_cts.tcl`` in these steps:
    pin, one for each leaf net that such registers share, where its own
    outputs have the added delay plus 25 ps to spare and its input hold the
    delay plus 10 ps. The fast corner's hold is repaired in the next ECO
-   session. Every net is then routed again.
+   session. The ECO's timing repair may size the scan flops (``SDFHx1`` to
+   ``SDFHx4``). Every net is then routed again, and the nets that the
+   router's report names after its last pass are cleared and routed once
+   more (``flow/scripts/top_route_fix.tcl``).
 
 The flat figures on the routed layout come from ``scripts/flat_clock.tcl``,
 which also reads the slew at every pin of the tree (buffers, clock gates,

@@ -262,6 +262,17 @@ with hold taken at the worst corner. Global routing ran without
      - 0
      - 21 router violations (5 shorts), 13 DRC markers, 3 LVS shorts
      - die 138,978, 38,410 logic instances
+   * - tbr
+     - sixth layout: clock slew repair after the full global route and in
+       the ECO, roots spread at the taps, ECO clock delays and flop sizing,
+       route repair stage (*Sixth top layout*)
+     - routed, ``signoff``
+     - -15.9
+     - -45.9 (func, SS)
+     - -10.3 (func, mbist and shift, FF)
+     - 0
+     - 1 router violation (M6 spacing), 0 DRC markers, LVS clean
+     - die 138,978, 37,789 logic instances
 
 RTL freeze is declared at commit ``5a1d193``. The last RTL changes before it
 came from these runs: the lane's per-phase mask registers (the ``rtl``
@@ -271,4 +282,5 @@ The records are ``lane_size.rst``, ``lane_place.rst``, ``top_place.rst``,
 ``lane_route.rst``, ``top_cts.rst``, ``top_route.rst``,
 ``first_signoff.rst``, ``lane_outline.rst``, ``top_clock_tree.rst``,
 ``top_repair_routes.rst``, ``second_signoff.rst``, ``third_layout.rst``,
-``fourth_layout.rst`` and ``fifth_layout.rst`` in this folder.
+``fourth_layout.rst``, ``fifth_layout.rst`` and ``sixth_layout.rst`` in
+this folder.

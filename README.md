@@ -10,21 +10,21 @@ on a 256-bit valid/ready bus to the rasterizer. Configuration and counters sit
 behind an AXI4-Lite port. The process is ASAP7 and the core clock is
 1.125 GHz (888.9 ps).
 
-![Routed top: the eight lanes in two rows, the spine between them with the SRAM stacks at its west end](runs/top_final_fifth_small.png)
+![Routed top: the eight lanes in two rows, the spine between them with the SRAM stacks at its west end](runs/top_final_sixth_small.png)
 
 The design is **not signed off**. `signoff` gives SIGNOFF PASS for
 `cull_lane` (second complete run, `runs/second_signoff.rst`) and not for
-`tbr`. The top's latest layout is the fifth (`runs/fifth_layout.rst`),
-built by `make` from commit `d788196` on the second run's lane, with a
-clock stage that repairs clock slew on global routes and an ECO stage on the
-routed database. `signoff run --record` on it gives SIGNOFF OPEN (25
-passed, open routing, drc, lvs and slack). Its misses
-are 16 setup endpoints (-14.2 ps), and the router's faults beside the head
-clock tap, where the group roots' wide M6 wires crowd: 5 shorts (LVS finds 3
-of them), 8 M6 bends and 21 routing faults in all. Hold, clock-pin slew and
-IR drop pass at the top. The flat clock targets still fail on insertion
-delay (628.5 ps) and clock-path slew (177.5 ps). Every miss stands in
-`signoff/pending` with its figure and cause.
+`tbr`. The top's latest layout is the sixth (`runs/sixth_layout.rst`),
+built by `make` from commit `e98fe66` on the second run's lane. Its clock
+stage repairs clock slew after the full global route and in the ECO as
+well, and a last stage routes the nets of the ECO route's remaining
+violations again. `signoff` on it passes DRC and LVS, and the flat clock
+targets pass (insertion 596.4 ps, skew 60.1 ps, clock-path slew
+57.5 ps at SS). Its misses are setup into the SRAM read enables (-15.9 ps
+at 6 endpoints), hold at the `axi_phase` input (-10.3 ps at FF), one
+pin 3.2 ps over its slew limit, and one M6 spacing fault beside a clock
+tap wire. Every miss stands in `signoff/pending` with
+its figure and cause.
 
 ## Release 1.0
 
@@ -51,8 +51,8 @@ off**: the lane is, the top and the flat clock targets are not.
 ## Targets and results
 
 Lane figures come from the second complete run (`runs/second_signoff.rst`,
-commit `d771e2f`) and top and flat figures from the fifth layout
-(`runs/fifth_layout.rst`, commit `d788196`): `signoff` at each level and
+commit `d771e2f`) and top and flat figures from the sixth layout
+(`runs/sixth_layout.rst`, commit `e98fe66`): `signoff` at each level and
 the project's own scripts on the final layouts. Timing is at SS with 5% OCV and 27 ps of setup
 uncertainty, and hold at FF and SS. Top paths into the SRAMs rest on their
 typical-only view and are estimates.
@@ -62,57 +62,56 @@ typical-only view and are estimates.
 | lane size | about 24,000 placed instances, `TILES` 8 to 16 | 32,848 placed cells at `TILES` = 8 (no accepted value reaches 24,000) | `runs/lane_size.rst`, `signoff` |
 | lane outline | at most 8,100 um2 (goal) | 105.84 x 75.60 um, 8,001.5 um2 | `signoff` cull_lane |
 | top outline | at most 141,000 um2 (goal) | 471.37 x 294.84 um, 138,978 um2 | `signoff` tbr |
-| top's own size | about 15,000 instances | 38,410 logic instances, 3,911 of them hold buffers (fourth layout: 38,179 and 3,651) | flow report, `runs/fifth_layout.rst` |
+| top's own size | about 15,000 instances | 37,789 logic instances, 3,260 of them hold buffers (fifth layout: 38,410 and 3,911) | flow report, `runs/sixth_layout.rst` |
 | lane setup and hold, every mode and corner | met | setup +20.8 ps, hold +7.6 ps | `signoff` cull_lane |
-| top setup and hold | met | setup -14.2 ps at SS (`u_fifo_2.head_valid` to `u_merge.key_q[15]`, 16 of 21,794 endpoints); hold met in every mode and corner. Fourth layout: setup -13.0 ps at 1 endpoint, hold -7.4 ps at the `axi_phase` input | `signoff` tbr |
-| top slew and load | within Liberty limits | no pin over its limit | `signoff` tbr |
-| insertion delay, flat from `clk` | at most 600 ps at every flop | 628.5 ps at SS (latest `u_filter.clip_edges_q[120]`), 424.7 ps at FF; lane flops 554.9 to 573.1 ps (fourth layout: 620.6 ps, lanes up to 600.4 ps) | `scripts/flat_clock.tcl` |
-| skew, flat | at most 100 ps | 92.8 ps at SS, 85.8 ps at TT, 84.9 ps at FF (fourth layout: 98.7 ps at SS) | `scripts/flat_clock.tcl` |
-| clock-path slew | at most 60 ps at every pin of the tree | 177.5 ps at SS at `clkbuf_leaf_6_u_filter.clip_clk/A`; 79 pins of the top's tree over 60 ps at SS (fourth layout: 164.7 ps, 246 pins); `signoff`'s clock-pin slew at TT passes | `scripts/flat_clock.tcl` |
-| flat setup and hold | met in every mode at SS and FF | setup -14.2 ps at SS (`u_fifo_2.head_valid` to `u_merge.key_q[14]`, 18 endpoints); hold met, worst +3.2 ps at FF (fourth layout: -31.1 ps and +1.7 ps) | `scripts/flat_timing.tcl` |
+| top setup and hold | met | setup -15.9 ps at SS (`u_fifo_2.head_valid` to `u_fifo_1.u_sram_3`'s read enable, 6 of 21,794 endpoints); hold -10.3 ps at FF at the `axi_phase` input (32 endpoints in shift, by a few ps at the AXI inputs). Fifth layout: setup -14.2 ps, hold met | `signoff` tbr |
+| top slew and load | within Liberty limits | 1 pin at 323.2 ps against 320 ps at SS (fifth layout: none) | `signoff` tbr |
+| insertion delay, flat from `clk` | at most 600 ps at every flop | 596.4 ps at SS (latest `u_fifo_2.head_data[244]`), 385.7 ps at FF; lane flops 546.3 to 581.0 ps (fifth layout: 628.5 ps) | `scripts/flat_clock.tcl` |
+| skew, flat | at most 100 ps | 60.1 ps at SS, 50.0 ps at TT, 47.7 ps at FF (fifth layout: 92.8 ps at SS) | `scripts/flat_clock.tcl` |
+| clock-path slew | at most 60 ps at every pin of the tree | 57.5 ps at SS at `clock_tap_head_1_split_1/A`, 53.0 ps at TT, 53.7 ps at FF (fifth layout: 177.5 ps at SS) | `scripts/flat_clock.tcl` |
+| flat setup and hold | met in every mode at SS and FF | setup -15.9 ps at SS (8 endpoints into SRAM read enables); hold -2.0 ps at FF at the `axi_phase` input (fifth layout: -14.2 ps and +3.2 ps) | `scripts/flat_timing.tcl` |
 | throughput, boxes up to 64 owned tiles | at least 990 triangles per 1,000 cycles | 1,000 (`+test=workload`) | `signoff` bench |
 | throughput, boxes of 128 owned tiles | one result per 8 cycles per lane (500) | 500 (`+test=boxes`) | `signoff` bench |
 | mutants | 26 of 30, and 14 of 20 in control logic | top 30 of 30 and 20 of 20, lane 30 of 30 and 20 of 20 | `signoff` mutants |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff` coverage |
-| SLVT share | at most 25% of instances | lane 11.85%, top 3.4%, 10.74% flat | `scripts/check_layout_targets.tcl` |
+| SLVT share | at most 25% of instances | lane 11.85%, top 3.5%, 10.76% flat | `scripts/check_layout_targets.tcl` |
 | scan chains | every chain shifts, synchronizers paired | 40 of 40 chains shift at 10 ns, longest 1,152 flops | `scripts/scan_shift.sh` |
 | lane utilization | 60% on the final layout, within one point | 59.96% | `scripts/check_layout_targets.tcl` |
 | channels between lanes | at most 12 um | 6.05 um | `scripts/check_layout_targets.tcl` |
 | lane IR drop | 0.4% (the lane's share) | VDD 0.288%, VSS 0.188% | `signoff` cull_lane |
-| top IR drop | 2.0% (the top's share) | VDD 1.379%, VSS 1.426% (fourth layout: 1.223% and 1.333%; first complete run: 5.58% and 5.07%) | `signoff` tbr |
-| flat IR drop | 3% per rail at 1.25 times the workload power | VDD 1.674% at an SRAM macro's clock buffer, VSS 1.769% by the first column's clock tap, at 209.6 mW (fourth layout: 1.488% and 1.653%; first complete run: 6.94% and 6.38%) | `scripts/flat_ir.tcl` |
-| DRC, LVS, routing | no violation | lane: none. Top: 13 DRC markers (8 M6 bends and 1 V5 spacing beside the head clock tap, 4 M4 bends at two supply shorts), 3 LVS shorts, 21 routing faults with 5 shorts, most of them where the group roots' wide M6 wires crowd beside the head tap. Fourth layout: LVS clean, 24 bends and 60 RECTONLY faults at the wide clock wires on M4 and M5 | `signoff` |
+| top IR drop | 2.0% (the top's share) | VDD 1.359%, VSS 1.274% (fifth layout: 1.379% and 1.426%; first complete run: 5.58% and 5.07%) | `signoff` tbr |
+| flat IR drop | 3% per rail at 1.25 times the workload power | VDD 1.649% at an SRAM macro's clock buffer, VSS 1.470% at the next macro's, at 1.25 times the workload power (fifth layout: 1.674% and 1.769%; first complete run: 6.94% and 6.38%) | `scripts/flat_ir.tcl` |
+| DRC, LVS, routing | no violation | lane: none. Top: DRC and LVS clean; 1 routing fault, an M6 spacing between `clock_tap_head_1_net` and a signal net at (67.7, 165.0) um, which the router's own check did not report. Fifth layout: 13 DRC markers, 3 LVS shorts, 21 routing faults | `signoff` |
 | credit return | at most 4 cycles after the pop | proved by k-induction (`formal/credit.sby`), and a bench assertion | `make formal` |
 | merge order, no loss | records leave in order, none lost, none discarded as stale | not proved: bounded check to 12 cycles after `mc_ready` rises (stale to 10). The first record needs 9 cycles from the bus to its credit | `make formal` |
 
 ## Open items and known weaknesses
 
-- The clock tree's trunk, tap and root nets take three times the minimum
-  width on M6 and M7 and the minimum on M4 and M5, which cleared the
-  RECTONLY faults and bends of the fourth layout. The global router has no
-  layer range for one net: the trunk's climb is held on M7 by a strip of
-  M5 held back, but its east run takes M4 at the minimum width, so the
-  taps arrive 20 to 45 ps later than with the whole trunk on M6 and M7
-  (`runs/fifth_layout.rst`). The group roots' wide M6 wires crowd beside
-  the head tap, where the router left 5 shorts (3 of them LVS shorts) and
-  the deck 8 M6 bends.
-- The clock stage upsizes and splits clock drivers on global routes of the
-  clock nets alone (79 pins of the top's tree over 60 ps at SS after
-  routing, against 246 on the fourth layout). The upper nets of the
-  filter's clip group and the merge's output group route far longer once
-  every net is routed, so their leaves read up to 177.5 ps of slew and the
-  clip group sets the flat insertion delay (628.5 ps against 600). The
-  repair is still to be run after the full global route or in the ECO.
+- The top's setup misses by 15.9 ps at SS into the SRAM read enables: the
+  one-cycle select from a FIFO head's valid register into the read enable
+  takes about 715 ps, and the SRAM clock pins come 90 ps ahead of the flops
+  for the macros' input hold. With the clock, slew and routing now met,
+  this is the case in which the select is to be split in the RTL, which
+  has not been done (`runs/sixth_layout.rst`).
+- The `axi_phase` input's window (0 to 600 ps of input delay) is not met:
+  `signoff` reads -10.3 ps of hold at FF. Its register is clocked at the
+  end of the southwest feed run, mostly wire, so it comes 39 ps before the
+  budget reference at SS and 55 ps after it at FF, and hold buffers, which
+  are 2.7 times faster at FF, cannot meet both corners. The register needs
+  a clock from a branch built like the reference's, a padded group near
+  the tap, with the input wire carrying the delay. The AXI inputs in shift
+  mode miss hold at FF by a few ps for the same reason.
+- The global router has no layer range for one net: the trunk's climb is
+  held on M7 by a strip of M5 held back, but its east run takes M4 at the
+  minimum width, so the taps arrive 20 to 45 ps later than with the whole
+  trunk on M6 and M7 (`runs/fifth_layout.rst`).
 - The ECO stage (`flow/scripts/top_eco.tcl`) repairs the routed top on its
   extracted parasitics and then routes every net again, because a detailed
-  route that kept the unchanged wires did not work. The new route moves
-  timing: setup read -9.4 ps in the ECO and -14.2 ps at sign-off.
-- The `axi_phase` input's window (0 to 600 ps of input delay) cannot be
-  met at SS and FF by buffering alone: each hold buffer gives 16 ps of
-  setup for 8 ps of hold, and the ECO's view read +10.5 ps and -7.6 ps.
-  `signoff` reads +2.0 ps of hold there at FF on this layout; its
-  register needs a clock from an earlier branch.
-- Hold repair adds 3,911 buffers. The top's own logic is 38,410 instances
+  route that kept the unchanged wires did not work. That route left 22
+  violations on the sixth layout, which the route repair stage
+  (`flow/scripts/top_route_fix.tcl`) cleared in 44 minutes by routing the
+  14 nets that the router named again.
+- Hold repair adds 3,260 buffers. The top's own logic is 37,789 instances
   against the planned 15,000.
 - The flow's final report and the ECO read their own SPEF back, and match
   `signoff` at SS (`doc/constraints.rst`). In shift mode the flow sets the
