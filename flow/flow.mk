@@ -223,7 +223,7 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_2_shift_ff.odb flow/scripts/top_route.t
 # then hold in the functional mode at FF and in shift at FF, each in a
 # session of its own. Every net is then routed again in detail, which runs
 # alone on 14 threads.
-TOP_ECO_DEPS = flow/scripts/top_eco.tcl flow/scripts/rename_nets.tcl flow/scripts/top_limits.tcl flow/scripts/clock_slew.tcl
+TOP_ECO_DEPS = flow/scripts/top_eco.tcl flow/scripts/spef_drop_nets.py flow/scripts/rename_nets.tcl flow/scripts/top_limits.tcl flow/scripts/clock_slew.tcl
 
 define top_eco_rule
 $$(TOP_BUILD)/5_3_eco_$(1).odb: $$(TOP_BUILD)/$(2).odb $$(TOP_ECO_DEPS) constraints/tbr_$(word 1,$(subst _, ,$(1))).sdc

@@ -9,13 +9,7 @@ source $scripts/top_libs.tcl
 source $scripts/stage_report.tcl
 source $scripts/rename_nets.tcl
 source $scripts/clock_slew.tcl
-set ::clock_tree_built 1
-read_sdc constraints/tbr_$mode.sdc
 source $scripts/top_limits.tcl
-if {$mode eq "shift"} {
-  time_axi_registers_in_shift
-}
-set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M6
 # Let the repair size the scan flops
@@ -48,6 +42,28 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 estimate_parasitics -placement
 read_spef $build/eco/route_${mode}_$corner.spef
+
+# Read the constraints on the routed parasitics
+# The SDC takes the register nearest the mean clock arrival as its budget
+# reference when it is read, and sign-off reads it after its SPEF, so the
+# session does the same.
+set ::clock_tree_built 1
+if {$mode eq "shift"} {
+  # Pass the clock through every gate in shift
+  # The library conditions the ICG's clock arc on ENA or SE, and with SE held
+  # high by test_mode OpenSTA passed no edge through the gates, so the gated
+  # registers went untimed and the budget reference moved: a session on the
+  # sixth layout read +0.9 ps of hold at the AXI inputs at FF where sign-off,
+  # which times the arc without the condition, read -10.3 ps. With SE held
+  # low instead, the same session read sign-off's reference and its -10.3 ps.
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set_case_analysis 0 [get_pins [$inst getName]/SE]
+    }
+  }
+}
+read_sdc constraints/tbr_$mode.sdc
+set_propagated_clock [all_clocks]
 report_stage ${report}_before.rpt
 
 # Note each net's pins and each cell's place
@@ -61,6 +77,59 @@ foreach inst [$block getInsts] {
 }
 proc place_of {inst} {
   return [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Find the nets whose pins or cells changed
+# With sizes set, a net whose cells were only resized counts as changed too.
+proc changed_nets {sizes} {
+  upvar #0 block block pins_before pins_before place_before place_before
+  set changed_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    set pins [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
+    foreach iterm [$net getITerms] {
+      if {$changed} {
+        break
+      }
+      set inst_name [[$iterm getInst] getName]
+      if {![dict exists $place_before $inst_name]} {
+        set changed 1
+        break
+      }
+      set before [dict get $place_before $inst_name]
+      set now [place_of [$iterm getInst]]
+      if {$sizes} {
+        set changed [expr {$before ne $now}]
+      } else {
+        set changed [expr {[lrange $before 0 1] ne [lrange $now 0 1]}]
+      }
+    }
+    if {$changed} {
+      lappend changed_nets $net
+    }
+  }
+  return $changed_nets
+}
+
+# Annotate the unchanged nets from the routed SPEF
+# A net whose pins or cells changed keeps its placement estimate. Read back
+# from the SPEF, its old tree no longer reaches the new pins (STA-1651).
+proc annotate_unchanged {} {
+  upvar #0 build build mode mode corner corner scripts scripts
+  set names $build/eco/changed_${mode}_$corner.txt
+  set file [open $names w]
+  foreach net [changed_nets 0] {
+    puts $file [$net getName]
+  }
+  close $file
+  set unchanged $build/eco/unchanged_${mode}_$corner.spef
+  puts [exec python3 $scripts/spef_drop_nets.py $build/eco/route_${mode}_$corner.spef $unchanged $names]
+  estimate_parasitics -placement
+  read_spef $unchanged
 }
 
 # Find the register clock pins below a clock net
@@ -106,8 +175,7 @@ if {$mode eq "func" && $corner eq "SS"} {
   # The earlier stages read slew on global routes. The goal leaves 5 ps of
   # the 60 ps clock-path limit to the second detailed route.
   repair_clock_slew 55.0 "ECO clock slew"
-  estimate_parasitics -placement
-  read_spef $build/eco/route_${mode}_$corner.spef
+  annotate_unchanged
 
   # Measure each clock group on the routed parasitics at SS
   # The clock stage balanced the groups on global routes of the clock nets,
@@ -213,15 +281,58 @@ if {$mode eq "func" && $corner eq "SS"} {
   }
   puts "ECO: removed $removed padding buffers, added $added"
 
+  # Clock the AXI phase register from the first south column's feed
+  # On the sixth layout the register sat on a leaf of the head's southwest
+  # feed, mostly wire, which scales less between corners than the budget
+  # reference's path: its input kept 22.9 ps of setup at SS and missed hold
+  # by 10.3 ps at FF. Sessions on that layout with the register's clock pin
+  # moved to the nearest leaf of the column_0_south feed read 12.7 ps of
+  # setup at SS and 13.2 ps of hold at FF (24.4 ps in shift).
+  set phase_register [$block findInst axi_phase_q\$_DFF_P_]
+  lassign [$phase_register getLocation] phase_x phase_y
+  set phase_leaf ""
+  set phase_distance 1e18
+  foreach net [$block getNets] {
+    if {![string match clknet_*_leaf_clock_feed_column_0_south_* [$net getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        set distance [expr {abs($x - $phase_x) + abs($y - $phase_y)}]
+        if {$distance < $phase_distance} {
+          set phase_leaf $net
+          set phase_distance $distance
+        }
+      }
+    }
+  }
+  if {$phase_leaf eq ""} {
+    error "no leaf net of the column_0_south feed"
+  }
+  set phase_clock [$phase_register findITerm CLK]
+  $phase_clock disconnect
+  $phase_clock connect $phase_leaf
+  puts "ECO: axi_phase register clocked from [$phase_leaf getName]"
+
   # Give the changed nets placement estimates
   # The padding changes went past the repair commands' own bookkeeping,
   # which then stops with EST-0104 until parasitics are estimated again.
-  estimate_parasitics -placement
-  read_spef $build/eco/route_${mode}_$corner.spef
+  annotate_unchanged
 
   # Repair slew and setup
-  repair_design -slew_margin 10 -cap_margin 10
+  # With a 10% slew margin here, the sixth layout kept a fan-out register
+  # whose output read 317 ps at its pin and 323.2 ps at its far load after
+  # the second route, against the 320 ps limit.
+  repair_design -slew_margin 20 -cap_margin 10
   repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
+
+  # Time the repair on the routed parasitics again
+  # repair_timing estimates every net that it touches, resized ones too. On
+  # the seventh layout it ended at +7.0 ps, and the same design read -20.3 ps
+  # with the unchanged nets from the SPEF, so the steps below start there.
+  annotate_unchanged
+  report_worst_slack -max
 
   # Take hold buffers off the AXI phase input while it misses setup
   # They were put there on global routes at FF, and on the fifth layout's
@@ -253,8 +364,7 @@ if {$mode eq "func" && $corner eq "SS"} {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $output_net
     incr trimmed
-    estimate_parasitics -placement
-    read_spef $build/eco/route_${mode}_$corner.spef
+    annotate_unchanged
   }
   puts [format "ECO: %d hold buffers taken off the AXI phase input, setup slack %.1f ps" $trimmed [get_property $phase_pin slack_max]]
 
@@ -266,22 +376,58 @@ if {$mode eq "func" && $corner eq "SS"} {
   # that share it, for as much of the miss as its own outputs (less 25 ps)
   # and its input hold (less 10 ps) can take. The fast corner's hold is
   # repaired in the next session.
+  set misses {}
+  foreach pin [all_registers -edge_triggered -data_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      lappend misses [list $pin $inst CLK ""]
+    }
+  }
+
+  # Add the SRAM read enables
+  # On the sixth layout the one-cycle select from a FIFO head's valid
+  # register into the read enables of other FIFOs' macros missed by up to
+  # 15.9 ps, since the macro clocks lead the flops by 90 ps for the macros'
+  # input hold. The read data's setup had over 300 ps. Each macro's rclk and
+  # wclk hang on a leaf buffer of their own, and the delay goes ahead of that
+  # buffer, so the write port's inputs lose the same hold as the read port's.
+  # A buffer on the rclk pin itself left a net that the next session's
+  # estimate_parasitics -global_routing stopped on (map::at).
+  foreach inst [$block getInsts] {
+    set read_clock [$inst findITerm rclk]
+    if {![[$inst getMaster] isBlock] || $read_clock eq "NULL"} {
+      continue
+    }
+    set leaf_buffer ""
+    foreach iterm [[$read_clock getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set leaf_buffer [$iterm getInst]
+      } elseif {[$iterm getInst] ne $inst} {
+        set leaf_buffer ""
+        break
+      }
+    }
+    if {$leaf_buffer eq "" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+      puts "ECO skew: [$inst getName] has no leaf buffer of its own"
+      continue
+    }
+    foreach pin [get_pins -quiet [$inst getName]/r*_in*] {
+      lappend misses [list $pin $leaf_buffer A [$inst getName]]
+    }
+  }
   set skew_cell BUFx2_ASAP7_75t_L
   set skew_step 20.0
   set leaves [dict create]
   set skew_need [dict create]
   set skew_room [dict create]
   set leaf_nets [dict create]
-  foreach pin [all_registers -edge_triggered -data_pins] {
+  foreach miss $misses {
+    lassign $miss pin inst clock_name macro
     set slack [get_property $pin slack_max]
     if {![string is double -strict $slack] || $slack >= 0.0} {
       continue
     }
     set cell [get_cells -of_objects $pin]
-    set inst [sta::sta_to_db_inst $cell]
-    if {[$inst findITerm CLK] eq "NULL"} {
-      continue
-    }
     set need [expr {-$slack + 3.0}]
     set room 1e9
     foreach output [get_pins -of_objects $cell -filter "direction == output"] {
@@ -291,12 +437,17 @@ if {$mode eq "func" && $corner eq "SS"} {
       }
     }
     set hold [get_property $pin slack_min]
+    if {$macro ne ""} {
+      foreach input [get_pins $macro/*_in*] {
+        set hold [expr {min($hold, [get_property $input slack_min])}]
+      }
+    }
     set usable [expr {min($room - 25.0, $hold - 10.0)}]
     if {$usable < $skew_step / 2} {
       puts [format "ECO skew: %s misses by %.1f ps, outputs %.1f ps, hold %.1f ps, left alone" [get_full_name $pin] $slack $room $hold]
       continue
     }
-    set clock_pin [$inst findITerm CLK]
+    set clock_pin [$inst findITerm $clock_name]
     set leaf [[$clock_pin getNet] getName]
     dict set leaf_nets $leaf [$clock_pin getNet]
     if {![dict exists $leaves $leaf] || [lsearch -exact [dict get $leaves $leaf] $clock_pin] < 0} {
@@ -338,10 +489,9 @@ if {$mode eq "func" && $corner eq "SS"} {
       $iterm disconnect
       $iterm connect $source
     }
-    puts [format "ECO skew: %d registers on %s delayed by %d buffers" [llength $clock_pins] $leaf $stages]
+    puts [format "ECO skew: %d clock pins on %s delayed by %d buffers" [llength $clock_pins] $leaf $stages]
   }
-  estimate_parasitics -placement
-  read_spef $build/eco/route_${mode}_$corner.spef
+  annotate_unchanged
   report_worst_slack -max
 }
 
@@ -373,27 +523,7 @@ check_placement -verbose
 # Take the wires off every changed net
 # A net whose pins changed, or whose cells moved or were resized, gets a new
 # global route.
-set changed_nets {}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial]} {
-    continue
-  }
-  set pins [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
-  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
-  if {!$changed} {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![dict exists $place_before [$inst getName]] || [dict get $place_before [$inst getName]] ne [place_of $inst]} {
-        set changed 1
-        break
-      }
-    }
-  }
-  if {$changed} {
-    lappend changed_nets $net
-  }
-}
+set changed_nets [changed_nets 1]
 foreach net $changed_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

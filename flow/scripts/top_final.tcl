@@ -6,9 +6,6 @@ read_db $build/5_5_route_fix.odb
 source $scripts/top_libs.tcl
 source $scripts/stage_report.tcl
 source $scripts/rename_nets.tcl
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 
 # Fill the empty sites
@@ -33,6 +30,13 @@ write_spef $build/6_final.spef
 # SPEF read back, which is what sign-off reads. The final report of the
 # second run read -241.3 ps of setup and -46.7 ps of hold so.
 read_spef $build/6_final.spef
+
+# Read the constraints on the written SPEF
+# The budget reference is the register nearest the mean clock arrival when
+# the SDC is read, as in sign-off, which reads its SPEF first.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
 report_stage $build/reports/top_final.rpt
 count_instances $build/reports/top_final.rpt
 
