@@ -440,13 +440,23 @@ differently from ``signoff``, and both are now handled in the flow:
   nodes for instance pins. ``rename_clashing_nets`` renames them before any
   extraction. On the routed third layout the ECO stage read -13.9 ps of
   setup without it and -26.1 ps, ``signoff``'s figure, with it.
-* In ``shift`` the SDC holds ``test_mode`` at 1, which holds the AXI clock
-  gate's ``SE`` pin at 1. OpenSTA then passes no clock edge through the ICG
-  cell, and the flow left the AXI registers untimed, while ``signoff``
-  times them: it read -35.3 ps of hold at FF from the AXI inputs on the
-  third layout. The flow's repair and ECO sessions in ``shift`` set that
-  pin to 0 (``time_axi_registers_in_shift`` in ``top_limits.tcl``), so that
-  the edge passes with the gate's delay. A session on the third layout then
-  read -32.0 ps on that path. The remaining 3.3 ps come from the register
-  that ``at_mean_arrival`` picks, which in ``signoff``'s flat view is chosen
-  among the lanes' flops too.
+* In ``shift`` the SDC holds ``test_mode`` at 1, and with it the ``SE``
+  pin of every clock gate. The library conditions the ICG's clock arc on
+  ``ENA`` or ``SE``, and OpenSTA then passes no clock edge through the
+  gates, so the registers behind them go untimed. ``signoff`` reads a
+  build-time copy of the library without that condition and times them.
+  The untimed registers also move the budget reference that
+  ``at_mean_arrival`` picks: on the sixth layout a session that held only
+  the AXI gate's ``SE`` at 0 read +0.9 ps of hold at FF at the AXI inputs,
+  where ``signoff`` read -10.3 ps. The ECO sessions in ``shift`` hold the
+  ``SE`` pin of every gate at 0, which leaves the arc under ``ENA`` and
+  passes every edge, and they read the SDC after the routed SPEF, as
+  ``signoff`` does. A session set up so on the sixth layout read
+  ``signoff``'s reference register and its -10.3 ps. The repair sessions
+  on global routes (``top_hold.tcl``) still hold only the AXI gate's pin.
+* ``repair_timing`` times the nets that it has touched on its own
+  estimates. On the seventh layout it ended at +7.0 ps at SS, and the same
+  design read -20.3 ps once the nets whose pins and cells had not moved
+  were read from the routed SPEF again. The ECO now does that after each
+  of its edits (``flow/scripts/spef_drop_nets.py`` drops the changed nets
+  from a copy of the SPEF), so its clock delays answer the routed figures.

@@ -36,9 +36,12 @@ rename_clashing_nets
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/eco/route_${mode}_$corner.spef
 
-# Load the saved global routes, then the routed parasitics
-# Changed nets get placement estimates until they are routed again.
-estimate_parasitics -global_routing
+# Route the nets that an earlier session changed, then read the parasitics
+# Nets with detailed wires keep them. Loading the saved global routes with
+# estimate_parasitics -global_routing instead stopped with map::at in the
+# seventh layout's second session. Changed nets get placement estimates
+# until they are routed again.
+global_route
 global_route -start_incremental
 estimate_parasitics -placement
 read_spef $build/eco/route_${mode}_$corner.spef
@@ -328,7 +331,7 @@ if {$mode eq "func" && $corner eq "SS"} {
   repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 
   # Time the repair on the routed parasitics again
-  # repair_timing estimates every net that it touches, resized ones too. On
+  # repair_timing times the nets that it touched on its own estimates. On
   # the seventh layout it ended at +7.0 ps, and the same design read -20.3 ps
   # with the unchanged nets from the SPEF, so the steps below start there.
   annotate_unchanged
