@@ -30,9 +30,16 @@ foreach name $names {
 puts "Route repair: $cleared wires cleared"
 
 # Route the cleared nets in detail
-detailed_route \
-  -output_drc $build/reports/top_route_fix_drc.rpt \
-  -droute_end_iter 6 \
-  -verbose 1
+# With nothing cleared the route is kept as it is. On the seventh layout,
+# whose ECO route ended clean, the router otherwise went over the whole
+# top again and stood at 127 violations 40% into its first pass.
+if {$cleared > 0} {
+  detailed_route \
+    -output_drc $build/reports/top_route_fix_drc.rpt \
+    -droute_end_iter 6 \
+    -verbose 1
+} else {
+  file copy -force $build/reports/top_eco_route_drc.rpt $build/reports/top_route_fix_drc.rpt
+}
 global_connect
 write_db $build/5_5_route_fix.odb
