@@ -284,40 +284,6 @@ if {$mode eq "func" && $corner eq "SS"} {
   }
   puts "ECO: removed $removed padding buffers, added $added"
 
-  # Clock the AXI phase register from the first south column's feed
-  # On the sixth layout the register sat on a leaf of the head's southwest
-  # feed, mostly wire, which scales less between corners than the budget
-  # reference's path: its input kept 22.9 ps of setup at SS and missed hold
-  # by 10.3 ps at FF. Sessions on that layout with the register's clock pin
-  # moved to the nearest leaf of the column_0_south feed read 12.7 ps of
-  # setup at SS and 13.2 ps of hold at FF (24.4 ps in shift).
-  set phase_register [$block findInst axi_phase_q\$_DFF_P_]
-  lassign [$phase_register getLocation] phase_x phase_y
-  set phase_leaf ""
-  set phase_distance 1e18
-  foreach net [$block getNets] {
-    if {![string match clknet_*_leaf_clock_feed_column_0_south_* [$net getName]]} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lassign [[$iterm getInst] getLocation] x y
-        set distance [expr {abs($x - $phase_x) + abs($y - $phase_y)}]
-        if {$distance < $phase_distance} {
-          set phase_leaf $net
-          set phase_distance $distance
-        }
-      }
-    }
-  }
-  if {$phase_leaf eq ""} {
-    error "no leaf net of the column_0_south feed"
-  }
-  set phase_clock [$phase_register findITerm CLK]
-  $phase_clock disconnect
-  $phase_clock connect $phase_leaf
-  puts "ECO: axi_phase register clocked from [$phase_leaf getName]"
-
   # Give the changed nets placement estimates
   # The padding changes went past the repair commands' own bookkeeping,
   # which then stops with EST-0104 until parasitics are estimated again.
