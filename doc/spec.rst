@@ -636,11 +636,14 @@ The top's tree is built by ``flow/scripts/top_cts.tcl`` in these steps:
    a register that still misses setup gets a ``BUFx2`` ahead of its clock
    pin, one for each leaf net that such registers share, where its own
    outputs have the added delay plus 25 ps to spare and its input hold the
-   delay plus 10 ps. The fast corner's hold is repaired in the next ECO
-   session. The ECO's timing repair may size the scan flops (``SDFHx1`` to
-   ``SDFHx4``). Every net is then routed again, and the nets that the
-   router's report names after its last pass are cleared and routed once
-   more (``flow/scripts/top_route_fix.tcl``).
+   delay plus 10 ps. An SRAM whose read enable or read address still
+   misses gets the delay ahead of its own leaf buffer, which moves both of
+   its clock pins, where its read data and all its inputs' hold allow. The
+   fast corner's hold is repaired in the next ECO session. The ECO's timing
+   repair may size the scan flops (``SDFHx1`` to ``SDFHx4``). Every net is
+   then routed again, and the nets that the router's report names after
+   its last pass are cleared and routed once more
+   (``flow/scripts/top_route_fix.tcl``).
 
 The flat figures on the routed layout come from ``scripts/flat_clock.tcl``,
 which also reads the slew at every pin of the tree (buffers, clock gates,

@@ -273,6 +273,17 @@ with hold taken at the worst corner. Global routing ran without
      - 0
      - 1 router violation (M6 spacing), 0 DRC markers, LVS clean
      - die 138,978, 37,789 logic instances
+   * - tbr
+     - seventh layout: ECO on the sixth layout's route with sign-off's
+       budget reference and clock gates in shift, SRAM read clocks
+       delayed, ``axi_phase`` clock moved (*Seventh top layout*)
+     - routed, ``signoff``
+     - -17.4
+     - -62.3 (func, SS)
+     - -12.9 (func and mbist, FF)
+     - 0
+     - 0 router violations, 0 DRC markers, LVS clean
+     - die 138,978, 37,740 logic instances
 
 RTL freeze is declared at commit ``5a1d193``. The last RTL changes before it
 came from these runs: the lane's per-phase mask registers (the ``rtl``
@@ -282,5 +293,5 @@ The records are ``lane_size.rst``, ``lane_place.rst``, ``top_place.rst``,
 ``lane_route.rst``, ``top_cts.rst``, ``top_route.rst``,
 ``first_signoff.rst``, ``lane_outline.rst``, ``top_clock_tree.rst``,
 ``top_repair_routes.rst``, ``second_signoff.rst``, ``third_layout.rst``,
-``fourth_layout.rst``, ``fifth_layout.rst`` and ``sixth_layout.rst`` in
-this folder.
+``fourth_layout.rst``, ``fifth_layout.rst``, ``sixth_layout.rst`` and
+``seventh_layout.rst`` in this folder.

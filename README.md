@@ -10,21 +10,22 @@ on a 256-bit valid/ready bus to the rasterizer. Configuration and counters sit
 behind an AXI4-Lite port. The process is ASAP7 and the core clock is
 1.125 GHz (888.9 ps).
 
-![Routed top: the eight lanes in two rows, the spine between them with the SRAM stacks at its west end](runs/top_final_sixth_small.png)
+![Routed top: the eight lanes in two rows, the spine between them with the SRAM stacks at its west end](runs/top_final_seventh_small.png)
 
 The design is **not signed off**. `signoff` gives SIGNOFF PASS for
 `cull_lane` (second complete run, `runs/second_signoff.rst`) and not for
-`tbr`. The top's latest layout is the sixth (`runs/sixth_layout.rst`),
-built by `make` from commit `e98fe66` on the second run's lane. Its clock
-stage repairs clock slew after the full global route and in the ECO as
-well, and a last stage routes the nets of the ECO route's remaining
-violations again. `signoff` on it passes DRC and LVS, and the flat clock
-targets pass (insertion 596.4 ps, skew 60.1 ps, clock-path slew
-57.5 ps at SS). Its misses are setup into the SRAM read enables (-15.9 ps
-at 6 endpoints), hold at the `axi_phase` input (-10.3 ps at FF), one
-pin 3.2 ps over its slew limit, and one M6 spacing fault beside a clock
-tap wire. Every miss stands in `signoff/pending` with
-its figure and cause.
+`tbr`. The top's latest layout is the seventh (`runs/seventh_layout.rst`),
+an ECO on the sixth layout's first route (`runs/sixth_layout.rst`) built
+from commits `5c1dbe6` and `71cb4f5`. Its ECO now times every mode as
+`signoff` does, and `signoff` on it passes DRC, LVS, routing, slew and IR.
+Its misses are setup at SS (-17.4 ps at 15 endpoints, into the merge's
+key and sequence registers), hold at the `axi_phase` input at FF
+(-12.9 ps), and the clock-path slew and insertion delay at that one
+register (117.4 ps and 603.9 ps at SS). The sixth layout met the flat
+clock targets, and its misses were setup into the SRAM read enables
+(-15.9 ps), hold at `axi_phase` and the AXI inputs in shift (-10.3 ps),
+one slew pin and one routing fault. Every miss of the seventh layout
+stands in `signoff/pending` with its figure and cause.
 
 ## Release 1.0
 
@@ -51,9 +52,10 @@ off**: the lane is, the top and the flat clock targets are not.
 ## Targets and results
 
 Lane figures come from the second complete run (`runs/second_signoff.rst`,
-commit `d771e2f`) and top and flat figures from the sixth layout
-(`runs/sixth_layout.rst`, commit `e98fe66`): `signoff` at each level and
-the project's own scripts on the final layouts. Timing is at SS with 5% OCV and 27 ps of setup
+commit `d771e2f`) and top and flat figures from the seventh layout
+(`runs/seventh_layout.rst`), with the sixth layout's in parentheses where
+they differ: `signoff` at each level and the project's own scripts on the
+final layouts. Timing is at SS with 5% OCV and 27 ps of setup
 uncertainty, and hold at FF and SS. Top paths into the SRAMs rest on their
 typical-only view and are estimates.
 
@@ -62,62 +64,71 @@ typical-only view and are estimates.
 | lane size | about 24,000 placed instances, `TILES` 8 to 16 | 32,848 placed cells at `TILES` = 8 (no accepted value reaches 24,000) | `runs/lane_size.rst`, `signoff` |
 | lane outline | at most 8,100 um2 (goal) | 105.84 x 75.60 um, 8,001.5 um2 | `signoff` cull_lane |
 | top outline | at most 141,000 um2 (goal) | 471.37 x 294.84 um, 138,978 um2 | `signoff` tbr |
-| top's own size | about 15,000 instances | 37,789 logic instances, 3,260 of them hold buffers (fifth layout: 38,410 and 3,911) | flow report, `runs/sixth_layout.rst` |
+| top's own size | about 15,000 instances | 37,740 logic instances, 3,140 of them hold buffers (sixth layout: 37,789 and 3,260) | flow report, `runs/seventh_layout.rst` |
 | lane setup and hold, every mode and corner | met | setup +20.8 ps, hold +7.6 ps | `signoff` cull_lane |
-| top setup and hold | met | setup -15.9 ps at SS (`u_fifo_2.head_valid` to `u_fifo_1.u_sram_3`'s read enable, 6 of 21,794 endpoints); hold -10.3 ps at FF at the `axi_phase` input (32 endpoints in shift, by a few ps at the AXI inputs). Fifth layout: setup -14.2 ps, hold met | `signoff` tbr |
-| top slew and load | within Liberty limits | 1 pin at 323.2 ps against 320 ps at SS (fifth layout: none) | `signoff` tbr |
-| insertion delay, flat from `clk` | at most 600 ps at every flop | 596.4 ps at SS (latest `u_fifo_2.head_data[244]`), 385.7 ps at FF; lane flops 546.3 to 581.0 ps (fifth layout: 628.5 ps) | `scripts/flat_clock.tcl` |
-| skew, flat | at most 100 ps | 60.1 ps at SS, 50.0 ps at TT, 47.7 ps at FF (fifth layout: 92.8 ps at SS) | `scripts/flat_clock.tcl` |
-| clock-path slew | at most 60 ps at every pin of the tree | 57.5 ps at SS at `clock_tap_head_1_split_1/A`, 53.0 ps at TT, 53.7 ps at FF (fifth layout: 177.5 ps at SS) | `scripts/flat_clock.tcl` |
-| flat setup and hold | met in every mode at SS and FF | setup -15.9 ps at SS (8 endpoints into SRAM read enables); hold -2.0 ps at FF at the `axi_phase` input (fifth layout: -14.2 ps and +3.2 ps) | `scripts/flat_timing.tcl` |
+| top setup and hold | met | setup -17.4 ps at SS (`u_fifo_3.head_data[6]` to `u_merge.key_q[31]`, 15 of 21,794 endpoints); hold -12.9 ps at FF at the `axi_phase` input, 1 endpoint in each mode (sixth layout: setup -15.9 ps into SRAM read enables, hold -10.3 ps and 32 endpoints in shift) | `signoff` tbr |
+| top slew and load | within Liberty limits | met (sixth layout: 1 pin at 323.2 ps against 320 ps) | `signoff` tbr |
+| insertion delay, flat from `clk` | at most 600 ps at every flop | 603.9 ps at SS at `axi_phase_q`, every other flop 582.1 ps or less; 400.5 ps at FF; lane flops 546.0 to 582.1 ps (sixth layout: 596.4 ps) | `scripts/flat_clock.tcl` |
+| skew, flat | at most 100 ps | 69.1 ps at SS, 63.4 ps at FF (sixth layout: 60.1 ps at SS) | `scripts/flat_clock.tcl` |
+| clock-path slew | at most 60 ps at every pin of the tree | 117.4 ps at SS, 112.9 ps at TT and 111.3 ps at FF at `axi_phase_q`'s clock pin, every other pin within 60 ps (sixth layout: 57.5 ps at SS) | `scripts/flat_clock.tcl`, `signoff` clocks |
+| flat setup and hold | met in every mode at SS and FF | setup -17.4 ps at SS (16 endpoints); hold -3.5 ps at FF at the `axi_phase` input (sixth layout: -15.9 ps and -2.0 ps) | `scripts/flat_timing.tcl` |
 | throughput, boxes up to 64 owned tiles | at least 990 triangles per 1,000 cycles | 1,000 (`+test=workload`) | `signoff` bench |
 | throughput, boxes of 128 owned tiles | one result per 8 cycles per lane (500) | 500 (`+test=boxes`) | `signoff` bench |
 | mutants | 26 of 30, and 14 of 20 in control logic | top 30 of 30 and 20 of 20, lane 30 of 30 and 20 of 20 | `signoff` mutants |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff` coverage |
-| SLVT share | at most 25% of instances | lane 11.85%, top 3.5%, 10.76% flat | `scripts/check_layout_targets.tcl` |
+| SLVT share | at most 25% of instances | lane 11.85%, top 3.40%, 10.76% flat | `scripts/check_layout_targets.tcl` |
 | scan chains | every chain shifts, synchronizers paired | 40 of 40 chains shift at 10 ns, longest 1,152 flops | `scripts/scan_shift.sh` |
 | lane utilization | 60% on the final layout, within one point | 59.96% | `scripts/check_layout_targets.tcl` |
 | channels between lanes | at most 12 um | 6.05 um | `scripts/check_layout_targets.tcl` |
 | lane IR drop | 0.4% (the lane's share) | VDD 0.288%, VSS 0.188% | `signoff` cull_lane |
-| top IR drop | 2.0% (the top's share) | VDD 1.359%, VSS 1.274% (fifth layout: 1.379% and 1.426%; first complete run: 5.58% and 5.07%) | `signoff` tbr |
-| flat IR drop | 3% per rail at 1.25 times the workload power | VDD 1.649% at an SRAM macro's clock buffer, VSS 1.470% at the next macro's, at 1.25 times the workload power (fifth layout: 1.674% and 1.769%; first complete run: 6.94% and 6.38%) | `scripts/flat_ir.tcl` |
-| DRC, LVS, routing | no violation | lane: none. Top: DRC and LVS clean; 1 routing fault, an M6 spacing between `clock_tap_head_1_net` and a signal net at (67.7, 165.0) um, which the router's own check did not report. Fifth layout: 13 DRC markers, 3 LVS shorts, 21 routing faults | `signoff` |
+| top IR drop | 2.0% (the top's share) | VDD 1.363%, VSS 1.274% (sixth layout: 1.359% and 1.274%; first complete run: 5.58% and 5.07%) | `signoff` tbr |
+| flat IR drop | 3% per rail at 1.25 times the workload power | VDD 1.654% at an SRAM macro's clock buffer, VSS 1.468% at the next macro's, at 1.25 times the workload power (sixth layout: 1.649% and 1.470%; first complete run: 6.94% and 6.38%) | `scripts/flat_ir.tcl` |
+| DRC, LVS, routing | no violation | lane: none. Top: DRC, LVS and routing clean (sixth layout: 1 M6 spacing fault beside a clock tap wire; fifth layout: 13 DRC markers, 3 LVS shorts, 21 routing faults) | `signoff` |
 | credit return | at most 4 cycles after the pop | proved by k-induction (`formal/credit.sby`), and a bench assertion | `make formal` |
 | merge order, no loss | records leave in order, none lost, none discarded as stale | not proved: bounded check to 12 cycles after `mc_ready` rises (stale to 10). The first record needs 9 cycles from the bus to its credit | `make formal` |
 
 ## Open items and known weaknesses
 
-- The top's setup misses by 15.9 ps at SS into the SRAM read enables: the
-  one-cycle select from a FIFO head's valid register into the read enable
-  takes about 715 ps, and the SRAM clock pins come 90 ps ahead of the flops
-  for the macros' input hold. With the clock, slew and routing now met,
-  this is the case in which the select is to be split in the RTL, which
-  has not been done (`runs/sixth_layout.rst`).
+- The top's setup misses by 17.4 ps at SS at 15 endpoints, from the FIFO
+  heads into the merge's key and sequence registers. The ECO balances its
+  clock edits (padding taken off or added, clock delays) on placement
+  estimates with M6 wire values, and the routed result differs: it read
+  -0.3 ps before its route. Its clock-delay step now also delays the SRAM
+  read clocks, which took the read enables from -15.9 ps to -3.3 ps, so
+  the one-cycle select into the read enable has not been split in the RTL
+  (`runs/seventh_layout.rst`).
 - The `axi_phase` input's window (0 to 600 ps of input delay) is not met:
-  `signoff` reads -10.3 ps of hold at FF. Its register is clocked at the
-  end of the southwest feed run, mostly wire, so it comes 39 ps before the
-  budget reference at SS and 55 ps after it at FF, and hold buffers, which
-  are 2.7 times faster at FF, cannot meet both corners. The register needs
-  a clock from a branch built like the reference's, a padded group near
-  the tap, with the input wire carrying the delay. The AXI inputs in shift
-  mode miss hold at FF by a few ps for the same reason.
+  `signoff` reads -12.9 ps of hold at FF. On the sixth layout its register
+  was clocked at the end of the southwest feed run, mostly wire, so it came
+  39 ps before the budget reference at SS and 55 ps after it at FF, and
+  hold buffers, which are 2.7 times faster at FF, cannot meet both
+  corners. The seventh layout's ECO moved the register's clock pin to a
+  leaf of the `column_0_south` feed whose driver stands 117 um away, and
+  the routed clock wire gave 117.4 ps of clock-path slew at the register.
+  That move was withdrawn from the ECO. The register needs a clock leaf
+  beside it, with the input wire carrying the delay.
 - The global router has no layer range for one net: the trunk's climb is
   held on M7 by a strip of M5 held back, but its east run takes M4 at the
   minimum width, so the taps arrive 20 to 45 ps later than with the whole
   trunk on M6 and M7 (`runs/fifth_layout.rst`).
 - The ECO stage (`flow/scripts/top_eco.tcl`) repairs the routed top on its
   extracted parasitics and then routes every net again, because a detailed
-  route that kept the unchanged wires did not work. That route left 22
-  violations on the sixth layout, which the route repair stage
-  (`flow/scripts/top_route_fix.tcl`) cleared in 44 minutes by routing the
-  14 nets that the router named again.
-- Hold repair adds 3,260 buffers. The top's own logic is 37,789 instances
+  route that kept the unchanged wires did not work. On the seventh layout
+  that route ended clean after 8 passes (57 minutes). The route repair
+  stage (`flow/scripts/top_route_fix.tcl`) routes again the nets that the
+  router names in its last violations, and keeps the route when there are
+  none.
+- The ECO as committed (without the `axi_phase` clock move, `dc68792`)
+  has not been built: the seventh layout was built with the move.
+- Hold repair adds 3,140 buffers. The top's own logic is 37,740 instances
   against the planned 15,000.
-- The flow's final report and the ECO read their own SPEF back, and match
-  `signoff` at SS (`doc/constraints.rst`). In shift mode the flow sets the
-  AXI clock gate's `SE` pin to 0 in its own sessions, since OpenSTA passes
-  no edge through an ICG whose `SE` is held at 1, so the flow now times the
-  AXI registers as `signoff` does.
+- The flow's final report and the ECO read their own SPEF back and read
+  the SDC after it. Sessions so set up on the sixth layout matched
+  `signoff` to 0.01 ps at SS and FF in `func` and at FF in `shift`
+  (`doc/constraints.rst`); `mbist` was not compared. In shift mode the ECO holds every clock gate's
+  `SE` pin at 0 in its own sessions, since OpenSTA passes no edge through
+  an ICG whose `SE` is held at 1. The repair sessions on global routes
+  (`top_hold.tcl`) still hold only the AXI gate's pin.
 - Both levels are larger than planned: no accepted `TILES` brings the lane
   to 24,000 instances, and the top's retire and fan-out registers take about
   twice the planned 15,000 (`runs/lane_size.rst`, `runs/top_place.rst`).
