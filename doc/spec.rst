@@ -884,6 +884,24 @@ cycle in which that word is written. The credit accounting and the merge suit
 formal property checking (*Verification methods: what each answers*, sections
 4 and 5), and the same assertions can serve a proof.
 
+``make formal`` proves both by k-induction. The merge proof
+(``formal/merge.sby``) follows one tracked sequence number through its
+owner's FIFO, the merge and the output register. The SRAM macros keep no
+data in it. A read returns any value of the class that the word's place in
+the queue gives (before the tracked number, the number itself, after it, or
+in another FIFO any number but it). One watched address in each FIFO, chosen
+freely, keeps the class of the word last written there, and
+``watched_word_kept`` checks that the two agree, so the class holds at every
+address. The proof is split into 11 tasks. Each proves its own checks and
+assumes the others one solver step late, that is, at earlier clock edges
+only, and three lemma tasks split the 16-bit arithmetic of a take and a skip
+in a fixed order. The order, loss and stale properties are proved only when
+all 11 tasks pass. The harness keeps the window at 32,766 numbers from its
+base, gives the tracked number a single owner, applies no core reset after
+the first cycle and leaves ``COMMAND.SKIP`` unused, which is narrower than
+*Order* allows. ``tests/cases/formal_bad.sh`` runs broken copies of the merge
+and the FIFO against it.
+
 The ``signoff`` command checks the bench on RTL and netlists, coverage,
 mutants, equivalence, crossings, timing, the layout, power and IR. The
 project's scripts cover the targets that it does not measure.

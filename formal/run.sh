@@ -62,10 +62,17 @@ verdict credit owed "full proof, k-induction, smtbmc z3"
 verdict credit bound "full proof, k-induction, smtbmc z3"
 verdict credit outstanding "full proof, k-induction, smtbmc z3"
 
+# The merge properties hold only when every invariant and lemma task passes
 run_file merge.sby merge
-verdict merge order "bounded, 24 steps or 12 cycles from the rise of mc_ready, abc bmc3"
-verdict merge loss "bounded, 24 steps or 12 cycles from the rise of mc_ready, abc bmc3"
-verdict merge stale "bounded, 21 steps or 10 cycles from the rise of mc_ready, abc bmc3"
+for task in fifo_0 fifo_1 fifo_2 fifo_3 merge; do
+  verdict merge "$task" "invariants of the merge proof, k-induction, smtbmc yices"
+done
+for task in take owner skip; do
+  verdict merge "$task" "lemmas of the merge proof, k-induction, smtbmc yices"
+done
+verdict merge order "full proof, k-induction, smtbmc yices"
+verdict merge loss "full proof, k-induction, smtbmc yices"
+verdict merge stale "full proof, k-induction, smtbmc yices"
 
 echo "formal: total $((SECONDS - start)) s"
 if [ "$failed" -ne 0 ]; then

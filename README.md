@@ -85,7 +85,7 @@ typical-only view and are estimates.
 | flat IR drop | 3% per rail at 1.25 times the workload power | VDD 1.654% at an SRAM macro's clock buffer, VSS 1.468% at the next macro's, at 1.25 times the workload power (sixth layout: 1.649% and 1.470%; first complete run: 6.94% and 6.38%) | `scripts/flat_ir.tcl` |
 | DRC, LVS, routing | no violation | lane: none. Top: DRC, LVS and routing clean (sixth layout: 1 M6 spacing fault beside a clock tap wire; fifth layout: 13 DRC markers, 3 LVS shorts, 21 routing faults) | `signoff` |
 | credit return | at most 4 cycles after the pop | proved by k-induction (`formal/credit.sby`), and a bench assertion | `make formal` |
-| merge order, no loss | records leave in order, none lost, none discarded as stale | not proved: bounded check to 12 cycles after `mc_ready` rises (stale to 10). The first record needs 9 cycles from the bus to its credit | `make formal` |
+| merge order, no loss | records leave in order, none lost, none discarded as stale | proved by k-induction (`formal/merge.sby`, 11 tasks, smtbmc yices, depth 4 solver steps), 89 s; SRAM words abstracted to their class around one tracked number, within the harness scope below | `make formal` |
 
 ## Open items and known weaknesses
 
@@ -132,17 +132,14 @@ typical-only view and are estimates.
 - Both levels are larger than planned: no accepted `TILES` brings the lane
   to 24,000 instances, and the top's retire and fan-out registers take about
   twice the planned 15,000 (`runs/lane_size.rst`, `runs/top_place.rst`).
-- The merge's order and loss properties are checked only to 12 cycles
-  after `mc_ready` rises, and the stale property to 10. The first record
-  needs 7 cycles from the bus to its take and 9 to its credit on
-  `mc_credit`, so the bound covers one record's whole path and the resync,
-  but not a FIFO that holds more than a few records (filling one takes 64
-  cycles). A full proof needs invariants on every valid word of the four
-  FIFOs' SRAMs: each word in the window, and each of the owner's words
-  below or above the tracked number by its place in the queue. With these
-  added as assertions, the induction step did not finish in 15 minutes in
-  z3, `abc pdr` did not converge, and a deeper `abc bmc3` run grows too
-  slow past about 14 cycles.
+- The merge proof's harness is narrower than the interface: it keeps the
+  window at 32,766 numbers from its base rather than from the moving
+  expected number, gives the tracked number a single owner although two
+  heads may carry the same number, applies no core reset after the first
+  cycle and leaves `COMMAND.SKIP` unused. `never_stale` is seen failing
+  only on the earlier bounded harness (`tests/cases/formal_merge_bad.sby`),
+  and most of the proof's helper invariants are not each seen failing on a
+  broken copy (`doc/spec.rst`).
 - Order holds only between core resets, and the merge waits (with
   `STATUS.STALL`) rather than skip when a number lost in a reset is followed
   by silence, so software must answer `STALL` with `COMMAND.SKIP` at the end
