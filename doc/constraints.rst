@@ -201,9 +201,18 @@ port together.
 ``axi_phase`` comes from the die clock divider beside the clock entry. Its
 outside path is the divider's clock-to-output (65 ps), the route to the pin
 and up to 100 ps of skew between the two clock trees. Inside, the port meets
-one register, which is placed beside it, so the block needs two buffer stages
-and the setup time (128 ps). A budget of 600 ps leaves 435 ps for the outside
-route and 134 ps of margin inside.
+one register, so the block needs two buffer stages and the setup time
+(128 ps). A budget of 600 ps leaves 435 ps for the outside route and 134 ps
+of margin inside.
+
+On the layout the input's hold at FF binds as much as its setup at SS. Its
+minimum delay is 0, and the register's clock arrives after the budget
+reference with the late derate while the reference takes the early one, so
+the input carries hold buffers, and each picosecond that they add at FF
+costs about two at SS. After the route the register is therefore moved
+beside the ungated clock leaf, within 80 um of the port, that gives the
+widest window between the two, and the hold buffers are set for it
+(*Specification*, clock tree).
 
 The BIST flags are registers in the spine that reach the south edge over up
 to 130 um, about 215 ps with their clock-to-output. The die's test controller

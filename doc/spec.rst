@@ -644,6 +644,28 @@ The top's tree is built by ``flow/scripts/top_cts.tcl`` in these steps:
    then routed again, and the nets that the router's report names after
    its last pass are cleared and routed once more
    (``flow/scripts/top_route_fix.tcl``).
+#. The ``axi_phase`` input has no minimum delay outside and 600 ps at most,
+   so its register's setup at SS and hold at FF leave only a few
+   picoseconds between them, and where they fall depends on the register's
+   clock arrival at each corner. Its first leaf sits at the end of a long
+   feed, which arrives on the mean at SS but 26 ps after it at FF (sixth
+   layout, hold -10.3 ps with 22.9 ps of setup). After the ECO route,
+   ``flow/scripts/top_phase.tcl`` reads in a session at FF the register's
+   hold with each scan flop size and the late arrival of every ungated
+   clock leaf within 80 um. At SS it chooses the size and the leaf that
+   give the most setup plus hold weighted by the input buffers' ratio of
+   SS to FF delay (about 2), moves the register beside that leaf's flops
+   and measures setup with each count of hold buffers taken off the input.
+   A second session at FF measures hold on the moved register and takes
+   buffers off while that widens the smaller of the two margins, compared
+   unweighted, because the routed wire to the moved register will differ
+   from its estimate by about as much at both corners. Every net is then
+   routed again, with the same route repair.
+#. Last, ``flow/scripts/top_vt_swap.tcl`` swaps every R and L logic cell on
+   the worst path to each endpoint with less than 5 ps of setup at SS for
+   its SLVT twin, which has the same footprint and pins, so no net is
+   routed again. A session at FF takes back each swap through whose
+   output a path has less than 3 ps of hold.
 
 The flat figures on the routed layout come from ``scripts/flat_clock.tcl``,
 which also reads the slew at every pin of the tree (buffers, clock gates,

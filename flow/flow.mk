@@ -153,7 +153,7 @@ top-floorplan: $(TOP_BUILD)/2_pdn.odb
 top-place: $(TOP_BUILD)/reports/top_place.rpt
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-route: $(TOP_BUILD)/5_route.odb
-top-eco: $(TOP_BUILD)/5_5_route_fix.odb
+top-eco: $(TOP_BUILD)/5_9_vt_swap.odb
 top-final: $(TOP_BUILD)/6_final.gds
 
 $(TOP_SRAM_LIB): flow/scripts/macro_lib_strip.py
@@ -241,7 +241,33 @@ $(TOP_BUILD)/5_4_eco_route.odb: $(TOP_BUILD)/5_3_eco_shift_ff.odb flow/scripts/t
 $(TOP_BUILD)/5_5_route_fix.odb: $(TOP_BUILD)/5_4_eco_route.odb flow/scripts/top_route_fix.tcl
 	$(TOP_ENV) openroad -threads 14 -no_init -exit -log $(TOP_BUILD)/logs/5_5_route_fix.log flow/scripts/top_route_fix.tcl
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_5_route_fix.odb flow/scripts/top_final.tcl flow/scripts/rename_nets.tcl
+# Move the AXI phase register to the clock leaf and size that give its
+# input the widest window, on the routed parasitics, each corner in a
+# session of its own: the fast corner's figures, the move at SS, then the
+# hold buffers taken off at FF. Every net is then routed again in detail,
+# and the nets of any violations left once more.
+$(TOP_BUILD)/5_6_phase.odb: $(TOP_BUILD)/5_5_route_fix.odb flow/scripts/top_phase.tcl flow/scripts/top_limits.tcl \
+  flow/scripts/spef_drop_nets.py constraints/tbr_func.sdc
+	TOP_PHASE_STEP=measure TOP_CORNER=FF $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_6_phase_measure.log flow/scripts/top_phase.tcl
+	TOP_PHASE_STEP=move TOP_CORNER=SS $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_6_phase_move.log flow/scripts/top_phase.tcl
+	TOP_PHASE_STEP=trim TOP_CORNER=FF $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_6_phase_trim.log flow/scripts/top_phase.tcl
+
+$(TOP_BUILD)/5_7_phase_route.odb: $(TOP_BUILD)/5_6_phase.odb flow/scripts/top_eco_route.tcl
+	TOP_ROUTE_IN=5_6_phase TOP_ROUTE_OUT=5_7_phase_route $(TOP_ENV) openroad -threads 14 -no_init -exit \
+	  -log $(TOP_BUILD)/logs/5_7_phase_route.log flow/scripts/top_eco_route.tcl
+
+$(TOP_BUILD)/5_8_phase_route_fix.odb: $(TOP_BUILD)/5_7_phase_route.odb flow/scripts/top_route_fix.tcl
+	TOP_ROUTE_IN=5_7_phase_route TOP_ROUTE_OUT=5_8_phase_route_fix $(TOP_ENV) openroad -threads 14 -no_init -exit \
+	  -log $(TOP_BUILD)/logs/5_8_phase_route_fix.log flow/scripts/top_route_fix.tcl
+
+# Swap the cells of the last setup misses to SLVT at SS, then take back at
+# FF any swap that costs hold, each corner in a session of its own. The
+# footprints stay, so no net is routed again.
+$(TOP_BUILD)/5_9_vt_swap.odb: $(TOP_BUILD)/5_8_phase_route_fix.odb flow/scripts/top_vt_swap.tcl constraints/tbr_func.sdc
+	TOP_CORNER=SS $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_9_vt_swap_ss.log flow/scripts/top_vt_swap.tcl
+	TOP_CORNER=FF $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_9_vt_swap_ff.log flow/scripts/top_vt_swap.tcl
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_9_vt_swap.odb flow/scripts/top_final.tcl flow/scripts/rename_nets.tcl
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_final.log flow/scripts/top_final.tcl
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(LANE_BUILD)/6_final.gds

@@ -2,7 +2,7 @@
 
 set build $::env(TOP_BUILD)
 set scripts [file dirname [info script]]
-read_db $build/5_5_route_fix.odb
+read_db $build/5_9_vt_swap.odb
 source $scripts/top_libs.tcl
 source $scripts/stage_report.tcl
 source $scripts/rename_nets.tcl
