@@ -661,11 +661,16 @@ The top's tree is built by ``flow/scripts/top_cts.tcl`` in these steps:
    unweighted, because the routed wire to the moved register will differ
    from its estimate by about as much at both corners. Every net is then
    routed again, with the same route repair.
-#. Last, ``flow/scripts/top_vt_swap.tcl`` swaps every R and L logic cell on
-   the worst path to each endpoint with less than 5 ps of setup at SS for
-   its SLVT twin, which has the same footprint and pins, so no net is
-   routed again. A session at FF takes back each swap through whose
-   output a path has less than 3 ps of hold.
+#. Last, ``flow/scripts/top_vt_swap.tcl`` changes threshold voltages only,
+   which keeps every footprint and pin, so no net is routed again. A
+   session at FF times each hold miss with its launching and capturing
+   registers in their own and in higher threshold voltages, and the next
+   session, at SS, keeps for each miss the pairing whose smaller margin
+   (hold at FF, setup at SS at the two registers' inputs) is largest. That
+   session then swaps every R and L logic cell on the worst path to each
+   endpoint with less than 5 ps of setup for its SLVT twin, and a last
+   session at FF takes back each such swap through whose output a path
+   has less than 3 ps of hold.
 
 The flat figures on the routed layout come from ``scripts/flat_clock.tcl``,
 which also reads the slew at every pin of the tree (buffers, clock gates,

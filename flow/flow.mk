@@ -260,12 +260,15 @@ $(TOP_BUILD)/5_8_phase_route_fix.odb: $(TOP_BUILD)/5_7_phase_route.odb flow/scri
 	TOP_ROUTE_IN=5_7_phase_route TOP_ROUTE_OUT=5_8_phase_route_fix $(TOP_ENV) openroad -threads 14 -no_init -exit \
 	  -log $(TOP_BUILD)/logs/5_8_phase_route_fix.log flow/scripts/top_route_fix.tcl
 
-# Swap the cells of the last setup misses to SLVT at SS, then take back at
-# FF any swap that costs hold, each corner in a session of its own. The
-# footprints stay, so no net is routed again.
+# Swap threshold voltages, each corner in a session of its own: list the
+# register swaps that could mend each hold miss at FF, pick them and swap
+# the cells of the last setup misses to SLVT at SS, then take back at FF
+# any SLVT swap that costs hold. The footprints stay, so no net is routed
+# again.
 $(TOP_BUILD)/5_9_vt_swap.odb: $(TOP_BUILD)/5_8_phase_route_fix.odb flow/scripts/top_vt_swap.tcl constraints/tbr_func.sdc
-	TOP_CORNER=SS $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_9_vt_swap_ss.log flow/scripts/top_vt_swap.tcl
-	TOP_CORNER=FF $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_9_vt_swap_ff.log flow/scripts/top_vt_swap.tcl
+	TOP_SWAP_STEP=hold TOP_CORNER=FF $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_9_vt_swap_hold.log flow/scripts/top_vt_swap.tcl
+	TOP_SWAP_STEP=setup TOP_CORNER=SS $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_9_vt_swap_setup.log flow/scripts/top_vt_swap.tcl
+	TOP_SWAP_STEP=check TOP_CORNER=FF $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_9_vt_swap_check.log flow/scripts/top_vt_swap.tcl
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_9_vt_swap.odb flow/scripts/top_final.tcl flow/scripts/rename_nets.tcl
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_final.log flow/scripts/top_final.tcl

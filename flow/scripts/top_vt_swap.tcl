@@ -5,17 +5,18 @@ set scripts [file dirname [info script]]
 source $scripts/top_libs.tcl
 source $scripts/stage_report.tcl
 source $scripts/rename_nets.tcl
-set block_file [expr {$corner eq "SS" ? "5_8_phase_route_fix" : "5_9_vt_swap_ss"}]
-read_db $build/$block_file.odb
+set step $::env(TOP_SWAP_STEP)
+set stages {hold 5_8_phase_route_fix setup 5_9_vt_swap_hold check 5_9_vt_swap_setup}
+read_db $build/[dict get $stages $step].odb
 set block [ord::get_db_block]
-set report $build/reports/top_vt_swap_[string tolower $corner]
+set report $build/reports/top_vt_swap_$step
 set swap_list $build/eco/vt_swaps.tsv
 file mkdir $build/eco
 
 # Extract the routes once
 # A swap keeps the cell's footprint and pins, so the routes and their
-# parasitics stay valid and the FF session reads the same SPEF.
-if {$corner eq "SS"} {
+# parasitics stay valid and the later sessions read the same SPEF.
+if {$step eq "hold"} {
   rename_clashing_nets
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build/eco/vt_route.spef
@@ -51,7 +52,105 @@ proc slvt_twin {inst} {
   return [$twin getName]
 }
 
-if {$corner eq "SS"} {
+# Find the registers of a path end and their slower twins
+# A register of the same size in a higher threshold voltage has the same
+# footprint and a slower clock-to-output and different check times.
+proc slower_twins {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(SDF.*)_ASAP7_75t_(SL|L|R)$} $name -> base vt]} {
+    return [list $name]
+  }
+  return [lmap slower [lrange {SL L R} [lsearch {SL L R} $vt] end] {set slower ${base}_ASAP7_75t_$slower}]
+}
+
+proc worst_input {name min_max} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+    set slack [get_property $pin slack_$min_max]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+set hold_table $build/eco/vt_hold.tsv
+if {$step eq "hold"} {
+  # List the register swaps that could mend each hold miss at FF
+  # The move of the AXI phase register put it on an earlier leaf, and its
+  # scan output then reached the reset synchronizer's SI pin 8.4 ps early
+  # at FF. Every pairing of the launching and capturing registers with
+  # their slower twins is timed here at FF, and the SS session picks one.
+  set misses {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+    set capture [sta::sta_to_db_inst [[$path_end pin] instance]]
+    set launch ""
+    foreach pin [[$path_end path] pins] {
+      if {![$pin is_top_level_port]} {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst ne $capture && [string match SDF* [[$inst getMaster] getName]]} {
+          set launch $inst
+        }
+      }
+    }
+    if {$launch ne ""} {
+      lappend misses [list [get_full_name [$path_end pin]] $launch $capture]
+    }
+  }
+  set file [open $hold_table w]
+  foreach miss $misses {
+    lassign $miss end_pin launch capture
+    set launch_first [[$launch getMaster] getName]
+    set capture_first [[$capture getMaster] getName]
+    set capture_masters [slower_twins $capture]
+    foreach launch_master [slower_twins $launch] {
+      foreach capture_master $capture_masters {
+        replace_cell [$launch getName] $launch_master
+        replace_cell [$capture getName] $capture_master
+        set hold [expr {min([get_property [get_pins $end_pin] slack_min], \
+          [worst_input [$launch getName] min], [worst_input [$capture getName] min])}]
+        puts $file [join [list $end_pin [$launch getName] $launch_master [$capture getName] $capture_master $hold] \t]
+        puts [format "Hold swap: %s with %s and %s, hold %.2f ps" $end_pin $launch_master $capture_master $hold]
+      }
+    }
+    replace_cell [$launch getName] $launch_first
+    replace_cell [$capture getName] $capture_first
+  }
+  close $file
+} elseif {$step eq "setup"} {
+  # Pick the register swaps for each hold miss
+  # The pairing kept is the one whose smaller margin, hold at FF or setup
+  # at SS at the two registers' inputs, is largest, among those that meet
+  # both. On the eighth layout the AXI phase register in RVT mended the
+  # synchronizer's hold but missed its own setup by 0.9 ps.
+  set file [open $hold_table]
+  set choices [dict create]
+  foreach line [split [string trim [read $file]] \n] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign [split $line \t] end_pin launch launch_master capture capture_master hold
+    set launch_first [get_property [get_cells $launch] ref_name]
+    set capture_first [get_property [get_cells $capture] ref_name]
+    replace_cell $launch $launch_master
+    replace_cell $capture $capture_master
+    set setup [expr {min([worst_input $launch max], [worst_input $capture max])}]
+    replace_cell $launch $launch_first
+    replace_cell $capture $capture_first
+    set margin [expr {min($hold, $setup)}]
+    puts [format "Hold swap: %s with %s and %s, hold %.2f ps, setup %.2f ps" $end_pin $launch_master $capture_master $hold $setup]
+    if {$margin >= 0.0 && (![dict exists $choices $end_pin] || $margin > [lindex [dict get $choices $end_pin] 4])} {
+      dict set choices $end_pin [list $launch $launch_master $capture $capture_master $margin]
+    }
+  }
+  close $file
+  dict for {end_pin choice} $choices {
+    lassign $choice launch launch_master capture capture_master margin
+    replace_cell $launch $launch_master
+    replace_cell $capture $capture_master
+    puts [format "Hold swap kept: %s as %s, %s as %s, smaller margin %.2f ps" $launch $launch_master $capture $capture_master $margin]
+  }
+
   # Swap the cells of each setup miss to SLVT
   # The ECO's clock edits are timed on placement estimates, and after the
   # second route the seventh layout missed setup by up to 17.4 ps at 15
@@ -125,4 +224,4 @@ if {$corner eq "SS"} {
 
 # Report and save
 report_stage ${report}.rpt
-write_db $build/[expr {$corner eq "SS" ? "5_9_vt_swap_ss" : "5_9_vt_swap"}].odb
+write_db $build/[dict get {hold 5_9_vt_swap_hold setup 5_9_vt_swap_setup check 5_9_vt_swap} $step].odb
