@@ -6,8 +6,7 @@ source $scripts/top_libs.tcl
 source $scripts/stage_report.tcl
 source $scripts/rename_nets.tcl
 set step $::env(TOP_SWAP_STEP)
-set stages {hold 5_8_phase_route_fix setup 5_9_vt_swap_hold check 5_9_vt_swap_setup}
-read_db $build/[dict get $stages $step].odb
+read_db $build/[expr {$step eq "check" ? "5_9_vt_swap_setup" : "5_8_phase_route_fix"}].odb
 set block [ord::get_db_block]
 set report $build/reports/top_vt_swap_$step
 set swap_list $build/eco/vt_swaps.tsv
@@ -15,9 +14,13 @@ file mkdir $build/eco
 
 # Extract the routes once
 # A swap keeps the cell's footprint and pins, so the routes and their
-# parasitics stay valid and the later sessions read the same SPEF.
+# parasitics stay valid and the later sessions read the same SPEF. The
+# extraction reorders the routed wires in the database, which then streamed
+# to a GDS with 26,099 V1 enclosure and 2,232 corner-spacing markers on the
+# eighth layout, so the extracting session saves no database, and the SS
+# session starts again from the routed database.
+rename_clashing_nets
 if {$step eq "hold"} {
-  rename_clashing_nets
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build/eco/vt_route.spef
 }
@@ -224,4 +227,6 @@ if {$step eq "hold"} {
 
 # Report and save
 report_stage ${report}.rpt
-write_db $build/[dict get {hold 5_9_vt_swap_hold setup 5_9_vt_swap_setup check 5_9_vt_swap} $step].odb
+if {$step ne "hold"} {
+  write_db $build/[expr {$step eq "setup" ? "5_9_vt_swap_setup" : "5_9_vt_swap"}].odb
+}
