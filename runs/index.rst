@@ -285,6 +285,19 @@ with hold taken at the worst corner. Global routing ran without
      - 0 router violations, 0 DRC markers, LVS clean
      - die 138,978, 37,740 logic instances
 
+   * - tbr
+     - eighth layout: ECO without the ``axi_phase`` clock move, then the
+       ``axi_phase`` register moved to an ungated leaf with a second full
+       route, and SLVT and register threshold-voltage swaps (*Eighth top
+       layout*)
+     - routed, ``signoff``
+     - +6.6
+     - 0 (met in every mode and corner)
+     - +0.9 (func, mbist and shift, FF)
+     - 0
+     - 0 router violations, 0 DRC markers, LVS clean
+     - die 138,978, 37,748 logic instances
+
 RTL freeze is declared at commit ``5a1d193``. The last RTL changes before it
 came from these runs: the lane's per-phase mask registers (the ``rtl``
 check) and the armed invariant checks (``gatesim`` from random starts).
@@ -293,5 +306,5 @@ The records are ``lane_size.rst``, ``lane_place.rst``, ``top_place.rst``,
 ``lane_route.rst``, ``top_cts.rst``, ``top_route.rst``,
 ``first_signoff.rst``, ``lane_outline.rst``, ``top_clock_tree.rst``,
 ``top_repair_routes.rst``, ``second_signoff.rst``, ``third_layout.rst``,
-``fourth_layout.rst``, ``fifth_layout.rst``, ``sixth_layout.rst`` and
-``seventh_layout.rst`` in this folder.
+``fourth_layout.rst``, ``fifth_layout.rst``, ``sixth_layout.rst``,
+``seventh_layout.rst`` and ``eighth_layout.rst`` in this folder.

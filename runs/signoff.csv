@@ -39,16 +39,16 @@ tbr,bench_large_box_triangles_per_kilocycle,500
 tbr,bench_sustain_end_ns,2735.93
 tbr,bench_sustain_start_ns,338.328
 tbr,bench_triangles_per_kilocycle,1000
-tbr,cell_area_um2,6179.11
+tbr,cell_area_um2,6180.35
 tbr,core_area_um2,138723
 tbr,die_area_um2,138978
 tbr,excepted_endpoints,12
 tbr,exceptions,15
-tbr,hold_slack_ns,-0.012946
+tbr,hold_slack_ns,0.000864
 tbr,max_delays_ns,0.8889
 tbr,period_ns,0.8889
-tbr,power_mw,169.77
-tbr,setup_slack_ns,-0.017447
+tbr,power_mw,169.785
+tbr,setup_slack_ns,0.006616
 tbr,synth_cells,28293
 tbr,timed_endpoints,66036
-tbr,wire_length_um,779378
+tbr,wire_length_um,779602
