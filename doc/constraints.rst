@@ -230,6 +230,15 @@ in ``shift`` at 10 ns rather than at the core period. The lane's flow still
 leaves its test inputs free, so it also repairs its scan paths at the core
 period.
 
+In ``func`` and ``mbist`` each scan output still carries its chain's last
+flop at the core period. The east lanes' chains reach the south edge
+through the top's repeaters, and the top's view of a lane drives that wire
+far harder than the lane's own output buffer does, so the top's view reads
+these ports up to 73 ps better than flat timing. The swap stage therefore
+times the top flat with both levels' netlists and SPEF, and swaps the
+top's cells on every flat path with less than 5 ps of setup to SLVT
+(*Specification*, clock tree).
+
 In ``shift`` the die's scan access sets the outside paths at 100 MHz. Inside,
 no port path is longer than about 0.5 ns at the slow corner, so 40% of the
 period goes to the outside on each side, and more than 5.9 ns remain inside.

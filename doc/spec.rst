@@ -572,7 +572,8 @@ The top's tree is built by ``flow/scripts/top_cts.tcl`` in these steps:
    trunk's climb from the port, which then takes M7. A like strip of M4
    along the centerline drove the router's derated M4 resources to 3.5
    times the original and was dropped, so the centerline runs take M4 or M6
-   as the router finds room.
+   as the router finds room. A trunk net that leaves a clock pin over the
+   slew limit on the routed layout is laid on M6 afterwards (below).
 #. Each clock gate is moved to the centroid of the registers that it
    clocks, since placement puts it by its enable logic, up to 100 um away.
 #. The clock sinks are sorted into groups: each lane pin, each clock gate
@@ -661,16 +662,29 @@ The top's tree is built by ``flow/scripts/top_cts.tcl`` in these steps:
    unweighted, because the routed wire to the moved register will differ
    from its estimate by about as much at both corners. Every net is then
    routed again, with the same route repair.
+#. ``flow/scripts/top_trunk_route.tcl`` then times the routed top at SS on
+   its own extraction and reads the slew at every pin of the clock tree.
+   Each trunk net (one with the trunk's wide rule) that drives a pin over
+   the SDC's clock-path limit gets new global-route guides: a stack from
+   each pin up to M6, one M6 run along the driver's row across all its
+   pins, and M7 drops to pins in other rows. Its wire is removed and the
+   router routes it alone on those guides, with the trunk's three-times
+   width on M6. Other clock nets over the limit are only reported.
 #. Last, ``flow/scripts/top_vt_swap.tcl`` changes threshold voltages only,
    which keeps every footprint and pin, so no net is routed again. A
    session at FF times each hold miss with its launching and capturing
-   registers in their own and in higher threshold voltages, and the next
-   session, at SS, keeps for each miss the pairing whose smaller margin
-   (hold at FF, setup at SS at the two registers' inputs) is largest. That
-   session then swaps every R and L logic cell on the worst path to each
-   endpoint with less than 5 ps of setup for its SLVT twin, and a last
-   session at FF takes back each such swap through whose output a path
-   has less than 3 ps of hold.
+   registers in their own and in higher threshold voltages. A flat session
+   (``flow/scripts/top_vt_flat.tcl``, on the flat design of the project's
+   flat timing check) lists the top's cells on every path with less than
+   5 ps of setup at SS in ``func`` with both levels' netlists and SPEF,
+   because the lane's timing view drives the lane's output nets far
+   harder than the lane's own buffers do. The next session, at SS, keeps
+   for each hold miss the pairing whose smaller margin (hold at FF, setup
+   at SS at the two registers' inputs) is largest, swaps the R and L logic
+   cells of the flat list for their SLVT twins, and then swaps every R and
+   L logic cell on the worst path to each endpoint with less than 5 ps of
+   setup in the top's view. A last session at FF takes back each such
+   swap through whose output a path has less than 3 ps of hold.
 
 The flat figures on the routed layout come from ``scripts/flat_clock.tcl``,
 which also reads the slew at every pin of the tree (buffers, clock gates,

@@ -2,6 +2,7 @@
 
 set check flat_clock
 source [file join [file dirname [info script]] flat_design.tcl]
+source [file join [file dirname [info script]] clock_network.tcl]
 set insertion_limit [setting INSERTION_LIMIT 600]
 set skew_limit [setting SKEW_LIMIT 100]
 
@@ -75,37 +76,18 @@ figure unclocked_flops [llength $unclocked] 0
 figure insertion_delay_ps $latest $insertion_limit
 figure skew_ps [expr {$latest - $earliest}] $skew_limit
 
-# Walk the clock network from the clk port
-set port_pin [sta::get_port_pin [get_ports clk]]
-set queue [list $port_pin]
-set visited [dict create [get_full_name $port_pin] 1]
+# Read the slew at every pin of the clock network
+set pins [clock_network_pins]
 set worst_slew 0.0
 set worst_slew_pin ""
-for {set index 0} {$index < [llength $queue]} {incr index} {
-  set pin [lindex $queue $index]
+foreach pin $pins {
   set slew [get_property $pin slew_max]
   if {[string is double -strict $slew] && $slew > $worst_slew} {
     set worst_slew $slew
     set worst_slew_pin [get_full_name $pin]
   }
-  foreach vertex [sta::Pin_vertices $pin] {
-    if {$vertex eq "NULL"} {
-      continue
-    }
-    set edges [$vertex out_edge_iterator]
-    while {[$edges has_next]} {
-      set next [[$edges next] to_pin]
-      set next_name [get_full_name $next]
-      if {[dict exists $visited $next_name] || ![sta::is_clock $next]} {
-        continue
-      }
-      dict set visited $next_name 1
-      lappend queue $next
-    }
-    $edges finish
-  }
 }
-note [format "INFO clock network: %d pins, worst slew %.1f ps at %s" [dict size $visited] $worst_slew $worst_slew_pin]
+note [format "INFO clock network: %d pins, worst slew %.1f ps at %s" [llength $pins] $worst_slew $worst_slew_pin]
 
 # Judge the tree slew against the SDC's clock-path limit
 # Every mode's SDC must set the limit, so a missing one fails the check.

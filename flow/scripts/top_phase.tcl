@@ -7,6 +7,7 @@ read_db $build/[expr {$step eq "trim" ? "5_6_phase_move" : "5_5_route_fix"}].odb
 source $scripts/top_libs.tcl
 source $scripts/rename_nets.tcl
 source $scripts/top_limits.tcl
+source $scripts/trunk_layers.tcl
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -14,6 +15,7 @@ set fast_table $build/eco/phase_ff.tsv
 set slow_table $build/eco/phase_ss.tsv
 set changed_list $build/eco/phase_changed.txt
 set moved_list $build/eco/phase_moved.txt
+set trunk_list $build/eco/trunk_nets.tsv
 file mkdir $build/eco
 
 # Read the parasitics
@@ -238,14 +240,22 @@ if {$step eq "trim"} {
     $count [dict get $slow_setup $count] $hold]
 
   # Route every net globally
-  # The detailed wires are all cleared in the next stage.
+  # The detailed wires are all cleared in the next stage, which routes the
+  # listed trunk nets on their new guides.
   set_routing_layers -signal M2-M7 -clock M4-M7
   source $scripts/top_layers.tcl
   global_route
+  lay_trunk_nets $trunk_list
   report_checks -path_delay min -through $data_pin -format full_clock_expanded -digits 2
   write_db $build/5_6_phase.odb
   exit
 }
+
+# List the trunk nets over the slew limit on the routed extraction
+# The trim session lays them on M6 and M7 after its global route. The
+# global router laid the column 2 tap's branch on M4, and its split buffers
+# read 78.8 ps at SS on the ECO route and 73.4 ps on the eighth layout.
+list_slow_clock_drivers constraints/tbr_func.sdc $trunk_list
 
 # Weigh setup at SS against hold at FF
 # Each ps of hold costs about the ratio of the buffers' SS and FF delays in

@@ -23,6 +23,7 @@ rename_clashing_nets
 if {$step eq "hold"} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build/eco/vt_route.spef
+  write_verilog $build/eco/vt_route.v
 }
 read_spef $build/eco/vt_route.spef
 set ::clock_tree_built 1
@@ -154,13 +155,37 @@ if {$step eq "hold"} {
     puts [format "Hold swap kept: %s as %s, %s as %s, smaller margin %.2f ps" $launch $launch_master $capture $capture_master $margin]
   }
 
+  # Swap the top cells of each flat setup miss to SLVT
+  # The flat session timed the top with both levels' netlists and SPEF.
+  set swaps {}
+  set file [open $build/eco/vt_flat.tsv]
+  set flat_lines [split [string trim [read $file]] \n]
+  close $file
+  foreach name [lsort -unique [lmap line $flat_lines {lindex [split $line \t] 2}]] {
+    if {$name eq ""} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "flat miss cell $name is not in the database"
+    }
+    set twin [slvt_twin $inst]
+    if {$twin ne ""} {
+      lappend swaps [list [$inst getName] [[$inst getMaster] getName] $twin]
+      replace_cell [$inst getName] $twin
+    }
+  }
+  puts "Swapped [llength $swaps] cells of [llength [lsearch -all -inline -not $flat_lines {}]] flat miss path cells to SLVT"
+
   # Swap the cells of each setup miss to SLVT
   # The ECO's clock edits are timed on placement estimates, and after the
   # second route the seventh layout missed setup by up to 17.4 ps at 15
   # endpoints. Each round swaps every R and L logic cell on the worst path to
   # each failing endpoint, then times the design again.
   set setup_margin 5.0
-  set swaps {}
   for {set round 1} {$round <= 8} {incr round} {
     set path_ends [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max $setup_margin]
     set count 0
