@@ -13,10 +13,12 @@ registers are given in *Interface*, and the plan behind them in
 Figures of ``tbr`` in this guide come from the fourth layout (commit
 ``684ad0b``, ``runs/fourth_layout.rst``), and those of ``cull_lane`` from the
 second complete run (commit ``d771e2f``, ``runs/second_signoff.rst``). The
-third and fourth layouts rebuilt only the top, so the lane views that
-``make handoff`` hands over are still those of the second run. The top did not pass
-sign-off, so its views show the final form of each view but not signed-off
-values (see the README).
+later layouts rebuilt only the top, so the lane views that ``make handoff``
+hands over are still those of the second run. The top views that it hands
+over now are the ninth layout's (``runs/ninth_layout.rst``), which passed
+``signoff`` and the view checks. The top's latency and port figures below
+were not derived again from them, so read the figures from the views
+themselves.
 
 Hand-off views
 --------------

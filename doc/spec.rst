@@ -573,7 +573,8 @@ The top's tree is built by ``flow/scripts/top_cts.tcl`` in these steps:
    along the centerline drove the router's derated M4 resources to 3.5
    times the original and was dropped, so the centerline runs take M4 or M6
    as the router finds room. A trunk net that leaves a clock pin over the
-   slew limit on the routed layout is laid on M6 afterwards (below).
+   slew limit on the ECO route is laid on M6 by the next full route
+   (below).
 #. Each clock gate is moved to the centroid of the registers that it
    clocks, since placement puts it by its enable logic, up to 100 um away.
 #. The clock sinks are sorted into groups: each lane pin, each clock gate
@@ -660,16 +661,18 @@ The top's tree is built by ``flow/scripts/top_cts.tcl`` in these steps:
    A second session at FF measures hold on the moved register and takes
    buffers off while that widens the smaller of the two margins, compared
    unweighted, because the routed wire to the moved register will differ
-   from its estimate by about as much at both corners. Every net is then
-   routed again, with the same route repair.
-#. ``flow/scripts/top_trunk_route.tcl`` then times the routed top at SS on
-   its own extraction and reads the slew at every pin of the clock tree.
-   Each trunk net (one with the trunk's wide rule) that drives a pin over
-   the SDC's clock-path limit gets new global-route guides: a stack from
-   each pin up to M6, one M6 run along the driver's row across all its
-   pins, and M7 drops to pins in other rows. Its wire is removed and the
-   router routes it alone on those guides, with the trunk's three-times
-   width on M6. Other clock nets over the limit are only reported.
+   from its estimate by about as much at both corners. The SS session
+   also reads the slew at every pin of the clock tree on the ECO route's
+   extraction. Each trunk net (one with the trunk's wide rule) that drives
+   a pin over the SDC's clock-path limit is given new global-route guides
+   by the FF session, after its global route (``trunk_layers.tcl``): a
+   stack from each pin up to M6, one M6 run along the driver's row across
+   all its pins, and M7 drops to pins in other rows. Other clock nets over
+   the limit are only reported. Every net is then routed again, with the
+   same route repair, and the listed trunk nets take M6 at the trunk's
+   three-times width. A detailed route of such a net alone on the routed
+   top went over the whole top and left hundreds of violations, so the
+   guides are set ahead of the full route.
 #. Last, ``flow/scripts/top_vt_swap.tcl`` changes threshold voltages only,
    which keeps every footprint and pin, so no net is routed again. A
    session at FF times each hold miss with its launching and capturing

@@ -273,13 +273,12 @@ What is left
 ------------
 
 * The trunk branch net ``clock_trunk_east_branch_2_net`` reads 73.4 ps at
-  SS (72.0 ps at TT) at the column 2 tap's split buffers. The phase stage's session
-  routes every net globally from scratch before its second full route, and
-  that route laid the branch's 56 um western run on M4 with drops to M2
-  and M3 every 5 um. The ECO route, which takes its guides from the ECO
-  sessions, had kept it within 60 ps. The next step is to start the
-  phase stage's global route from the saved guides, so that only the
-  register's nets are routed again.
+  SS (72.0 ps at TT) at the column 2 tap's split buffers, where its 56 um
+  western run lies on M4. This record first said that the ECO route had
+  kept the net within 60 ps and that the phase stage's second global
+  route had moved it to M4. Neither was measured, and both were wrong:
+  the ninth layout's phase stage read 78.8 ps there on the ECO route
+  (``ninth_layout.rst``).
 * The flat setup of the scan outputs in ``func`` and ``mbist`` is timed
   against a lane flop as the budget reference, and the swap stage sees
   only the top with the lane's timing view, so ``scan_out[28]`` keeps

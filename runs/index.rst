@@ -297,6 +297,17 @@ with hold taken at the worst corner. Global routing ran without
      - 0
      - 0 router violations, 0 DRC markers, LVS clean
      - die 138,978, 37,748 logic instances
+   * - tbr
+     - ninth layout: the column 2 tap's trunk branch laid on M6 by its own
+       guides before the second full route, and SLVT swaps on flat setup
+       misses as well (*Ninth top layout*)
+     - routed, ``signoff``
+     - +2.6
+     - 0 (met in every mode and corner)
+     - +2.3 (func and mbist, FF)
+     - 0
+     - 0 router violations, 0 DRC markers, LVS clean
+     - die 138,978, 37,748 logic instances
 
 RTL freeze is declared at commit ``5a1d193``. The last RTL changes before it
 came from these runs: the lane's per-phase mask registers (the ``rtl``
@@ -307,4 +318,5 @@ The records are ``lane_size.rst``, ``lane_place.rst``, ``top_place.rst``,
 ``first_signoff.rst``, ``lane_outline.rst``, ``top_clock_tree.rst``,
 ``top_repair_routes.rst``, ``second_signoff.rst``, ``third_layout.rst``,
 ``fourth_layout.rst``, ``fifth_layout.rst``, ``sixth_layout.rst``,
-``seventh_layout.rst`` and ``eighth_layout.rst`` in this folder.
+``seventh_layout.rst``, ``eighth_layout.rst`` and ``ninth_layout.rst`` in
+this folder.

@@ -44,11 +44,11 @@ tbr,core_area_um2,138723
 tbr,die_area_um2,138978
 tbr,excepted_endpoints,12
 tbr,exceptions,15
-tbr,hold_slack_ns,0.000864
+tbr,hold_slack_ns,0.002283
 tbr,max_delays_ns,0.8889
 tbr,period_ns,0.8889
-tbr,power_mw,169.785
-tbr,setup_slack_ns,0.006616
+tbr,power_mw,169.781
+tbr,setup_slack_ns,0.002559
 tbr,synth_cells,28293
 tbr,timed_endpoints,66036
-tbr,wire_length_um,779602
+tbr,wire_length_um,779581

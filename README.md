@@ -10,26 +10,27 @@ on a 256-bit valid/ready bus to the rasterizer. Configuration and counters sit
 behind an AXI4-Lite port. The process is ASAP7 and the core clock is
 1.125 GHz (888.9 ps).
 
-![Routed top: the eight lanes in two rows, the spine between them with the SRAM stacks at its west end](runs/top_final_eighth_small.png)
+![Routed top: the eight lanes in two rows, the spine between them with the SRAM stacks at its west end](runs/top_final_ninth_small.png)
 
-The design is **not signed off**. `signoff` gives SIGNOFF PASS for
-`cull_lane` (second complete run, `runs/second_signoff.rst`) and not for
-`tbr`. The top's latest layout is the eighth (`runs/eighth_layout.rst`):
-the ECO on the sixth layout's first route without the seventh layout's
-`axi_phase` clock move, then two stages after the ECO route. The first
-moves the `axi_phase` register beside the ungated clock leaf that gives its
-input the widest window and routes the top again, and the second swaps the
-last setup misses' logic cells to SLVT and the registers of the last hold
-miss to higher threshold voltages, without routing. On it `signoff` reads
-setup and hold met in every mode and corner, and DRC, LVS, routing, slew,
-clocks, port skews and IR pass. Its recorded verdict is still SIGNOFF
-FAIL, only because three pending rows of the seventh layout matched
-nothing; they were removed after the run, and `signoff` has not run
-again since. The project's own checks miss twice: the clock-path slew at
-the inputs of one tap's split buffers (73.4 ps at SS), whose trunk branch
-net the second route laid on M4 with drops to M2 and M3, and 11.7 ps of
-flat setup at SS on a scan output timed at speed. Both stand in
-`signoff/pending` with their figures and causes.
+The design is **not yet signed off**, because the closing run, one `make
+signoff` from a clean checkout, has not been made. On the top's latest
+layout, the ninth (`runs/ninth_layout.rst`), `signoff` gives SIGNOFF PASS
+for `tbr` (29 checks passed) and for `cull_lane` on the lane database
+that the top uses, and every project script passes: flat clock-path slew,
+insertion delay and skew, flat setup and hold in every mode, flat IR, scan
+shift through all 40 chains, the layout targets and the hand-off views.
+`signoff/pending` is empty. That layout was built stage by stage in one
+build folder, from the ECO route of the eighth layout onwards with the
+committed scripts.
+
+The ninth layout is the ECO on the sixth layout's first route, then two
+stages after the ECO route. The first moves the `axi_phase` register
+beside the ungated clock leaf that gives its input the widest window,
+gives the trunk nets whose clock pins read over the slew limit
+global-route guides on M6 and M7, and routes the top again. The second
+swaps to SLVT the logic cells of the last setup misses, timed both in the
+top's view and flat with the lanes' netlists, and the registers of the
+last hold miss to higher threshold voltages, without routing.
 
 ## Release 1.0
 
@@ -56,8 +57,8 @@ off**: the lane is, the top and the flat clock targets are not.
 ## Targets and results
 
 Lane figures come from the second complete run (`runs/second_signoff.rst`,
-commit `d771e2f`) and top and flat figures from the eighth layout
-(`runs/eighth_layout.rst`, commit `aeca438`), with the seventh layout's in
+commit `d771e2f`) and top and flat figures from the ninth layout
+(`runs/ninth_layout.rst`, commit `fd887e3`), with the eighth layout's in
 parentheses where they differ: `signoff` at each level and the project's own scripts on the
 final layouts. Timing is at SS with 5% OCV and 27 ps of setup
 uncertainty, and hold at FF and SS. Top paths into the SRAMs rest on their
@@ -68,55 +69,55 @@ typical-only view and are estimates.
 | lane size | about 24,000 placed instances, `TILES` 8 to 16 | 32,848 placed cells at `TILES` = 8 (no accepted value reaches 24,000) | `runs/lane_size.rst`, `signoff` |
 | lane outline | at most 8,100 um2 (goal) | 105.84 x 75.60 um, 8,001.5 um2 | `signoff` cull_lane |
 | top outline | at most 141,000 um2 (goal) | 471.37 x 294.84 um, 138,978 um2 | `signoff` tbr |
-| top's own size | about 15,000 instances | 37,748 logic instances, 3,148 of them hold buffers (seventh layout: 37,740 and 3,140) | flow report, `runs/eighth_layout.rst` |
+| top's own size | about 15,000 instances | 37,748 logic instances, 3,148 of them hold buffers | flow report, `runs/ninth_layout.rst` |
 | lane setup and hold, every mode and corner | met | setup +20.8 ps, hold +7.6 ps | `signoff` cull_lane |
-| top setup and hold | met | met in every mode and corner: setup +6.6 ps at SS at the `axi_phase` input, hold +0.9 ps at FF at the reset synchronizer's scan input (seventh layout: setup -17.4 ps at 15 endpoints, hold -12.9 ps at the `axi_phase` input) | `signoff` tbr |
+| top setup and hold | met | met in every mode and corner: setup +2.6 ps at SS at the `axi_phase` input, hold +2.3 ps at FF at a fan-out register's scan input (eighth layout: +6.6 ps and +0.9 ps) | `signoff` tbr |
 | top slew and load | within Liberty limits | met | `signoff` tbr |
-| insertion delay, flat from `clk` | at most 600 ps at every flop | 589.7 ps at SS, 384.2 ps at FF (seventh layout: 603.9 ps at `axi_phase_q`) | `scripts/flat_clock.tcl` |
-| skew, flat | at most 100 ps | 55.1 ps at SS, 47.1 ps at FF (seventh layout: 69.1 ps at SS) | `scripts/flat_clock.tcl` |
-| clock-path slew | at most 60 ps at every pin of the tree | 73.4 ps at SS, 72.0 ps at TT and 74.6 ps at FF at the inputs of the column 2 tap's split buffers, every other pin within 60 ps; `signoff` reads every register clock pin within 60 ps at TT (seventh layout: 117.4 ps at SS at `axi_phase_q`) | `scripts/flat_clock.tcl`, `signoff` clocks |
-| flat setup and hold | met in every mode at SS and FF | setup -11.7 ps at SS in `func` and `mbist`, lane 5's scan chain to `scan_out[28]`; hold +0.9 ps at FF (seventh layout: -17.4 ps and -3.5 ps) | `scripts/flat_timing.tcl` |
+| insertion delay, flat from `clk` | at most 600 ps at every flop | 590.1 ps at SS, 384.8 ps at FF (eighth layout: 589.7 ps at SS) | `scripts/flat_clock.tcl` |
+| skew, flat | at most 100 ps | 54.8 ps at SS, 46.8 ps at FF (eighth layout: 55.1 ps at SS) | `scripts/flat_clock.tcl` |
+| clock-path slew | at most 60 ps at every pin of the tree | 59.3 ps at SS, 55.1 ps at TT and 56.0 ps at FF, at the inputs of the head tap's split buffers, in every mode (eighth layout: 73.4 ps at SS at the column 2 tap's split buffers) | `scripts/flat_clock.tcl`, `signoff` clocks |
+| flat setup and hold | met in every mode at SS and FF | setup +0.3 ps at SS in `func` and `mbist` at the `axi_phase` input; hold +4.2 ps at FF, a fan-out register's scan input (eighth layout: -11.7 ps at `scan_out[28]` and +0.9 ps) | `scripts/flat_timing.tcl` |
 | throughput, boxes up to 64 owned tiles | at least 990 triangles per 1,000 cycles | 1,000 (`+test=workload`) | `signoff` bench |
 | throughput, boxes of 128 owned tiles | one result per 8 cycles per lane (500) | 500 (`+test=boxes`) | `signoff` bench |
 | mutants | 26 of 30, and 14 of 20 in control logic | top 30 of 30 and 20 of 20, lane 30 of 30 and 20 of 20 | `signoff` mutants |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff` coverage |
-| SLVT share | at most 25% of instances | lane 11.85%, top 3.57%, 10.79% flat | `scripts/check_layout_targets.tcl` |
+| SLVT share | at most 25% of instances | lane 11.85%, top 3.62%, 10.79% flat | `scripts/check_layout_targets.tcl` |
 | scan chains | every chain shifts, synchronizers paired | 40 of 40 chains shift at 10 ns, longest 1,152 flops | `scripts/scan_shift.sh` |
 | lane utilization | 60% on the final layout, within one point | 59.96% | `scripts/check_layout_targets.tcl` |
 | channels between lanes | at most 12 um | 6.05 um | `scripts/check_layout_targets.tcl` |
 | lane IR drop | 0.4% (the lane's share) | VDD 0.288%, VSS 0.188% | `signoff` cull_lane |
-| top IR drop | 2.0% (the top's share) | VDD 1.366%, VSS 1.274% (seventh layout: 1.363% and 1.274%; first complete run: 5.58% and 5.07%) | `signoff` tbr |
-| flat IR drop | 3% per rail at 1.25 times the workload power | VDD 1.657% at an SRAM macro's clock buffer, VSS 1.470% at the next macro's, at 1.25 times the workload power (seventh layout: 1.654% and 1.468%; first complete run: 6.94% and 6.38%) | `scripts/flat_ir.tcl` |
-| DRC, LVS, routing | no violation | lane: none. Top: DRC, LVS and routing clean (a first database of the swap stage, with its wires reordered by the extraction, read 26,099 V1 enclosure markers and was not kept; fifth layout: 13 DRC markers, 3 LVS shorts, 21 routing faults) | `signoff` |
+| top IR drop | 2.0% (the top's share) | VDD 1.365%, VSS 1.274% (eighth layout: 1.366% and 1.274%; first complete run: 5.58% and 5.07%) | `signoff` tbr |
+| flat IR drop | 3% per rail at 1.25 times the workload power | VDD 1.656% at an SRAM macro's clock buffer, VSS 1.470% at the next macro's, at 1.25 times the workload power (eighth layout: 1.657% and 1.470%; first complete run: 6.94% and 6.38%) | `scripts/flat_ir.tcl` |
+| DRC, LVS, routing | no violation | lane: none. Top: DRC (0 judged markers), LVS and routing clean (fifth layout: 13 DRC markers, 3 LVS shorts, 21 routing faults) | `signoff` |
 | credit return | at most 4 cycles after the pop | proved by k-induction (`formal/credit.sby`), and a bench assertion | `make formal` |
 | merge order, no loss | records leave in order, none lost, none discarded as stale | proved by k-induction (`formal/merge.sby`, 11 tasks, smtbmc yices, depth 4 solver steps), 89 s; SRAM words abstracted to their class around one tracked number, within the harness scope below | `make formal` |
 
 ## Open items and known weaknesses
 
-- The clock-path slew of the trunk branch to the column 2 tap is 73.4 ps
-  at SS (72.0 ps at TT) against 60 ps at the tap's split buffer inputs,
-  which `scripts/flat_clock.tcl` reads and `signoff` does not. The `axi_phase` stage routes every
-  net globally from scratch before its second full route, and that route
-  laid the branch's western run on M4 with drops to M2 and M3, where the
-  ECO route had kept it within the limit (`runs/eighth_layout.rst`).
-- The flat setup of `scan_out[28]` in `func` and `mbist` misses by
-  11.7 ps at SS: flat timing takes a lane flop as the budget reference,
-  and the swap stage sees only the top with the lane's timing view.
-- The `axi_phase` input and the reset synchronizer's scan input meet
-  their windows by 6.6 ps of setup and 0.9 ps of hold. The `axi_phase`
-  register was moved 67.5 um north, beside a leaf of the
-  `head_south_outer_b` feed, and the synchronizer's first stage is now
-  RVT, which resolves metastability more slowly than LVT; no MTBF figure
-  was computed.
+- The top meets setup by 2.6 ps at SS, at the `axi_phase` input (+0.3 ps
+  flat, where a lane flop is the budget reference), and hold by 2.3 ps at
+  FF, at a fan-out register's scan input from `scan_in[3]`. The
+  `axi_phase` register was moved 67.5 um north, beside a leaf of the
+  `head_south_outer_b` feed, and is now RVT, so that the reset
+  synchronizer's first stage, whose scan input it drives, keeps 9.2 ps of
+  hold at FF in LVT. No MTBF figure was computed for the synchronizers.
+- The worst clock-path slew is 59.3 ps at SS, 0.7 ps under the limit, at
+  the head tap's split buffers. Only trunk nets found over the limit on
+  the ECO route are laid on M6 and M7; an earlier route's figure decides,
+  so a net that the second route takes over the limit would be found only
+  by `scripts/flat_clock.tcl` (`runs/ninth_layout.rst`).
 - The global router has no layer range for one net: the trunk's climb is
-  held on M7 by a strip of M5 held back, but its east run takes M4 at the
-  minimum width, so the taps arrive 20 to 45 ps later than with the whole
-  trunk on M6 and M7 (`runs/fifth_layout.rst`).
+  held on M7 by a strip of M5 held back, but most of its east runs take M4
+  at the minimum width, so the taps arrive 20 to 45 ps later than with the
+  whole trunk on M6 and M7 (`runs/fifth_layout.rst`). Only the column 2
+  tap's branch is laid on M6, by its own guides.
 - The ECO stage (`flow/scripts/top_eco.tcl`) repairs the routed top on its
   extracted parasitics and then routes every net again, because a detailed
   route that kept the unchanged wires did not work, and the `axi_phase`
-  stage routes every net a second time (61 and 54 minutes on the eighth
-  layout). The route repair stage (`flow/scripts/top_route_fix.tcl`)
+  stage routes every net a second time (61 and 63 minutes on the ninth
+  layout). A detailed route of one net on the routed top went over the
+  whole top and read 365 violations after its first pass, so the trunk
+  guides are set ahead of the second full route. The route repair stage (`flow/scripts/top_route_fix.tcl`)
   routes again the nets that the router names in its last violations, and
   keeps the route when there are none.
 - Hold repair adds 3,148 buffers. The top's own logic is 37,748 instances
