@@ -183,8 +183,15 @@ The project's own checks on the same database all pass (158 figures):
      - 40 of 40
      - 40 of 40
 
+``signoff run --record`` on ``cull_lane``, on the lane database that the
+top uses (the second complete run's), gave SIGNOFF PASS, 27 passed, with
+the second run's figures. ``signoff run --release`` on the same databases
+(commit ``a752142``) gave SIGNOFF PASS at both levels (``cull_lane`` 28
+passed, ``tbr`` 30 passed).
+
 The hand-off views of both levels were written again and each passed its
-check against its database (``make handoff``).
+check against its database (``make handoff``), and ``make
+handoff-power``, ``make ir-maps`` and ``make formal`` passed.
 
 What is left
 ------------

@@ -20,8 +20,8 @@ that the top uses, and every project script passes: flat clock-path slew,
 insertion delay and skew, flat setup and hold in every mode, flat IR, scan
 shift through all 40 chains, the layout targets and the hand-off views.
 `signoff/pending` is empty. That layout was built stage by stage in one
-build folder, from the ECO route of the eighth layout onwards with the
-committed scripts.
+build folder with the committed scripts: its stages up to the ECO route
+are the eighth layout's, and the lane is the second complete run's.
 
 The ninth layout is the ECO on the sixth layout's first route, then two
 stages after the ECO route. The first moves the `axi_phase` register
@@ -50,9 +50,20 @@ signoff` adds the workload activity and the IR maps (`doc/integration.rst`).
 | `tbr` | SIGNOFF FAIL, 22 passed; failed: macros, routing, ir, drc, lvs, slack, clocks, electrical |
 
 The top's `macros` check failed only on a pending row that this run made
-stale, and which is now removed. The rest are the misses in the table
-below and in `signoff/pending`. The release is therefore **not signed
-off**: the lane is, the top and the flat clock targets are not.
+stale, and which is now removed. The rest were the second run's misses,
+which the later top layouts removed. Release 1.0 is therefore **not
+signed off**: its lane is, its top and flat clock targets are not.
+
+`signoff run --release` ran again at both levels on the ninth layout's
+databases (commit `a752142`, the lane still the second run's):
+
+| level | release verdict |
+|---|---|
+| `cull_lane` | SIGNOFF PASS, 28 passed |
+| `tbr` | SIGNOFF PASS, 30 passed |
+
+No release was cut from them, because the clean-checkout `make signoff`
+has not been run.
 
 ## Targets and results
 
