@@ -10,15 +10,12 @@ for a flat timing or IR run across the hierarchy. The ports, formats and
 registers are given in *Interface*, and the plan behind them in
 *Specification*.
 
-Figures of ``tbr`` in this guide come from the fourth layout (commit
-``684ad0b``, ``runs/fourth_layout.rst``), and those of ``cull_lane`` from the
+Figures of ``tbr`` in this guide come from the ninth layout (commit
+``fd887e3``, ``runs/ninth_layout.rst``), and those of ``cull_lane`` from the
 second complete run (commit ``d771e2f``, ``runs/second_signoff.rst``). The
 later layouts rebuilt only the top, so the lane views that ``make handoff``
-hands over are still those of the second run. The top views that it hands
-over now are the ninth layout's (``runs/ninth_layout.rst``), which passed
-``signoff`` and the view checks. The top's latency and port figures below
-were not derived again from them, so read the figures from the views
-themselves.
+hands over are still those of the second run. Both levels' views passed
+``signoff`` and the view checks.
 
 Hand-off views
 --------------
@@ -175,13 +172,13 @@ latest register over the level.
      - latency, rising edge
    * - ``tbr`` ``clk``
      - SS
-     - 427.6 to 579.9 ps
+     - 409.5 to 550.9 ps
    * - ``tbr`` ``clk``
      - TT
-     - 333.5 to 459.9 ps
+     - 322.2 to 428.9 ps
    * - ``tbr`` ``clk``
      - FF
-     - 280.1 to 391.1 ps
+     - 273.0 to 361.5 ps
    * - ``cull_lane`` ``clk``
      - SS
      - 115.3 to 135.1 ps
@@ -337,13 +334,13 @@ reasons for the split and the maps.
      - result
    * - ``tbr``
      - 2.0% at workload power
-     - VDD 1.223%, VSS 1.333%
+     - VDD 1.365%, VSS 1.274%
    * - ``cull_lane``
      - 0.4% at workload power
      - VDD 0.288%, VSS 0.188%
    * - flat
      - 3% at 1.25 times workload power
-     - VDD 1.488%, VSS 1.653% at 209.0 mW
+     - VDD 1.656%, VSS 1.470% at 209.5 mW
 
 The drop of a lane adds to that of the top at the lane's pins. If your chip
 grid adds drop above the bumps, it comes on top of these figures.
@@ -420,19 +417,19 @@ registers are clocked that much later than the pin.
    * - ``mc_valid``, ``mc_source``, ``mc_data``
      - ``clk``
      - input 480 ps
-     - setup -223.4 ps, hold 278.4 ps
+     - setup -228.7 ps, hold 273.4 ps
    * - ``mc_credit``, ``mc_ready``
      - ``clk``
      - output 480 ps
-     - 689.3 ps (SS), 399.2 ps (FF)
+     - 675.7 ps (SS), 394.5 ps (FF)
    * - ``rast_ready``
      - ``clk``
      - input 320 ps
-     - setup -100.5 ps, hold 284.6 ps
+     - setup -97.5 ps, hold 259.9 ps
    * - ``rast_valid``, ``rast_data``
      - ``clk``
      - output 320 ps
-     - 736.3 ps (SS), 392.4 ps (FF)
+     - 704.5 ps (SS), 374.5 ps (FF)
    * - ``s_axi_*``
      - ``axi_clk``
      - input and output 800 ps
@@ -440,23 +437,23 @@ registers are clocked that much later than the pin.
    * - ``axi_phase``
      - ``clk``
      - input 600 ps
-     - setup -345.6 ps, hold 291.6 ps
+     - setup -329.3 ps, hold 262.8 ps
    * - ``test_mode``, ``scan_en``, ``mbist_en``, ``scan_in``
      - ``clk``
      - input 100 ps
-     - setup 61.3 ps, hold 292.6 ps
+     - setup 84.6 ps, hold 280.3 ps
    * - ``scan_out``
      - ``clk``
      - output 100 ps
-     - 1,154.3 ps (SS), 493.8 ps (FF)
+     - 1,146.8 ps (SS), 480.6 ps (FF)
    * - ``mbist_done``, ``mbist_fail``
      - ``clk``
      - output 440 ps
-     - 821.8 ps (SS), 458.1 ps (FF)
+     - 776.5 ps (SS), 457.4 ps (FF)
    * - ``rst_n``
      - none
      - at most 888.9 ps to the synchronizer
-     - setup -496.2 ps, no hold
+     - setup -469.9 ps, no hold
    * - ``s_axi_aresetn``
      - none
      - at most 888.9 ps to the synchronizer
@@ -550,7 +547,7 @@ check.
      - worst difference
    * - ``tbr``
      - 717 pins, 1,206 setup and hold, 358 clock to output, 4 latency
-     - 0.004 ps at SS and FF, 0.001 ps at TT
+     - 0.005 ps at SS, 0.004 ps at FF, 0.001 ps at TT
    * - ``cull_lane``
      - 405 pins, 1,048 setup and hold, 274 clock to output, 4 latency
      - 0.004 ps at SS and FF, 0.005 ps at TT

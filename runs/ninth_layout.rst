@@ -98,7 +98,15 @@ The SS session's own summary read -25.87 ps after its swaps, with one
 endpoint under 5 ps and nothing left to swap on it. A fresh session on
 the saved database and the final report, both on the written SPEF with
 the SDC read after it, read +2.56 ps at SS (the ``axi_phase`` input) and
-nothing else under 5 ps. The cause of the session's figure was not found.
+nothing else under 5 ps. A later OpenROAD session on the same databases
+repeated the SS step: it read -27.31 ps before any swap, the same after
+the hold pairings (each tried with ``replace_cell`` and put back), and
+-25.87 ps after the 88 swaps, with no endpoint under 0 ps in
+``find_timing_paths``. After ``sta::arrivals_invalid`` the same session
+read +2.56 ps. OpenSTA's worst slack and TNS, which it keeps
+incrementally, held a stale endpoint value after the cell replacements,
+so the summary figure was wrong and the swap rounds, which enumerate
+paths, were not. The flow script is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -207,7 +215,12 @@ What is left
 * Only trunk nets over the limit on the ECO route get the M6 guides, so a
   net that the second full route takes over the limit would show only in
   ``scripts/flat_clock.tcl``.
-* The SS swap session's own summary (-25.87 ps) disagrees with a fresh
-  session on its saved database (+2.56 ps); the cause was not found.
-* No MTBF figure was computed for the synchronizers. ``mbist`` was not
-  compared between the flow and ``signoff``.
+* The SS swap session's summary figure is stale after its cell
+  replacements (see above); its report still prints it.
+* No MTBF figure was computed for the synchronizers.
+* ``mbist`` was compared once, outside the flow: an OpenROAD session on
+  the final database and the flow's SPEF, with ``tbr_mbist.sdc`` and one
+  corner loaded, read setup +2.559 ps at SS and hold +2.283 ps at FF
+  (+12.493 ps at SS, setup +110.669 ps at FF), each equal to
+  ``signoff``'s ``mbist`` figure to 0.001 ps. No flow stage reports
+  ``mbist``.

@@ -133,10 +133,18 @@ typical-only view and are estimates.
   keeps the route when there are none.
 - Hold repair adds 3,148 buffers. The top's own logic is 37,748 instances
   against the planned 15,000.
+- The swap stage's SS summary prints a stale worst slack (-25.87 ps on
+  the ninth layout, where the saved database reads +2.56 ps): OpenSTA's
+  incrementally kept worst slack keeps an old endpoint value after
+  `replace_cell`, and `sta::arrivals_invalid` clears it
+  (`runs/ninth_layout.rst`). The swap rounds enumerate paths and are not
+  affected.
 - The flow's final report and the ECO read their own SPEF back and read
   the SDC after it. Sessions so set up on the sixth layout matched
   `signoff` to 0.01 ps at SS and FF in `func` and at FF in `shift`
-  (`doc/constraints.rst`); `mbist` was not compared. In shift mode the ECO holds every clock gate's
+  (`doc/constraints.rst`). A session set up so on the ninth layout's
+  final database read `signoff`'s `mbist` setup and hold at SS and FF to
+  0.001 ps; no flow stage reports `mbist`. In shift mode the ECO holds every clock gate's
   `SE` pin at 0 in its own sessions, since OpenSTA passes no edge through
   an ICG whose `SE` is held at 1. The repair sessions on global routes
   (`top_hold.tcl`) still hold only the AXI gate's pin.
