@@ -15,7 +15,9 @@ Figures of ``tbr`` in this guide come from the ninth layout (commit
 second complete run (commit ``d771e2f``, ``runs/second_signoff.rst``). The
 later layouts rebuilt only the top, so the lane views that ``make handoff``
 hands over are still those of the second run. Both levels' views passed
-``signoff`` and the view checks.
+``signoff`` and the view checks. The closing run (``runs/closing_run.rst``)
+built both levels again from a clean checkout of ``28b0ea5`` and wrote
+the same views.
 
 Hand-off views
 --------------

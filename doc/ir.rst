@@ -224,6 +224,17 @@ and counted by ``scripts/grid_tracks.tcl``:
        VSS at ``clock_root_gate_34`` (107.1, 147.7 um), at 209.6 mW
      - ``runs/ir_VDD_tbr_fifth.png``, ``runs/ir_VSS_tbr_fifth.png``,
        ``runs/power_density_tbr_fifth.png``
+   * - closing run (``28b0ea5``), the ninth top layout rebuilt
+     - grid as in the second run
+     - 1.656% (11.59 mV)
+     - 1.470% (10.29 mV)
+     - VDD at ``clock_leaf_u_fifo_2_u_sram_1_u_macro`` (79.9, 145.8 um),
+       VSS at ``clock_leaf_u_fifo_2_u_sram_0_u_macro`` (80.2, 116.9 um),
+       both ``BUFx16f`` beside an SRAM macro, at 209.5 mW
+     - ``runs/ir_VDD_tbr_closing.png``, ``runs/ir_VSS_tbr_closing.png``,
+       ``runs/power_density_tbr_closing.png``,
+       ``runs/ir_VDD_cull_lane_closing.png``,
+       ``runs/ir_VSS_cull_lane_closing.png``
 
 .. list-table:: Drop of each level against its share
    :header-rows: 1
@@ -274,6 +285,12 @@ and counted by ``scripts/grid_tracks.tcl``:
      - VDD at ``clock_leaf_u_fifo_2_u_sram_1_u_macro`` (79.9, 145.8 um), a
        ``BUFx16f`` beside an SRAM macro, VSS at ``clock_root_gate_34``
        (107.1, 147.7 um)
+   * - closing run (``28b0ea5``)
+     - ``tbr``
+     - 1.365% (9.55 mV)
+     - 1.274% (8.92 mV)
+     - VDD at ``clock_leaf_u_fifo_2_u_sram_1_u_macro`` (79.9, 145.8 um),
+       VSS at the pins of ``u_lane_5`` (306.5, 38.1 um)
    * - second complete run (``d771e2f``)
      - ``cull_lane``
      - 0.288% (2.01 mV)

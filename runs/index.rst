@@ -308,6 +308,26 @@ with hold taken at the worst corner. Global routing ran without
      - 0
      - 0 router violations, 0 DRC markers, LVS clean
      - die 138,978, 37,748 logic instances
+   * - cull_lane
+     - closing run: ``make signoff`` in a clean checkout of ``28b0ea5``
+       (*Closing run*)
+     - routed, ``signoff``
+     - +20.8
+     - 0
+     - +7.6 (func and shift, FF)
+     - 0
+     - 0 router violations, 0 judged markers, LVS clean
+     - die 8,001.5, 32,848 placed cells
+   * - tbr
+     - closing run: the same ``make signoff``, which rebuilt the ninth
+       layout exactly (*Closing run*)
+     - routed, ``signoff``
+     - +2.6
+     - 0 (met in every mode and corner)
+     - +2.3 (func and mbist, FF)
+     - 0
+     - 0 router violations, 0 DRC markers, LVS clean
+     - die 138,978, 37,748 logic instances
 
 RTL freeze is declared at commit ``5a1d193``. The last RTL changes before it
 came from these runs: the lane's per-phase mask registers (the ``rtl``
@@ -318,5 +338,5 @@ The records are ``lane_size.rst``, ``lane_place.rst``, ``top_place.rst``,
 ``first_signoff.rst``, ``lane_outline.rst``, ``top_clock_tree.rst``,
 ``top_repair_routes.rst``, ``second_signoff.rst``, ``third_layout.rst``,
 ``fourth_layout.rst``, ``fifth_layout.rst``, ``sixth_layout.rst``,
-``seventh_layout.rst``, ``eighth_layout.rst`` and ``ninth_layout.rst`` in
-this folder.
+``seventh_layout.rst``, ``eighth_layout.rst``, ``ninth_layout.rst`` and
+``closing_run.rst`` in this folder.

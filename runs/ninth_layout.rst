@@ -206,8 +206,8 @@ What is left
 
 * This layout was built stage by stage in one build folder: the stages up
   to the ECO route are the eighth layout's, and the lane is the second
-  complete run's. One ``make signoff`` from a clean checkout has not been
-  run.
+  complete run's. The closing run (``closing_run.rst``) later rebuilt it
+  exactly from a clean checkout.
 * The margins are small: 2.6 ps of setup at the ``axi_phase`` input
   (+0.3 ps flat), 2.3 ps of hold at FF, and 59.3 ps of clock-path slew
   against 60 ps at the head tap's split buffers, a trunk net that stayed

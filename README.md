@@ -12,16 +12,15 @@ behind an AXI4-Lite port. The process is ASAP7 and the core clock is
 
 ![Routed top: the eight lanes in two rows, the spine between them with the SRAM stacks at its west end](runs/top_final_ninth_small.png)
 
-The design is **not yet signed off**, because the closing run, one `make
-signoff` from a clean checkout, has not been made. On the top's latest
-layout, the ninth (`runs/ninth_layout.rst`), `signoff` gives SIGNOFF PASS
-for `tbr` (29 checks passed) and for `cull_lane` on the lane database
-that the top uses, and every project script passes: flat clock-path slew,
-insertion delay and skew, flat setup and hold in every mode, flat IR, scan
-shift through all 40 chains, the layout targets and the hand-off views.
-`signoff/pending` is empty. That layout was built stage by stage in one
-build folder with the committed scripts: its stages up to the ECO route
-are the eighth layout's, and the lane is the second complete run's.
+The design is **signed off**. One `make signoff` in a clean checkout of
+commit `28b0ea5` with an empty `build/` built both levels from the RTL to
+GDS, ECO stages included, and gave SIGNOFF PASS for `cull_lane` (26
+checks passed) and `tbr` (28 passed), and every project script passed:
+flat clock-path slew, insertion delay and skew, flat setup and hold in
+every mode, flat IR per rail, the layout targets, scan shift through all
+40 chains and the hand-off views (`runs/closing_run.rst`). It rebuilt the
+second complete run's lane and the top's ninth layout
+(`runs/ninth_layout.rst`) exactly, and `signoff/pending` is empty.
 
 The ninth layout is the ECO on the sixth layout's first route, then two
 stages after the ECO route. The first moves the `axi_phase` register
@@ -31,6 +30,22 @@ global-route guides on M6 and M7, and routes the top again. The second
 swaps to SLVT the logic cells of the last setup misses, timed both in the
 top's view and flat with the lanes' netlists, and the registers of the
 last hold miss to higher threshold voltages, without routing.
+
+## Release 2.0
+
+Release 2.0 is the commit that adds this section. Its design sources are
+those of `28b0ea5`, from which the closing run (`runs/closing_run.rst`)
+built both levels, and it carries that run's records and maps. `signoff
+run --release` ran at both levels on the closing run's databases, from a
+checkout of `317960d`, whose design sources and limits are those of
+`28b0ea5`:
+
+| level | release verdict |
+|---|---|
+| `cull_lane` | SIGNOFF PASS, 28 passed |
+| `tbr` | SIGNOFF PASS, 30 passed |
+
+Release 2.0 is **signed off** at both levels.
 
 ## Release 1.0
 
@@ -62,16 +77,14 @@ databases (commit `a752142`, the lane still the second run's):
 | `cull_lane` | SIGNOFF PASS, 28 passed |
 | `tbr` | SIGNOFF PASS, 30 passed |
 
-No release was cut from them, because the clean-checkout `make signoff`
-has not been run.
+No release was cut from them.
 
 ## Targets and results
 
-Lane figures come from the second complete run (`runs/second_signoff.rst`,
-commit `d771e2f`) and top and flat figures from the ninth layout
-(`runs/ninth_layout.rst`, commit `fd887e3`), with the eighth layout's in
-parentheses where they differ: `signoff` at each level and the project's own scripts on the
-final layouts. Timing is at SS with 5% OCV and 27 ps of setup
+Figures come from the closing run (`runs/closing_run.rst`, commit
+`28b0ea5`): `signoff` at each level and the project's own scripts on the
+final layouts. Figures of the first complete run, where given, stand in
+parentheses. Timing is at SS with 5% OCV and 27 ps of setup
 uncertainty, and hold at FF and SS. Top paths into the SRAMs rest on their
 typical-only view and are estimates.
 
@@ -80,14 +93,14 @@ typical-only view and are estimates.
 | lane size | about 24,000 placed instances, `TILES` 8 to 16 | 32,848 placed cells at `TILES` = 8 (no accepted value reaches 24,000) | `runs/lane_size.rst`, `signoff` |
 | lane outline | at most 8,100 um2 (goal) | 105.84 x 75.60 um, 8,001.5 um2 | `signoff` cull_lane |
 | top outline | at most 141,000 um2 (goal) | 471.37 x 294.84 um, 138,978 um2 | `signoff` tbr |
-| top's own size | about 15,000 instances | 37,748 logic instances, 3,148 of them hold buffers | flow report, `runs/ninth_layout.rst` |
+| top's own size | about 15,000 instances | 37,748 logic instances, 3,148 of them hold buffers | flow's final report |
 | lane setup and hold, every mode and corner | met | setup +20.8 ps, hold +7.6 ps | `signoff` cull_lane |
-| top setup and hold | met | met in every mode and corner: setup +2.6 ps at SS at the `axi_phase` input, hold +2.3 ps at FF at a fan-out register's scan input (eighth layout: +6.6 ps and +0.9 ps) | `signoff` tbr |
+| top setup and hold | met | met in every mode and corner: setup +2.6 ps at SS at the `axi_phase` input, hold +2.3 ps at FF at a fan-out register's scan input (first complete run: -752.7 ps and -814.8 ps) | `signoff` tbr |
 | top slew and load | within Liberty limits | met | `signoff` tbr |
-| insertion delay, flat from `clk` | at most 600 ps at every flop | 590.1 ps at SS, 384.8 ps at FF (eighth layout: 589.7 ps at SS) | `scripts/flat_clock.tcl` |
-| skew, flat | at most 100 ps | 54.8 ps at SS, 46.8 ps at FF (eighth layout: 55.1 ps at SS) | `scripts/flat_clock.tcl` |
-| clock-path slew | at most 60 ps at every pin of the tree | 59.3 ps at SS, 55.1 ps at TT and 56.0 ps at FF, at the inputs of the head tap's split buffers, in every mode (eighth layout: 73.4 ps at SS at the column 2 tap's split buffers) | `scripts/flat_clock.tcl`, `signoff` clocks |
-| flat setup and hold | met in every mode at SS and FF | setup +0.3 ps at SS in `func` and `mbist` at the `axi_phase` input; hold +4.2 ps at FF, a fan-out register's scan input (eighth layout: -11.7 ps at `scan_out[28]` and +0.9 ps) | `scripts/flat_timing.tcl` |
+| insertion delay, flat from `clk` | at most 600 ps at every flop | 590.1 ps at SS, 384.8 ps at FF (first complete run: 998.4 ps at SS) | `scripts/flat_clock.tcl` |
+| skew, flat | at most 100 ps | 54.8 ps at SS, 46.8 ps at FF (first complete run: 430.3 ps at SS) | `scripts/flat_clock.tcl` |
+| clock-path slew | at most 60 ps at every pin of the tree | 59.3 ps at SS, 55.1 ps at TT and 56.0 ps at FF, at the inputs of the head tap's split buffers, in every mode (first complete run: no limit in the SDC, 2,004.5 ps at the SRAM clock pins) | `scripts/flat_clock.tcl`, `signoff` clocks |
+| flat setup and hold | met in every mode at SS and FF | setup +0.3 ps at SS in `func` and `mbist` at the `axi_phase` input; hold +4.2 ps at FF, a fan-out register's scan input (first complete run: -752.7 ps and -814.8 ps) | `scripts/flat_timing.tcl` |
 | throughput, boxes up to 64 owned tiles | at least 990 triangles per 1,000 cycles | 1,000 (`+test=workload`) | `signoff` bench |
 | throughput, boxes of 128 owned tiles | one result per 8 cycles per lane (500) | 500 (`+test=boxes`) | `signoff` bench |
 | mutants | 26 of 30, and 14 of 20 in control logic | top 30 of 30 and 20 of 20, lane 30 of 30 and 20 of 20 | `signoff` mutants |
@@ -97,11 +110,11 @@ typical-only view and are estimates.
 | lane utilization | 60% on the final layout, within one point | 59.96% | `scripts/check_layout_targets.tcl` |
 | channels between lanes | at most 12 um | 6.05 um | `scripts/check_layout_targets.tcl` |
 | lane IR drop | 0.4% (the lane's share) | VDD 0.288%, VSS 0.188% | `signoff` cull_lane |
-| top IR drop | 2.0% (the top's share) | VDD 1.365%, VSS 1.274% (eighth layout: 1.366% and 1.274%; first complete run: 5.58% and 5.07%) | `signoff` tbr |
-| flat IR drop | 3% per rail at 1.25 times the workload power | VDD 1.656% at an SRAM macro's clock buffer, VSS 1.470% at the next macro's, at 1.25 times the workload power (eighth layout: 1.657% and 1.470%; first complete run: 6.94% and 6.38%) | `scripts/flat_ir.tcl` |
-| DRC, LVS, routing | no violation | lane: none. Top: DRC (0 judged markers), LVS and routing clean (fifth layout: 13 DRC markers, 3 LVS shorts, 21 routing faults) | `signoff` |
+| top IR drop | 2.0% (the top's share) | VDD 1.365%, VSS 1.274% (first complete run: 5.58% and 5.07%) | `signoff` tbr |
+| flat IR drop | 3% per rail at 1.25 times the workload power | VDD 1.656% at an SRAM macro's clock buffer, VSS 1.470% at the next macro's, at 1.25 times the workload power (first complete run: 6.94% and 6.38%) | `scripts/flat_ir.tcl` |
+| DRC, LVS, routing | no violation | lane: none. Top: DRC (0 judged markers), LVS and routing clean (first complete run: 231 DRC markers in 9 rules, 5 LVS shorts and 1,040 untapped n-wells, 8 routing shorts) | `signoff` |
 | credit return | at most 4 cycles after the pop | proved by k-induction (`formal/credit.sby`), and a bench assertion | `make formal` |
-| merge order, no loss | records leave in order, none lost, none discarded as stale | proved by k-induction (`formal/merge.sby`, 11 tasks, smtbmc yices, depth 4 solver steps), 89 s; SRAM words abstracted to their class around one tracked number, within the harness scope below | `make formal` |
+| merge order, no loss | records leave in order, none lost, none discarded as stale | proved by k-induction (`formal/merge.sby`, 11 tasks, smtbmc yices, depth 4 solver steps), 36 s in the closing run; SRAM words abstracted to their class around one tracked number, within the harness scope below | `make formal` |
 
 ## Open items and known weaknesses
 
