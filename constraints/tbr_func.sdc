@@ -76,8 +76,8 @@ set_output_delay {*}$axi_outside -max 800 $axi_outputs
 set_output_delay {*}$axi_outside -min 0 $axi_outputs
 
 # Budget the AXI phase
-set_input_delay {*}$outside -max 600 [get_ports axi_phase]
-set_input_delay {*}$outside -min 0 [get_ports axi_phase]
+set_input_delay {*}$outside -max 180 [get_ports axi_phase]
+set_input_delay {*}$outside -min -5 [get_ports axi_phase]
 
 # Budget the test ports
 # Give scan data and the static test controls 100 ps outside, since none of them

@@ -105,8 +105,9 @@ These settings are the same in every mode of both levels:
    * - port load
      - 4 fF on every output
 
-No maximum transition or fanout is set in the SDC, so the Liberty limits
-apply.
+The SDC sets no fanout limit and no maximum transition on data paths, so
+the Liberty limits apply there. Clock paths are held to 60 ps by
+``set_max_transition -clock_path`` (exceptions below).
 
 Port budgets of tbr
 -------------------
@@ -159,7 +160,7 @@ Every minimum delay is 0.
    * - ``axi_phase``
      - southwest
      - ``clk``
-     - 600 ps
+     - 180 ps, at least -5 ps
      -
      - ``func``, ``mbist``
    * - ``test_mode``, ``scan_en``, ``mbist_en``, ``scan_in``
@@ -198,21 +199,54 @@ The others are derived below from the figures of the next section. A period
 of 888.9 ps less 27 ps of uncertainty leaves 861.9 ps for both sides of a
 port together.
 
-``axi_phase`` comes from the die clock divider beside the clock entry. Its
-outside path is the divider's clock-to-output (65 ps), the route to the pin
-and up to 100 ps of skew between the two clock trees. Inside, the port meets
-one register, so the block needs two buffer stages and the setup time
-(128 ps). A budget of 600 ps leaves 435 ps for the outside route and 134 ps
-of margin inside.
+``axi_phase`` comes from the die clock divider beside the clock entry, and
+a register placed beside the pin captures it. Like every port budget it
+counts from the mean clock arrival at the block's registers. The outside
+path has three parts, taken at SS for the maximum and at FF for the
+minimum:
 
-On the layout the input's hold at FF binds as much as its setup at SS. Its
-minimum delay is 0, and the register's clock arrives after the budget
-reference with the late derate while the reference takes the early one, so
-the input carries hold buffers, and each picosecond that they add at FF
-costs about two at SS. After the route the register is therefore moved
-beside the ungated clock leaf, within 80 um of the port, that gives the
-widest window between the two, and the hold buffers are set for it
-(*Specification*, clock tree).
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Maximum (SS)
+     - Minimum (FF)
+     - Reason
+   * - divider clock-to-output
+     - 76 ps
+     - 26 ps
+     - ``DFFHQNx1`` (LVT) of the block's own library, at SS with 40 ps of
+       clock slew into 2.9 fF, at FF with 5 ps into 0.72 fF
+   * - route from the clock corner
+     - 50 ps
+     - 8 ps
+     - one buffer and at most 100 um of wire from the divider to the pin at
+       SS, the buffer alone at FF
+   * - skew between the two trees
+     - 50 ps
+     - -35 ps
+     - the die builds the divider's tree to the block's insertion target, so
+       it may arrive half the block's 100 ps skew limit either side of the
+       mean at SS, and 0.65 times that at FF (the block's own insertion at
+       FF over SS, 384.8 over 590.1 ps in the closing run)
+   * - sum
+     - 176 ps
+     - -1 ps
+     -
+
+The budget is 180 ps at most and -5 ps at least, each rounded outwards to
+5 ps. Both figures apply at every corner, which is pessimistic at the other
+one: at SS the minimum would be +15 ps (50 ps of clock-to-output, 15 ps of
+route, -50 ps of skew). The die must place the divider and its buffer to
+these figures.
+
+Inside, the input passes its port buffer and a short wire to the capture
+register, so about 600 ps of setup margin remain at SS. The capture
+register's hold at FF is repaired with buffers like any other input's,
+since each picosecond of hold buffer costs only about two of that margin.
+Two more register stages carry the phase to the clock gate, and since
+``axi_phase`` toggles every cycle, the gate sees the same phase as with a
+single register (*Specification*, clocks).
 
 The BIST flags are registers in the spine that reach the south edge over up
 to 130 um, about 215 ps with their clock-to-output. The die's test controller

@@ -46,6 +46,8 @@ module tbr (
   localparam int RESULT_BITS = 67 + 8 * LANE_TILES;
 
   // Clocks and resets
+  logic                        axi_phase_in_q;
+  logic                        axi_phase_delay_q;
   logic                        axi_phase_q;
   logic                        axi_clk;
   logic                        core_rst_n;
@@ -136,8 +138,13 @@ module tbr (
   logic [7:0]                  unused_scan_in;
 
   // Gate the AXI clock on the divider phase
+  // The phase is captured beside its pin and carried to the gate by two more
+  // stages. axi_phase toggles every cycle, so the gate sees the phase that a
+  // single register gave it.
   always_ff @(posedge clk) begin
-    axi_phase_q <= axi_phase;
+    axi_phase_in_q <= axi_phase;
+    axi_phase_delay_q <= axi_phase_in_q;
+    axi_phase_q <= axi_phase_delay_q;
   end
 
   clock_gate u_axi_clock_gate (
