@@ -571,10 +571,17 @@ The top's tree is built by ``flow/scripts/top_cts.tcl`` in these steps:
    router chooses each net's layers. Most of M5 is held back along the
    trunk's climb from the port, which then takes M7. A like strip of M4
    along the centerline drove the router's derated M4 resources to 3.5
-   times the original and was dropped, so the centerline runs take M4 or M6
-   as the router finds room. A trunk net that leaves a clock pin over the
-   slew limit on the ECO route is laid on M6 by the next full route
-   (below).
+   times the original and was dropped. Instead, once the full global route
+   and its repair are done (``flow/scripts/top_grt.tcl``), every net with
+   the trunk's rule (trunk, taps, feeds and group roots) is given new
+   global-route guides (``flow/scripts/trunk_layers.tcl``): a stack from
+   each pin up to M6, one M6 run along the driver's row across all its
+   pins, and M7 drops to pins in other rows. The repair sessions and the
+   detailed router read these guides, so every such net takes M6 and M7 at
+   the trunk's three-times width. On the closing run, where only a trunk
+   net over the slew limit was laid so after the ECO route, the router had
+   left most centerline runs on M4, and the taps came 20 to 45 ps later
+   than with the trunk on M6 and M7.
 #. Each clock gate is moved to the centroid of the registers that it
    clocks, since placement puts it by its enable logic, up to 100 um away.
 #. The clock sinks are sorted into groups: each lane pin, each clock gate
@@ -646,33 +653,6 @@ The top's tree is built by ``flow/scripts/top_cts.tcl`` in these steps:
    then routed again, and the nets that the router's report names after
    its last pass are cleared and routed once more
    (``flow/scripts/top_route_fix.tcl``).
-#. The ``axi_phase`` input has no minimum delay outside and 600 ps at most,
-   so its register's setup at SS and hold at FF leave only a few
-   picoseconds between them, and where they fall depends on the register's
-   clock arrival at each corner. Its first leaf sits at the end of a long
-   feed, which arrives on the mean at SS but 26 ps after it at FF (sixth
-   layout, hold -10.3 ps with 22.9 ps of setup). After the ECO route,
-   ``flow/scripts/top_phase.tcl`` reads in a session at FF the register's
-   hold with each scan flop size and the late arrival of every ungated
-   clock leaf within 80 um. At SS it chooses the size and the leaf that
-   give the most setup plus hold weighted by the input buffers' ratio of
-   SS to FF delay (about 2), moves the register beside that leaf's flops
-   and measures setup with each count of hold buffers taken off the input.
-   A second session at FF measures hold on the moved register and takes
-   buffers off while that widens the smaller of the two margins, compared
-   unweighted, because the routed wire to the moved register will differ
-   from its estimate by about as much at both corners. The SS session
-   also reads the slew at every pin of the clock tree on the ECO route's
-   extraction. Each trunk net (one with the trunk's wide rule) that drives
-   a pin over the SDC's clock-path limit is given new global-route guides
-   by the FF session, after its global route (``trunk_layers.tcl``): a
-   stack from each pin up to M6, one M6 run along the driver's row across
-   all its pins, and M7 drops to pins in other rows. Other clock nets over
-   the limit are only reported. Every net is then routed again, with the
-   same route repair, and the listed trunk nets take M6 at the trunk's
-   three-times width. A detailed route of such a net alone on the routed
-   top went over the whole top and left hundreds of violations, so the
-   guides are set ahead of the full route.
 #. Last, ``flow/scripts/top_vt_swap.tcl`` changes threshold voltages only,
    which keeps every footprint and pin, so no net is routed again. A
    session at FF times each hold miss with its launching and capturing
@@ -687,7 +667,9 @@ The top's tree is built by ``flow/scripts/top_cts.tcl`` in these steps:
    cells of the flat list for their SLVT twins, and then swaps every R and
    L logic cell on the worst path to each endpoint with less than 5 ps of
    setup in the top's view. A last session at FF takes back each such
-   swap through whose output a path has less than 3 ps of hold.
+   swap through whose output a path has less than 3 ps of hold. The
+   swapped design is then timed in ``func``, ``mbist`` and ``shift`` at SS
+   and FF before the final database is written.
 
 The flat figures on the routed layout come from ``scripts/flat_clock.tcl``,
 which also reads the slew at every pin of the tree (buffers, clock gates,

@@ -196,7 +196,7 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb flow/scripts/top_cts.tcl flow/s
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_cts.log flow/scripts/top_cts.tcl
 
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/scripts/top_grt.tcl flow/scripts/top_layers.tcl flow/scripts/clock_slew.tcl \
-  flow/scripts/top_limits.tcl flow/scripts/top_hold_routed.tcl $(TOP_SDC)
+  flow/scripts/top_limits.tcl flow/scripts/top_hold_routed.tcl flow/scripts/trunk_layers.tcl $(TOP_SDC)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_1_grt.log flow/scripts/top_grt.tcl
 
 # Repair each other mode and corner in a session of its own, in a chain
@@ -241,35 +241,15 @@ $(TOP_BUILD)/5_4_eco_route.odb: $(TOP_BUILD)/5_3_eco_shift_ff.odb flow/scripts/t
 $(TOP_BUILD)/5_5_route_fix.odb: $(TOP_BUILD)/5_4_eco_route.odb flow/scripts/top_route_fix.tcl
 	$(TOP_ENV) openroad -threads 14 -no_init -exit -log $(TOP_BUILD)/logs/5_5_route_fix.log flow/scripts/top_route_fix.tcl
 
-# Move the AXI phase register to the clock leaf and size that give its
-# input the widest window, on the routed parasitics, each corner in a
-# session of its own: the fast corner's figures, the move at SS, then the
-# hold buffers taken off at FF. The SS session also lists the trunk nets
-# whose clock pins are over the slew limit, and the FF session gives them
-# guides on M6 and M7. Every net is then routed again in detail, and the
-# nets of any violations left once more.
-$(TOP_BUILD)/5_6_phase.odb: $(TOP_BUILD)/5_5_route_fix.odb flow/scripts/top_phase.tcl flow/scripts/trunk_layers.tcl scripts/clock_network.tcl flow/scripts/top_limits.tcl \
-  flow/scripts/spef_drop_nets.py constraints/tbr_func.sdc
-	TOP_PHASE_STEP=measure TOP_CORNER=FF $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_6_phase_measure.log flow/scripts/top_phase.tcl
-	TOP_PHASE_STEP=move TOP_CORNER=SS $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_6_phase_move.log flow/scripts/top_phase.tcl
-	TOP_PHASE_STEP=trim TOP_CORNER=FF $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_6_phase_trim.log flow/scripts/top_phase.tcl
-
-$(TOP_BUILD)/5_7_phase_route.odb: $(TOP_BUILD)/5_6_phase.odb flow/scripts/top_eco_route.tcl
-	TOP_ROUTE_IN=5_6_phase TOP_ROUTE_OUT=5_7_phase_route $(TOP_ENV) openroad -threads 14 -no_init -exit \
-	  -log $(TOP_BUILD)/logs/5_7_phase_route.log flow/scripts/top_eco_route.tcl
-
-$(TOP_BUILD)/5_8_phase_route_fix.odb: $(TOP_BUILD)/5_7_phase_route.odb flow/scripts/top_route_fix.tcl
-	TOP_ROUTE_IN=5_7_phase_route TOP_ROUTE_OUT=5_8_phase_route_fix $(TOP_ENV) openroad -threads 14 -no_init -exit \
-	  -log $(TOP_BUILD)/logs/5_8_phase_route_fix.log flow/scripts/top_route_fix.tcl
-
 # Swap threshold voltages, each corner in a session of its own: list the
 # register swaps that could mend each hold miss at FF, time the top flat
 # with the lanes' netlists at SS, pick the register swaps and swap the cells
 # of the last setup misses, flat or in the top's view, to SLVT at SS, then
 # take back at FF any SLVT swap that costs hold. The footprints stay, so no
-# net is routed again.
-$(TOP_BUILD)/5_9_vt_swap.odb: $(TOP_BUILD)/5_8_phase_route_fix.odb flow/scripts/top_vt_swap.tcl flow/scripts/top_vt_flat.tcl \
-    scripts/flat_design.tcl constraints/tbr_func.sdc $(LANE_BUILD)/6_final.odb
+# net is routed again. The swapped design is then timed in every mode at SS
+# and FF.
+$(TOP_BUILD)/5_9_vt_swap.odb: $(TOP_BUILD)/5_5_route_fix.odb flow/scripts/top_vt_swap.tcl flow/scripts/top_vt_flat.tcl \
+    scripts/flat_design.tcl constraints/tbr_func.sdc constraints/tbr_mbist.sdc constraints/tbr_shift.sdc $(LANE_BUILD)/6_final.odb
 	TOP_SWAP_STEP=hold TOP_CORNER=FF $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_9_vt_swap_hold.log flow/scripts/top_vt_swap.tcl
 	MODE=func CORNER=SS FLOW_HOME=$(FLOW_HOME) TOP_BUILD=$(TOP_BUILD) TOP_VERILOG=$(TOP_BUILD)/eco/vt_route.v \
 	  TOP_SPEF=$(TOP_BUILD)/eco/vt_route.spef LANE_VERILOG=$(LANE_BUILD)/6_final.v LANE_SPEF=$(LANE_BUILD)/6_final.spef \
@@ -277,6 +257,12 @@ $(TOP_BUILD)/5_9_vt_swap.odb: $(TOP_BUILD)/5_8_phase_route_fix.odb flow/scripts/
 	  flow/scripts/top_vt_flat.tcl > $(TOP_BUILD)/logs/5_9_vt_flat.log 2>&1 || (tail -5 $(TOP_BUILD)/logs/5_9_vt_flat.log; exit 1)
 	TOP_SWAP_STEP=setup TOP_CORNER=SS $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_9_vt_swap_setup.log flow/scripts/top_vt_swap.tcl
 	TOP_SWAP_STEP=check TOP_CORNER=FF $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_9_vt_swap_check.log flow/scripts/top_vt_swap.tcl
+	for mode in func mbist shift; do \
+	  for corner in SS FF; do \
+	    TOP_SWAP_STEP=time TOP_MODE=$$mode TOP_CORNER=$$corner $(TOP_OPENROAD) \
+	      -log $(TOP_BUILD)/logs/5_9_vt_swap_time_$${mode}_$$corner.log flow/scripts/top_vt_swap.tcl || exit 1; \
+	  done; \
+	done
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_9_vt_swap.odb flow/scripts/top_final.tcl flow/scripts/rename_nets.tcl
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_final.log flow/scripts/top_final.tcl

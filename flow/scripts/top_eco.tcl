@@ -34,7 +34,8 @@ rename_clashing_nets
 # the AXI clock behind its gate took the slow latency at FF, and 125 ps hold
 # misses into the AXI registers appeared that sign-off does not see.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/eco/route_${mode}_$corner.spef
+set route_spef $build/eco/route_${mode}_$corner.spef
+write_spef $route_spef
 
 # Route the nets that an earlier session changed, then read the parasitics
 # Nets with detailed wires keep them. Loading the saved global routes with
@@ -44,7 +45,7 @@ write_spef $build/eco/route_${mode}_$corner.spef
 global_route
 global_route -start_incremental
 estimate_parasitics -placement
-read_spef $build/eco/route_${mode}_$corner.spef
+read_spef $route_spef
 
 # Read the constraints on the routed parasitics
 # The SDC takes the register nearest the mean clock arrival as its budget
@@ -84,10 +85,9 @@ proc place_of {inst} {
 
 # Find the nets whose pins or cells changed
 # With sizes set, a net whose cells were only resized counts as changed too.
-proc changed_nets {sizes} {
-  upvar #0 block block pins_before pins_before place_before place_before
+proc changed_nets {sizes pins_before place_before} {
   set changed_nets {}
-  foreach net [$block getNets] {
+  foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} {
       continue
     }
@@ -121,16 +121,15 @@ proc changed_nets {sizes} {
 # Annotate the unchanged nets from the routed SPEF
 # A net whose pins or cells changed keeps its placement estimate. Read back
 # from the SPEF, its old tree no longer reaches the new pins (STA-1651).
-proc annotate_unchanged {} {
-  upvar #0 build build mode mode corner corner scripts scripts
-  set names $build/eco/changed_${mode}_$corner.txt
+proc annotate_unchanged {route_spef pins_before place_before} {
+  set names [file rootname $route_spef]_changed.txt
   set file [open $names w]
-  foreach net [changed_nets 0] {
+  foreach net [changed_nets 0 $pins_before $place_before] {
     puts $file [$net getName]
   }
   close $file
-  set unchanged $build/eco/unchanged_${mode}_$corner.spef
-  puts [exec python3 $scripts/spef_drop_nets.py $build/eco/route_${mode}_$corner.spef $unchanged $names]
+  set unchanged [file rootname $route_spef]_unchanged.spef
+  puts [exec python3 [file join [file dirname [info script]] spef_drop_nets.py] $route_spef $unchanged $names]
   estimate_parasitics -placement
   read_spef $unchanged
 }
@@ -178,7 +177,7 @@ if {$mode eq "func" && $corner eq "SS"} {
   # The earlier stages read slew on global routes. The goal leaves 5 ps of
   # the 60 ps clock-path limit to the second detailed route.
   repair_clock_slew 55.0 "ECO clock slew"
-  annotate_unchanged
+  annotate_unchanged $route_spef $pins_before $place_before
 
   # Measure each clock group on the routed parasitics at SS
   # The clock stage balanced the groups on global routes of the clock nets,
@@ -287,7 +286,7 @@ if {$mode eq "func" && $corner eq "SS"} {
   # Give the changed nets placement estimates
   # The padding changes went past the repair commands' own bookkeeping,
   # which then stops with EST-0104 until parasitics are estimated again.
-  annotate_unchanged
+  annotate_unchanged $route_spef $pins_before $place_before
 
   # Repair slew and setup
   # With a 10% slew margin here, the sixth layout kept a fan-out register
@@ -300,42 +299,8 @@ if {$mode eq "func" && $corner eq "SS"} {
   # repair_timing times the nets that it touched on its own estimates. On
   # the seventh layout it ended at +7.0 ps, and the same design read -20.3 ps
   # with the unchanged nets from the SPEF, so the steps below start there.
-  annotate_unchanged
+  annotate_unchanged $route_spef $pins_before $place_before
   report_worst_slack -max
-
-  # Take hold buffers off the AXI phase input while it misses setup
-  # They were put there on global routes at FF, and on the fifth layout's
-  # route the eleven of them left -25.2 ps of setup at SS. Each one is worth
-  # about 16 ps here and about 8 ps of hold at FF, where the input is not
-  # repaired again.
-  set phase_pin [get_pins axi_phase_q\$_DFF_P_/D]
-  set trimmed 0
-  while {[get_property $phase_pin slack_max] < 5.0} {
-    set buffer ""
-    foreach net [phase_path_nets] {
-      set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == output"]]
-      if {[llength $driver] == 1 && [string match hold* [get_full_name $driver]]} {
-        set buffer [get_full_name $driver]
-      }
-    }
-    if {$buffer eq ""} {
-      break
-    }
-    set inst [$block findInst $buffer]
-    set input_net [[$inst findITerm A] getNet]
-    set output_net [[$inst findITerm Y] getNet]
-    foreach iterm [$output_net getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $input_net
-      }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output_net
-    incr trimmed
-    annotate_unchanged
-  }
-  puts [format "ECO: %d hold buffers taken off the AXI phase input, setup slack %.1f ps" $trimmed [get_property $phase_pin slack_max]]
 
   # Delay the capture clock of the setup misses that remain
   # On the fifth layout repair_timing left 16 misses of up to 14.2 ps from
@@ -460,17 +425,12 @@ if {$mode eq "func" && $corner eq "SS"} {
     }
     puts [format "ECO skew: %d clock pins on %s delayed by %d buffers" [llength $clock_pins] $leaf $stages]
   }
-  annotate_unchanged
+  annotate_unchanged $route_spef $pins_before $place_before
   report_worst_slack -max
 }
 
 # Repair hold
-# The AXI phase input is left alone: hold buffers put on it at FF took its
-# setup at SS to -16.2 ps on the routed layout. Its hold is repaired on
-# global routes (top_hold_routed.tcl).
-set_dont_touch [phase_path_nets]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
-unset_dont_touch [phase_path_nets]
 
 # Legalize the new and resized cells only
 # The rest are locked, so that their global routes stay valid.
@@ -492,7 +452,7 @@ check_placement -verbose
 # Take the wires off every changed net
 # A net whose pins changed, or whose cells moved or were resized, gets a new
 # global route.
-set changed_nets [changed_nets 1]
+set changed_nets [changed_nets 1 $pins_before $place_before]
 foreach net $changed_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

@@ -79,10 +79,6 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 report_stage $build/reports/top_grt_setup.rpt
 
 # Repair hold on placement parasitics
-# The AXI phase input is left to the pass on global-route parasitics.
-# Placement parasitics misjudged the clock at axi_phase_q and put 8 to 15
-# hold buffers on the input, 230 to 400 ps of its setup margin at SS, where
-# global routes show a need for about two at FF.
 # On global-route parasitics each hold buffer starts an incremental global
 # route that runs the router's overflow passes again, and the first pass over
 # 2,101 endpoints had not ended after 15 minutes. Hold is therefore repaired
@@ -93,7 +89,6 @@ report_stage $build/reports/top_grt_setup.rpt
 # addDirtyNet, signal 11).
 global_route -start_incremental
 estimate_parasitics -placement
-set_dont_touch [phase_path_nets]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement -max_displacement {150 100}
@@ -102,4 +97,10 @@ source $scripts/top_hold_routed.tcl
 report_stage $build/reports/top_grt.rpt
 file delete $build/reports/top_grt_count.rpt
 count_instances $build/reports/top_grt_count.rpt
+
+# Lay the trunk, tap and root nets on M6 and M7
+# The repair sessions and the detailed router read these guides from the
+# database, so the trunk keeps its layers from here on.
+source $scripts/trunk_layers.tcl
+lay_trunk_nets
 write_db $build/5_1_grt.odb

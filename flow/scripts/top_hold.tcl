@@ -48,7 +48,6 @@ if {$mode eq "mbist" && $::env(TOP_CORNER) eq "SS"} {
 # incremental route, which stalled the first repair of this kind.
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
-set_dont_touch [phase_path_nets]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 detailed_placement -max_displacement {150 100}
 check_placement -verbose

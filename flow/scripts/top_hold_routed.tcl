@@ -7,7 +7,6 @@
 # the incremental route after each buffer stays short.
 global_route -start_incremental
 estimate_parasitics -global_routing
-unset_dont_touch [phase_path_nets]
 
 # Repair slew with a quarter of margin
 # Sign-off read 138 pins up to 418 ps over the 320 ps limit where the flow

@@ -6,25 +6,6 @@
 # global route. The figure is the cell libraries' default_max_transition.
 set_max_transition 320 [current_design]
 
-# Find the nets from the AXI phase input to its register
-proc phase_path_nets {} {
-  set nets {}
-  set net [get_nets axi_phase]
-  while {[llength $net] == 1} {
-    lappend nets $net
-    set loads [get_pins -of_objects $net -filter "direction == input"]
-    if {[llength $loads] != 1} {
-      break
-    }
-    set cell [get_cells -of_objects $loads]
-    if {![string match BUF* [get_property $cell ref_name]]} {
-      break
-    }
-    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-  }
-  return $nets
-}
-
 # Time the AXI registers in shift mode
 # test_mode holds the AXI clock gate's SE pin at 1 in shift, and OpenSTA then
 # passes no clock edge through the ICG cell, so the flow left the AXI

@@ -62,6 +62,23 @@ puts "Wide nets: [llength $wide_nets]"
 puts "Global placement"
 global_placement -timing_driven -density 0.6
 
+# Move the AXI phase capture register and its port buffer beside the pin
+# Its budget leaves the input's own route little room, and the placer put
+# the register by the clock gate that its later stages feed.
+set phase_pin [$block findBTerm axi_phase]
+set phase_box [$phase_pin getBBox]
+set phase_cells [list [$block findInst {axi_phase_in_q$_DFF_P_}]]
+foreach iterm [[$phase_pin getNet] getITerms] {
+  lappend phase_cells [$iterm getInst]
+}
+foreach inst $phase_cells {
+  if {$inst eq "NULL"} {
+    error "no AXI phase capture register axi_phase_in_q"
+  }
+  $inst setLocation [expr {[$phase_box xMax] + 2 * $dbu}] [expr {max([$phase_box yMin], 2 * [[[lindex [$block getRows] 0] getSite] getHeight])}]
+  puts "Moved [$inst getName] beside the axi_phase pin"
+}
+
 # Find fan-out and retire registers by column
 # Their generate blocks name the column (g_column) or the lane (g_lane).
 for {set column 0} {$column < 4} {incr column} {

@@ -6,9 +6,13 @@ source $scripts/top_libs.tcl
 source $scripts/stage_report.tcl
 source $scripts/rename_nets.tcl
 set step $::env(TOP_SWAP_STEP)
-read_db $build/[expr {$step eq "check" ? "5_9_vt_swap_setup" : "5_8_phase_route_fix"}].odb
+set mode [expr {$step eq "time" ? $::env(TOP_MODE) : "func"}]
+read_db $build/[dict get {hold 5_5_route_fix setup 5_5_route_fix check 5_9_vt_swap_setup time 5_9_vt_swap} $step].odb
 set block [ord::get_db_block]
 set report $build/reports/top_vt_swap_$step
+if {$step eq "time"} {
+  append report _${mode}_[string tolower $::env(TOP_CORNER)]
+}
 set swap_list $build/eco/vt_swaps.tsv
 file mkdir $build/eco
 
@@ -27,8 +31,18 @@ if {$step eq "hold"} {
 }
 read_spef $build/eco/vt_route.spef
 set ::clock_tree_built 1
-read_sdc constraints/tbr_func.sdc
+read_sdc constraints/tbr_$mode.sdc
+if {$mode eq "shift"} {
+  source $scripts/top_limits.tcl
+  time_axi_registers_in_shift
+}
 set_propagated_clock [all_clocks]
+
+# Time one mode and corner of the swapped design
+if {$step eq "time"} {
+  report_stage ${report}.rpt
+  exit
+}
 report_stage ${report}_before.rpt
 
 # Find the SLVT twin of a logic cell
@@ -81,10 +95,9 @@ proc worst_input {name min_max} {
 set hold_table $build/eco/vt_hold.tsv
 if {$step eq "hold"} {
   # List the register swaps that could mend each hold miss at FF
-  # The move of the AXI phase register put it on an earlier leaf, and its
-  # scan output then reached the reset synchronizer's SI pin 8.4 ps early
-  # at FF. Every pairing of the launching and capturing registers with
-  # their slower twins is timed here at FF, and the SS session picks one.
+  # Every pairing of the launching and capturing registers of a scan hop
+  # that misses hold with their slower twins is timed here at FF, and the
+  # SS session picks one.
   set misses {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
     set capture [sta::sta_to_db_inst [[$path_end pin] instance]]
@@ -125,8 +138,7 @@ if {$step eq "hold"} {
   # Pick the register swaps for each hold miss
   # The pairing kept is the one whose smaller margin, hold at FF or setup
   # at SS at the two registers' inputs, is largest, among those that meet
-  # both. On the eighth layout the AXI phase register in RVT mended the
-  # synchronizer's hold but missed its own setup by 0.9 ps.
+  # both.
   set file [open $hold_table]
   set choices [dict create]
   foreach line [split [string trim [read $file]] \n] {
@@ -204,6 +216,11 @@ if {$step eq "hold"} {
         incr count
       }
     }
+
+    # Time the whole design again
+    # After replace_cell OpenSTA's kept worst slack can name an endpoint that
+    # no longer misses, which once printed -25.87 ps for +2.56 ps.
+    sta::arrivals_invalid
     puts [format "Swap round %d: %d endpoints under %.1f ps, %d cells to SLVT, worst slack %.2f ps" \
       $round [llength $path_ends] $setup_margin $count [sta::format_time [sta::worst_slack_cmd max] 2]]
     if {$count == 0} {
@@ -251,6 +268,7 @@ if {$step eq "hold"} {
 }
 
 # Report and save
+sta::arrivals_invalid
 report_stage ${report}.rpt
 if {$step ne "hold"} {
   write_db $build/[expr {$step eq "setup" ? "5_9_vt_swap_setup" : "5_9_vt_swap"}].odb

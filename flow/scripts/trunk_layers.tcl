@@ -1,35 +1,4 @@
-# Trunk nets over the clock-path slew limit
-
-source [file join [file dirname [info script]] .. .. scripts clock_network.tcl]
-
-# List the clock drivers whose loads see more than the SDC's limit
-# Each driver is listed once, with the worst slew among its loads.
-proc list_slow_clock_drivers {sdc_file list_file} {
-  set file [open $sdc_file]
-  set sdc_text [read $file]
-  close $file
-  if {![regexp {set_max_transition -clock_path (\S+)} $sdc_text -> limit]} {
-    error "$sdc_file sets no clock-path slew limit"
-  }
-  set pins [clock_network_pins]
-  set over [dict create]
-  foreach pin $pins {
-    set slew [get_property $pin slew_max]
-    if {[string is double -strict $slew] && $slew > $limit && [get_property $pin direction] eq "input"} {
-      set driver [get_full_name [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]]
-      if {![dict exists $over $driver] || $slew > [lindex [dict get $over $driver] 1]} {
-        dict set over $driver [list [get_full_name $pin] $slew]
-      }
-    }
-  }
-  set file [open $list_file w]
-  dict for {driver worst} $over {
-    puts $file [join [list $driver {*}$worst] \t]
-    puts [format "Trunk: %s drives %s at %.1f ps, over the %.0f ps limit" $driver {*}$worst $limit]
-  }
-  close $file
-  puts "Trunk: [llength $pins] clock pins, [dict size $over] drivers over the limit"
-}
+# Trunk layers
 
 # Add one global-route guide
 proc add_guide {net layer via box} {
@@ -37,30 +6,29 @@ proc add_guide {net layer via box} {
   odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $box 0
 }
 
-# Lay each listed trunk net's runs on M6 and M7
+# Lay each trunk net's runs on M6 and M7
 # The global router has no layer range for one net and lays most trunk runs
-# on M4, where the trunk's rule has the minimum width. Each listed net with
-# the trunk's rule gets new guides: its pins' stacks up to M6, one M6 run
-# along the driver's row across every pin, and M7 drops where a pin sits in
-# another row. Nets without the trunk's rule are only reported.
-proc lay_trunk_nets {list_file} {
+# on M4, where the trunk's rule has the minimum width, so the taps came 20 to
+# 45 ps late. Each net with the trunk's rule gets new guides: its pins'
+# stacks up to M6, one M6 run along the driver's row across every pin, and
+# M7 drops where a pin sits in another row.
+proc lay_trunk_nets {} {
   set block [ord::get_db_block]
-  set file [open $list_file]
-  set lines [split [string trim [read $file]] \n]
-  close $file
   set layers {M1 M2 M3 M4 M5 M6 M7}
   set laid 0
-  foreach line $lines {
-    if {$line eq ""} {
-      continue
-    }
-    lassign [split $line \t] driver load slew
-    regexp {^(.*)/([^/]+)$} $driver -> inst_name pin_name
-    set driver_iterm [[$block findInst $inst_name] findITerm $pin_name]
-    set net [$driver_iterm getNet]
+  foreach net [$block getNets] {
     set rule [$net getNonDefaultRule]
     if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} {
-      puts [format "Trunk: %s (%s, %.1f ps) is not a trunk net and keeps its guides" [$net getName] $load $slew]
+      continue
+    }
+    set driver_iterm ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver_iterm $iterm
+      }
+    }
+    if {$driver_iterm eq ""} {
+      puts "Trunk: [$net getName] is driven from a port and keeps its guides"
       continue
     }
 
@@ -74,7 +42,8 @@ proc lay_trunk_nets {list_file} {
       }
     }
     if {[dict size $cells] < 2} {
-      error "net [$net getName] has [dict size $cells] pin cells in its guides"
+      puts "Trunk: [$net getName] lies in one routing cell and keeps its guides"
+      continue
     }
     set driver_box [$driver_iterm getBBox]
     set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
@@ -115,7 +84,7 @@ proc lay_trunk_nets {list_file} {
       }
     }
     add_guide $net M6 M6 [odb::new_Rect $x_min $row_y0 $x_max $row_y1]
-    puts [format "Trunk: %s (%s, %.1f ps) laid on M6 over %.1f um" [$net getName] $load $slew [expr {($x_max - $x_min) / 1000.0}]]
+    puts [format "Trunk: %s laid on M6 over %.1f um" [$net getName] [expr {($x_max - $x_min) / 1000.0}]]
     incr laid
   }
   puts "Trunk: $laid nets laid on M6 and M7"
