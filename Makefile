@@ -98,13 +98,15 @@ formal:
 	bash tests/cases/formal_bad.sh
 
 # Full sign-off of both levels from the committed sources
-# Every step runs even when an earlier one fails, so that one run shows every
-# miss. signoff exits 0 when every failure is on signoff/pending.
-# The top's run reads the lane's report (its levels check), so the lane
-# runs first.
+# Every step after the build runs even when an earlier one fails, the view
+# check of the hand-off included, so that one run shows every miss. signoff
+# exits 0 when every failure is on tb/pending. The top's run reads the
+# lane's report (its levels check), so the lane runs first.
 SIGNOFF_RUN_CORES ?= 8
-signoff: handoff
+signoff: $(LANE_BUILD)/6_final.gds $(LANE_BUILD)/views/cull_lane.lef $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/views/tbr.lef
 	@status=0; \
+	echo "signoff: make handoff"; \
+	$(MAKE) handoff || { echo "signoff: handoff failed"; status=1; }; \
 	for level in cull_lane tbr; do \
 	  echo "signoff: $$level"; \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_RUN_CORES) --record --out build/signoff/$$level || status=1; \

@@ -93,7 +93,7 @@ typical-only view and are estimates.
 | lane size | about 24,000 placed instances, `TILES` 8 to 16 | 32,848 placed cells at `TILES` = 8 (no accepted value reaches 24,000) | `runs/lane_size.rst`, `signoff` |
 | lane outline | at most 8,100 um2 (goal) | 105.84 x 75.60 um, 8,001.5 um2 | `signoff` cull_lane |
 | top outline | at most 141,000 um2 (goal) | 471.37 x 294.84 um, 138,978 um2 | `signoff` tbr |
-| top's own size | about 15,000 instances | 37,748 logic instances, 3,148 of them hold buffers | flow's final report |
+| top's own size | about 15,000 instances | 37,748 logic instances, 3,148 of them hold buffers (`signoff`'s `cells` figure, 28,293, counts the synthesized top) | flow's final report |
 | lane setup and hold, every mode and corner | met | setup +20.8 ps, hold +7.6 ps | `signoff` cull_lane |
 | top setup and hold | met | met in every mode and corner: setup +2.6 ps at SS at the `axi_phase` input, hold +2.3 ps at FF at a fan-out register's scan input (first complete run: -752.7 ps and -814.8 ps) | `signoff` tbr |
 | top slew and load | within Liberty limits | met | `signoff` tbr |
@@ -102,7 +102,7 @@ typical-only view and are estimates.
 | clock-path slew | at most 60 ps at every pin of the tree | 59.3 ps at SS, 55.1 ps at TT and 56.0 ps at FF, at the inputs of the head tap's split buffers, in every mode (first complete run: no limit in the SDC, 2,004.5 ps at the SRAM clock pins) | `scripts/flat_clock.tcl`, `signoff` clocks |
 | flat setup and hold | met in every mode at SS and FF | setup +0.3 ps at SS in `func` and `mbist` at the `axi_phase` input; hold +4.2 ps at FF, a fan-out register's scan input (first complete run: -752.7 ps and -814.8 ps) | `scripts/flat_timing.tcl` |
 | throughput, boxes up to 64 owned tiles | at least 990 triangles per 1,000 cycles | 1,000 (`+test=workload`) | `signoff` bench |
-| throughput, boxes of 128 owned tiles | one result per 8 cycles per lane (500) | 500 (`+test=boxes`) | `signoff` bench |
+| throughput, boxes of 128 owned tiles | at `TILES` = 8, one result per 16 cycles per lane, 500 per 1,000 cycles for the block | 500 (`+test=boxes`) | `signoff` bench |
 | mutants | 26 of 30, and 14 of 20 in control logic | top 30 of 30 and 20 of 20, lane 30 of 30 and 20 of 20 | `signoff` mutants |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff` coverage |
 | SLVT share | at most 25% of instances | lane 11.85%, top 3.62%, 10.79% flat | `scripts/check_layout_targets.tcl` |
