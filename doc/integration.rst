@@ -51,7 +51,8 @@ level's ``power`` folder.
      - ``tbr.spef``
      - ``cull_lane.spef``
    * - SDC, by mode
-     - ``tbr_func.sdc``, ``tbr_shift.sdc``, ``tbr_mbist.sdc``
+     - ``tbr_func.sdc``, ``tbr_shift.sdc``, ``tbr_mbist.sdc``, and
+       ``tbr_shift_integration.sdc`` for chip timing in ``shift``
      - ``cull_lane_func.sdc``, ``cull_lane_shift.sdc``
    * - workload activity
      - ``power/tbr_activity.tcl``
@@ -381,6 +382,33 @@ stitching and given by the final netlist. In the RTL, before stitching,
 ``scan_out`` is low. ``make scan-shift`` shifts every chain of the final
 layouts.
 
+To time shift from ``tbr.v``, ``tbr.spef`` and the lane models, read
+``tbr_shift_integration.sdc`` in place of ``tbr_shift.sdc``. It holds the
+``SE`` pin of every clock gate at 0 and then reads ``tbr_shift.sdc`` from its
+own folder. In shift, ``test_mode`` holds ``SE`` at 1, which makes the
+condition of the gate's falling-only ``CLK`` to ``GCLK`` arc true, and
+OpenSTA then disables the gate's other arc, so no rising edge of ``clk``
+passes the gate. The gate passes every edge in shift, so holding ``SE`` at 0
+only lets OpenSTA follow them. Expect one warning for each of the 41 gates
+that the case value differs from the propagated one.
+
+.. list-table:: ``tbr`` in ``shift``, timed with the hand-off files at SS and FF
+   :header-rows: 1
+
+   * - SDC
+     - register clock pins without a rising ``clk`` edge
+     - unconstrained endpoints
+   * - ``tbr_shift.sdc``
+     - 8,355 of 9,233
+     - 14,419
+   * - ``tbr_shift_integration.sdc``
+     - 0 of 9,233
+     - 0
+
+Note that ``check_setup -no_clock`` reports neither case, because the falling
+edge of ``clk`` still reaches every register. The unconstrained endpoints show
+the difference.
+
 Memory BIST
 -----------
 
@@ -432,10 +460,14 @@ registers are clocked that much later than the pin.
      - ``clk``
      - output 320 ps
      - 704.5 ps (SS), 374.5 ps (FF)
-   * - ``s_axi_*``
-     - ``axi_clk``
-     - input and output 800 ps
-     - no arc
+   * - ``s_axi_*`` inputs
+     - ``clk``, at ``axi_clk`` edges
+     - input 800 ps
+     - setup 149.0 ps, hold 270.8 ps
+   * - ``s_axi_*`` outputs
+     - ``clk``, at ``axi_clk`` edges
+     - output 800 ps
+     - 777.5 ps (SS), 406.1 ps (FF)
    * - ``axi_phase``
      - ``clk``
      - input 600 ps
@@ -459,12 +491,27 @@ registers are clocked that much later than the pin.
    * - ``s_axi_aresetn``
      - none
      - at most 888.9 ps to the synchronizer
-     - no arc
+     - setup -454.5 ps, no hold
 
 In ``shift`` every port but the clock and the resets has 4,000 ps outside.
-The AXI ports have no arcs in the ``tbr`` model, because ``axi_clk`` is made
-inside the block and has no pin of its own. Time them with ``tbr_func.sdc``,
-whose 800 ps budgets count from the mean ``axi_clk`` arrival, or flat.
+
+``axi_clk`` is made inside the block and has no pin of its own, so the AXI
+arcs are given against ``clk``. The views are written with ``axi_clk``
+deleted, and ``clk`` then reaches the AXI registers through the clock gate.
+Apply the AXI arcs only at the ``clk`` edges that are ``axi_clk`` edges, the
+rising edges on which the gate passes (every second edge). A setup check on an
+AXI port thus spans the AXI period of 1,777.8 ps, of which the budget is
+800 ps. ``s_axi_aresetn`` enters a synchronizer on ``axi_clk`` and, like
+``rst_n``, has a setup arc from its 888.9 ps limit and no hold arc, because
+the SDC cuts its hold check. These figures come from views written from the
+closing run's database, whose other figures are those in the table.
+
+The budgets count from the mean ``axi_clk`` arrival, 516.7 ps after the
+``clk`` pin at SS and 345.7 ps at FF. At SS an input that takes its whole
+budget meets the setup of 149.0 ps with about 285 ps to spare, and an output
+leaves about 690 ps. At FF the hold of the inputs is met by about 67 ps and
+that of the outputs by about 52 ps. These margins allow for the 27 ps setup
+and 8 ps hold uncertainties.
 
 .. list-table:: ``cull_lane``, ``func``
    :header-rows: 1
@@ -504,9 +551,13 @@ block with your chip SDC. The models were written in one OpenROAD session per
 corner from an SDC without ``set_driving_cell``, so they leave the driver in
 front of each input to your timing, and each input is taken with an ideal
 slew. Setup and hold are scalars. Clock to output is a table over the load on
-the pin. The arcs carry no on-chip-variation derate, because
-``write_timing_model`` sets derates aside while it measures, so apply your
-own derates to the block as to any cell. The 10% derate that the top's SDC
+the pin. The clock-tree arcs of ``tbr`` give the latency to every register,
+the lanes' own flops included. ``write_timing_model`` gives only the delay to
+a lane pin when a lane's flops are the latest, so the writer puts the latency
+from ``report_clock_latency -include_internal_latency`` in their place. The
+arcs carry no on-chip-variation derate, because ``write_timing_model`` sets
+derates aside while it measures, so apply your own derates to the block as to
+any cell. The 10% derate that the top's SDC
 puts on the SRAMs, whose Liberty is typical only, is left out in the same
 way. Each clock-to-output arc holds the latest path to its pin, at FF too,
 so a hold check on the receiving side against it is optimistic by the spread
@@ -530,16 +581,52 @@ level's final database and SPEF:
 * each setup and hold arc of the Liberty with OpenSTA's worst margin from
   that input to the registers of its clock, each clock-to-output arc at the
   pin's own load with OpenSTA's latest arrival, and the clock-tree arcs with
-  ``report_clock_latency``, all at the view's corner without derates, port
-  drivers, loads or port delays, as the views were written.
+  ``report_clock_latency -include_internal_latency``, all at the view's
+  corner without derates, port drivers, loads or port delays, and with
+  ``axi_clk`` deleted, as the views were written;
+* the arcs of every signal port of the database, which needs setup and hold
+  at an input and clock to output at an output.
+
+The check finds the ports that need no arc by query in each session and
+prints them with the reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ports
+     - arcs not needed
+     - reason
+   * - ``tbr``
+     - ``test_mode``, ``scan_en``, ``mbist_en``
+     - all
+     - held at 0 by ``set_case_analysis``
+   * - ``tbr``
+     - ``rast_data[255:131]``, ``s_axi_bresp[0]``, ``s_axi_rresp[0]``
+     - all
+     - driven by a ``TIELO`` cell
+   * - ``tbr``
+     - ``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``, ``s_axi_arprot``,
+       ``s_axi_awprot``, ``s_axi_wdata[31:26]``
+     - all
+     - connected to no cell
+   * - ``tbr``
+     - ``rst_n``, ``s_axi_aresetn``
+     - hold
+     - hold check cut by ``set_false_path -hold``
+   * - ``cull_lane``
+     - ``test_mode``, ``tri_data[255:254]``
+     - all
+     - connected to no cell
 
 A Liberty figure may differ by 1% or 0.5 ps, whichever is larger, which is
 ``signoff``'s bar for a committed view against a rebuilt one. The check fails
 on any mismatch, a missing file, pin or arc, and any line of a view that it
 cannot parse. ``tests/cases/check_views_bad.sh`` then moves a lane pin to M4
-and another one track along, delays a setup arc by 50 ps, adds a line that no
-parser knows and removes a Liberty file, and each of these must fail the
-check.
+and another one track along, delays a setup arc by 50 ps, makes the latest
+clock latency 20 ps late, adds a line that no parser knows, drops every arc
+of one input and one output and removes a Liberty file, and each of these
+must fail the check.
 
 .. list-table::
    :header-rows: 1
@@ -548,11 +635,11 @@ check.
      - figures compared per corner
      - worst difference
    * - ``tbr``
-     - 717 pins, 1,206 setup and hold, 358 clock to output, 4 latency
-     - 0.005 ps at SS, 0.004 ps at FF, 0.001 ps at TT
+     - 717 pins, 1,396 setup and hold, 436 clock to output, 4 latency
+     - below 0.001 ps at every corner
    * - ``cull_lane``
      - 405 pins, 1,048 setup and hold, 274 clock to output, 4 latency
-     - 0.004 ps at SS and FF, 0.005 ps at TT
+     - below 0.001 ps at every corner
 
 To check another build's views without rebuilding it, run
 ``make handoff-copy HANDOFF_LANE=DIR HANDOFF_TOP=DIR``.

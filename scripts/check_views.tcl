@@ -382,6 +382,10 @@ proc check_model {} {
   }
   set arcs [dict get $model arcs]
   set lib_pins [dict get $model pins]
+  set arc_types {}
+  foreach arc [dict keys $arcs] {
+    dict set arc_types [lindex $arc 0] [lindex $arc 2] 1
+  }
 
   # Give every port input delay 0 and no external load
   set_input_delay 0 -clock [get_clocks clk] [all_inputs -no_clocks]
@@ -418,11 +422,13 @@ proc check_model {} {
   }
 
   # Clock latency at each clock port
+  # Count the macros' own clock-tree arcs in, as the top's writer does, so
+  # that the figure is the latency to every register, inside the lanes too.
   set worst {0 none}
   set latency_arcs 0
   dict for {clock clock_port} $port_clocks {
     sta::redirect_string_begin
-    report_clock_latency -clock [get_clocks $clock]
+    report_clock_latency -clocks [get_clocks $clock] -include_internal_latency -digits 5
     set text [sta::redirect_string_end]
     set found {}
     set edge ""
@@ -525,6 +531,153 @@ proc check_model {} {
     lassign $arc pin related timing_type table_type
     fail "Liberty $timing_type $table_type at $pin has no path in the STA"
   }
+
+  check_port_arcs $arc_types [dict values $port_clocks]
+}
+
+# Join bus bits into ranges, as in rast_data[131..255]
+proc port_ranges {names} {
+  set bits {}
+  set ranges {}
+  foreach name $names {
+    if {[regexp {^(.*)\[([0-9]+)\]$} $name -> bus index]} {
+      dict lappend bits $bus $index
+    } else {
+      lappend ranges $name
+    }
+  }
+  dict for {bus indices} $bits {
+    set runs {}
+    foreach index [lsort -integer $indices] {
+      if {[llength $runs] && $index == [lindex $runs end end] + 1} {
+        lset runs end end $index
+      } else {
+        lappend runs [list $index $index]
+      }
+    }
+    foreach run $runs {
+      lassign $run first last
+      if {$first == $last} {
+        lappend ranges "$bus\[$first\]"
+      } else {
+        lappend ranges "$bus\[$first..$last\]"
+      }
+    }
+  }
+  return [join $ranges ", "]
+}
+
+# Find the tie cell that holds an output constant
+# Follow single-input cells back from the port to a cell without a signal
+# input. Nothing is returned if the chain branches.
+proc tie_source {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set net [$bterm getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
+      }
+    }
+    if {[llength $drivers] != 1} {
+      return ""
+    }
+    set inst [[lindex $drivers 0] getInst]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {![llength $inputs]} {
+      return [[$inst getMaster] getName]
+    }
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+# Find the inputs whose hold check the SDC cuts
+# write_sdc gives the session's exceptions, after every Tcl variable of the
+# SDC is resolved.
+proc hold_cut_inputs {} {
+  global level corner
+  set path $::env(VIEW_WORK)/${level}_${corner}_session.sdc
+  write_sdc $path
+  set stream [open $path]
+  set text [string map [list "\\\n" " "] [read $stream]]
+  close $stream
+  set found {}
+  foreach line [split $text \n] {
+    if {![regexp {^set_false_path\s} $line] || [regexp {\s-(setup|to|through|rise_to|fall_to)\M} $line]} continue
+    if {![regexp {\s-hold\M} $line]} continue
+    foreach {match name} [regexp -all -inline {get_ports \{?([^\]\}]+)\}?\]} $line] {
+      lappend found {*}$name
+    }
+  }
+  return $found
+}
+
+# Require arcs at every signal port
+# An input needs setup and hold, an output clock to output. Exempt are the
+# inputs that set_case_analysis holds or that drive no cell, the outputs
+# that a tie cell drives, and the hold of inputs whose hold the SDC cuts.
+proc check_port_arcs {arc_types clock_ports} {
+  set hold_cut [hold_cut_inputs]
+  set exempt {}
+  set checked 0
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set direction [get_property $port direction]
+    if {$direction ni {input output} || $name in $clock_ports} continue
+    set types [expr {[dict exists $arc_types $name] ? [dict keys [dict get $arc_types $name]] : {}}]
+    set pin [sta::get_port_pin $port]
+    set case_value [sta::pin_case_logic_value $pin]
+    incr checked
+    if {$direction eq "input"} {
+      if {$case_value in {0 1}} {
+        dict lappend exempt "held at $case_value by set_case_analysis" $name
+        continue
+      }
+      set bterm [[ord::get_db_block] findBTerm $name]
+      if {[$bterm getNet] eq "NULL" || ![llength [[$bterm getNet] getITerms]]} {
+        dict lappend exempt "unused, drives no cell" $name
+        continue
+      }
+      set missing {}
+      if {![llength [lsearch -all -glob $types setup_*]]} {
+        lappend missing setup
+      }
+      if {$name in $hold_cut} {
+        dict lappend exempt "no hold arc, hold cut by set_false_path -hold" $name
+      } elseif {![llength [lsearch -all -glob $types hold_*]]} {
+        lappend missing hold
+      }
+      if {[llength $missing]} {
+        fail "input $name has no [join $missing { or }] arc"
+      }
+    } else {
+      set value [sta::pin_sim_logic_value $pin]
+      if {$value in {0 1}} {
+        set tie [tie_source $name]
+        if {$tie ne ""} {
+          dict lappend exempt "constant $value from $tie" $name
+          continue
+        }
+      }
+      if {"rising_edge" ni $types} {
+        fail "output $name has no clock-to-output arc"
+      }
+    }
+  }
+  dict for {reason names} $exempt {
+    note "exempt, $reason: [port_ranges $names]"
+  }
+  note "port arcs: $checked signal ports checked, [llength [concat {*}[dict values $exempt]]] exemptions"
 }
 
 # Load this corner's cells and the level
@@ -557,6 +710,15 @@ close $source
 close $target
 read_sdc $constraints
 unset_timing_derate
+
+# Time generated clocks' registers against their master
+# The top's writer deletes axi_clk, so that its AXI ports get arcs against clk.
+foreach clock [all_clocks] {
+  if {[get_property $clock is_generated]} {
+    note "deleting generated clock [get_name $clock]"
+    delete_generated_clock $clock
+  }
+}
 set_propagated_clock [all_clocks]
 note "reading [file tail $::env(VIEW_SPEF)]"
 read_spef $::env(VIEW_SPEF)

@@ -37,6 +37,8 @@ awk '
 ' "$handoff/cull_lane/cull_lane.lef" > "$views/cull_lane.lef"
 
 # Delay the setup of res_ready by 50 ps and add a line no parser knows
+# Also drop every arc of tri_valid and tri_ready, and make the latest clock
+# latency 20 ps late.
 awk '
   /pin\("res_ready"\)/ { pin = 1 }
   pin && /setup_rising/ { setup = 1 }
@@ -47,6 +49,20 @@ awk '
     pin = setup = rise = 0
   }
   /pin\("res_valid"\)/ { print "    pin_note res_valid" }
+  /pin\("/ { bare = /pin\("(tri_valid|tri_ready)"\)/; clock = /pin\("clk"\)/ }
+  bare && /timing\(\) \{/ { depth = 0; skip = 1 }
+  skip {
+    depth += gsub(/\{/, "{") - gsub(/\}/, "}")
+    if (depth == 0) skip = 0
+    next
+  }
+  clock && /max_clock_tree_path/ { latest = 1 }
+  latest && /cell_rise/ { late = 1 }
+  late && /values/ {
+    match($0, /[-0-9.]+/)
+    $0 = sprintf("          values(\"%.5f\");", substr($0, RSTART, RLENGTH) + 20)
+    latest = late = 0
+  }
   { print }
 ' "$handoff/cull_lane/cull_lane_ss.lib" > "$views/cull_lane_ss.lib"
 diff "$handoff/cull_lane/cull_lane.lef" "$views/cull_lane.lef"
@@ -66,6 +82,9 @@ expect "$bad/check.log" "FAIL res_valid is on M4 in the LEF, M5 in the database"
 expect "$bad/check.log" "FAIL tri_ready lies 0.432 um from its database shape" "pin one track off"
 expect "$bad/check.log" "FAIL res_ready setup_rising rise: view" "setup arc 50 ps late"
 expect "$bad/check.log" "FAIL Liberty line" "unparsed Liberty line"
+expect "$bad/check.log" "FAIL input tri_valid has no setup or hold arc" "input without arcs"
+expect "$bad/check.log" "FAIL output tri_ready has no clock-to-output arc" "output without arcs"
+expect "$bad/check.log" "FAIL clk max_clock_tree_path rise: view" "clock latency 20 ps late"
 
 # Check without the slow Liberty
 echo "check_views_bad: checking without cull_lane_ss.lib"
