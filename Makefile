@@ -79,12 +79,14 @@ flat-ir:
 ir-maps:
 	FLAT_IR_OUT=$(IR_BUILD) $(PYTHON_EXE) scripts/ir_maps.py
 
-# Layout targets, flat clock and flat timing, then their bad cases
+# Layout targets, flat clock, flat timing and lane boundary timing, then
+# their bad cases
 own-checks:
 	@status=0; \
-	scripts/own_checks.sh layout clock timing || status=1; \
+	scripts/own_checks.sh layout clock timing boundary || status=1; \
 	bash tests/cases/own_check_layout_bad.sh || status=1; \
 	bash tests/cases/own_check_flat_bad.sh || status=1; \
+	bash tests/cases/own_check_boundary_bad.sh || status=1; \
 	exit $$status
 
 # Flat setup and hold in every mode at SS and FF

@@ -512,3 +512,127 @@ differently from ``signoff``, and both are now handled in the flow:
   were read from the routed SPEF again. The ECO now does that after each
   of its edits (``flow/scripts/spef_drop_nets.py`` drops the changed nets
   from a copy of the SPEF), so its clock delays answer the routed figures.
+
+Lane views against flat timing
+------------------------------
+
+Sign-off times the top with each lane as the Liberty model that
+``write_timing_model`` wrote for the corner (``cull_lane_ss.lib``,
+``cull_lane_ff.lib``) and the top's own SPEF. ``scripts/boundary_timing.tcl``
+checks that this view reads no net at a lane boundary better than flat timing
+does. For one mode and corner it loads the flat design as
+``scripts/flat_timing.tcl`` does, then times the top's view in a second
+session with the same cells, SDC and top SPEF, and compares the two for
+every net on a pin of ``u_lane_0`` to ``u_lane_7``. You run it for every mode
+at SS and FF with ``scripts/own_checks.sh boundary``, which ``make
+own-checks`` includes. A session takes about three minutes with two threads.
+``LANE_VIEWS`` names the folder of lane views (``build/cull_lane/views`` by
+default), and the other inputs are those of the flat checks.
+
+The slack of a boundary net is the worst slack over its loads on the far
+side of the lane pin, that is the top's cells and ports for a lane output
+and the lane's cells for a lane input. Each of these loads has the net as
+its only fan-in, so the figure is the worst path across the pin in either
+view. Both sessions time without clock reconvergence pessimism removal,
+because OpenSTA's pin slack with it can read better than the worst path
+through the pin (198.1 ps against 163.4 ps for the path, in hold at SS on
+``u_lane_5/tri_ready`` in the view). The credit is the same in both views
+wherever the launch and capture clocks part in the top's tree. Only a path
+that leaves a lane and comes back into the same lane gets more credit flat,
+and there the check errs towards failing.
+
+The check fails when any of the following holds in a mode and corner:
+
+* a boundary net's setup or hold slack is more than 10 ps better in the
+  view than flat
+* flat timing finds a path across a lane pin that the view does not time
+* the two sessions do not list the same lane pins on the same nets, or one
+  of the classes (lane outputs, lane inputs, scan pins) has no net timed in
+  both views
+* either session stops, or the view's table cannot be read
+
+A net that reads more than 10 ps worse in the view is listed but passes.
+Such a net hides no miss and only costs margin.
+
+The margin of 10 ps is a little more than the 8 ps hold uncertainty and
+equal to the hold margin with which the lane's flow repairs
+(``repair_timing -hold_margin 10``). An error of that size in the view is
+about all that the hold uncertainty can absorb, while it stays well inside
+the 27 ps setup uncertainty. A model from ``write_timing_model`` is expected
+to match the lane's netlist to within a few ps while the lane pin sees what
+the model was written for, namely a capacitive load inside its table, a
+sharp input transition and the lane's own derates. On the final layout the
+lane outputs read 3.8 ps better in the view at the median, in setup at SS.
+A difference above 10 ps therefore means that one of these conditions has
+broken down.
+
+The check leaves out the following:
+
+* the lanes' clock pins, which the flat clock check covers
+* nets with no timed path in either view, which are the nets held by case
+  analysis and the unused ``tri_data`` inputs (32 pins in every mode)
+* the TT corner, recovery and removal checks, pulse width, and slew and
+  capacitance limits
+* paths that stay inside a lane, which the lane's own sign-off covers
+
+Each session picks its own budget reference. The flat design counts the
+lanes' registers in the mean clock arrival, so its reference can be a lane
+register, and the port paths carry the difference between the two
+references (in ``func`` at SS, ``u_fifo_0.slot1_q[139]`` in the view and a
+register of ``u_lane_3`` flat). Where one top net reaches several lanes, each
+lane pin is compared on its own.
+
+On the final layout the check fails in every mode, although flat timing
+meets setup and hold everywhere. The worst nets in ``func`` are listed
+below. ``mbist`` reads the same, and ``shift`` differs only at the scan
+pins (setup +94.2 ps at SS and +97.6 ps at FF, hold +10.1 ps at SS on
+``u_lane_1/scan_in[2]``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - check
+     - SS
+     - FF
+   * - lane outputs
+     - setup
+     - +11.1 ps, ``u_lane_1/res_data[11]``
+     - +10.3 ps, ``u_lane_1/res_data[11]``
+   * - lane outputs
+     - hold
+     - +17.0 ps, ``u_lane_4/res_valid``
+     - +7.8 ps, ``u_lane_4/res_valid``
+   * - lane inputs
+     - setup
+     - +62.0 ps, ``u_lane_0/tri_data[145]``
+     - +30.3 ps, ``u_lane_6/tri_valid``
+   * - lane inputs
+     - hold
+     - +11.8 ps, ``u_lane_1/tri_data[171]``
+     - +6.0 ps, ``u_lane_1/tri_data[171]``
+   * - scan pins
+     - setup
+     - +96.6 ps, ``u_lane_7/scan_out[1]``
+     - +89.0 ps, ``u_lane_7/scan_out[1]``
+   * - scan pins
+     - hold
+     - +4.9 ps, ``u_lane_1/scan_in[2]``
+     - -2.6 ps, ``u_lane_1/scan_out[2]``
+
+Three faults of the views account for most of these differences:
+
+* The model drives the top's wire from a lane output far harder than the
+  lane's own ``BUFx4f`` does. The wire from ``u_lane_5/scan_out[0]`` (the
+  chain to ``scan_out[28]``) to its first repeater takes 27.8 ps in the view
+  and 121.2 ps flat, so the port reads 157.3 ps of setup slack in the view
+  and 85.0 ps flat. The same wires read up to 58 ps worse in the view in
+  hold.
+* Every setup and hold check of the model is a single value, written with
+  no driver on the lane's inputs, so it assumes a sharp transition. The top
+  drives ``u_lane_0/tri_data[145]`` from an ``INVx1`` at 229.5 ps of slew,
+  and the lane's first buffer behind the pin then takes 88.0 ps flat. Every
+  lane input reads 17 ps to 62 ps better in the view in setup at SS.
+* The model has one clock-to-output table for setup and hold. At SS the
+  view puts ``u_lane_4/res_valid`` at 621.0 ps in hold, where flat timing
+  has the lane's output buffer switch at 601.7 ps.

@@ -1,9 +1,9 @@
 #!/bin/bash
-# Layout, flat clock and flat timing checks
+# Layout, flat clock, flat timing and lane boundary checks
 
 set -u
 cd "$(dirname "$0")/.."
-parts=${*:-layout clock timing}
+parts=${*:-layout clock timing boundary}
 report_root=${REPORT_ROOT:-build}
 log_dir=${OWN_CHECKS_LOGS:-build/own_checks/logs}
 clock_corners=${CLOCK_CORNERS:-SS FF TT}
@@ -13,7 +13,9 @@ sessions=${SESSIONS:-2}
 mkdir -p "$log_dir" "$report_root/flat/reports"
 
 # Queue the STA sessions
-# Each session reads one corner and one mode, with two threads.
+# Each session reads one corner and one mode, with two threads. A boundary
+# session waits while the top's view is timed in a session of its own, so it
+# too keeps to two threads.
 jobs_file=$log_dir/jobs.txt
 : > "$jobs_file"
 for part in $parts; do
@@ -33,8 +35,15 @@ for part in $parts; do
         done
       done
       ;;
+    boundary)
+      for mode in $modes; do
+        for corner in $timing_corners; do
+          echo "boundary_timing $mode $corner" >> "$jobs_file"
+        done
+      done
+      ;;
     *)
-      echo "own_checks: unknown part $part (layout, clock or timing)"
+      echo "own_checks: unknown part $part (layout, clock, timing or boundary)"
       exit 2
       ;;
   esac
