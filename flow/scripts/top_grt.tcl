@@ -45,11 +45,18 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$changes > 0} {
     detailed_placement -max_displacement {150 100}
   }
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   if {$changes == 0} {
     break
   }
 }
+
+# Route every net again
+# The incremental routes reroute only the nets that the rounds touched, and
+# on the layout with the AXI phase register at its pin the first round left
+# overflow that they could not clear (GRT-0116). A full route cleared it in
+# ten passes.
+global_route -congestion_iterations 50 -congestion_report_file $build/reports/top_congestion_slew.rpt
 
 # Estimate every net again
 # After the edits above, repair_design stopped with EST-0104 on global-route
