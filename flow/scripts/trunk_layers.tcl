@@ -45,23 +45,26 @@ proc lay_trunk_nets {} {
       puts "Trunk: [$net getName] lies in one routing cell and keeps its guides"
       continue
     }
+    # Take the driver's row from the pin cell nearest to it
+    # A driver pin can lie just outside its own guide cell, as it did on
+    # clock_root_gate_22.
     set driver_box [$driver_iterm getBBox]
+    set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
     set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
-    set row {}
+    set nearest ""
     set x_min [lindex [dict keys $cells] 0 0]
     set x_max [lindex [dict keys $cells] 0 2]
     foreach cell [dict keys $cells] {
       lassign $cell x0 y0 x1 y1
       set x_min [expr {min($x_min, $x0)}]
       set x_max [expr {max($x_max, $x1)}]
-      if {$y0 <= $driver_y && $driver_y <= $y1} {
-        set row [list $y0 $y1]
+      set distance [expr {max(0, $x0 - $driver_x, $driver_x - $x1) + max(0, $y0 - $driver_y, $driver_y - $y1)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set row_y0 $y0
+        set row_y1 $y1
       }
     }
-    if {$row eq ""} {
-      error "no pin cell of net [$net getName] holds its driver"
-    }
-    lassign $row row_y0 row_y1
 
     # Write the new guides
     foreach guide [$net getGuides] {
