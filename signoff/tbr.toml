@@ -41,11 +41,12 @@ sdc = ["constraints/tbr_mbist.sdc"]
 [timing]
 max_delay_ns = 0.8889              # reset pin to first synchronizer stage, one core period
 
-# AXI phase from the die clock divider, southwest corner
+# AXI phase from the die clock divider, southwest corner, derived from the
+# divider's clock-to-output, the route and the skew between the trees
 [[timing.port]]
 name = ["axi_phase"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.6]
+input_ns = [-0.005, 0.18]
 
 # Test ports in the at-speed modes. test_mode, scan_en and mbist_en are held by
 # case analysis in every mode, so their budget binds only the flow, which leaves
