@@ -26,7 +26,9 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 if {![info exists ::writing_timing_model]} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
 }
-set_load 4 [all_outputs]
+# The output loads are measured on the top's routed layout (make lane-loads)
+# and are read from beside this file.
+source [file join [file dirname [info script]] cull_lane_loads.sdc]
 
 # Derate for on-chip variation
 set_timing_derate -early 0.95

@@ -25,6 +25,7 @@ LANE_BUILD = build/cull_lane
 LANE_ORFS = $(LANE_BUILD)/orfs
 LANE_SYNTH_RESULTS = $(LANE_ORFS)/results/asap7/cull_lane/base
 LANE_SDC = constraints/cull_lane_func.sdc
+LANE_LOADS = constraints/cull_lane_loads.sdc
 LANE_OPENROAD = LANE_BUILD=$(LANE_BUILD) LANE_SDC=$(LANE_SDC) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen openroad -threads 6 -no_init -exit
 
 # Rewrite a stage's checksum file only when its inputs' content changes, so
@@ -36,12 +37,12 @@ $(call lane_checksum,synth,$(sort $(wildcard rtl/cull_lane/*.sv)) $(LANE_SDC) fl
 $(call lane_checksum,floorplan,flow/scripts/lane_floorplan.tcl flow/scripts/load_libraries.tcl)
 $(call lane_checksum,pdn,flow/scripts/lane_pdn.tcl)
 $(call lane_checksum,scan,flow/scripts/scan_swap.tcl)
-$(call lane_checksum,place,flow/scripts/lane_place.tcl flow/scripts/scan_stitch.tcl $(LANE_SDC))
-$(call lane_checksum,checks,flow/scripts/lane_checks.tcl $(LANE_SDC))
-$(call lane_checksum,cts,flow/scripts/lane_cts.tcl flow/scripts/stage_report.tcl $(LANE_SDC))
+$(call lane_checksum,place,flow/scripts/lane_place.tcl flow/scripts/scan_stitch.tcl $(LANE_SDC) $(LANE_LOADS))
+$(call lane_checksum,checks,flow/scripts/lane_checks.tcl $(LANE_SDC) $(LANE_LOADS))
+$(call lane_checksum,cts,flow/scripts/lane_cts.tcl flow/scripts/stage_report.tcl $(LANE_SDC) $(LANE_LOADS))
 $(call lane_checksum,route,flow/scripts/lane_route.tcl)
 $(call lane_checksum,final,flow/scripts/lane_final.tcl flow/scripts/rename_nets.tcl)
-$(call lane_checksum,views,flow/scripts/lane_abstract.tcl $(LANE_SDC))
+$(call lane_checksum,views,flow/scripts/lane_abstract.tcl $(LANE_SDC) $(LANE_LOADS))
 $(call lane_checksum,ir,flow/scripts/lane_ir.tcl)
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-views lane-ir
@@ -58,9 +59,12 @@ lane-ir: $(LANE_BUILD)/reports/lane_ir.rpt
 # Run the flow's synthesis serially. Its rule for 1_2_yosys.v and
 # 1_2_yosys.sdc names two targets, so under -j both start Yosys in the same
 # folder and one reads the other's half-written mem.json.
+# The flow reads its copy of the SDC in its results folder, and that copy
+# looks for the output loads beside itself.
 $(LANE_BUILD)/1_synth.odb: $(LANE_BUILD)/sums/synth
 	rm -rf $(LANE_ORFS)
-	mkdir -p $(LANE_BUILD)/reports $(LANE_BUILD)/logs
+	mkdir -p $(LANE_BUILD)/reports $(LANE_BUILD)/logs $(LANE_SYNTH_RESULTS)
+	cp $(LANE_LOADS) $(LANE_SYNTH_RESULTS)/
 	$(MAKE) -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/cull_lane/config.mk) \
 	  WORK_HOME=$(abspath $(LANE_ORFS)) FLOW_HOME=$(FLOW_HOME) \
 	  DONT_USE_CELLS='$(ORFS_DONT_USE)' synth
@@ -340,6 +344,27 @@ bump-sources: $(TOP_BUILD)/2_pdn.odb
 bump-sources-check: $(TOP_BUILD)/2_pdn.odb
 	{ echo "$(BUMP_HEADER)"; cat $(TOP_BUILD)/power_sources.toml; } | cmp - signoff/tbr_power_sources.toml \
 	  || { echo "signoff/tbr_power_sources.toml is stale: run make bump-sources"; exit 1; }
+
+# Commit the lane's output loads
+# The lane SDCs read each output's load from the top's routed nets. The
+# rules read a finished top where it stands and build nothing, so that a
+# layout in another folder can be measured as it is
+# (make lane-loads LOADS_TOP=DIR LOADS_LANE_VIEWS=DIR).
+LOADS_TOP ?= $(TOP_BUILD)
+LOADS_LANE_VIEWS ?= $(TOP_LANE_VIEWS)
+LOADS_ARGS = --spef $(LOADS_TOP)/6_final.spef --report build/lane_loads/nets.tsv \
+  --liberty $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT RVT SLVT, \
+    $(wildcard $(PLATFORM_HOME)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) \
+  $(LOADS_LANE_VIEWS)/cull_lane_ss.lib $(LOADS_TOP)/macro_lib/fakeregfile_64x64.lib
+.PHONY: lane-loads lane-loads-check
+lane-loads:
+	mkdir -p build/lane_loads
+	$(PYTHON_EXE) flow/scripts/lane_loads.py $(LOADS_ARGS) --out $(LANE_LOADS)
+
+lane-loads-check:
+	mkdir -p build/lane_loads
+	$(PYTHON_EXE) flow/scripts/lane_loads.py $(LOADS_ARGS) --out $(LANE_LOADS) --check
+	LOADS_ARGS='$(LOADS_ARGS)' LOADS_BAD_DIR=build/lane_loads/bad bash tests/cases/lane_loads_bad.sh
 
 # Check both levels, then expect the perturbed top to fail
 floorplan-check: $(TOP_BUILD)/3_place.odb $(LANE_BUILD)/3_place.odb bump-sources-check

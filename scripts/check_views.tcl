@@ -702,7 +702,7 @@ set constraints $::env(VIEW_WORK)/${level}_$corner.sdc
 set source [open $::env(VIEW_SDC)]
 set target [open $constraints w]
 foreach line [split [read $source] \n] {
-  if {![regexp {^\s*(set_driving_cell|set_load|set_input_delay|set_output_delay)\M} $line]} {
+  if {![regexp {^\s*(set_driving_cell|set_load|set_input_delay|set_output_delay|source\s.*_loads\.sdc)} $line]} {
     puts $target $line
   }
 }

@@ -16,14 +16,15 @@ read_db $build/$stage.odb
 # Read the SDC without port drivers
 # write_timing_model counts a port's driving cell into every arc, and the
 # top drives these pins from its own cells, so a copy without
-# set_driving_cell is read.
+# set_driving_cell is read. The copy still reads the output loads from
+# beside the original.
 set ::writing_timing_model 1
 set ::clock_tree_built [expr {$stage eq "6_final"}]
 set source [open $::env(LANE_SDC)]
 set constraints [open $output/model_$corner.sdc w]
 foreach line [split [read $source] \n] {
   if {![regexp {^\s*set_driving_cell} $line]} {
-    puts $constraints $line
+    puts $constraints [string map [list {[info script]} $::env(LANE_SDC)] $line]
   }
 }
 close $source
