@@ -326,6 +326,7 @@ foreach net_name $wide_nets {
 # The fan-out limit applies to repair only. It makes repair_design split the
 # remaining nets of 25 to 48 loads, such as the 254-bit register enables.
 puts "Repair"
+source $scripts/top_lane_repeaters.tcl
 set_max_fanout 24 [current_design]
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
