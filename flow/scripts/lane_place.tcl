@@ -21,6 +21,21 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4f_ASAP7_75t_L
 repair_tie_fanout -separation 5 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
 repair_tie_fanout -separation 5 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 
+# Size the output buffers for the top's loads
+# constraints/cull_lane_loads.sdc gives up to 17.8 fF on res_data and
+# 20.4 fF on tri_ready, behind up to 3.2 kohm of top wire. Into those loads
+# BUFx4f gives 56 and 64 ps of slew at SS, so res_data takes BUFx6f (40 ps)
+# and tri_ready BUFx12f (27 ps). res_valid sees 9.2 fF and keeps BUFx4f.
+foreach {ports cell} {{res_data[*]} BUFx6f_ASAP7_75t_L tri_ready BUFx12f_ASAP7_75t_L} {
+  foreach port [get_ports $ports] {
+    foreach iterm [[[$block findBTerm [get_full_name $port]] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        replace_cell [[$iterm getInst] getName] $cell
+      }
+    }
+  }
+}
+
 # Place globally
 puts "Global placement"
 global_placement -timing_driven -density 0.65
@@ -28,6 +43,20 @@ global_placement -timing_driven -density 0.65
 # Stitch scan chains and buffer the enable
 stitch_scan_chains 4
 buffer_scan_enable 24 12
+
+# Move each scan_out buffer beside its port
+# The stitcher leaves it at the chain's tail, up to 150 um of lane wire from
+# the pin, and the lane's view lumps that wire into the pin. The top's net
+# behind the pin reaches 25 fF and 3.9 kohm, so the buffer is BUFx12f.
+set core [$block getCoreArea]
+for {set chain 0} {$chain < 4} {incr chain} {
+  set buffer [$block findInst scan_out_buffer_$chain]
+  replace_cell [$buffer getName] BUFx12f_ASAP7_75t_L
+  set pin [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {[$pin yMin] < [$core yMin] ? [$core yMin] : [$core yMax] - [[$buffer getMaster] getHeight]}]
+  $buffer setLocation $x $y
+}
 global_connect
 
 # Repair slew, load and setup at SS
