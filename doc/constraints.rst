@@ -29,10 +29,16 @@ in ns.
    * - ``constraints/cull_lane_shift.sdc``
      - ``cull_lane``
      - ``shift``
+   * - ``constraints/cull_lane_loads.sdc``
+     - ``cull_lane``
+     - output loads, read by both lane files
 
-Every file stands alone and sources nothing of the project's own. The flow
-copies the functional file into its results folder before it reads it, so a
-path to a shared part would not resolve there.
+Every file stands alone except for the lane's output loads, which both lane
+files read from ``cull_lane_loads.sdc`` in their own folder. Keep the three
+files together when you copy them. The flow copies the functional file into
+its results folder before synthesis reads it, so it copies the loads there
+too, and the view scripts point their copies of the SDC back at
+``constraints/``.
 
 Clocks and modes
 ----------------
@@ -103,7 +109,8 @@ These settings are the same in every mode of both levels:
    * - port driver
      - ``BUFx4_ASAP7_75t_R`` on every input, the clock included
    * - port load
-     - 4 fF on every output
+     - 4 fF on every output of ``tbr``, and the measured loads below on
+       those of ``cull_lane``
 
 The SDC sets no fanout limit and no maximum transition on data paths, so
 the Liberty limits apply there. Clock paths are held to 60 ps by
@@ -381,6 +388,78 @@ output register for each lane, placed under that lane's column. A single
 reset register for all eight lanes adds about four buffer stages (200 ps) to
 the top's side of ``rst_n`` and breaks its 400 ps budget. Note that synthesis
 merges equal registers unless they are kept.
+
+Output loads of cull_lane
+-------------------------
+
+Each lane output is loaded with the largest capacitance, wire and pins, that
+the top hangs on any pin of its group in any of the eight lanes. The figures
+come from the top's final SPEF, with the load pins' capacitance from the SS
+Liberty. The SPEF carries no pin capacitance, and coupling is counted as
+grounded. The table gives the measurement on the ninth layout, which
+``cull_lane_loads.sdc`` holds. Resistance is the sum of the net's resistors,
+and the Elmore delay is taken from the lane pin to the farthest load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - nets
+     - median load
+     - load set
+     - largest resistance
+     - largest Elmore delay
+     - lane output buffer
+   * - ``res_data``
+     - 1,048
+     - 7.3 fF
+     - 17.8 fF
+     - 3.0 kohm
+     - 37.7 ps
+     - ``BUFx6f``
+   * - ``res_valid``
+     - 8
+     - 6.9 fF
+     - 9.2 fF
+     - 2.4 kohm
+     - 9.8 ps
+     - ``BUFx4f``
+   * - ``tri_ready``
+     - 8
+     - 11.5 fF
+     - 20.4 fF
+     - 3.2 kohm
+     - 30.3 ps
+     - ``BUFx12f``
+   * - ``scan_out``
+     - 32
+     - 13.5 fF
+     - 25.0 fF
+     - 3.9 kohm
+     - 68.6 ps
+     - ``BUFx12f``
+
+The lane's placement sizes each output buffer for its group's load, and
+moves each ``scan_out`` buffer from the tail of its chain to its pin. Before
+that move the buffer drove up to 150 um of lane wire to the pin, and the
+lane's view lumped that wire into the pin's capacitance (20.4 fF on
+``scan_out[0]``).
+
+``make lane-loads`` measures a finished top and writes the file, and ``make
+lane-loads-check`` fails when the committed file differs from what the top
+gives, then expects a copy with a lowered ``scan_out`` load to fail as well.
+Neither rule builds anything. Both read the top's ``6_final.spef`` and
+macro Liberty from ``LOADS_TOP`` (``build/tbr`` by default) and the lane's SS
+view from ``LOADS_LANE_VIEWS``, so you can measure a build in another folder
+where it stands. Because the file names the layout it was measured on, a
+rebuilt top makes it stale even when the loads do not move. The lane is then
+built again with the new loads.
+
+The top's placement puts a ``BUFx12f`` repeater 2 um outside each lane
+output pin whose loads lie more than 60 um away, before repair
+(``flow/scripts/top_lane_repeaters.tcl``). A top built with the repeaters
+leaves each such pin a short stub, so its measured loads will be far lower
+than those above.
 
 Exceptions
 ----------

@@ -53,7 +53,8 @@ level's ``power`` folder.
    * - SDC, by mode
      - ``tbr_func.sdc``, ``tbr_shift.sdc``, ``tbr_mbist.sdc``, and
        ``tbr_shift_integration.sdc`` for chip timing in ``shift``
-     - ``cull_lane_func.sdc``, ``cull_lane_shift.sdc``
+     - ``cull_lane_func.sdc``, ``cull_lane_shift.sdc``, and the output
+       loads that both read, ``cull_lane_loads.sdc``
    * - workload activity
      - ``power/tbr_activity.tcl``
      - ``power/cull_lane_activity.tcl``
