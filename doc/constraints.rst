@@ -273,11 +273,13 @@ period.
 
 In ``func`` and ``mbist`` each scan output still carries its chain's last
 flop at the core period. The east lanes' chains reach the south edge
-through the top's repeaters, and the top's view of a lane drives that wire
-far harder than the lane's own output buffer does, so the top's view reads
-these ports up to 73 ps better than flat timing. The swap stage therefore
-times the top flat with both levels' netlists and SPEF, and swaps the
-top's cells on every flat path with less than 5 ps of setup to SLVT
+through the top's repeaters. While the lane's ``scan_out`` buffer sat at
+the tail of its chain, the top's view of a lane drove that wire far harder
+than the lane's own buffer did, and the view read these ports up to 97 ps
+better than flat timing on the ninth layout. With the buffer beside its pin
+(`Output loads of cull_lane`_) the two agree within 3.2 ps. The swap stage
+still times the top flat with both levels' netlists and SPEF, and swaps
+the top's cells on every flat path with less than 5 ps of setup to SLVT
 (*Specification*, clock tree).
 
 In ``shift`` the die's scan access sets the outside paths at 100 MHz. Inside,
@@ -441,9 +443,8 @@ and the Elmore delay is taken from the lane pin to the farthest load.
 
 The lane's placement sizes each output buffer for its group's load, and
 moves each ``scan_out`` buffer from the tail of its chain to its pin. Before
-that move the buffer drove up to 150 um of lane wire to the pin, and the
-lane's view lumped that wire into the pin's capacitance (20.4 fF on
-``scan_out[0]``).
+that move the buffer sat up to 153 um from its pin, and the lane's view
+lumped that wire into the pin's capacitance (20.4 fF on ``scan_out[0]``).
 
 ``make lane-loads`` measures a finished top and writes the file, and ``make
 lane-loads-check`` fails when the committed file differs from what the top

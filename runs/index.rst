@@ -328,6 +328,16 @@ with hold taken at the worst corner. Global routing ran without
      - 0
      - 0 router violations, 0 DRC markers, LVS clean
      - die 138,978, 37,748 logic instances
+   * - cull_lane
+     - output loads from the ninth top, port buffers sized for them and the
+       ``scan_out`` buffers at their pins (*Lane output loads*)
+     - routed, ``signoff``
+     - +20.3
+     - 0
+     - +7.4 (func and shift, FF)
+     - 0
+     - 0 router violations, 0 judged markers, LVS clean
+     - die 8,001.5, 33,029 placed cells
 
 RTL freeze is declared at commit ``5a1d193``. The last RTL changes before it
 came from these runs: the lane's per-phase mask registers (the ``rtl``
@@ -338,5 +348,5 @@ The records are ``lane_size.rst``, ``lane_place.rst``, ``top_place.rst``,
 ``first_signoff.rst``, ``lane_outline.rst``, ``top_clock_tree.rst``,
 ``top_repair_routes.rst``, ``second_signoff.rst``, ``third_layout.rst``,
 ``fourth_layout.rst``, ``fifth_layout.rst``, ``sixth_layout.rst``,
-``seventh_layout.rst``, ``eighth_layout.rst``, ``ninth_layout.rst`` and
-``closing_run.rst`` in this folder.
+``seventh_layout.rst``, ``eighth_layout.rst``, ``ninth_layout.rst``,
+``closing_run.rst`` and ``lane_output_loads.rst`` in this folder.
