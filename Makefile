@@ -16,6 +16,7 @@ help:
 	@echo "make top-place     tbr through placement"
 	@echo "make scan-shift    scan shift simulation through all 40 chains of the final layouts"
 	@echo "make handoff       GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels, checked"
+	@echo "make lane-loads    the lane's output loads from a finished top (LOADS_TOP=DIR, not in CI)"
 	@echo "make handoff-power the workload activity and IR maps of a sign-off run, into the hand-off"
 	@echo "make signoff       both levels to GDS, signoff at both levels and the project's own checks"
 	@echo "make formal        SBY proofs of the credit accounting and the merge (not in CI)"

@@ -81,6 +81,8 @@ def read_lane_nets(path):
                 section = line.strip()
                 continue
             fields = line.split()
+            if not fields:
+                continue
             if section == "*CONN" and fields[0] == "*I":
                 instance, pin = fields[1].rsplit(":", 1)
                 cell = fields[fields.index("*D") + 1] if "*D" in fields else ""
