@@ -457,10 +457,11 @@ rebuilt top makes it stale even when the loads do not move. The lane is then
 built again with the new loads.
 
 The top's placement puts a ``BUFx12f`` repeater 2 um outside each lane
-output pin whose loads lie more than 60 um away, before repair
-(``flow/scripts/top_lane_repeaters.tcl``). A top built with the repeaters
-leaves each such pin a short stub, so its measured loads will be far lower
-than those above.
+output pin whose loads lie more than 100 um away, before repair
+(``flow/scripts/top_lane_repeaters.tcl``). On the ninth layout that held 22
+outputs, most of them scan outputs, and a reach of 60 um took 881 of the
+1,096. A top built with the repeaters leaves each such pin a short stub,
+so its measured loads will be lower than those above.
 
 Exceptions
 ----------

@@ -166,6 +166,11 @@ Each ``BUFx12f`` went 2.1 to 2.4 um from its pin, in the spine at
 y = 216.97 um under the north lanes and y = 77.60 um over the south
 lanes, and took all of the net's loads.
 
+The script's reach was then raised to 100 um, at which the same database
+holds 22 such outputs, most of them scan outputs, because the lane's sized
+output buffers already drive the shorter nets. That setting was not run
+on a database here.
+
 What is left
 ------------
 

@@ -4,11 +4,12 @@
 # The lane's view gives each output a lumped load, while the top's routed
 # nets behind the pins reach 3.9 kohm and 25 fF. A repeater 2 um outside the
 # pin leaves the lane a short stub, and repair then buffers the long side
-# from the repeater. A net counts as long when a load lies more than 60 um
-# from the pin, Manhattan. On the ninth layout every lane output net above
-# 10.3 fF or 11.4 ps of Elmore delay had a load that far.
+# from the repeater. A net counts as long when a load lies more than 100 um
+# from the pin, Manhattan, which on the ninth layout held 22 outputs, most
+# of them scan outputs. At 60 um it took 881 of the 1,096 outputs, whose
+# sized lane buffers already drive them.
 set lane_repeater_cell BUFx12f_ASAP7_75t_L
-set lane_repeater_reach 60.0
+set lane_repeater_reach 100.0
 set lane_repeater_offset 2.0
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
