@@ -8,7 +8,9 @@ second one of the corrected plan, and rows P from a review of the revised
 outline, clock tree and power grid that followed the first complete layout.
 Rows P8 to P13 come from a review of the move of the upper clock nets from
 M6 and M7 to M4 to M7, read against the clock tree that it built, and rows
-P14 to P17 from a review of the revised tree of the third layout. Each fix
+P14 to P17 from a review of the revised tree of the third layout. Rows Q1
+to Q6 come from a review of release 2.0 as an integration team reads it:
+its rebuild on another machine, its margins and its views. Each fix
 is now part of the specification, apart from the rows marked open. The last column names the test or run that shows
 each fix. When a later change
 to the architecture goes through the same review, you add its rows here.
@@ -401,3 +403,92 @@ to the architecture goes through the same review, you add its rows here.
        gate roots) so that the lanes need less padding, and check every
        group's arrival at FF in the clock stage.
      - Hold buffers after the FF session (2,985 on the third layout).
+   * - Q1
+     - ``make signoff`` of release 2.0 in a clean checkout on another
+       machine of the same kind rebuilt the lane and the top's placement and
+       global route exactly (850,814 um of wire), but the top's first
+       detailed route pass left 15,783 violations against 15,609, so every
+       later stage worked on another database. Its ``make handoff`` then
+       failed (Q2), and ``make signoff``, which named the hand-off as a
+       prerequisite, ran no ``signoff`` and no project check. By hand the
+       same databases gave SIGNOFF PASS at both levels, with hold +0.5 ps at
+       FF where the closing run had +2.3 ps.
+     - serious
+     - ``make signoff`` now builds both levels, then runs the hand-off,
+       ``signoff`` and every project check whatever fails, and exits
+       non-zero at the end. On this machine a route of the closing run's
+       database before detailed routing gave the closing run's violation
+       counts at
+       every step of the first pass and of the second pass to 70%, under
+       about twice the cores' load, and the closing run rebuilt the ninth
+       layout exactly. The flow pins the router's thread count and passes
+       it no time or memory limit. The cause of the other machine's
+       difference is not found, so sign-off must rest on margin (Q6).
+     - ``runs/release_2_1_first_run.rst``
+   * - Q2
+     - The FF view of that rebuild read ``max_clock_tree_path`` fall
+       287.98 ps against 376.54 ps from STA. ``write_timing_model`` keeps
+       the clock path whose latency is worst counting the lanes' own
+       clock-tree arcs, and writes only its delay to the lane pin, so the
+       view gave a lane pin's arrival whenever a lane's flops were the
+       latest sinks.
+     - serious
+     - The writer puts ``report_clock_latency -include_internal_latency``
+       in place of the four clock-tree figures, the latency to every
+       register with the lanes' flops, and ``check_views`` compares
+       against the same. A lane view raised by 100 ps reproduces the fault,
+       and the check catches it.
+     - ``make handoff`` (``scripts/check_views.tcl``) and its bad cases
+   * - Q3
+     - The top's worst setup path (+2.6 ps at SS, +0.3 ps flat) was the
+       ``axi_phase`` input on a 600 ps budget with no derivation, closed by
+       hold buffers taken off at SS, the register moved to another clock
+       leaf after the route and a synchronizer stage swapped to another
+       threshold to repair the hold miss that the move made.
+     - serious
+     - A register beside the pin captures ``axi_phase`` and two more
+       stages carry it to the clock gate, which keeps the gate's phase
+       because the input toggles every cycle (with one added stage the
+       locked testbench fails). The budget (180 ps, at least -5 ps) is
+       derived in ``doc/constraints.rst``. The move, the ``dont_touch``
+       and the trim stages are removed.
+     - ``signoff`` bench, ``make reset-x``, ``signoff`` setup and hold
+   * - Q4
+     - ``scan_out[28]`` read +61.4 ps in the top's view and -11.7 ps flat
+       on the eighth layout, because the lane's ``BUFx4f`` drove its own
+       long port net and the top's wire, which the lane's model does not
+       see. ``check_views`` compared the views at no load, so it could not
+       catch this. On the ninth layout 25 boundary figures read more than
+       10 ps better in the view than flat, up to 96.6 ps.
+     - serious
+     - The lane's output buffers are sized for the top's measured loads,
+       which the lane SDCs now carry, each ``scan_out`` buffer stands at its
+       pin, and the top repeats lane outputs with loads beyond 100 um.
+       ``make own-checks`` compares every boundary net between the view and
+       flat timing and fails above 10 ps. The lane's input checks still
+       assume a sharp edge (up to 62 ps at ``tri_data``). Open.
+     - ``scripts/boundary_timing.tcl``; ``runs/lane_output_loads.rst``
+   * - Q5
+     - The ``tbr`` model had no arc on any AXI4-Lite port, because
+       ``axi_clk`` is defined on the gate's output. An integrator reading the
+       hand-off shift SDC with the installed OpenSTA left 8,355 of 9,233
+       register clock pins without a rising edge, because ``test_mode``
+       holds every clock gate's ``SE`` at 1.
+     - serious
+     - The views are written and checked with ``axi_clk`` deleted, so the
+       AXI ports have arcs against ``clk`` at the ``axi_clk`` edges, and
+       ``check_views`` fails on a signal port without an arc.
+       ``tbr_shift_integration.sdc`` holds ``SE`` at 0 and leaves no
+       register unclocked.
+     - ``make handoff``; ``doc/integration.rst``
+   * - Q6
+     - Release 2.0 met its limits by thin margins: flat insertion 590.1 ps
+       against 600, clock-path slew 59.3 ps against 60, setup +2.6 ps and
+       hold +2.3 ps, with most trunk runs on M4 at the minimum width and
+       3,148 hold buffers. A rebuild that routes differently (Q1) can fail.
+     - serious
+     - Every trunk, tap and root net is laid on M6 and M7 by guides after
+       the global route. The margin targets (setup +15 ps, hold +5 ps, at
+       most 1,500 hold buffers, insertion 570 ps, skew 70 ps, clock-path
+       slew 54 ps) are open.
+     - ``runs/release_2_1_first_run.rst``
