@@ -671,6 +671,85 @@ The top's tree is built by ``flow/scripts/top_cts.tcl`` in these steps:
    swapped design is then timed in ``func``, ``mbist`` and ``shift`` at SS
    and FF before the final database is written.
 
+The settings of the repair and ECO stages are these. Each is also set
+beside its first use in the scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - value
+     - stages
+     - reason
+   * - flop target ceiling
+     - 560 ps
+     - clock stage, ECO
+     - keeps the flops 40 ps under the 600 ps insertion limit, room for a
+       routed group's spread (20 to 40 ps on the third layout)
+   * - SRAM clock advance
+     - 90 ps at SS
+     - clock stage, ECO
+     - the macro inputs need 55 ps of hold with their 10% derate, and
+       padding shrinks to about 60% at FF, so 90 ps at SS leaves about 55 ps
+       at FF
+   * - padding step
+     - 20 ps
+     - clock stage, ECO
+     - a first estimate of one ``BUFx2``, replaced by what the group's own
+       pads give once measured
+   * - clock slew goal
+     - 50 ps (global routes), 55 ps (ECO)
+     - clock stage, global route, ECO
+     - 10 ps and 5 ps under the 60 ps clock-path limit, for the wire that
+       the detailed routes add
+   * - setup margin of repair
+     - 5 ps
+     - global route, ``mbist`` at SS, ECO
+     - a small guard against the change between the repair's parasitics and
+       the next stage's
+   * - hold margin of repair
+     - 10 ps on placement parasitics, 5 ps on global routes and in the ECO
+     - global route, repair sessions, ECO
+     - placement parasitics read paths between clock groups up to 32 ps
+       better than global routes, and the ECO's extraction is within
+       0.01 ps of sign-off's
+   * - setup headroom of an ECO clock delay
+     - 25 ps at the register's outputs, 10 ps of its input hold
+     - ECO
+     - the delay must not move a miss to the next register, and the FF
+       session repairs the hold that it costs
+   * - repair's buffer share
+     - 30% on global routes, 5% in the ECO, 10% on routed estimates
+     - global route, repair sessions, ECO
+     - bounds the hold buffers that one session may add, so that a
+       misjudged parasitic cannot fill the top
+   * - displacement of legalization
+     - 150 by 100 um before routing, 20 by 10 um in the ECO
+     - every stage
+     - repair drops buffers over the lanes, up to 100 rows from a free
+       site, while the ECO moves only new and resized cells near their
+       routed neighbours
+   * - slew margin of repair
+     - 10% before routing, 25% on global routes, 20% in the ECO
+     - every stage
+     - sign-off read 138 pins up to 418 ps against the 320 ps limit where
+       the flow had none (second run), and at 10% the ECO kept a fan-out
+       register at 323.2 ps after the route (sixth layout)
+   * - detailed-route passes
+     - 8 (first route, ECO route), 6 (route repair)
+     - route stages
+     - the fifth layout's first route went from 22 to 22 to 1 violations in
+       its fifth to seventh passes; the router stops early at none
+   * - clock slew rounds
+     - 4 (clock stage), 3 (global route)
+     - clock stage, global route
+     - the rounds stop as soon as one changes no driver
+   * - SLVT swap margin
+     - 5 ps of setup at SS, 3 ps of hold at FF
+     - swap stage
+     - the SS session cannot see the fast corner, so a swap through whose
+       output a path keeps less than 3 ps of hold at FF is taken back
+
 The flat figures on the routed layout come from ``scripts/flat_clock.tcl``,
 which also reads the slew at every pin of the tree (buffers, clock gates,
 macro and flop clock pins) at every corner and mode against the SDC's

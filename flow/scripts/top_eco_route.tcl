@@ -1,9 +1,7 @@
 # Top detailed routing after the ECO
 
 set build $::env(TOP_BUILD)
-set route_in [expr {[info exists ::env(TOP_ROUTE_IN)] ? $::env(TOP_ROUTE_IN) : "5_3_eco_shift_ff"}]
-set route_out [expr {[info exists ::env(TOP_ROUTE_OUT)] ? $::env(TOP_ROUTE_OUT) : "5_4_eco_route"}]
-read_db $build/$route_in.odb
+read_db $build/5_3_eco_shift_ff.odb
 
 # Route every net again from its global route
 # A detailed route that kept the unchanged nets' wires and routed only the
@@ -21,8 +19,8 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "Detailed route of every net, $cleared wires cleared"
 detailed_route \
-  -output_drc $build/reports/top_${route_out}_drc.rpt \
+  -output_drc $build/reports/top_5_4_eco_route_drc.rpt \
   -droute_end_iter 8 \
   -verbose 1
 global_connect
-write_db $build/$route_out.odb
+write_db $build/5_4_eco_route.odb

@@ -1,9 +1,7 @@
 # Top route repair on the routed database
 
 set build $::env(TOP_BUILD)
-set route_in [expr {[info exists ::env(TOP_ROUTE_IN)] ? $::env(TOP_ROUTE_IN) : "5_4_eco_route"}]
-set route_out [expr {[info exists ::env(TOP_ROUTE_OUT)] ? $::env(TOP_ROUTE_OUT) : "5_5_route_fix"}]
-read_db $build/$route_in.odb
+read_db $build/5_4_eco_route.odb
 set block [ord::get_db_block]
 
 # Read the nets of the route's remaining violations
@@ -12,7 +10,7 @@ set block [ord::get_db_block]
 # feed buffer among the west edge's port pins. Those nets alone are routed
 # again from their global routes, so the router starts from a clean slate
 # there and keeps the rest.
-set report [open $build/reports/top_${route_in}_drc.rpt]
+set report [open $build/reports/top_5_4_eco_route_drc.rpt]
 set text [read $report]
 close $report
 set names [lsort -unique [regexp -all -inline {net:[^ \n]+} $text]]
@@ -37,11 +35,11 @@ puts "Route repair: $cleared wires cleared"
 # top again and stood at 127 violations 40% into its first pass.
 if {$cleared > 0} {
   detailed_route \
-    -output_drc $build/reports/top_${route_out}_drc.rpt \
+    -output_drc $build/reports/top_5_5_route_fix_drc.rpt \
     -droute_end_iter 6 \
     -verbose 1
 } else {
-  file copy -force $build/reports/top_${route_in}_drc.rpt $build/reports/top_${route_out}_drc.rpt
+  file copy -force $build/reports/top_5_4_eco_route_drc.rpt $build/reports/top_5_5_route_fix_drc.rpt
 }
 global_connect
-write_db $build/$route_out.odb
+write_db $build/5_5_route_fix.odb
