@@ -755,6 +755,28 @@ which also reads the slew at every pin of the tree (buffers, clock gates,
 macro and flop clock pins) at every corner and mode against the SDC's
 clock-path limit.
 
+Reproducibility
+---------------
+
+Every stage runs at a fixed thread count (the detailed routes at 14, the
+other top stages at 6, the lane's at 6), and no stage has a time or memory
+limit. On one machine a rebuild from the same sources is therefore exact:
+the closing run rebuilt the ninth layout's DEF, SPEF and GDS apart from
+dates, and a detailed route of the closing run's database, repeated under
+about twice the cores' load, gave the same violation count at every 10%
+step of its first pass and of its second pass up to 70%.
+
+Across machines of the same kind this does not hold for the detailed
+router. On another 15-core machine the lane, the top's placement and its
+global route rebuilt exactly (850,814 um of wire), but the top's first
+detailed pass left 15,783 violations against 15,609, and every later stage
+worked on a different database. The router's settings here are its pass
+count, its report file and its thread count; none of them depends on time,
+memory or the machine, and the cause was not found. You must therefore
+expect a rebuilt top to differ after detailed routing by a few picoseconds
+at any path, and a sign-off is only as good as its margin. The targets of
+release 2.1 (setup +15 ps and hold +5 ps) are set for that reason.
+
 Resets
 ------
 

@@ -12,24 +12,34 @@ behind an AXI4-Lite port. The process is ASAP7 and the core clock is
 
 ![Routed top: the eight lanes in two rows, the spine between them with the SRAM stacks at its west end](runs/top_final_ninth_small.png)
 
-The design is **signed off**. One `make signoff` in a clean checkout of
-commit `28b0ea5` with an empty `build/` built both levels from the RTL to
-GDS, ECO stages included, and gave SIGNOFF PASS for `cull_lane` (26
-checks passed) and `tbr` (28 passed), and every project script passed:
-flat clock-path slew, insertion delay and skew, flat setup and hold in
-every mode, flat IR per rail, the layout targets, scan shift through all
-40 chains and the hand-off views (`runs/closing_run.rst`). It rebuilt the
-second complete run's lane and the top's ninth layout
-(`runs/ninth_layout.rst`) exactly, and `signoff/pending` is empty.
+Release 2.0 is the signed-off release. One `make signoff` in a clean
+checkout of commit `28b0ea5` with an empty `build/` built both levels from
+the RTL to GDS, ECO stages included, and gave SIGNOFF PASS for `cull_lane`
+(26 checks passed) and `tbr` (28 passed), and every project script passed
+(`runs/closing_run.rst`). The targets table below gives that run's figures.
 
-The ninth layout is the ECO on the sixth layout's first route, then two
-stages after the ECO route. The first moves the `axi_phase` register
-beside the ungated clock leaf that gives its input the widest window,
-gives the trunk nets whose clock pins read over the slew limit
-global-route guides on M6 and M7, and routes the top again. The second
-swaps to SLVT the logic cells of the last setup misses, timed both in the
-top's view and flat with the lanes' netlists, and the registers of the
-last hold miss to higher threshold voltages, without routing.
+The main branch has moved on towards release 2.1 and is not signed off. It
+differs from release 2.0 as follows (`doc/design_review.rst`, rows Q1 to
+Q6):
+
+- `axi_phase` is captured by a register beside its pin and carried to the
+  clock gate by two more stages, on a budget derived from the divider, the
+  route and the skew between trees (180 ps, at least -5 ps). This RTL
+  change after the freeze replaces the register move, the `dont_touch`
+  and the threshold swap that closed the old path.
+- Every trunk, tap and root net is laid on M6 and M7 by guides after the
+  global route, and the swapped top is timed in every mode at SS and FF.
+- The lane's output buffers are sized for the loads that the top's routed
+  nets present, which the lane SDCs now carry, and the top repeats lane
+  outputs whose loads lie beyond 100 um.
+- The top's views give the AXI4-Lite ports arcs and the clock-tree arcs the
+  latency to every register, and the hand-off adds a shift SDC that times
+  every gated register. `make own-checks` compares every lane-boundary net
+  between the top's view and flat timing.
+- `make signoff` runs `signoff` and every project check even when the
+  hand-off's view check fails.
+
+RUN21_STATUS
 
 ## Release 2.0
 
@@ -45,7 +55,41 @@ checkout of `317960d`, whose design sources and limits are those of
 | `cull_lane` | SIGNOFF PASS, 28 passed |
 | `tbr` | SIGNOFF PASS, 30 passed |
 
-Release 2.0 is **signed off** at both levels.
+Release 2.0 is **signed off** at both levels, on the closing run's
+databases.
+
+A `make signoff` of release 2.0 (`f8153f2`) in a clean checkout with an
+empty `build/`, on another machine of the same kind with 15 cores, did not
+rebuild the top exactly and did not finish:
+
+- The lane rebuilt exactly (`signoff` setup +20.82 ps, hold +7.61 ps,
+  15.75 mW), and so did the top's placement and global route (850,814 um
+  of wire). The top's detailed routes did not: the first pass left 15,783
+  violations against the closing run's 15,609, the ECO route 16,204
+  against 15,779 and the second route 16,191 against 15,933.
+- `make handoff` failed on the FF view of `tbr`
+  (`max_clock_tree_path` fall: view 287.98 ps, STA 376.54 ps), and since
+  `make signoff` then named the hand-off as a prerequisite, no `signoff`
+  and no project check ran.
+- On those databases, run by hand: `signoff` gave SIGNOFF PASS for both
+  levels (28 and 30 passed, `lock` compared), with the top's setup +7.3 ps
+  at SS, hold +0.5 ps at FF and 169.78 mW. The project's checks passed 158
+  of 158 (flat insertion 586.6 ps, skew 60.9 ps, clock-path slew 59.1 ps,
+  flat hold +0.5 ps at FF), flat IR read 1.660% and 1.469%, and all 40
+  scan chains shifted.
+
+On this machine (AMD EPYC, family 25, 15 cores) the top rebuilds bit for
+bit: the closing run rebuilt the ninth layout's DEF, SPEF and GDS exactly,
+and a detailed route of the closing run's database before detailed
+routing, run again here at the flow's 14 threads under about twice the
+cores' load, gave the closing run's violation count at every 10% step of
+its first pass and of its second pass up to 70%, where the kernel's
+out-of-memory killer stopped it. The flow gives the router a fixed thread
+count, a fixed number of passes and no time or memory limit. Why the other
+machine's first pass differed was not found, so a sign-off must not rest on
+a margin that one route gives and another takes: a hold margin of 0.5 ps
+on one route and 2.3 ps on another is not one (`doc/spec.rst`,
+reproducibility).
 
 ## Release 1.0
 
