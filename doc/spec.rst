@@ -1063,4 +1063,4 @@ first passes and coverage from RTL freeze. It also runs the flow of the main
 partition, ``cull_lane``, through global placement, which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply,
 and ``signoff`` in its early form on each level. A target that is not met yet
-is listed in ``signoff/pending`` with its figure.
+is listed in ``tb/pending`` with its figure.

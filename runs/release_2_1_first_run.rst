@@ -1,0 +1,103 @@
+First run towards release 2.1
+=============================
+
+This run built the top with the changes that follow release 2.0, up to the
+stage named below, to judge them before a release run. It ran
+``make signoff`` in a clean checkout beside the locked limits, with an empty
+``build/``, and was restarted three times on the way (below). Its final
+commit is ``0b922f1``. The lane is the closing run's lane (its sources did
+not change until after that commit), rebuilt by the run's first start. The
+lane's output loads, its sized output buffers and the top's lane repeaters,
+which came later on the main branch, were not part of it.
+
+What the run tried
+------------------
+
+* ``axi_phase`` captured by a register beside its pin and carried to the
+  clock gate by two more stages, with the derived budget of 180 ps and at
+  least -5 ps. The register move after the route, the ``dont_touch`` of the
+  input, the hold-buffer trim and the second full route that served the old
+  register are gone.
+* Every net with the trunk's rule (83 trunk, tap, feed and group root nets)
+  laid on M6 and M7 by guides at the end of the global-route stage, in place
+  of the one trunk net over the slew limit that release 2.0 laid after its
+  ECO route.
+* The swapped top timed in ``func``, ``mbist`` and ``shift`` at SS and FF
+  before the final database.
+
+Restarts
+--------
+
+* The first start stopped in the global-route stage with ``GRT-0116``
+  (global routing finished with congestion) after the first clock slew
+  round. The incremental routes only reroute the nets that the round
+  touched, and could not clear the overflow on the new placement. A full
+  route after the rounds cleared it in ten passes, and the stage now ends
+  its slew rounds so (``8a9d150``).
+* The second start stopped at the end of the same stage:
+  ``no pin cell of net clock_root_gate_22 holds its driver``. The driver of
+  that root lay just outside its own guide cell. The trunk script now takes
+  the driver's row from the nearest pin cell (``d31fa98``).
+* The third start pulled commits that change the lane, and was stopped
+  during the lane's synthesis. The checkout was set back to ``d31fa98``, the
+  dates of the sources that the set-back had rewritten with their old
+  content were set back by hand, and ``make signoff`` resumed at the top's
+  global route. ``signoff/tbr.toml`` then took the new ``axi_phase``
+  budget (``0b922f1``), which no build stage reads.
+
+Stages
+------
+
+Times are wall-clock on 15 cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - this run
+     - closing run (release 2.0)
+   * - global route, first pass
+     - 857,377 um, no overflow after 12 passes
+     - 850,814 um, no overflow
+   * - global-route stage, end (``func`` SS)
+     - setup -105.9 ps (``scan_in[33]`` into lane 6), hold +4.50 ps
+     - setup -17.9 ps, hold +5.01 ps
+   * - hold buffers after the repair sessions
+     - 3,363
+     - 2,956
+   * - first detailed route
+     - 19,443 violations after the first pass, 71 after the last of nine
+       (about 70 min)
+     - 15,609, then 0 after eight (41 min)
+   * - ECO at SS: flop target on the routed layout
+     - 549.4 ps, 15 pads taken off, 49 added
+     - 558.3 ps, 29 taken off, 18 added
+   * - ECO at SS: setup after repair
+     - +3.46 ps, no clock delays needed
+     - -20.26 ps, then clock delays on 7 leaves
+   * - ECO at SS: clock drivers over the 55 ps goal
+     - 3 (``clock_trunk_west_2`` 64.7 ps)
+     - 1 (``clock_trunk_west_2`` 57.7 ps)
+   * - hold buffers after the ECO
+     - 3,579
+     - 3,148 in the final layout
+
+Of the first route's 71 violations, 63 lie on M6: 24 shorts, 39 metal
+spacing faults, 5 end-of-line keep-outs and 3 cut spacing faults in all.
+69 of the 71 involve the roots of the clock gate groups beside the head tap
+(``clock_root_gate_17`` to ``_27`` and ``_39``), all within x 65.5 to
+103.5 um and y 134.0 to 137.8 um. Laid at three times the
+minimum width on M6, these roots crowd where they leave the tap, as the
+fifth layout's did when the router put them there (``fifth_layout.rst``).
+The trunk and tap nets themselves route clean.
+
+RUN21_RESULT
+
+What is left
+------------
+
+* The group roots beside the head tap need another plan before they can
+  take M6 at the trunk's width: spread roots, a narrower rule for short
+  roots, or the router's own layers for them.
+* No ``signoff`` ran on this run, and the boundary comparison, flat IR and
+  scan shift did not run on it.

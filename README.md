@@ -39,7 +39,14 @@ Q6):
 - `make signoff` runs `signoff` and every project check even when the
   hand-off's view check fails.
 
-RUN21_STATUS
+A first run of these changes (`runs/release_2_1_first_run.rst`) took the
+top to its ECO: the global route, the repair sessions and the ECO at SS
+worked (flop target 549.4 ps against 558.3 ps, setup +3.46 ps after repair
+against -20.26 ps, with no clock delays), but the first detailed route
+ended at 71 violations, 69 of them among the clock gate groups' roots
+laid on M6 at the trunk's width beside the head tap. No `signoff` ran on
+it. Release 2.1 has not been cut, and its open targets stand in
+`tb/pending`.
 
 ## Release 2.0
 
@@ -125,8 +132,8 @@ No release was cut from them.
 
 ## Targets and results
 
-Figures come from the closing run (`runs/closing_run.rst`, commit
-`28b0ea5`): `signoff` at each level and the project's own scripts on the
+Figures come from the closing run of release 2.0 (`runs/closing_run.rst`,
+commit `28b0ea5`): `signoff` at each level and the project's own scripts on the
 final layouts. Figures of the first complete run, where given, stand in
 parentheses. Timing is at SS with 5% OCV and 27 ps of setup
 uncertainty, and hold at FF and SS. Top paths into the SRAMs rest on their
@@ -162,49 +169,31 @@ typical-only view and are estimates.
 
 ## Open items and known weaknesses
 
-- The top meets setup by 2.6 ps at SS, at the `axi_phase` input (+0.3 ps
-  flat, where a lane flop is the budget reference), and hold by 2.3 ps at
-  FF, at a fan-out register's scan input from `scan_in[3]`. The
-  `axi_phase` register was moved 67.5 um north, beside a leaf of the
-  `head_south_outer_b` feed, and is now RVT, so that the reset
-  synchronizer's first stage, whose scan input it drives, keeps 9.2 ps of
-  hold at FF in LVT. No MTBF figure was computed for the synchronizers.
-- The worst clock-path slew is 59.3 ps at SS, 0.7 ps under the limit, at
-  the head tap's split buffers. Only trunk nets found over the limit on
-  the ECO route are laid on M6 and M7; an earlier route's figure decides,
-  so a net that the second route takes over the limit would be found only
-  by `scripts/flat_clock.tcl` (`runs/ninth_layout.rst`).
-- The global router has no layer range for one net: the trunk's climb is
-  held on M7 by a strip of M5 held back, but most of its east runs take M4
-  at the minimum width, so the taps arrive 20 to 45 ps later than with the
-  whole trunk on M6 and M7 (`runs/fifth_layout.rst`). Only the column 2
-  tap's branch is laid on M6, by its own guides.
+- Release 2.0 meets its limits by thin margins: setup +2.6 ps at SS at the
+  `axi_phase` input (+0.3 ps flat), hold +2.3 ps at FF, clock-path slew
+  59.3 ps against 60 ps, flat insertion 590.1 ps against 600 ps, with 3,148
+  hold buffers. A rebuild on another machine routed the top differently and
+  read hold +0.5 ps (above). The targets for release 2.1 (setup +15 ps and
+  hold +5 ps in the top's view and flat, insertion 570 ps, clock-path slew
+  54 ps, at most 1,500 hold buffers) are not met yet and stand in
+  `tb/pending`. No MTBF figure was computed for the synchronizers.
+- Laying the group roots beside the head tap on M6 at the trunk's width
+  left 71 detailed-route violations in the first run towards release 2.1;
+  the roots need another plan (`runs/release_2_1_first_run.rst`).
+- The lane's timing views are single numbers for setup and hold with no
+  input slew, so the top's view reads the lanes' data inputs up to 62 ps
+  better than flat timing at SS; `make own-checks` fails on it
+  (`scripts/boundary_timing.tcl`, `doc/constraints.rst`).
+- The SRAM-writing flops are not yet grouped on the head tap (review row
+  P16), and the lanes are still padded 85 to 95 ps (P17).
 - The ECO stage (`flow/scripts/top_eco.tcl`) repairs the routed top on its
   extracted parasitics and then routes every net again, because a detailed
-  route that kept the unchanged wires did not work, and the `axi_phase`
-  stage routes every net a second time (61 and 63 minutes on the ninth
-  layout). A detailed route of one net on the routed top went over the
-  whole top and read 365 violations after its first pass, so the trunk
-  guides are set ahead of the second full route. The route repair stage (`flow/scripts/top_route_fix.tcl`)
-  routes again the nets that the router names in its last violations, and
-  keeps the route when there are none.
-- Hold repair adds 3,148 buffers. The top's own logic is 37,748 instances
-  against the planned 15,000.
-- The swap stage's SS summary prints a stale worst slack (-25.87 ps on
-  the ninth layout, where the saved database reads +2.56 ps): OpenSTA's
-  incrementally kept worst slack keeps an old endpoint value after
-  `replace_cell`, and `sta::arrivals_invalid` clears it
-  (`runs/ninth_layout.rst`). The swap rounds enumerate paths and are not
-  affected.
-- The flow's final report and the ECO read their own SPEF back and read
-  the SDC after it. Sessions so set up on the sixth layout matched
-  `signoff` to 0.01 ps at SS and FF in `func` and at FF in `shift`
-  (`doc/constraints.rst`). A session set up so on the ninth layout's
-  final database read `signoff`'s `mbist` setup and hold at SS and FF to
-  0.001 ps; no flow stage reports `mbist`. In shift mode the ECO holds every clock gate's
-  `SE` pin at 0 in its own sessions, since OpenSTA passes no edge through
-  an ICG whose `SE` is held at 1. The repair sessions on global routes
-  (`top_hold.tcl`) still hold only the AXI gate's pin.
+  route that kept the unchanged wires did not work. The route repair stage
+  (`flow/scripts/top_route_fix.tcl`) routes again the nets that the router
+  names in its last violations, and keeps the route when there are none.
+- In shift mode the flow's sessions hold every clock gate's `SE` pin at 0,
+  since OpenSTA passes no edge through an ICG whose `SE` is held at 1; the
+  hand-off's `tbr_shift_integration.sdc` does the same for an integrator.
 - Both levels are larger than planned: no accepted `TILES` brings the lane
   to 24,000 instances, and the top's retire and fan-out registers take about
   twice the planned 15,000 (`runs/lane_size.rst`, `runs/top_place.rst`).
@@ -242,7 +231,7 @@ Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, and
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in `build/handoff/`, each LEF and Liberty checked against its level's final database, then the check's bad cases |
 | `make handoff-power` | the workload activity and the IR maps of the last sign-off run, into the hand-off (run by `make signoff`) |
 | `make scan-shift` | the scan shift simulation through all 40 chains, and its broken-chain cases |
-| `make own-checks` | lane utilization, channels, SLVT share, flat insertion delay and skew, flat timing, and their bad cases |
+| `make own-checks` | lane utilization, channels, SLVT share, flat insertion delay and skew, flat timing, every lane-boundary net in the top's view against flat timing, and their bad cases |
 | `make flat-ir`, `make ir-maps` | the flat IR figure per rail at 1.25 times the workload power, and the IR and power maps |
 | `make formal` | the SBY checks of the credit accounting and the merge (outside CI) |
 | `make model` | the Murphi protocol models (outside CI) |
