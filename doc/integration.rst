@@ -471,8 +471,8 @@ registers are clocked that much later than the pin.
      - 777.5 ps (SS), 406.1 ps (FF)
    * - ``axi_phase``
      - ``clk``
-     - input 600 ps
-     - setup -329.3 ps, hold 262.8 ps
+     - input 180 ps, at least -5 ps (release 2.0: 600 ps)
+     - setup -329.3 ps, hold 262.8 ps (release 2.0's register)
    * - ``test_mode``, ``scan_en``, ``mbist_en``, ``scan_in``
      - ``clk``
      - input 100 ps
