@@ -33,9 +33,15 @@ Clocks
 ``axi_phase`` comes from the die clock divider that also clocks the AXI4-Lite
 master. It must be high when sampled at the ``clk`` edge immediately before
 each AXI edge, and low when sampled at the edge immediately before every other
-``clk`` edge. The block registers it and uses the register as the enable of a
-clock gate, so ``axi_clk`` rises on exactly the ``clk`` edges on which the
-master's clock rises. For example, when the master's clock rises on ``clk``
+``clk`` edge. The block captures it in a register beside its pin and passes it
+through two more registers to the enable of a clock gate. Because
+``axi_phase`` toggles every cycle, the enable then equals the captured value
+of the edge before, so ``axi_clk`` rises on exactly the ``clk`` edges on which
+the master's clock rises. None of the three registers has a reset, so no
+reset of either domain moves or stops ``axi_clk``, and every cycle after a
+reset ends has the same AXI edges as before it. After power-up ``axi_clk``
+is unknown until the third ``clk`` edge has filled the three registers,
+which the minimum reset length of 8 cycles covers. For example, when the master's clock rises on ``clk``
 edges 0, 2, 4 and so on, ``axi_phase`` is high at edges 1, 3, 5 and low at
 edges 0, 2, 4. The block never resets the divider, so ``axi_clk`` keeps its
 phase through every reset. With ``test_mode`` high the gate passes ``clk``

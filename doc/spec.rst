@@ -462,11 +462,16 @@ on ``clk``.
 
 ``axi_phase`` comes from the die clock divider that also clocks the AXI
 master, and the block never resets or restarts that divider. The AXI clock
-therefore keeps its phase through any reset of this block. The block
-registers ``axi_phase`` like any other input, and the register drives the
-enable of the clock gate. The gate latches its enable while ``clk`` is low,
-so ``axi_clk`` rises at a ``clk`` edge when, and only when, ``axi_phase``
-was high at the edge before it. This is why ``axi_phase`` is defined as high when sampled
+therefore keeps its phase through any reset of this block. A register
+beside the pin captures ``axi_phase``, and two more registers, none of them
+reset, carry it to the enable of the clock gate. The gate latches its
+enable while ``clk`` is low. Because ``axi_phase`` toggles every cycle, a
+value three edges old equals the value one edge old, so ``axi_clk`` rises
+at a ``clk`` edge when, and only when, ``axi_phase`` was high at the edge
+before it. With one stage added instead of two the phase would be inverted,
+and the locked testbench then fails (``domain_resets``, ``registers``). The
+capture register stands at the pin because a register near the gate left
+the input's own route most of its budget (design review Q3). This is why ``axi_phase`` is defined as high when sampled
 at the ``clk`` edge immediately before each AXI edge. Had it been defined as
 high in the AXI cycle itself, the register would enable the following
 ``clk`` edge, and ``axi_clk`` would run half an AXI period away from the
