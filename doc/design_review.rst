@@ -487,8 +487,11 @@ to the architecture goes through the same review, you add its rows here.
        hold +2.3 ps, with most trunk runs on M4 at the minimum width and
        3,148 hold buffers. A rebuild that routes differently (Q1) can fail.
      - serious
-     - Every trunk, tap and root net is laid on M6 and M7 by guides after
-       the global route. The margin targets (setup +15 ps, hold +5 ps, at
-       most 1,500 hold buffers, insertion 570 ps, skew 70 ps, clock-path
-       slew 54 ps) are open.
+     - Every trunk, tap and feed net is laid on M6 and M7 by guides after
+       the global route (89% of their wire there on the first route towards
+       release 2.1, 27% before). The group roots stay on the router's
+       layers, since laid on M6 they crowded beside the head tap. The
+       margin targets (setup +15 ps, hold +5 ps, at most 1,500 hold
+       buffers, insertion 570 ps, skew 70 ps, clock-path slew 54 ps) are
+       open.
      - ``runs/release_2_1_first_run.rst``

@@ -577,16 +577,18 @@ The top's tree is built by ``flow/scripts/top_cts.tcl`` in these steps:
    trunk's climb from the port, which then takes M7. A like strip of M4
    along the centerline drove the router's derated M4 resources to 3.5
    times the original and was dropped. Instead, once the full global route
-   and its repair are done (``flow/scripts/top_grt.tcl``), every net with
-   the trunk's rule (trunk, taps, feeds and group roots) is given new
-   global-route guides (``flow/scripts/trunk_layers.tcl``): a stack from
-   each pin up to M6, one M6 run along the driver's row across all its
-   pins, and M7 drops to pins in other rows. The repair sessions and the
-   detailed router read these guides, so every such net takes M6 and M7 at
-   the trunk's three-times width. On the closing run, where only a trunk
-   net over the slew limit was laid so after the ECO route, the router had
-   left most centerline runs on M4, and the taps came 20 to 45 ps later
-   than with the trunk on M6 and M7.
+   and its repair are done (``flow/scripts/top_grt.tcl``), every trunk, tap
+   and feed net is given new global-route guides
+   (``flow/scripts/trunk_layers.tcl``): a stack from each pin up to M6, one
+   M6 run along the driver's row across all its pins, and M7 drops to pins
+   in other rows. The repair sessions and the detailed router read these
+   guides, so these nets take M6 and M7 at the trunk's three-times width
+   (89% of their wire on the first route towards release 2.1, 27% in
+   release 2.0, where only a trunk net over the slew limit was laid so
+   after the ECO route and the taps came 20 to 45 ps late). The group
+   roots keep the router's layers: laid on M6 too, the clock gate groups'
+   roots crowded where they leave the head tap, and the first detailed
+   route ended at 71 violations instead of none.
 #. Each clock gate is moved to the centroid of the registers that it
    clocks, since placement puts it by its enable logic, up to 100 um away.
 #. The clock sinks are sorted into groups: each lane pin, each clock gate

@@ -338,6 +338,17 @@ with hold taken at the worst corner. Global routing ran without
      - 0
      - 0 router violations, 0 judged markers, LVS clean
      - die 8,001.5, 33,029 placed cells
+   * - tbr
+     - first run towards release 2.1: ``axi_phase`` captured at its pin,
+       every trunk, tap and root net laid on M6 and M7 (*First run towards
+       release 2.1*)
+     - ECO at SS on the first detailed route
+     - +3.46 (ECO at SS, after repair)
+     - not timed
+     - +5.02 (ECO, FF)
+     - 0 (global route)
+     - 71 router violations after the first detailed route
+     - 3,579 hold buffers after the ECO
 
 RTL freeze is declared at commit ``5a1d193``. The last RTL changes before it
 came from these runs: the lane's per-phase mask registers (the ``rtl``
@@ -349,4 +360,5 @@ The records are ``lane_size.rst``, ``lane_place.rst``, ``top_place.rst``,
 ``top_repair_routes.rst``, ``second_signoff.rst``, ``third_layout.rst``,
 ``fourth_layout.rst``, ``fifth_layout.rst``, ``sixth_layout.rst``,
 ``seventh_layout.rst``, ``eighth_layout.rst``, ``ninth_layout.rst``,
-``closing_run.rst`` and ``lane_output_loads.rst`` in this folder.
+``closing_run.rst``, ``lane_output_loads.rst`` and
+``release_2_1_first_run.rst`` in this folder.

@@ -6,7 +6,7 @@ proc add_guide {net layer via box} {
   odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $box 0
 }
 
-# Lay each trunk net's runs on M6 and M7
+# Lay each trunk and tap net's runs on M6 and M7
 # The global router has no layer range for one net and lays most trunk runs
 # on M4, where the trunk's rule has the minimum width, so the taps came 20 to
 # 45 ps late. Each net with the trunk's rule gets new guides: its pins'
@@ -19,6 +19,15 @@ proc lay_trunk_nets {} {
   foreach net [$block getNets] {
     set rule [$net getNonDefaultRule]
     if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} {
+      continue
+    }
+
+    # Leave the group roots to the router
+    # Laid on M6 at the trunk's width, the clock gate groups' roots crowded
+    # where they leave the head tap and the first detailed route ended at 71
+    # violations, 69 of them among those roots. With trunk and tap nets alone
+    # on M6 and M7 it ended at none.
+    if {[string match clock_root_* [$net getName]]} {
       continue
     }
     set driver_iterm ""

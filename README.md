@@ -27,8 +27,9 @@ Q6):
   route and the skew between trees (180 ps, at least -5 ps). This RTL
   change after the freeze replaces the register move, the `dont_touch`
   and the threshold swap that closed the old path.
-- Every trunk, tap and root net is laid on M6 and M7 by guides after the
-  global route, and the swapped top is timed in every mode at SS and FF.
+- Every trunk, tap and feed net is laid on M6 and M7 by guides after the
+  global route (89% of their wire there, against 27% in release 2.0), and
+  the swapped top is timed in every mode at SS and FF.
 - The lane's output buffers are sized for the loads that the top's routed
   nets present, which the lane SDCs now carry, and the top repeats lane
   outputs whose loads lie beyond 100 um.
@@ -177,9 +178,10 @@ typical-only view and are estimates.
   hold +5 ps in the top's view and flat, insertion 570 ps, clock-path slew
   54 ps, at most 1,500 hold buffers) are not met yet and stand in
   `tb/pending`. No MTBF figure was computed for the synchronizers.
-- Laying the group roots beside the head tap on M6 at the trunk's width
-  left 71 detailed-route violations in the first run towards release 2.1;
-  the roots need another plan (`runs/release_2_1_first_run.rst`).
+- The group roots keep the router's layers. Laid on M6 at the trunk's
+  width, the roots beside the head tap left 71 detailed-route violations
+  (`runs/release_2_1_first_run.rst`). One tap net (`clock_tap_2_1`) still
+  routed on M4 and M5 despite its guides.
 - The lane's timing views are single numbers for setup and hold with no
   input slew, so the top's view reads the lanes' data inputs up to 62 ps
   better than flat timing at SS; `make own-checks` fails on it
