@@ -349,6 +349,16 @@ with hold taken at the worst corner. Global routing ran without
      - 0 (global route)
      - 71 router violations after the first detailed route
      - 3,579 hold buffers after the ECO
+   * - tbr
+     - the same with only trunk, tap and feed nets laid on M6 and M7 (*First
+       run towards release 2.1*, trunk and taps alone)
+     - ECO at SS on the first detailed route
+     - +2.98 (ECO at SS, after repair)
+     - not timed
+     - +5.01 (ECO, FF)
+     - 0 (global route)
+     - 0 router violations after the first detailed route
+     - 3,534 hold buffers after the ECO
 
 RTL freeze is declared at commit ``5a1d193``. The last RTL changes before it
 came from these runs: the lane's per-phase mask registers (the ``rtl``

@@ -91,13 +91,68 @@ minimum width on M6, these roots crowd where they leave the tap, as the
 fifth layout's did when the router put them there (``fifth_layout.rst``).
 The trunk and tap nets themselves route clean.
 
-RUN21_RESULT
+Trunk and taps alone
+--------------------
+
+A second top was then built from the first one's clock-tree database, with
+the group roots left to the router and only the trunk, tap and feed nets
+laid on M6 and M7 (26 nets), in a checkout of ``0b922f1`` with that one
+change to ``flow/scripts/trunk_layers.tcl``, which later became
+``6ae2e4d``. It ran the flow's rules from the global-route stage through
+the ECO sessions, and its ECO route was still running when this record was
+written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - trunk and taps alone
+     - all 83 nets laid (above)
+   * - hold buffers after the repair sessions
+     - 3,457
+     - 3,363
+   * - first detailed route, violations per pass
+     - 16,622, 2,125, 1,279, 66, 4, 4, 0 (38 min)
+     - 19,443 to 71 after nine
+   * - ECO at SS: flop target
+     - 545.6 ps, 21 pads taken off, 39 added
+     - 549.4 ps
+   * - ECO at SS: setup after repair, hold
+     - +2.98 ps, +12.32 ps
+     - +3.46 ps
+   * - ECO at SS: clock drivers over 55 ps
+     - 3 (``clock_trunk_west_2`` 60.8 ps)
+     - 3 (``clock_trunk_west_2`` 64.7 ps)
+   * - hold buffers after the ECO
+     - 3,534
+     - 3,579
+
+``scripts/trunk_layers_report.py`` on that first route's DEF reads the
+laid nets' wire on M6 and M7:
+
+.. code-block:: text
+
+   net                                       M1      M2      M3      M4      M5      M6      M7   M6+M7
+   clock_tap_2_1                            0.0     1.8     2.2    20.9    14.1     0.0     0.0      0%
+   clock_trunk_east_2                       0.0     0.1     0.2     0.8     0.1    79.9     0.0     99%
+   clock_trunk_east_branch_2                0.0     0.4     0.1     0.1     0.0   111.7     0.0     99%
+   clock_trunk_west_2                       0.0     6.6     5.8    19.3     3.0    63.9     1.0     65%
+
+Of the trunk, tap and feed nets' 1,870.6 um of wire, 1,666.1 um (89%) lie
+on M6 and M7, against 479.2 of 1,760.1 um (27%) in release 2.0's final
+layout. ``clock_tap_2_1`` kept M4 and M5 although it was laid, most likely
+because a repair session's incremental route rerouted it; this was not
+traced.
+
 
 What is left
 ------------
 
-* The group roots beside the head tap need another plan before they can
-  take M6 at the trunk's width: spread roots, a narrower rule for short
-  roots, or the router's own layers for them.
-* No ``signoff`` ran on this run, and the boundary comparison, flat IR and
-  scan shift did not run on it.
+* The group roots stay on the router's layers, so the plan's wish to lay
+  every root net on M6 and M7 is open (``tb/pending``).
+* Neither top reached its final database before this record: no
+  ``signoff``, boundary comparison, flat clock or timing check, flat IR or
+  scan shift ran on them. The margin, hold-buffer and clock targets of
+  release 2.1 are therefore not measured (``tb/pending``).
+* Hold buffers rose from 2,956 to about 3,460 after the repair sessions,
+  against the target of 1,500. The cause was not traced.
