@@ -767,11 +767,12 @@ Reproducibility
 
 Every stage runs at a fixed thread count (the detailed routes at 14, the
 other top stages at 6, the lane's at 6), and no stage has a time or memory
-limit. On one machine a rebuild from the same sources is therefore exact:
-the closing run rebuilt the ninth layout's DEF, SPEF and GDS apart from
-dates, and a detailed route of the closing run's database, repeated under
-about twice the cores' load, gave the same violation count at every 10%
-step of its first pass and of its second pass up to 70%.
+limit. Where the project's runs are made, a rebuild from the same sources
+has been exact: the closing run rebuilt the ninth layout's DEF, SPEF and
+GDS apart from dates, and a detailed route of the closing run's database,
+repeated in a later session under about twice the cores' load, gave the
+same violation count at every 10% step of its first pass and of its second
+pass up to 70%, where the out-of-memory killer stopped it.
 
 Across machines of the same kind this does not hold for the detailed
 router. On another 15-core machine the lane, the top's placement and its

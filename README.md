@@ -41,13 +41,14 @@ Q6):
   hand-off's view check fails.
 
 A first run of these changes (`runs/release_2_1_first_run.rst`) took the
-top to its ECO: the global route, the repair sessions and the ECO at SS
-worked (flop target 549.4 ps against 558.3 ps, setup +3.46 ps after repair
-against -20.26 ps, with no clock delays), but the first detailed route
-ended at 71 violations, 69 of them among the clock gate groups' roots
-laid on M6 at the trunk's width beside the head tap. No `signoff` ran on
-it. Release 2.1 has not been cut, and its open targets stand in
-`tb/pending`.
+top to its ECO. With the group roots laid on M6 as well, the first detailed
+route ended at 71 violations, 69 of them among the clock gate groups' roots
+beside the head tap. With the trunk, tap and feed nets alone, as the flow
+now does, it ended clean after seven passes, and the ECO at SS set the flop
+target at 545.6 ps (558.3 ps in release 2.0) and left setup at +2.98 ps
+after its repair, with no clock delays (-20.26 ps and seven clock delays in
+release 2.0). Neither top reached `signoff`. Release 2.1 has not been cut,
+and its open targets stand in `tb/pending`.
 
 ## Release 2.0
 
@@ -86,13 +87,13 @@ rebuild the top exactly and did not finish:
   flat hold +0.5 ps at FF), flat IR read 1.660% and 1.469%, and all 40
   scan chains shifted.
 
-On this machine (AMD EPYC, family 25, 15 cores) the top rebuilds bit for
-bit: the closing run rebuilt the ninth layout's DEF, SPEF and GDS exactly,
-and a detailed route of the closing run's database before detailed
-routing, run again here at the flow's 14 threads under about twice the
-cores' load, gave the closing run's violation count at every 10% step of
-its first pass and of its second pass up to 70%, where the kernel's
-out-of-memory killer stopped it. The flow gives the router a fixed thread
+Where the project's runs are made (AMD EPYC, family 25, 15 cores) the top
+has rebuilt bit for bit: the closing run rebuilt the ninth layout's DEF,
+SPEF and GDS exactly, and a detailed route of the closing run's database
+before detailed routing, run again in a later session at the flow's 14
+threads under about twice the cores' load, gave the closing run's violation
+count at every 10% step of its first pass and of its second pass up to 70%,
+where the kernel's out-of-memory killer stopped it. The flow gives the router a fixed thread
 count, a fixed number of passes and no time or memory limit. Why the other
 machine's first pass differed was not found, so a sign-off must not rest on
 a margin that one route gives and another takes: a hold margin of 0.5 ps
