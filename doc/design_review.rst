@@ -416,12 +416,11 @@ to the architecture goes through the same review, you add its rows here.
      - serious
      - ``make signoff`` now builds both levels, then runs the hand-off,
        ``signoff`` and every project check whatever fails, and exits
-       non-zero at the end. On this machine a route of the closing run's
-       database before detailed routing gave the closing run's violation
-       counts at
-       every step of the first pass and of the second pass to 70%, under
-       about twice the cores' load, and the closing run rebuilt the ninth
-       layout exactly. The flow pins the router's thread count and passes
+       non-zero at the end. Where the project's runs are made, a route of
+       the closing run's database before detailed routing gave the closing
+       run's violation counts at every step of the first pass and of the
+       second pass to 70%, under about twice the cores' load, and the
+       closing run rebuilt the ninth layout exactly. The flow pins the router's thread count and passes
        it no time or memory limit. The cause of the other machine's
        difference is not found, so sign-off must rest on margin (Q6).
      - ``runs/release_2_1_first_run.rst``
