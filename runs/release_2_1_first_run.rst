@@ -10,6 +10,24 @@ not change until after that commit), rebuilt by the run's first start. The
 lane's output loads, its sized output buffers and the top's lane repeaters,
 which came later on the main branch, were not part of it.
 
+Repeated route of release 2.0
+-----------------------------
+
+Before this run, ``flow/scripts/top_route.tcl`` routed the closing run's
+``5_2_shift_ff.odb`` again at the flow's 14 threads, while the lane of this
+run and other sessions loaded the 15 cores with 20 to 30 threads. Its pin
+access and track assignment logs equal the closing run's apart from times,
+and its violation counts equal the closing run's at every 10% step:
+
+.. code-block:: text
+
+   pass 0:  ... 11283, 11575 at 100%   Number of violations = 15609
+   pass 1:  15609, 12566, 11434, 8889, 7902, 7725, 5422 at 70%
+
+The kernel's out-of-memory killer stopped it at 70% of the second pass, at
+14.4 GB, while other runs held the rest of the 48 GB. It was not started
+again.
+
 What the run tried
 ------------------
 
