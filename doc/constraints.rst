@@ -248,7 +248,9 @@ route, -50 ps of skew). The die must place the divider and its buffer to
 these figures.
 
 Inside, the input passes its port buffer and a short wire to the capture
-register, so about 600 ps of setup margin remain at SS. The capture
+register. The period of 888.9 ps less 27 ps of uncertainty, the 180 ps
+budget, about 30 ps of setup time and about 50 ps of buffer and wire leaves
+about 600 ps of setup margin at SS. The capture
 register's hold at FF is repaired with buffers like any other input's,
 since each picosecond of hold buffer costs only about two of that margin.
 Two more register stages carry the phase to the clock gate, and since
