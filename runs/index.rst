@@ -357,8 +357,10 @@ with hold taken at the worst corner. Global routing ran without
      - not timed
      - +5.01 (ECO, FF)
      - 0 (global route)
-     - 0 router violations after the first detailed route
-     - 3,534 hold buffers after the ECO
+     - 0 router violations after the first detailed route and the ECO
+       route
+     - 3,534 hold buffers after the ECO; swap stage: setup +7.18, hold
+       -42.72 (FF)
 
 RTL freeze is declared at commit ``5a1d193``. The last RTL changes before it
 came from these runs: the lane's per-phase mask registers (the ``rtl``

@@ -117,8 +117,8 @@ the group roots left to the router and only the trunk, tap and feed nets
 laid on M6 and M7 (26 nets), in a checkout of ``0b922f1`` with that one
 change to ``flow/scripts/trunk_layers.tcl``, which later became
 ``6ae2e4d``. It ran the flow's rules from the global-route stage through
-the ECO sessions, and its ECO route was still running when this record was
-written.
+the swap stage and its timing in every mode, and was stopped before the
+final database.
 
 .. list-table::
    :header-rows: 1
@@ -144,6 +144,18 @@ written.
    * - hold buffers after the ECO
      - 3,534
      - 3,579
+   * - ECO route, violations per pass
+     - 16,746, 2,035, 1,448, 26, 1, 1, 0
+     - not run
+   * - swap stage: SLVT swaps
+     - 23 cells on flat setup misses, none from the top's view, 23 kept
+     - not run
+   * - swap stage, top's view, ``func`` and ``mbist``
+     - setup +7.18 ps at SS; hold -42.72 ps at FF, -20.56 ps at SS
+     - not run
+   * - swap stage, top's view, ``shift``
+     - setup +842.40 ps at SS, hold +6.40 ps at FF
+     - not run
 
 ``scripts/trunk_layers_report.py`` on that first route's DEF reads the
 laid nets' wire on M6 and M7:
@@ -174,3 +186,12 @@ What is left
   release 2.1 are therefore not measured (``tb/pending``).
 * Hold buffers rose from 2,956 to about 3,460 after the repair sessions,
   against the target of 1,500. The cause was not traced.
+* After the ECO route the top's view misses hold at FF by up to 42.72 ps
+  at 10 endpoints, all from ``u_filter.clip_edges_q`` into
+  ``u_filter.out_data``, whose capture clock arrives 111.5 ps after the
+  launch clock (405.6 against 294.1 ps). The ECO at SS added 39 padding
+  buffers and timed their nets on placement estimates, and its FF session
+  read hold +5.02 ps before the route; the routed padding nets are the
+  likely cause, which was not traced. The swap stage reports this miss in
+  every mode but repairs no hold, so the next run needs a hold repair on
+  the routed parasitics after the ECO route, or padding timed on routes.

@@ -47,8 +47,11 @@ beside the head tap. With the trunk, tap and feed nets alone, as the flow
 now does, it ended clean after seven passes, and the ECO at SS set the flop
 target at 545.6 ps (558.3 ps in release 2.0) and left setup at +2.98 ps
 after its repair, with no clock delays (-20.26 ps and seven clock delays in
-release 2.0). Neither top reached `signoff`. Release 2.1 has not been cut,
-and its open targets stand in `tb/pending`.
+release 2.0). Its ECO route also ended clean, but after it the top's view
+missed hold by 42.72 ps at FF at ten filter registers, whose capture clock
+came 111.5 ps late once the ECO's new padding was routed. Neither top
+reached `signoff`. Release 2.1 has not been cut, and its open targets stand
+in `tb/pending`.
 
 ## Release 2.0
 
