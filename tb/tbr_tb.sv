@@ -34,6 +34,8 @@ module tbr_tb;
     int data_edge;
     int held_edge;
     int edge_cycle;
+    bit must_refuse;
+    bit refused;
   endclass
 
   // Design ports
@@ -148,6 +150,7 @@ module tbr_tb;
   int edges_since_rise = 0;
   int hold_start = -1000;
   int release_start = -1000;
+  bit hold_ring[64] = '{default: 1'b1};
 
   // Commits on their way to the core
   int commit_edge[$];
@@ -269,6 +272,7 @@ module tbr_tb;
     if (stopping)
       return;
     hold = !rst_n || mbist_en;
+    hold_ring[cycle % 64] = hold;
     if (hold) begin
       hold_cycles++;
       release_cycles = 0;
@@ -480,13 +484,59 @@ module tbr_tb;
   endfunction
 
   // Step the AXI master
+  // Judge core-domain accesses against the core reset
+  // No port accepts a transfer while the logic behind it is in reset, so the
+  // slave refuses (SLVERR, no effect, read data 0) an access whose logic is in
+  // the core domain while that domain is in reset. The reset input passes a
+  // synchronizer first, so the response that the slave decides at an edge must
+  // be SLVERR when the input was held over cycles edge - 6 to edge - 3, OKAY when
+  // it was free over the eight cycles before the edge, and may be either between.
+  function automatic bit core_write(axi_request request);
+    logic [7:0] word;
+    word = {request.address[7:2], 2'b00};
+    return request.write && (word == ADDR_COMMIT || word == ADDR_COMMAND || word == ADDR_STATUS);
+  endfunction
+
+  function automatic bit core_access(axi_request request);
+    if (request.write)
+      return core_write(request);
+    return register_core_domain(request.address) || register_working(request.address);
+  endfunction
+
+  function automatic bit core_held_before(int edge_cycle);
+    for (int k = edge_cycle - 6; k <= edge_cycle - 3; k++)
+      if (!hold_ring[k % 64])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit core_free_before(int edge_cycle);
+    for (int k = edge_cycle - 8; k <= edge_cycle - 1; k++)
+      if (hold_ring[k % 64])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit response_allowed(axi_request request, logic [1:0] response);
+    if (!core_access(request))
+      return response == request.expected_response;
+    if (request.must_refuse)
+      return response == RESP_SLVERR;
+    if (!core_free_before(request.edge_cycle))
+      return response == RESP_OKAY || response == RESP_SLVERR;
+    return response == RESP_OKAY;
+  endfunction
+
   function automatic void axi_tick();
     int next_edge;
 
     // Apply a held write at the edge where bvalid rises, ahead of the reads accepted there
     next_edge = cycle + 2;
     if (effect_write != null && effect_write.edge_cycle <= next_edge) begin
-      apply_write(effect_write);
+      if (core_write(effect_write) && core_held_before(effect_write.edge_cycle))
+        effect_write.must_refuse = 1'b1;
+      else
+        apply_write(effect_write);
       effect_write = null;
     end
 
@@ -533,9 +583,12 @@ module tbr_tb;
       else if (!b_hold && cycle < active_write.edge_cycle)
         fail($sformatf("cycle %0d: bvalid before edge %0d, one edge after AW and W of 0x%h were held at edge %0d", cycle,
                        active_write.edge_cycle, active_write.address, active_write.held_edge));
-      else if (!b_hold && s_axi_bresp != active_write.expected_response)
-        fail($sformatf("cycle %0d: bresp %b for write of %h to 0x%h, expected %b", cycle, s_axi_bresp, active_write.data,
-                       active_write.address, active_write.expected_response));
+      else if (!b_hold && !response_allowed(active_write, s_axi_bresp))
+        fail($sformatf("cycle %0d: bresp %b for write of %h to 0x%h, expected %b%s", cycle, s_axi_bresp, active_write.data,
+                       active_write.address, active_write.must_refuse ? RESP_SLVERR : active_write.expected_response,
+                       active_write.must_refuse ? ", since the core domain was in reset" : ""));
+      else if (!b_hold)
+        active_write.refused = core_access(active_write) && s_axi_bresp == RESP_SLVERR;
       if (b_hold && s_axi_bresp != b_hold_response)
         fail($sformatf("cycle %0d: bresp changed while bready was low", cycle));
     end else if (b_hold)
@@ -549,10 +602,15 @@ module tbr_tb;
       else if (!r_hold) begin
         if (active_read.working_read)
           active_read.expected_data = model.axi_value(active_read.address);
-        if (s_axi_rresp != active_read.expected_response)
-          fail($sformatf("cycle %0d: rresp %b for read of 0x%h, expected %b", cycle, s_axi_rresp, active_read.address,
-                         active_read.expected_response));
-        if (active_read.check_data && s_axi_rdata != active_read.expected_data)
+        active_read.must_refuse = core_access(active_read) && core_held_before(active_read.edge_cycle);
+        active_read.refused = core_access(active_read) && s_axi_rresp == RESP_SLVERR;
+        if (!response_allowed(active_read, s_axi_rresp))
+          fail($sformatf("cycle %0d: rresp %b for read of 0x%h, expected %b%s", cycle, s_axi_rresp, active_read.address,
+                         active_read.must_refuse ? RESP_SLVERR : active_read.expected_response,
+                         active_read.must_refuse ? ", since the core domain was in reset" : ""));
+        if (active_read.refused && s_axi_rdata != 32'd0)
+          fail($sformatf("cycle %0d: read of 0x%h refused with data %h, expected 0", cycle, active_read.address, s_axi_rdata));
+        else if (!active_read.refused && active_read.check_data && s_axi_rdata != active_read.expected_data)
           fail($sformatf("cycle %0d: read of 0x%h accepted at edge %0d returned %h, expected %h (last write took effect at edge %0d)",
                          cycle, active_read.address, active_read.edge_cycle, s_axi_rdata, active_read.expected_data, last_write_edge));
       end
@@ -873,10 +931,16 @@ module tbr_tb;
   endtask
 
   task automatic expect_read(logic [7:0] address, logic [31:0] expected, string where);
-    logic [31:0] value;
-    axi_read(address, value);
-    if (value != expected)
-      fail($sformatf("%s: register 0x%h reads %h, expected %h", where, address, value, expected));
+    axi_request request;
+    request = new_request(1'b0, address, 32'd0, 4'd0);
+    axi_submit(request);
+    axi_wait(request);
+
+    // A read that the core domain refused in its reset returns 0
+    if (request.refused)
+      expected = 32'd0;
+    if (request.read_data != expected)
+      fail($sformatf("%s: register 0x%h reads %h, expected %h", where, address, request.read_data, expected));
   endtask
 
   task automatic expect_counter(int index, int unsigned value, string where);
@@ -1601,13 +1665,44 @@ module tbr_tb;
     spread_sources();
     expect_read(ADDR_STATUS, 32'd0, "first access after a core reset with a COMMIT inside");
     axi_wait(request);
-    if (request.abandoned || request.response != RESP_OKAY)
+    if (request.abandoned || (request.response != RESP_OKAY && !request.refused))
       fail("COMMIT under a core reset did not complete");
-    if (commits_lost != lost + 1)
+    if (!request.refused && commits_lost != lost + 1)
       fail($sformatf("COMMIT took effect at cycle %0d, outside the core reset from cycle %0d", request.edge_cycle + 1, hold_start));
     check_working_set("working set after a lost COMMIT");
     expect_merge_held("lost COMMIT");
     commit_shadows("COMMIT after a lost COMMIT");
+    wait_cycles(300);
+
+    $display("domain_resets: COMMIT, COMMAND and STATUS writes and core reads well inside a core reset, refused");
+    top_up_traffic();
+    lost = commits_lost;
+    kind = commits_applied;
+    rst_n = 1'b0;
+    wait_cycles(8);
+    for (int i = 0; i < 3; i++) begin
+      request = new_request(1'b1, i == 0 ? ADDR_COMMIT : i == 1 ? ADDR_COMMAND : ADDR_STATUS, i == 0 ? 32'd1 : i == 1 ? 32'd2 : 32'h1F, 4'hF);
+      axi_submit(request);
+      axi_wait(request);
+      if (!request.must_refuse || request.response != RESP_SLVERR)
+        fail($sformatf("write of 0x%h inside the core reset from cycle %0d: response %b, expected SLVERR%s", request.address, hold_start,
+                       request.response, request.must_refuse ? "" : " (the bench did not place it inside the reset)"));
+    end
+    request = new_request(1'b0, ADDR_WORK_DIE, 32'd0, 4'd0);
+    axi_submit(request);
+    axi_wait(request);
+    if (!request.must_refuse || request.response != RESP_SLVERR || request.read_data != 32'd0)
+      fail($sformatf("read of WORK_DIE inside the core reset from cycle %0d: response %b, data %h, expected SLVERR and 0", hold_start,
+                     request.response, request.read_data));
+    rst_n = 1'b1;
+    spread_sources();
+    wait_bus_ready();
+    if (commits_lost != lost || commits_applied != kind)
+      fail("a refused COMMIT reached the working set");
+    expect_status_committed(1'b0, "after a refused COMMIT");
+    check_working_set("working set after a refused COMMIT");
+    expect_merge_held("refused COMMIT");
+    commit_shadows("COMMIT after a refused COMMIT");
     wait_cycles(300);
 
     $display("domain_resets: both resets together");

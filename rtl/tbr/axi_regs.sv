@@ -5,6 +5,7 @@ module axi_regs (
   input  logic             rst_n,
   input  logic             clk,
   input  logic             work_rst_n,
+  input  logic             work_rst_next_n,
   input  logic             s_axi_awvalid,
   output logic             s_axi_awready,
   input  logic [7:0]       s_axi_awaddr,
@@ -99,6 +100,12 @@ module axi_regs (
   logic        skip_request_q;
   logic        clear_request_q;
   logic [4:0]  status_clear_q;
+  logic        work_rst_last_n_q;
+  logic        core_open;
+  logic        write_core;
+  logic        write_refused;
+  logic        read_core;
+  logic        read_refused;
 
   logic        aw_fire;
   logic        w_fire;
@@ -154,8 +161,21 @@ module axi_regs (
     end
   end
 
+  // Track the core reset around the response edge
+  // A core-domain access is refused while the working set is in reset at the
+  // clk edge before, at or after the one that decides the response. The edge
+  // after covers the load of a COMMIT, and the edge before covers the end of a
+  // BIST reset, which reaches the working set one cycle earlier than rst_n.
+  always_ff @(posedge clk) begin
+    work_rst_last_n_q <= work_rst_n;
+  end
+
+  assign core_open = work_rst_next_n & work_rst_n & work_rst_last_n_q;
+
   // Respond once both halves have arrived
-  assign write_mapped = mapped(aw_word_q);
+  assign write_mapped  = mapped(aw_word_q);
+  assign write_core    = (aw_word_q == ADDR_COMMIT) || (aw_word_q == ADDR_COMMAND) || (aw_word_q == ADDR_STATUS);
+  assign write_refused = write_core & ~core_open;
 
   always_ff @(posedge axi_clk) begin
     if (!rst_n) begin
@@ -167,7 +187,7 @@ module axi_regs (
 
   always_ff @(posedge axi_clk) begin
     if (write_fire) begin
-      b_resp_q <= write_mapped ? OKAY : SLVERR;
+      b_resp_q <= (write_mapped && !write_refused) ? OKAY : SLVERR;
     end
   end
 
@@ -233,10 +253,10 @@ module axi_regs (
       clear_request_q  <= 1'b0;
       status_clear_q   <= 5'd0;
     end else begin
-      commit_request_q <= write_fire && (aw_word_q == ADDR_COMMIT) && w_data_q[0];
-      skip_request_q   <= write_fire && (aw_word_q == ADDR_COMMAND) && w_data_q[0];
-      clear_request_q  <= write_fire && (aw_word_q == ADDR_COMMAND) && w_data_q[1];
-      status_clear_q   <= (write_fire && (aw_word_q == ADDR_STATUS)) ? w_data_q[4:0] : 5'd0;
+      commit_request_q <= write_fire && core_open && (aw_word_q == ADDR_COMMIT) && w_data_q[0];
+      skip_request_q   <= write_fire && core_open && (aw_word_q == ADDR_COMMAND) && w_data_q[0];
+      clear_request_q  <= write_fire && core_open && (aw_word_q == ADDR_COMMAND) && w_data_q[1];
+      status_clear_q   <= (write_fire && core_open && (aw_word_q == ADDR_STATUS)) ? w_data_q[4:0] : 5'd0;
     end
   end
 
@@ -277,6 +297,9 @@ module axi_regs (
   // Read at the edge that takes the address
   assign read_word   = s_axi_araddr[7:2];
   assign read_mapped = mapped(read_word);
+  assign read_core   = ((read_word >= ADDR_STATUS) && (read_word <= ADDR_EXPECTED)) ||
+                       ((read_word >= ADDR_COUNTER_FIRST) && (read_word <= ADDR_COUNTER_LAST));
+  assign read_refused = read_core & ~core_open;
   assign ar_fire     = s_axi_arvalid & ar_ready_q;
   assign r_valid_next = ar_fire | (r_valid_q & ~s_axi_rready);
 
@@ -316,8 +339,8 @@ module axi_regs (
 
   always_ff @(posedge axi_clk) begin
     if (ar_fire) begin
-      r_data_q <= read_value;
-      r_resp_q <= read_mapped ? OKAY : SLVERR;
+      r_data_q <= read_refused ? 32'd0 : read_value;
+      r_resp_q <= (read_mapped && !read_refused) ? OKAY : SLVERR;
     end
   end
 

@@ -16,6 +16,7 @@ module reset_ctrl (
   output logic       retire_rst_n,
   output logic       counters_rst_n,
   output logic       work_rst_n,
+  output logic       work_rst_next_n,
   output logic [7:0] lane_rst_n,
   output logic       bist_rst_n,
   output logic       bist_active,
@@ -140,6 +141,7 @@ module reset_ctrl (
   end
 
   assign core_rst_n  = core_rst_n_q;
+  assign work_rst_next_n = core_request_n;
   assign lane_rst_n[0] = column_rst_n_q[0];
   assign lane_rst_n[1] = column_rst_n_q[0];
   assign lane_rst_n[2] = column_rst_n_q[1];

@@ -60,6 +60,7 @@ module tbr (
   logic                        retire_rst_n;
   logic                        counters_rst_n;
   logic                        work_rst_n;
+  logic                        work_rst_next_n;
   logic [7:0]                  lane_rst_n;
   logic                        bist_rst_n;
   logic                        bist_active;
@@ -170,6 +171,7 @@ module tbr (
     .retire_rst_n     (retire_rst_n),
     .counters_rst_n   (counters_rst_n),
     .work_rst_n       (work_rst_n),
+    .work_rst_next_n  (work_rst_next_n),
     .lane_rst_n       (lane_rst_n),
     .bist_rst_n       (bist_rst_n),
     .bist_active      (bist_active),
@@ -497,6 +499,7 @@ module tbr (
     .rst_n           (axi_rst_n),
     .clk             (clk),
     .work_rst_n      (work_rst_n),
+    .work_rst_next_n (work_rst_next_n),
     .s_axi_awvalid   (s_axi_awvalid),
     .s_axi_awready   (s_axi_awready),
     .s_axi_awaddr    (s_axi_awaddr),
