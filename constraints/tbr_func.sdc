@@ -18,12 +18,13 @@ create_generated_clock -name axi_clk -source [get_ports clk] -master_clock clk -
 set_clock_uncertainty -setup 27 [get_clocks {clk axi_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk axi_clk}]
 
-# Hold the test inputs
-# The flow repairs the functional paths with the test inputs held, as sign-off
-# does, and repairs the test modes in sessions of their own.
+# Hold the static test inputs
+# The flow repairs the functional paths with test_mode and scan_en held, as
+# sign-off does, and repairs the test modes in sessions of their own. mbist_en
+# stays free, since BIST starts and ends with clk running: this mode times its
+# path to the BIST request register against the port budget below.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports mbist_en]
 
 # Limit the clock slew
 # Sign-off allows 60 ps at clock pins at TT. The limit binds at every corner,
@@ -80,9 +81,9 @@ set_input_delay {*}$outside -max 180 [get_ports axi_phase]
 set_input_delay {*}$outside -min -5 [get_ports axi_phase]
 
 # Budget the test ports
-# Give scan data and the static test controls 100 ps outside, since none of them
-# carries data at speed: scan shifts at 10 ns, and the controls are held in every
-# mode. The chains of the east lanes reach the south edge across the whole top.
+# Give scan data and the test controls 100 ps outside. Scan data shifts at 10 ns,
+# test_mode and scan_en are static, and mbist_en is the one control timed at
+# speed. The chains of the east lanes reach the south edge across the whole top.
 set test_inputs [get_ports {test_mode scan_en mbist_en scan_in[*]}]
 set_input_delay {*}$outside -max 100 $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs

@@ -79,9 +79,9 @@ set_input_delay {*}$outside -max 180 [get_ports axi_phase]
 set_input_delay {*}$outside -min -5 [get_ports axi_phase]
 
 # Budget the test ports
-# Give scan data and the static test controls 100 ps outside, since none of them
-# carries data at speed: scan shifts at 10 ns, and the controls are held in every
-# mode. The chains of the east lanes reach the south edge across the whole top.
+# Give scan data and the test controls 100 ps outside. Scan data shifts at 10 ns,
+# and the controls are held in this mode. The func mode times mbist_en.
+# The chains of the east lanes reach the south edge across the whole top.
 set test_inputs [get_ports {test_mode scan_en mbist_en scan_in[*]}]
 set_input_delay {*}$outside -max 100 $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs

@@ -48,9 +48,10 @@ name = ["axi_phase"]
 modes = ["func", "mbist"]
 input_ns = [-0.005, 0.18]
 
-# Test ports in the at-speed modes. test_mode, scan_en and mbist_en are held by
-# case analysis in every mode, so their budget binds only the flow, which leaves
-# them free. Scan data carries nothing at speed, since it shifts at 10 ns.
+# Test ports in the at-speed modes. mbist_en is free in func, which times it
+# against this budget. test_mode and scan_en are static, held by case analysis
+# in every mode, so their budget binds only the flow's repair of their trees.
+# Scan data carries nothing at speed, since it shifts at 10 ns.
 [[timing.port]]
 name = ["test_mode", "scan_en", "mbist_en", "scan_in*", "scan_out*"]
 modes = ["func", "mbist"]

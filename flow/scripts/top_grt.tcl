@@ -75,9 +75,9 @@ repair_design -slew_margin 10 -cap_margin 10
 # Held by case analysis, their nets are left alone by repair_design, and the
 # scan_en and test_mode trees kept up to 1.8 ns of slew, which every mode
 # sees.
-unset_case_analysis [get_ports {test_mode scan_en mbist_en}]
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports {test_mode scan_en mbist_en}]
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 global_route -start_incremental
 detailed_placement -max_displacement {150 100}
 global_route -end_incremental -congestion_report_file $build/reports/top_congestion_design.rpt

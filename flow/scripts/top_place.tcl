@@ -336,9 +336,9 @@ repair_design -slew_margin 10 -cap_margin 10
 # Repair the test-input trees with the inputs free
 # Held by case analysis, their nets are left alone by repair_design, and the
 # roots of the scan_en and test_mode trees kept up to 1.8 ns of slew.
-unset_case_analysis [get_ports {test_mode scan_en mbist_en}]
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports {test_mode scan_en mbist_en}]
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # Legalize
 # Repair drops some buffers over the lanes, more than 100 rows from a free
