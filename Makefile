@@ -36,8 +36,8 @@ bench-bad:
 early-lane: lane-place
 	signoff run signoff/cull_lane.toml --early build/cull_lane/3_place.odb --out build/signoff/early_cull_lane
 
-early-tbr: top-synth
-	signoff run signoff/tbr.toml --early build/tbr/1_synth.v -D lane_views=$(TOP_LANE_VIEWS) --out build/signoff/early_tbr
+early-tbr: top-place
+	signoff run signoff/tbr.toml --early build/tbr/3_place.odb -D lane_views=$(TOP_LANE_VIEWS) --out build/signoff/early_tbr
 
 # Lane unit testbench at both ends of the TILES range
 lane-unit:

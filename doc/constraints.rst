@@ -533,8 +533,9 @@ driver to every arc while the top drives the pin from its own tree.
 
 Sign-off reads each mode's file from the project root, in one session for
 each mode and corner, with ``SIGNOFF_MODE`` set. You can check the SDC of a
-level before layout with ``signoff run signoff/LEVEL.toml --early`` on the
-synthesized netlist.
+level before routing with ``signoff run signoff/LEVEL.toml --early`` on its
+placed database (``build/LEVEL/3_place.odb``), where the scan chains are
+stitched and every port drives or is driven. CI does this at both levels.
 
 Flow and sign-off figures
 -------------------------
