@@ -222,28 +222,30 @@ $(eval $(call top_repair_rule,shift_ff,5_2_shift_ss))
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_2_shift_ff.odb flow/scripts/top_route.tcl
 	$(TOP_ENV) openroad -threads 14 -no_init -exit -log $(TOP_BUILD)/logs/5_route.log flow/scripts/top_route.tcl
 
-# Repair the routed database by ECO, on its extracted parasitics: first the
-# functional mode at SS (clock padding, slew, setup and hold),
-# then hold in the functional mode at FF and in shift at FF, each in a
-# session of its own. Every net is then routed again in detail, which runs
-# alone on 14 threads.
+# Repair the routed database by ECO, on its extracted parasitics: the
+# functional mode at SS (clock padding, slew, setup and hold), after which
+# every net is routed again in detail, alone on 14 threads. Hold is then
+# repaired on the new routes in the functional mode and in shift at FF, each
+# in a session of its own, and the route repair routes the new nets.
 TOP_ECO_DEPS = flow/scripts/top_eco.tcl flow/scripts/spef_drop_nets.py flow/scripts/rename_nets.tcl flow/scripts/top_limits.tcl flow/scripts/clock_slew.tcl
 
 define top_eco_rule
-$$(TOP_BUILD)/5_3_eco_$(1).odb: $$(TOP_BUILD)/$(2).odb $$(TOP_ECO_DEPS) constraints/tbr_$(word 1,$(subst _, ,$(1))).sdc
-	TOP_MODE=$(word 1,$(subst _, ,$(1))) TOP_CORNER=$(shell echo $(word 2,$(subst _, ,$(1))) | tr a-z A-Z) \
-	  TOP_ECO_IN=$(2) TOP_ECO_OUT=5_3_eco_$(1) $$(TOP_OPENROAD) -log $$(TOP_BUILD)/logs/5_3_eco_$(1).log flow/scripts/top_eco.tcl
+$$(TOP_BUILD)/$(1)_$(2).odb: $$(TOP_BUILD)/$(3).odb $$(TOP_ECO_DEPS) constraints/tbr_$(word 1,$(subst _, ,$(2))).sdc
+	TOP_ECO_STEP=$(word 3,$(subst _, ,$(1))) TOP_MODE=$(word 1,$(subst _, ,$(2))) \
+	  TOP_CORNER=$(shell echo $(word 2,$(subst _, ,$(2))) | tr a-z A-Z) \
+	  TOP_ECO_IN=$(3) TOP_ECO_OUT=$(1)_$(2) $$(TOP_OPENROAD) -log $$(TOP_BUILD)/logs/$(1)_$(2).log flow/scripts/top_eco.tcl
 endef
-$(eval $(call top_eco_rule,func_ss,5_route))
-$(eval $(call top_eco_rule,func_ff,5_3_eco_func_ss))
-$(eval $(call top_eco_rule,shift_ff,5_3_eco_func_ff))
+$(eval $(call top_eco_rule,5_3_balance,func_ss,5_route))
 
-$(TOP_BUILD)/5_4_eco_route.odb: $(TOP_BUILD)/5_3_eco_shift_ff.odb flow/scripts/top_eco_route.tcl
+$(TOP_BUILD)/5_4_eco_route.odb: $(TOP_BUILD)/5_3_balance_func_ss.odb flow/scripts/top_eco_route.tcl
 	$(TOP_ENV) openroad -threads 14 -no_init -exit -log $(TOP_BUILD)/logs/5_4_eco_route.log flow/scripts/top_eco_route.tcl
 
-# Route the nets of the last violations again, on 14 threads
-$(TOP_BUILD)/5_5_route_fix.odb: $(TOP_BUILD)/5_4_eco_route.odb flow/scripts/top_route_fix.tcl
-	$(TOP_ENV) openroad -threads 14 -no_init -exit -log $(TOP_BUILD)/logs/5_5_route_fix.log flow/scripts/top_route_fix.tcl
+$(eval $(call top_eco_rule,5_5_hold,func_ff,5_4_eco_route))
+$(eval $(call top_eco_rule,5_5_hold,shift_ff,5_5_hold_func_ff))
+
+# Route the hold steps' nets and the nets of the last violations, on 14 threads
+$(TOP_BUILD)/5_6_route_fix.odb: $(TOP_BUILD)/5_5_hold_shift_ff.odb flow/scripts/top_route_fix.tcl
+	$(TOP_ENV) openroad -threads 14 -no_init -exit -log $(TOP_BUILD)/logs/5_6_route_fix.log flow/scripts/top_route_fix.tcl
 
 # Swap threshold voltages, each corner in a session of its own: list the
 # register swaps that could mend each hold miss at FF, time the top flat
@@ -252,7 +254,7 @@ $(TOP_BUILD)/5_5_route_fix.odb: $(TOP_BUILD)/5_4_eco_route.odb flow/scripts/top_
 # take back at FF any SLVT swap that costs hold. The footprints stay, so no
 # net is routed again. The swapped design is then timed in every mode at SS
 # and FF.
-$(TOP_BUILD)/5_9_vt_swap.odb: $(TOP_BUILD)/5_5_route_fix.odb flow/scripts/top_vt_swap.tcl flow/scripts/top_vt_flat.tcl \
+$(TOP_BUILD)/5_9_vt_swap.odb: $(TOP_BUILD)/5_6_route_fix.odb flow/scripts/top_vt_swap.tcl flow/scripts/top_vt_flat.tcl \
     scripts/flat_design.tcl constraints/tbr_func.sdc constraints/tbr_mbist.sdc constraints/tbr_shift.sdc $(LANE_BUILD)/6_final.odb
 	TOP_SWAP_STEP=hold TOP_CORNER=FF $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_9_vt_swap_hold.log flow/scripts/top_vt_swap.tcl
 	MODE=func CORNER=SS FLOW_HOME=$(FLOW_HOME) TOP_BUILD=$(TOP_BUILD) TOP_VERILOG=$(TOP_BUILD)/eco/vt_route.v \

@@ -4,6 +4,7 @@ set build $::env(TOP_BUILD)
 set scripts [file dirname [info script]]
 set corner $::env(TOP_CORNER)
 set mode $::env(TOP_MODE)
+set step $::env(TOP_ECO_STEP)
 read_db $build/$::env(TOP_ECO_IN).odb
 source $scripts/top_libs.tcl
 source $scripts/stage_report.tcl
@@ -20,7 +21,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4_ASAP7_75t_*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 source $scripts/top_layers.tcl
 set block [ord::get_db_block]
-set report $build/reports/top_eco_${mode}_[string tolower $corner]
+set report $build/reports/top_eco_${step}_${mode}_[string tolower $corner]
 file mkdir $build/eco
 
 # Extract the routes
@@ -34,7 +35,7 @@ rename_clashing_nets
 # the AXI clock behind its gate took the slow latency at FF, and 125 ps hold
 # misses into the AXI registers appeared that sign-off does not see.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set route_spef $build/eco/route_${mode}_$corner.spef
+set route_spef $build/eco/route_${step}_${mode}_$corner.spef
 write_spef $route_spef
 
 # Route the nets that an earlier session changed, then read the parasitics
@@ -172,7 +173,7 @@ proc mean_arrival {pins} {
 }
 
 # Balance the clock groups and repair setup in the functional mode at SS
-if {$mode eq "func" && $corner eq "SS"} {
+if {$step eq "balance"} {
   # Repair the clock drivers on the routed parasitics
   # The earlier stages read slew on global routes. The goal leaves 5 ps of
   # the 60 ps clock-path limit to the second detailed route.
@@ -430,6 +431,11 @@ if {$mode eq "func" && $corner eq "SS"} {
 }
 
 # Repair hold
+# The balance step repairs hold at SS on placement estimates of the nets it
+# changed. The hold steps after the ECO route repair each mode at FF on the
+# routed parasitics of every net, because the routed padding moved capture
+# clocks by up to 111.5 ps from their estimates (ten misses of 42.7 ps at FF
+# on the trunk-and-taps layout).
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 
 # Legalize the new and resized cells only

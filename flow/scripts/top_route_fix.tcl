@@ -1,7 +1,7 @@
 # Top route repair on the routed database
 
 set build $::env(TOP_BUILD)
-read_db $build/5_4_eco_route.odb
+read_db $build/5_5_hold_shift_ff.odb
 set block [ord::get_db_block]
 
 # Read the nets of the route's remaining violations
@@ -29,17 +29,26 @@ foreach name $names {
 }
 puts "Route repair: $cleared wires cleared"
 
-# Route the cleared nets in detail
-# With nothing cleared the route is kept as it is. On the seventh layout,
+# Count the nets that the hold steps left without wires
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+puts "Route repair: $unrouted nets without wires"
+
+# Route the cleared and new nets in detail
+# With nothing to route the route is kept as it is. On the seventh layout,
 # whose ECO route ended clean, the router otherwise went over the whole
 # top again and stood at 127 violations 40% into its first pass.
-if {$cleared > 0} {
+if {$unrouted > 0} {
   detailed_route \
-    -output_drc $build/reports/top_5_5_route_fix_drc.rpt \
+    -output_drc $build/reports/top_5_6_route_fix_drc.rpt \
     -droute_end_iter 6 \
     -verbose 1
 } else {
-  file copy -force $build/reports/top_5_4_eco_route_drc.rpt $build/reports/top_5_5_route_fix_drc.rpt
+  file copy -force $build/reports/top_5_4_eco_route_drc.rpt $build/reports/top_5_6_route_fix_drc.rpt
 }
 global_connect
-write_db $build/5_5_route_fix.odb
+write_db $build/5_6_route_fix.odb
