@@ -56,7 +56,7 @@ Clocks and modes
    * - ``func``
      - 0
      - 0
-     - 0
+     - free
      - 888.9 ps
      - 1,777.8 ps
      - both
@@ -262,11 +262,15 @@ to 130 um, about 215 ps with their clock-to-output. The die's test controller
 samples them at the next edge. A budget of 440 ps, about half the period,
 leaves 207 ps of margin inside.
 
-The scan ports and the static test controls carry nothing at speed. Scan data
-shifts at 10 ns, and ``test_mode``, ``scan_en`` and ``mbist_en`` are held by
-case analysis in every mode of the top, in the flow as in sign-off. They take
-100 ps outside in ``func`` and ``mbist``, which binds only where a tool
-leaves them free. The top's flow repairs ``func`` at SS first and then each
+Scan data shifts at 10 ns, so the scan ports carry nothing at speed.
+``test_mode`` and ``scan_en`` are static: they must change only while ``clk``
+is stopped, and they are held by case analysis in every mode of the top, in
+the flow as in sign-off. Their 100 ps binds only the flow's repair of their
+trees. ``mbist_en`` starts and ends BIST with ``clk`` running, so ``func``
+leaves it free and times its path into ``reset_ctrl``'s BIST request
+register against the same 100 ps, setup at SS and hold at FF, in the flow's
+repairs as in sign-off. That register is the only load of the pin, so the
+mode's other paths are the same as with the pin held at 0. The top's flow repairs ``func`` at SS first and then each
 other mode and corner (``func`` at FF, ``mbist`` at SS and FF, ``shift`` at
 SS and FF) in a session of its own, so the scan paths get their hold repair
 in ``shift`` at 10 ns rather than at the core period. The lane's flow still
@@ -290,7 +294,7 @@ period goes to the outside on each side, and more than 5.9 ns remain inside.
 
 The reset pins are asynchronous. Each reaches only the first stage of its
 ``sync_2ff`` pair, and that wire is bounded to one core period so that each
-reset acts within the three cycles that *Interface* (Resets) states.
+reset acts at the edge that *Interface* (Resets) states.
 
 Port budgets of cull_lane
 -------------------------
@@ -474,7 +478,8 @@ Exceptions
    * - exception
      - where
      - reason
-   * - ``set_case_analysis`` on ``test_mode``, ``scan_en`` and ``mbist_en``
+   * - ``set_case_analysis`` on ``test_mode`` and ``scan_en``, and on
+       ``mbist_en`` in ``mbist`` and ``shift``
      - every mode of both levels (the lane's ``func`` only in sign-off)
      - defines the mode. The lane's flow leaves its test inputs free, so that
        it also repairs the scan paths at speed.

@@ -263,8 +263,8 @@ and only a ``COMMIT`` loads it again. An AXI reset leaves it in force.
      - 6 ``clk`` cycles
      - the whole lane
 
-The core reset takes effect within 3 ``clk`` cycles of ``rst_n`` falling,
-and the lane resets follow by one to four more cycles, column by column from
+The core reset acts at the fourth ``clk`` edge after the cycle in which
+``rst_n`` falls (*Interface*, Resets), and the lane resets follow by one to four more cycles, column by column from
 west to east. The lane's ``rst_n`` is synchronous and is driven by the top's
 reset register under each column, which holds every lane in reset for at least
 six cycles. If you use the lane outside ``tbr``, drive ``rst_n`` from a
@@ -284,7 +284,11 @@ Bring the block up in this order:
 
 No triangle is filtered before the first ``COMMIT`` after a core reset. The
 shadow registers keep their values through a core reset, so after one a
-write of 1 to ``COMMIT`` restarts the merge with the same set. What the ports
+write of 1 to ``COMMIT`` restarts the merge with the same set. While the core
+domain is in reset the slave refuses ``COMMIT``, ``COMMAND`` and ``STATUS``
+writes and the reads of core-domain registers with ``SLVERR``, so a driver
+that sees ``SLVERR`` on ``COMMIT`` writes it again once the reset has ended.
+Writes to the shadow registers are taken during a core reset. What the ports
 show during each reset is given in *Interface* (Resets).
 
 Bumps and supply
@@ -416,8 +420,9 @@ Memory BIST
 To test the sixteen SRAMs, set ``mbist_en`` high with ``test_mode`` and
 ``scan_en`` low and ``clk`` at 888.9 ps. The controller runs March C- on all
 macros in parallel, and the core domain is held in reset, so ``mc_ready`` and
-``rast_valid`` stay low. The AXI slave and the configuration are not
-affected. ``mbist_done`` rises when the test ends, 396 cycles after
+``rast_valid`` stay low. The AXI slave and the shadow registers are not
+affected, but the slave refuses core-domain accesses with ``SLVERR`` as in a
+core reset, so write ``COMMIT`` after ``mbist_en`` falls. ``mbist_done`` rises when the test ends, 396 cycles after
 ``mbist_en`` in the RTL bench (``+test=mbist``), and ``mbist_fail`` is high
 from the first miscompare. Both hold until ``mbist_en`` falls, and the core
 domain then leaves reset as after a core reset. Keep ``mbist_en`` low in
@@ -473,7 +478,11 @@ registers are clocked that much later than the pin.
      - ``clk``
      - input 180 ps, at least -5 ps (release 2.0: 600 ps)
      - setup -329.3 ps, hold 262.8 ps (release 2.0's register)
-   * - ``test_mode``, ``scan_en``, ``mbist_en``, ``scan_in``
+   * - ``test_mode``, ``scan_en``
+     - ``clk``
+     - static, changed only while ``clk`` is stopped
+     - none (held by case analysis)
+   * - ``mbist_en``, ``scan_in``
      - ``clk``
      - input 100 ps
      - setup 84.6 ps, hold 280.3 ps
@@ -599,7 +608,7 @@ prints them with the reason.
      - arcs not needed
      - reason
    * - ``tbr``
-     - ``test_mode``, ``scan_en``, ``mbist_en``
+     - ``test_mode``, ``scan_en``
      - all
      - held at 0 by ``set_case_analysis``
    * - ``tbr``

@@ -461,8 +461,10 @@ After a core reset the merge takes nothing until a ``COMMIT`` has loaded the
 working set (``STATUS.COMMITTED`` reads 1), so that no triangle is filtered
 with a working set that software did not commit. It is then in resync, and
 takes nothing until every source's FIFO holds a head, or until ``TIMEOUT``
-cycles have passed with at least one head present. Those cycles count from
-the commit. It then loads the expected number from the oldest
+cycles have passed with at least one head present. Those cycles are the
+cycles with at least one head present, counted from the first ``COMMIT`` after
+the core reset. A later ``COMMIT`` does not restart them. It then loads the
+expected number from the oldest
 head: the head ``h`` for which ``(h - r + 32768) mod 65536`` is least, where
 ``r`` is the head of the lowest-numbered source that holds one. The merge is
 then in running state, and ``STATUS.SYNCED`` reads 1.
@@ -483,11 +485,16 @@ of priority:
    which counts in ``CNT_SKIPS`` and sets ``STATUS.SKIPPED``.
 4. Software wrote ``COMMAND.SKIP``, at least one head is present, and none
    equals the expected number. The expected number becomes the oldest present
-   head, as in 3. A skip command in any other cycle has no effect.
+   head, as in 3, and the skip counts as in 3. A skip command in any other
+   cycle has no effect.
+
+While a matching head waits for the tile filter, the merge discards no stale
+head and makes no skip.
 
 A skip takes effect one or more cycles after its condition appears, and the
 take of the new expected number follows it. When a source's head is present,
-none matches and the merge takes nothing for ``TIMEOUT`` cycles in a row, the
+none matches and the merge takes nothing for ``TIMEOUT`` cycles in a row,
+counted from the first cycle in which a head is present and none matches, the
 merge sets ``STATUS.STALL`` and goes on waiting. It never skips on a timeout in
 running state, because the missing record may still arrive after a
 back-pressure stall at another die. ``TIMEOUT`` = 0 disables both timeouts,
@@ -522,7 +529,10 @@ Configuration and status registers
 Registers are 32 bits wide and word-aligned. ``awaddr[1:0]`` and
 ``araddr[1:0]`` are ignored. Unused bits read as zero. An access to an address
 not listed gets ``SLVERR`` (response ``0b10``). A write there changes nothing
-and a read returns zero. Every other access gets ``OKAY``. Writes honour
+and a read returns zero. While the core domain is in reset, a write of
+``COMMIT``, ``COMMAND`` or ``STATUS`` and a read of ``STATUS``, a ``WORK_*``
+register, ``EXPECTED`` or a counter get ``SLVERR`` in the same way (see
+Resets). Every other access gets ``OKAY``. Writes honour
 ``wstrb`` byte by byte on the RW registers. ``COMMIT``, ``COMMAND`` and
 ``STATUS`` act on ``wdata`` whatever ``wstrb`` holds.
 
@@ -573,8 +583,10 @@ and a read returns zero. Every other access gets ``OKAY``. Writes honour
    * - 0x1C
      - ``STATUS``
      - RW1C, [9:8] RO
-     - [0] ``SKIPPED``, [1] ``STALE``, [2] ``STALL``, [3] ``DROPPED``,
-       [4] ``OVERFLOW``, [8] ``SYNCED``, [9] ``COMMITTED``
+     - [0] ``SKIPPED``, set by a skip (rule 3 or 4), [1] ``STALE``, by a
+       stale discard, [2] ``STALL``, by the running timeout, [3] ``DROPPED``,
+       by a flit counted in ``CNT_DROPPED``, [4] ``OVERFLOW``, by a flit
+       counted in ``CNT_OVERFLOW``, [8] ``SYNCED``, [9] ``COMMITTED``
      - 0
    * - 0x20
      - ``WORK_DIE``
@@ -687,6 +699,9 @@ Requests that meet
        ``axi_clk`` edge at which the read address is accepted, and no event
        after that edge. Events are registered once before they are counted,
        so an event in the last cycle before the edge may or may not be in it.
+       At the ports, a flit counts at the second ``clk`` edge after its cycle
+       on ``mc_valid``, and a pop at the ``clk`` edge before the one at which
+       its credit shows on ``mc_credit``.
    * - ``CLEAR_COUNTERS`` while a counter counts
      - The clear acts in one ``clk`` cycle, at most four ``clk`` cycles after
        the edge at which the write takes effect. An event in the clear cycle
@@ -707,9 +722,16 @@ Requests that meet
        ``COMMIT`` takes effect returns the old set, because the set changes
        one ``clk`` edge later. A read accepted at the next ``axi_clk`` edge or
        later returns the new set.
-   * - ``COMMIT`` that takes effect while the core domain is in reset
-     - Lost. ``STATUS.COMMITTED`` reads 0 after the reset, and the merge
-       waits until software writes ``COMMIT`` again.
+   * - Write of ``COMMIT``, ``COMMAND`` or ``STATUS``, or read of
+       ``STATUS``, ``WORK_*``, ``EXPECTED`` or a counter, around a core reset
+     - Let E be the ``clk`` edge at which the slave decides the response
+       (for a write the edge at which ``s_axi_bvalid`` rises, for a read the
+       edge that accepts the address). The access is refused with
+       ``SLVERR``, no effect and read data 0 when the block sampled
+       ``rst_n`` low or ``mbist_en`` high at each of the edges 6 to 3 before
+       E, and gets ``OKAY`` when it sampled neither at any of the 8 edges
+       before E. Between the two it gets either. A ``COMMIT`` answered
+       ``OKAY`` always loads the working set.
    * - ``COMMIT`` after an AXI reset without new shadow writes
      - Copies the shadows' reset values into the working set.
    * - Push and pop of one FIFO in one cycle
@@ -728,7 +750,8 @@ Requests that meet
      - The command is held until it acts, a head matches, or no head is
        left.
    * - ``mbist_en`` rises during traffic
-     - The core domain enters reset two cycles later, as for ``rst_n``. Records
+     - The core reset acts at the third ``clk`` edge after the cycle in which
+       ``mbist_en`` rises, one edge sooner than for ``rst_n``. Records
        in the FIFOs and lanes are lost, ``mc_ready`` falls, ``rast_valid``
        falls, and no flit is taken until ``mc_ready`` rises again after
        ``mbist_en`` falls.
@@ -753,9 +776,10 @@ two-flop synchronizer, and every flop in the block has a synchronous reset.
        values with ``STATUS.COMMITTED`` at 0. It leaves the shadow registers
        and the AXI slave alone.
      - ``mc_ready`` low, ``mc_credit`` 0, ``rast_valid`` low. Flits are not
-       taken. AXI accesses complete, counters and ``STATUS`` read 0.
-       After the reset the merge takes nothing until software writes
-       ``COMMIT``.
+       taken. Core-domain accesses are refused with ``SLVERR`` (Requests
+       that meet), and the shadow registers, ``ID`` and the write-only words
+       answer ``OKAY``. After the reset the merge takes nothing until
+       software writes ``COMMIT``.
    * - ``s_axi_aresetn`` low
      - 8 ``clk`` cycles
      - the AXI slave and the shadow registers, which return to their reset
@@ -768,9 +792,11 @@ two-flop synchronizer, and every flop in the block has a synchronous reset.
      - as ``rst_n``, except the BIST controller and the SRAM wrappers
      - as ``rst_n``. ``mbist_done`` and ``mbist_fail`` report the BIST.
 
-The core reset takes effect within 3 ``clk`` cycles of ``rst_n`` falling and
-ends within 3 cycles of it rising, since the synchronizer and one pipeline
-stage stand between the pin and the flops. The lane resets follow the top's
+At the ports the core reset acts at the fourth ``clk`` edge after the cycle
+in which ``rst_n`` falls, and the third after the cycle in which ``mbist_en``
+rises. It ends at the fourth edge after the cycle in which ``rst_n`` rises
+(the third for ``mbist_en``), and ``mc_ready`` rises 32 cycles later. The
+synchronizer and one pipeline stage stand between ``rst_n`` and the flops. The lane resets follow the top's
 core reset by one to four more cycles, column by column from west to east. The AXI reset synchronizer runs on ``axi_clk``,
 so the AXI reset reaches the slave at the third ``axi_clk`` edge after
 ``s_axi_aresetn`` falls (6 ``clk`` cycles) and leaves it at the third
@@ -794,8 +820,10 @@ sixteen SRAMs in parallel at the core clock: write 0 up, read 0 and write 1
 up, read 1 and write 0 up, read 0 and write 1 down, read 1 and write 0 down,
 read 0 down, with each word all zeros or all ones. ``mbist_done`` rises when
 the test ends, and ``mbist_fail`` is high from the first miscompare. Both hold
-until ``mbist_en`` falls, and then return to 0. ``mbist_en`` must stay low in
-``func`` and ``shift`` modes.
+until ``mbist_en`` falls, and then return to 0. ``mbist_done`` rises 396
+``clk`` cycles after ``mbist_en``, counted from the first cycle in which
+``mbist_en`` is high to the first in which ``mbist_done`` is high.
+``mbist_en`` must stay low in ``func`` and ``shift`` modes.
 
 The SRAM
 --------

@@ -43,7 +43,7 @@ a flit in that same cycle.
 
 The receiver writes an accepted flit into the FIFO of its source. The merge
 works on the heads present at the start of the cycle, in the order of
-interface.rst, "Sequence merge": resync, take, stale discard, skip when every
+*Interface*, Sequence merge: resync, take, stale discard, skip when every
 source holds a non-matching head, and the ``SKIP`` command. A running
 timeout only sets ``STALL``. A pop returns its credit on ``mc_credit`` in the
 next cycle. A core reset empties the FIFOs, clears the merge and the credit
@@ -146,10 +146,11 @@ tie between two sources), drop a number that no source will send, let
      - the 16-bit sequence number
    * - ``CREDIT_STAGES``
      - 3
-     - registers from the pop to ``mc_credit``
+     - stages from the pop to ``mc_credit``: the RTL's one, and the spare
+       stages that the 4-cycle bound allows
    * - ``CREDIT_BOUND``
      - 4
-     - the credit bound of interface.rst
+     - the credit bound of *Interface*
 
 .. list-table:: Pipeline cycle by cycle
    :header-rows: 1
@@ -183,11 +184,12 @@ tie between two sources), drop a number that no source will send, let
    * - t + 5
      -
      -
-     - a register crossing the spine holds it
+     - a spare stage holds it (none in the RTL)
    * - t + 6
      -
      -
-     - the ``mc_credit`` register is high, 3 cycles after the pop
+     - ``mc_credit`` is high in the model, 3 cycles after the pop. The RTL
+       shows it at t + 5, one cycle after the edge at which the FIFO pops
 
 Each FIFO reads its SRAM when the SRAM holds a word at the start of the
 cycle and fewer than two records are left in the heads and the read data
@@ -360,10 +362,12 @@ A stale discard, a skip and a resync in ``pipeline.m`` have this timing:
   cycle in which no match bit is set, which is outside the one-cycle loop.
 
 A record written into an empty FIFO in cycle t is taken in cycle t + 3 at the
-earliest. interface.rst ("Requests that meet") gives two cycles as the
-earliest, which holds as a lower bound but is not reached.
+earliest.
 
-A pop leaves on ``mc_credit`` exactly 3 cycles later. The credit pipeline
+In the model a pop leaves on ``mc_credit`` exactly 3 cycles later. The RTL
+shows the credit one cycle after the edge at which the FIFO pops the record
+(*Specification*, Sequence merge and credits), and the model's extra stages
+stand for the spare stages that the 4-cycle bound allows. The credit pipeline
 has no stall, because the merge pops at most one record per cycle and each
 pop sets one bit.
 
@@ -383,7 +387,7 @@ this trace:
 
 A ``SKIP`` command before the reset gives the same result. The merge keeps
 nothing across a core reset, so this cannot be avoided without state outside
-the core domain. The smallest rule change is a sentence in interface.rst,
+the core domain. The smallest rule change is a sentence in *Interface*,
 "Order": "Order holds from each resync to the next core reset. After a core
 reset, a record that a timeout resync or a ``SKIP`` passed before the reset
 can leave after records with higher numbers." The models check order in this
@@ -394,7 +398,7 @@ Records behind a number lost in a reset wait until every source has sent
 again or software writes ``SKIP``. With no new numbers after the reset and
 no ``SKIP`` command, ``messages.m`` fails "drained": source 1 sends 29,
 source 0 loses 30 in the reset and then sends 31, and 31 waits while source 1
-stays silent. This is the behaviour that interface.rst states (``STALL`` is
+stays silent. This is the behaviour that *Interface* states (``STALL`` is
 set and the merge keeps waiting), so software must answer ``STALL`` with
 ``SKIP`` when a stream has ended. With new traffic, the run without the
 ``SKIP`` command drains from every state. The test

@@ -216,9 +216,9 @@ at which the FIFO pops the record.
      - Spare, for up to three register stages between the merge and the west
        edge if placement needs them.
 
-With this bound the credit loop of one source is about 39 cycles long: an
+With this bound the credit loop of one source is about 40 cycles long: an
 adapter round trip of at most 32 cycles, 1 cycle in the receiver's port
-register, 2 cycles from the FIFO write to the earliest take, and 4 cycles to
+register, 3 cycles from the FIFO write to the earliest take, and 4 cycles to
 the credit. This is less than the 64 credits of a source, so one source alone
 can send one flit per cycle without running out of credits.
 
