@@ -10,7 +10,9 @@ Rows P8 to P13 come from a review of the move of the upper clock nets from
 M6 and M7 to M4 to M7, read against the clock tree that it built, and rows
 P14 to P17 from a review of the revised tree of the third layout. Rows Q1
 to Q6 come from a review of release 2.0 as an integration team reads it:
-its rebuild on another machine, its margins and its views. Each fix
+its rebuild on another machine, its margins and its views. Rows Q7 to Q9
+come from a reading of the slave, the test inputs' constraints and CI
+against the requirements. Each fix
 is now part of the specification, apart from the rows marked open. The last column names the test or run that shows
 each fix. When a later change
 to the architecture goes through the same review, you add its rows here.
@@ -494,3 +496,35 @@ to the architecture goes through the same review, you add its rows here.
        buffers, insertion 570 ps, skew 70 ps, clock-path slew 54 ps) are
        open.
      - ``runs/release_2_1_first_run.rst``
+   * - Q7
+     - With ``s_axi_aresetn`` high, ``rst_n`` low (or ``mbist_en`` high) and
+       the core domain in reset for 8 cycles, a write of 1 to ``COMMIT`` was
+       answered ``OKAY`` and then dropped by the reset, as were ``COMMAND``
+       and ``STATUS`` writes. Reads of ``STATUS``, ``WORK_*``, ``EXPECTED``
+       and the counters returned reset values with ``OKAY``. After the
+       reset the merge took nothing, the senders filled each FIFO and the
+       bus stopped until software wrote ``COMMIT`` again.
+     - serious
+     - The slave refuses each such access with ``SLVERR``, no effect and
+       read data 0 while the working set is in reset at the ``clk`` edge
+       before, at or after the one that decides the response, so a
+       ``COMMIT`` answered ``OKAY`` always loads the working set.
+     - bench ``core_reset``, ``domain_resets`` and ``mbist`` (they fail on
+       the previous RTL)
+   * - Q8
+     - ``mbist_en`` was held by case analysis in every mode, so its path to
+       the BIST request register had no setup or hold check, although BIST
+       starts and ends with ``clk`` running. A late edge at SS or an early one
+       at FF could leave the core units leaving reset in different cycles.
+     - serious
+     - ``func`` leaves ``mbist_en`` free and times it against its 100 ps
+       budget, in the flow's repairs and in sign-off. ``test_mode`` and
+       ``scan_en`` are stated static, changed only with ``clk`` stopped.
+     - ``signoff`` timing in ``func`` at SS and FF
+   * - Q9
+     - CI's early check of the top read the synthesized netlist, where the
+       chains are not stitched, so a constraint fault of the stitched top
+       reached only ``make signoff``.
+     - minor
+     - CI runs the top's early check on the placed database that it builds.
+     - ``make ci`` (``early-tbr``)
