@@ -18,9 +18,21 @@ the RTL to GDS, ECO stages included, and gave SIGNOFF PASS for `cull_lane`
 (26 checks passed) and `tbr` (28 passed), and every project script passed
 (`runs/closing_run.rst`). The targets table below gives that run's figures.
 
-The main branch has moved on towards release 2.1 and is not signed off. It
-differs from release 2.0 as follows (`doc/design_review.rst`, rows Q1 to
-Q6):
+Release 2.0 has three faults that main mends (`doc/design_review.rst`,
+rows Q7 to Q9): its AXI slave answers `OKAY` to core-domain accesses while
+the core domain is in reset and the reset then drops them (a `COMMIT`
+among them), its `mbist_en` is timed in no mode, and CI's early check of
+its top reads the synthesized netlist.
+
+The main branch is not signed off. It differs from release 2.0 as follows
+(`doc/design_review.rst`, rows Q1 to Q9):
+
+- The slave refuses core-domain accesses with `SLVERR` while the core
+  domain is in reset (*Interface*, Requests that meet), and `func` times
+  `mbist_en` against its 100 ps budget. CI's early check of the top reads
+  its placed database.
+- The top's hold at FF is repaired after the ECO route on the routed
+  parasitics of every net, and the new nets are routed with the rest kept.
 
 - `axi_phase` is captured by a register beside its pin and carried to the
   clock gate by two more stages, on a budget derived from the divider, the
