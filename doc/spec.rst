@@ -797,6 +797,14 @@ BIST controller and the SRAM wrappers. What each reset clears and what the
 ports show during it are in *Interface* (Resets). Both resets have a minimum
 length of 8 ``clk`` cycles, for the following reasons.
 
+The AXI slave judges core-domain accesses from the working set's own reset
+(``work_rst_n``), its next value (the request into the stage) and its value
+one cycle earlier. It refuses an access when any of the three shows reset at
+the edge that decides the response. The next value covers the ``COMMIT``
+load one ``clk`` edge later, so a ``COMMIT`` answered ``OKAY`` is never
+dropped. The earlier value covers the end of a BIST reset, which reaches the
+working set one cycle sooner than a ``rst_n`` reset held as long.
+
 The core reset passes four register stages on its way to a lane flop: two
 synchronizer stages, the pipeline stage and the stage in front of the lane.
 Eight cycles are twice that depth. The four stages are flushed from any start
@@ -970,9 +978,11 @@ results, counters and status. Each run passes when its last line is
      - Each reset alone and both together at their minimum length in
        traffic, with a non-default working set committed. Results use the
        committed set through an AXI reset, nothing is merged after a core
-       reset until ``COMMIT``, a ``COMMIT`` inside a core reset is lost, and
-       the shadows, ``WORK_*`` and ``STATUS.COMMITTED`` are read back after
-       each. It also meets each cycle of an AXI transfer at both
+       reset until ``COMMIT``, a ``COMMIT`` at the edge of a core reset is
+       refused or lost, ``COMMIT``, ``COMMAND`` and ``STATUS`` writes and a
+       ``WORK_DIE`` read eight cycles into a core reset are refused with
+       ``SLVERR``, and the shadows, ``WORK_*`` and ``STATUS.COMMITTED`` are
+       read back after each. It also meets each cycle of an AXI transfer at both
        ``axi_clk`` phases.
    * - ``+test=registers``
      - The register map, ``SLVERR``, byte strobes, a read and write of one
