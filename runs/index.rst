@@ -361,6 +361,26 @@ with hold taken at the worst corner. Global routing ran without
        route
      - 3,534 hold buffers after the ECO; swap stage: setup +7.18, hold
        -42.72 (FF)
+   * - cull_lane
+     - rebuilt from main on a new machine for the slave's refusal (*Core
+       reset refusal run*)
+     - routed, ``signoff``
+     - +20.29
+     - 0
+     - +7.40 (FF)
+     - 0
+     - 0 router violations, LVS clean
+     - cell area 4,550.2
+   * - tbr
+     - the slave's refusal, ``mbist_en`` timed in ``func``, hold repaired
+       after the ECO route (*Core reset refusal run*)
+     - first detailed route, not finished in the session
+     - -85.65 (global route, before the ECO)
+     - -311.25 (global route)
+     - +4.86 (repair sessions, FF)
+     - 0 (global route)
+     - 1,309 router violations after the third pass
+     - 3,742 hold buffers before the detailed route
 
 RTL freeze is declared at commit ``5a1d193``. The last RTL changes before it
 came from these runs: the lane's per-phase mask registers (the ``rtl``
@@ -372,5 +392,6 @@ The records are ``lane_size.rst``, ``lane_place.rst``, ``top_place.rst``,
 ``top_repair_routes.rst``, ``second_signoff.rst``, ``third_layout.rst``,
 ``fourth_layout.rst``, ``fifth_layout.rst``, ``sixth_layout.rst``,
 ``seventh_layout.rst``, ``eighth_layout.rst``, ``ninth_layout.rst``,
-``closing_run.rst``, ``lane_output_loads.rst`` and
-``release_2_1_first_run.rst`` in this folder.
+``closing_run.rst``, ``lane_output_loads.rst``,
+``release_2_1_first_run.rst`` and ``core_reset_refusal_run.rst`` in this
+folder.

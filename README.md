@@ -65,6 +65,13 @@ came 111.5 ps late once the ECO's new padding was routed. Neither top
 reached `signoff`. Release 2.1 has not been cut, and its open targets stand
 in `tb/pending`.
 
+A run of main with the slave's refusal and the hold repair after the ECO
+route (`runs/core_reset_refusal_run.rst`) rebuilt the lane, which
+`signoff` passed (27 passed, setup +20.29 ps, hold +7.40 ps), and took
+the top into its first detailed route. On the machine that ran it the
+route took over two hours, and the top did not reach its ECO, so main's
+top and the flat checks are not signed off.
+
 ## Release 2.0
 
 Release 2.0 is the commit that adds this section. Its design sources are
