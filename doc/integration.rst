@@ -441,7 +441,9 @@ The model figures are the worst over the port group in each Liberty view,
 relative to the clock pin: setup at SS, hold at FF, and clock to output at
 4 fF (the load that the block was signed off with), for the latest pin at SS
 and the earliest pin at FF. A negative setup means that the port's
-registers are clocked that much later than the pin.
+registers are clocked that much later than the pin. They come from the
+views of release 2.0, in which ``mbist_en`` had no arc, so the figure in its
+row is ``scan_in``'s. Views of main have not been written yet.
 
 .. list-table:: ``tbr``, ``func`` and ``mbist``
    :header-rows: 1
