@@ -777,8 +777,8 @@ two-flop synchronizer, and every flop in the block has a synchronous reset.
        and the AXI slave alone.
      - ``mc_ready`` low, ``mc_credit`` 0, ``rast_valid`` low. Flits are not
        taken. Core-domain accesses are refused with ``SLVERR`` (Requests
-       that meet), and the shadow registers, ``ID`` and the write-only words
-       answer ``OKAY``. After the reset the merge takes nothing until
+       that meet). Accesses to the shadow registers, reads of ``ID`` and
+       reads of the write-only words answer ``OKAY``. After the reset the merge takes nothing until
        software writes ``COMMIT``.
    * - ``s_axi_aresetn`` low
      - 8 ``clk`` cycles
