@@ -102,8 +102,10 @@ Top
        ``scan_out[1]`` to ``scan_out[33]`` through the new lane repeater
        and five placement buffers
    * - first detailed route
-     - 17,163 violations after the first pass, 2,139 after the second and
-       1,309 after the third
+     - 17,163, 2,139, 1,309, 52, 26, 25, 25, 1 and 1 violations after its
+       passes (2 h 21 min at 14 threads), 767,340 um of wire. The one left
+       is an M6 short between ``net8467`` and ``net8477`` at (41.3, 101.4)
+       um, which the ECO route routes again with every other net.
 
 The same stages on the first run towards release 2.1 left 3,534 hold
 buffers after its ECO. The ECO stage repairs the remaining setup misses on
@@ -112,11 +114,11 @@ routed parasitics.
 What was not run
 ----------------
 
-The top's ECO, its route, the hold steps after the ECO route, the threshold
-swap, the final database and views, ``signoff`` of the top, the scan shift
+The top's ECO route, the hold steps after it, the threshold swap, the final database and views, ``signoff`` of the top, the scan shift
 simulation, the project's own checks, flat IR and the maps. The first
 detailed route took over two hours on this machine, against 41 minutes for
 the closing run's on the machine where the earlier runs were made, so the
-whole top did not fit in the session. The hold repair after the ECO route
+whole top did not fit in the session. The ECO's balance step started on
+the routed top at the end of the session (below, where it finished). The hold repair after the ECO route
 is therefore not yet shown to clear the 42.72 ps miss of the first run
 towards release 2.1.

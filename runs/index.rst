@@ -374,12 +374,12 @@ with hold taken at the worst corner. Global routing ran without
    * - tbr
      - the slave's refusal, ``mbist_en`` timed in ``func``, hold repaired
        after the ECO route (*Core reset refusal run*)
-     - first detailed route, not finished in the session
+     - first detailed route
      - -85.65 (global route, before the ECO)
      - -311.25 (global route)
      - +4.86 (repair sessions, FF)
      - 0 (global route)
-     - 1,309 router violations after the third pass
+     - 1 router violation after eight passes
      - 3,742 hold buffers before the detailed route
 
 RTL freeze is declared at commit ``5a1d193``. The last RTL changes before it

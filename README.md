@@ -68,9 +68,10 @@ in `tb/pending`.
 A run of main with the slave's refusal and the hold repair after the ECO
 route (`runs/core_reset_refusal_run.rst`) rebuilt the lane, which
 `signoff` passed (27 passed, setup +20.29 ps, hold +7.40 ps), and took
-the top into its first detailed route. On the machine that ran it the
-route took over two hours, and the top did not reach its ECO, so main's
-top and the flat checks are not signed off.
+the top through its first detailed route (one violation left after eight
+passes). On the machine that ran it that route took 2 h 21 min, and the top
+did not get past its ECO in the session, so main's top and the flat checks
+are not signed off.
 
 ## Release 2.0
 
