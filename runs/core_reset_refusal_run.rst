@@ -107,6 +107,14 @@ Top
        is an M6 short between ``net8467`` and ``net8477`` at (41.3, 101.4)
        um, which the ECO route routes again with every other net.
 
+   * - ECO balance step (``func`` at SS, routed parasitics)
+     - before: setup -7.58 ps, hold +18.78 ps. Flop target 533.4 ps
+       (545.6 ps on the first run towards release 2.1, 558.3 ps in release
+       2.0), SRAM clock pins 443.4 ps; 32 padding buffers removed and 14
+       added over 63 groups; no clock delays. After its repair: setup
+       +2.99 ps, hold +7.36 ps at SS, 3,743 hold buffers, 505 nets to route
+       again
+
 The same stages on the first run towards release 2.1 left 3,534 hold
 buffers after its ECO. The ECO stage repairs the remaining setup misses on
 routed parasitics.
@@ -118,7 +126,7 @@ The top's ECO route, the hold steps after it, the threshold swap, the final data
 simulation, the project's own checks, flat IR and the maps. The first
 detailed route took over two hours on this machine, against 41 minutes for
 the closing run's on the machine where the earlier runs were made, so the
-whole top did not fit in the session. The ECO's balance step started on
-the routed top at the end of the session (below, where it finished). The hold repair after the ECO route
+whole top did not fit in the session. The ECO's balance step finished, and
+the ECO route that follows it was stopped with the session. The hold repair after the ECO route
 is therefore not yet shown to clear the 42.72 ps miss of the first run
 towards release 2.1.

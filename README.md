@@ -70,7 +70,8 @@ route (`runs/core_reset_refusal_run.rst`) rebuilt the lane, which
 `signoff` passed (27 passed, setup +20.29 ps, hold +7.40 ps), and took
 the top through its first detailed route (one violation left after eight
 passes). On the machine that ran it that route took 2 h 21 min, and the top
-did not get past its ECO in the session, so main's top and the flat checks
+did not get past its ECO's balance step (setup +2.99 ps at SS after
+it) in the session, so main's top and the flat checks
 are not signed off.
 
 ## Release 2.0
