@@ -250,8 +250,8 @@ if {$step eq "balance"} {
     if {$pads > 0} {
       set count [expr {min($pads, max(0, round(($arrival - $goal) / $pad_delay)))}]
     }
-    set step [expr {$pads > 0 ? $pad_delay : 20.0}]
-    set extra [expr {max(0, round(($goal - $arrival) / $step))}]
+    set pad_step [expr {$pads > 0 ? $pad_delay : 20.0}]
+    set extra [expr {max(0, round(($goal - $arrival) / $pad_step))}]
     puts [format "ECO clock group %-20s arrival %6.1f ps, %2d pads of %4.1f ps, goal %6.1f ps, remove %d, add %d" \
       $group $arrival $pads $pad_delay $goal $count $extra]
     set root [$block findInst clock_root_$group]
@@ -468,7 +468,8 @@ puts "ECO: [llength $changed_nets] nets to route again"
 global_route -end_incremental
 
 # Report and save
-# Every net is routed again in detail in the next stage.
+# After the balance step every net is routed again in detail, and after the
+# hold steps the nets without wires.
 report_stage ${report}.rpt
 file delete ${report}_count.rpt
 count_instances ${report}_count.rpt

@@ -1,7 +1,7 @@
 # Top detailed routing after the ECO
 
 set build $::env(TOP_BUILD)
-read_db $build/5_3_eco_func_ss.odb
+read_db $build/5_3_balance_func_ss.odb
 
 # Route every net again from its global route
 # A detailed route that kept the unchanged nets' wires and routed only the
