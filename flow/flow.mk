@@ -243,7 +243,7 @@ $(TOP_BUILD)/5_4_eco_route.odb: $(TOP_BUILD)/5_3_balance_func_ss.odb flow/script
 $(eval $(call top_eco_rule,5_5_hold,func_ff,5_4_eco_route))
 $(eval $(call top_eco_rule,5_5_hold,shift_ff,5_5_hold_func_ff))
 
-# Route the hold steps' nets and the nets of the last violations, on 14 threads
+# Route every net again after the hold steps, on 14 threads
 $(TOP_BUILD)/5_6_route_fix.odb: $(TOP_BUILD)/5_5_hold_shift_ff.odb flow/scripts/top_route_fix.tcl
 	$(TOP_ENV) openroad -threads 14 -no_init -exit -log $(TOP_BUILD)/logs/5_6_route_fix.log flow/scripts/top_route_fix.tcl
 
