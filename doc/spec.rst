@@ -657,9 +657,11 @@ The top's tree is built by ``flow/scripts/top_cts.tcl`` in these steps:
    its clock pins, where its read data and all its inputs' hold allow. The
    fast corner's hold is repaired in the next ECO session. The ECO's timing
    repair may size the scan flops (``SDFHx1`` to ``SDFHx4``). Every net is
-   then routed again, and the nets that the router's report names after
-   its last pass are cleared and routed once more
-   (``flow/scripts/top_route_fix.tcl``).
+   then routed again, and after the hold steps every net is routed once
+   more from the global routes (``flow/scripts/top_route_fix.tcl``). The
+   nets that the router's report names after that route's last pass are
+   cleared and routed again, with every other wire kept
+   (``flow/scripts/top_route_mend.tcl``).
 #. Last, ``flow/scripts/top_vt_swap.tcl`` changes threshold voltages only,
    which keeps every footprint and pin, so no net is routed again. A
    session at FF times each hold miss with its launching and capturing
@@ -673,7 +675,10 @@ The top's tree is built by ``flow/scripts/top_cts.tcl`` in these steps:
    at SS at the two registers' inputs) is largest, swaps the R and L logic
    cells of the flat list for their SLVT twins, and then swaps every R and
    L logic cell on the worst path to each endpoint with less than 5 ps of
-   setup in the top's view. A last session at FF takes back each such
+   setup in the top's view. The driver of each pin over the slew limit
+   then gets its SLVT twin, registers included, since a register that
+   drives a long net cannot be resized in place. A last session at FF
+   takes back each such
    swap through whose output a path has less than 3 ps of hold. The
    swapped design is then timed in ``func``, ``mbist`` and ``shift`` at SS
    and FF before the final database is written.

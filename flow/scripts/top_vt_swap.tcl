@@ -7,7 +7,7 @@ source $scripts/stage_report.tcl
 source $scripts/rename_nets.tcl
 set step $::env(TOP_SWAP_STEP)
 set mode [expr {$step eq "time" ? $::env(TOP_MODE) : "func"}]
-read_db $build/[dict get {hold 5_6_route_fix setup 5_6_route_fix check 5_9_vt_swap_setup time 5_9_vt_swap} $step].odb
+read_db $build/[dict get {hold 5_7_route_mend setup 5_7_route_mend check 5_9_vt_swap_setup time 5_9_vt_swap} $step].odb
 set block [ord::get_db_block]
 set report $build/reports/top_vt_swap_$step
 if {$step eq "time"} {
@@ -60,6 +60,30 @@ proc slvt_twin {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return ""
+    }
+  }
+  set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
+    return ""
+  }
+  return [$twin getName]
+}
+
+# Find the SLVT twin of a slew miss's driver
+# Registers are taken here too, since a register that drives a long net
+# cannot be resized in place. Clock cells stay as they are.
+proc slvt_drive_twin {inst} {
+  set master [$inst getMaster]
+  if {![regexp {^(.+)_ASAP7_75t_(R|L)$} [$master getName] -> base vt]} {
+    return ""
+  }
+  if {[regexp {^(ICG|TAP|FILL|DECAP)} $base]} {
+    return ""
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
       return ""
     }
   }
@@ -227,6 +251,47 @@ if {$step eq "hold"} {
       break
     }
   }
+
+  # Swap the drivers of slew misses to SLVT
+  # On the route of commit d807012 a fan-out scan register's QN ran 77 um to
+  # its lane's inverter and reached 328 ps against the library's 320 ps. The
+  # register's SLVT twin has the same footprint and pins, so the routes stay
+  # valid, and the check session takes it back if it costs hold at FF.
+  for {set round 1} {$round <= 4} {incr round} {
+    with_output_to_variable slew_text {report_check_types -max_slew -violators}
+    set drivers {}
+    foreach line [split $slew_text \n] {
+      if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+        continue
+      }
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+      if {$pin eq ""} {
+        puts "Slew miss at $pin_name, which is a port or is not found"
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        lappend drivers [sta::sta_to_db_inst [$driver instance]]
+      }
+    }
+    set count 0
+    foreach inst [lsort -unique $drivers] {
+      set twin [slvt_drive_twin $inst]
+      if {$twin eq ""} {
+        puts "Slew miss driven by [$inst getName] ([[$inst getMaster] getName]), which has no SLVT twin"
+        continue
+      }
+      lappend swaps [list [$inst getName] [[$inst getMaster] getName] $twin]
+      replace_cell [$inst getName] $twin
+      puts "Slew swap: [$inst getName] to $twin"
+      incr count
+    }
+    sta::arrivals_invalid
+    puts "Slew round $round: [llength [lsort -unique $drivers]] drivers of slew misses, $count cells to SLVT"
+    if {$count == 0} {
+      break
+    }
+  }
+
   set file [open $swap_list w]
   foreach swap $swaps {
     puts $file [join $swap \t]

@@ -215,9 +215,11 @@ typical-only view and are estimates.
   P16), and the lanes are still padded 85 to 95 ps (P17).
 - The ECO stage (`flow/scripts/top_eco.tcl`) repairs the routed top on its
   extracted parasitics and then routes every net again, because a detailed
-  route that kept the unchanged wires did not work. The route repair stage
-  (`flow/scripts/top_route_fix.tcl`) routes again the nets that the router
-  names in its last violations, and keeps the route when there are none.
+  route that kept the unchanged wires did not work. After the hold steps
+  the route repair stage (`flow/scripts/top_route_fix.tcl`) routes every
+  net again for the same reason, and the route mend stage
+  (`flow/scripts/top_route_mend.tcl`) routes again the nets that the
+  router names in its last violations.
 - In shift mode the flow's sessions hold every clock gate's `SE` pin at 0,
   since OpenSTA passes no edge through an ICG whose `SE` is held at 1; the
   hand-off's `tbr_shift_integration.sdc` does the same for an integrator.
