@@ -243,17 +243,10 @@ $(TOP_BUILD)/5_4_eco_route.odb: $(TOP_BUILD)/5_3_balance_func_ss.odb flow/script
 $(eval $(call top_eco_rule,5_5_hold,func_ff,5_4_eco_route))
 $(eval $(call top_eco_rule,5_5_hold,shift_ff,5_5_hold_func_ff))
 
-# Route every net again after the hold steps, on 14 threads
-$(TOP_BUILD)/5_6_route_fix.odb: $(TOP_BUILD)/5_5_hold_shift_ff.odb flow/scripts/top_route_fix.tcl
+# Repeat the clock to far register pins and route every net again after
+# the hold steps, on 14 threads
+$(TOP_BUILD)/5_6_route_fix.odb: $(TOP_BUILD)/5_5_hold_shift_ff.odb flow/scripts/top_route_fix.tcl flow/scripts/top_layers.tcl $(TOP_STAGE_DEPS)
 	$(TOP_ENV) openroad -threads 14 -no_init -exit -log $(TOP_BUILD)/logs/5_6_route_fix.log flow/scripts/top_route_fix.tcl
-
-# Route again the nets named in the route repair's last violations
-$(TOP_BUILD)/5_7_route_mend.odb: $(TOP_BUILD)/5_6_route_fix.odb flow/scripts/top_route_mend.tcl
-	$(TOP_ENV) openroad -threads 14 -no_init -exit -log $(TOP_BUILD)/logs/5_7_route_mend.log flow/scripts/top_route_mend.tcl
-
-# Repeat the clock to register clock pins far from their leaf driver
-$(TOP_BUILD)/5_8_clock_mend.odb: $(TOP_BUILD)/5_7_route_mend.odb flow/scripts/top_clock_mend.tcl $(TOP_STAGE_DEPS)
-	$(TOP_ENV) openroad -threads 14 -no_init -exit -log $(TOP_BUILD)/logs/5_8_clock_mend.log flow/scripts/top_clock_mend.tcl
 
 # Swap threshold voltages, each corner in a session of its own: list the
 # register swaps that could mend each hold miss at FF, time the top flat
@@ -262,7 +255,7 @@ $(TOP_BUILD)/5_8_clock_mend.odb: $(TOP_BUILD)/5_7_route_mend.odb flow/scripts/to
 # take back at FF any SLVT swap that costs hold. The footprints stay, so no
 # net is routed again. The swapped design is then timed in every mode at SS
 # and FF.
-$(TOP_BUILD)/5_9_vt_swap.odb: $(TOP_BUILD)/5_8_clock_mend.odb flow/scripts/top_vt_swap.tcl flow/scripts/top_vt_flat.tcl \
+$(TOP_BUILD)/5_9_vt_swap.odb: $(TOP_BUILD)/5_6_route_fix.odb flow/scripts/top_vt_swap.tcl flow/scripts/top_vt_flat.tcl \
     scripts/flat_design.tcl constraints/tbr_func.sdc constraints/tbr_mbist.sdc constraints/tbr_shift.sdc $(LANE_BUILD)/6_final.odb
 	TOP_SWAP_STEP=hold TOP_CORNER=FF $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_9_vt_swap_hold.log flow/scripts/top_vt_swap.tcl
 	MODE=func CORNER=SS FLOW_HOME=$(FLOW_HOME) TOP_BUILD=$(TOP_BUILD) TOP_VERILOG=$(TOP_BUILD)/eco/vt_route.v \

@@ -7,7 +7,7 @@ source $scripts/stage_report.tcl
 source $scripts/rename_nets.tcl
 set step $::env(TOP_SWAP_STEP)
 set mode [expr {$step eq "time" ? $::env(TOP_MODE) : "func"}]
-read_db $build/[dict get {hold 5_8_clock_mend setup 5_8_clock_mend check 5_9_vt_swap_setup time 5_9_vt_swap} $step].odb
+read_db $build/[dict get {hold 5_6_route_fix setup 5_6_route_fix check 5_9_vt_swap_setup time 5_9_vt_swap} $step].odb
 set block [ord::get_db_block]
 set report $build/reports/top_vt_swap_$step
 if {$step eq "time"} {
