@@ -657,11 +657,10 @@ The top's tree is built by ``flow/scripts/top_cts.tcl`` in these steps:
    its clock pins, where its read data and all its inputs' hold allow. The
    fast corner's hold is repaired in the next ECO session. The ECO's timing
    repair may size the scan flops (``SDFHx1`` to ``SDFHx4``). Every net is
-   then routed again, and after the hold steps every net is routed once
-   more from the global routes (``flow/scripts/top_route_fix.tcl``). The
-   nets that the router's report names after that route's last pass are
-   cleared and routed again, with every other wire kept
-   (``flow/scripts/top_route_mend.tcl``).
+   then routed again. After the hold steps, each register clock pin more
+   than 100 um from its clock driver gets repeaters every 50 um on the line
+   to it, and every net is routed once more from the global routes, with
+   up to 20 passes (``flow/scripts/top_route_fix.tcl``).
 #. Last, ``flow/scripts/top_vt_swap.tcl`` changes threshold voltages only,
    which keeps every footprint and pin, so no net is routed again. A
    session at FF times each hold miss with its launching and capturing

@@ -217,9 +217,8 @@ typical-only view and are estimates.
   extracted parasitics and then routes every net again, because a detailed
   route that kept the unchanged wires did not work. After the hold steps
   the route repair stage (`flow/scripts/top_route_fix.tcl`) routes every
-  net again for the same reason, and the route mend stage
-  (`flow/scripts/top_route_mend.tcl`) routes again the nets that the
-  router names in its last violations.
+  net again for the same reason. Routing only the nets that the router
+  names in its last violations stopped with DRT-1231 on this design.
 - In shift mode the flow's sessions hold every clock gate's `SE` pin at 0,
   since OpenSTA passes no edge through an ICG whose `SE` is held at 1; the
   hand-off's `tbr_shift_integration.sdc` does the same for an integrator.
