@@ -442,8 +442,8 @@ relative to the clock pin: setup at SS, hold at FF, and clock to output at
 4 fF (the load that the block was signed off with), for the latest pin at SS
 and the earliest pin at FF. A negative setup means that the port's
 registers are clocked that much later than the pin. They come from the
-views of release 2.0, in which ``mbist_en`` had no arc, so the figure in its
-row is ``scan_in``'s. Views of main have not been written yet.
+views of the final database of the core reset refusal run
+(``runs/core_reset_refusal_run.rst``).
 
 .. list-table:: ``tbr``, ``func`` and ``mbist``
    :header-rows: 1
@@ -455,55 +455,59 @@ row is ``scan_in``'s. Views of main have not been written yet.
    * - ``mc_valid``, ``mc_source``, ``mc_data``
      - ``clk``
      - input 480 ps
-     - setup -228.7 ps, hold 273.4 ps
+     - setup -192.4 ps, hold 232.3 ps
    * - ``mc_credit``, ``mc_ready``
      - ``clk``
      - output 480 ps
-     - 675.7 ps (SS), 394.5 ps (FF)
+     - 721.6 ps (SS), 374.9 ps (FF)
    * - ``rast_ready``
      - ``clk``
      - input 320 ps
-     - setup -97.5 ps, hold 259.9 ps
+     - setup -83.9 ps, hold 234.0 ps
    * - ``rast_valid``, ``rast_data``
      - ``clk``
      - output 320 ps
-     - 704.5 ps (SS), 374.5 ps (FF)
+     - 692.2 ps (SS), 349.7 ps (FF)
    * - ``s_axi_*`` inputs
      - ``clk``, at ``axi_clk`` edges
      - input 800 ps
-     - setup 149.0 ps, hold 270.8 ps
+     - setup 239.7 ps, hold 248.5 ps
    * - ``s_axi_*`` outputs
      - ``clk``, at ``axi_clk`` edges
      - output 800 ps
-     - 777.5 ps (SS), 406.1 ps (FF)
+     - 686.1 ps (SS), 383.3 ps (FF)
    * - ``axi_phase``
      - ``clk``
      - input 180 ps, at least -5 ps (release 2.0: 600 ps)
-     - setup -329.3 ps, hold 262.8 ps (release 2.0's register)
+     - setup -190.0 ps, hold 215.2 ps
    * - ``test_mode``, ``scan_en``
      - ``clk``
      - static, changed only while ``clk`` is stopped
      - none (held by case analysis)
-   * - ``mbist_en``, ``scan_in``
+   * - ``mbist_en``
      - ``clk``
      - input 100 ps
-     - setup 84.6 ps, hold 280.3 ps
+     - setup -230.8 ps, hold 230.1 ps
+   * - ``scan_in``
+     - ``clk``
+     - input 100 ps
+     - setup 126.4 ps, hold 259.5 ps
    * - ``scan_out``
      - ``clk``
      - output 100 ps
-     - 1,146.8 ps (SS), 480.6 ps (FF)
+     - 1,204.9 ps (SS), 471.4 ps (FF)
    * - ``mbist_done``, ``mbist_fail``
      - ``clk``
      - output 440 ps
-     - 776.5 ps (SS), 457.4 ps (FF)
+     - 723.5 ps (SS), 406.8 ps (FF)
    * - ``rst_n``
      - none
      - at most 888.9 ps to the synchronizer
-     - setup -469.9 ps, no hold
+     - setup -432.1 ps, no hold
    * - ``s_axi_aresetn``
      - none
      - at most 888.9 ps to the synchronizer
-     - setup -454.5 ps, no hold
+     - setup -434.4 ps, no hold
 
 In ``shift`` every port but the clock and the resets has 4,000 ps outside.
 
@@ -515,8 +519,7 @@ rising edges on which the gate passes (every second edge). A setup check on an
 AXI port thus spans the AXI period of 1,777.8 ps, of which the budget is
 800 ps. ``s_axi_aresetn`` enters a synchronizer on ``axi_clk`` and, like
 ``rst_n``, has a setup arc from its 888.9 ps limit and no hold arc, because
-the SDC cuts its hold check. These figures come from views written from the
-closing run's database, whose other figures are those in the table.
+the SDC cuts its hold check.
 
 The budgets count from the mean ``axi_clk`` arrival, 516.7 ps after the
 ``clk`` pin at SS and 345.7 ps at FF. At SS an input that takes its whole

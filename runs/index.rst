@@ -381,6 +381,17 @@ with hold taken at the worst corner. Global routing ran without
      - 0 (global route)
      - 1 router violation after eight passes
      - 3,742 hold buffers before the detailed route
+   * - tbr
+     - the same, hold repaired after the ECO route, clock repeaters and
+       every net routed again (*Core reset refusal run*, second attempt)
+     - routed, ``signoff`` (SIGNOFF PASS, 29 passed)
+     - +10.79
+     - 0
+     - +4.11 (FF)
+     - 0 (global route)
+     - 0 router violations, LVS clean; flat clock and boundary checks
+       missed
+     - 3,895 hold buffers, 769,367 um of wire
 
 RTL freeze is declared at commit ``5a1d193``. The last RTL changes before it
 came from these runs: the lane's per-phase mask registers (the ``rtl``

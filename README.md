@@ -10,7 +10,7 @@ on a 256-bit valid/ready bus to the rasterizer. Configuration and counters sit
 behind an AXI4-Lite port. The process is ASAP7 and the core clock is
 1.125 GHz (888.9 ps).
 
-![Routed top: the eight lanes in two rows, the spine between them with the SRAM stacks at its west end](runs/top_final_ninth_small.png)
+![Routed top: the eight lanes in two rows, the spine between them with the SRAM stacks at its west end](runs/top_final_core_reset_small.png)
 
 Release 2.0 is the signed-off release. One `make signoff` in a clean
 checkout of commit `28b0ea5` with an empty `build/` built both levels from
@@ -32,7 +32,10 @@ The main branch is not signed off. It differs from release 2.0 as follows
   `mbist_en` against its 100 ps budget. CI's early check of the top reads
   its placed database.
 - The top's hold at FF is repaired after the ECO route on the routed
-  parasitics of every net, and the new nets are routed with the rest kept.
+  parasitics of every net. The route repair then puts repeaters on the
+  clock to any register clock pin more than 100 um from its driver and
+  routes every net again, and the swap stage gives the driver of each slew
+  miss its SLVT twin.
 
 - `axi_phase` is captured by a register beside its pin and carried to the
   clock gate by two more stages, on a budget derived from the divider, the
@@ -66,13 +69,31 @@ reached `signoff`. Release 2.1 has not been cut, and its open targets stand
 in `tb/pending`.
 
 A run of main with the slave's refusal and the hold repair after the ECO
-route (`runs/core_reset_refusal_run.rst`) rebuilt the lane, which
-`signoff` passed (27 passed, setup +20.29 ps, hold +7.40 ps), and took
-the top through its first detailed route (one violation left after eight
-passes). On the machine that ran it that route took 2 h 21 min, and the top
-did not get past its ECO's balance step (setup +2.99 ps at SS after
-it) in the session, so main's top and the flat checks
-are not signed off.
+route (`runs/core_reset_refusal_run.rst`, commit `4dafeec` for the top's
+last stages) gave SIGNOFF PASS at both levels: `cull_lane` 27 passed
+(setup +20.29 ps, hold +7.40 ps), `tbr` 29 passed (setup +10.79 ps at SS,
+hold +4.11 ps at FF, 170.1 mW). The hand-off's view check, the scan shift
+simulation and the proofs passed. The project's own checks did not: flat
+insertion 604.1 ps and skew 117.5 ps at SS at a retire register behind two
+clock repeaters, clock-path slew 73.6 ps at a lane clock buffer's input,
+and 27 lane boundary figures over their margin (`tb/pending`). Main is
+therefore not signed off, and its layout is the one pictured above.
+Its figures, where they differ from release 2.0's in the table below:
+
+| target | limit | main (core reset refusal run) | from |
+|---|---|---|---|
+| top setup and hold | met | setup +10.79 ps at SS, hold +4.11 ps at FF | `signoff` tbr |
+| top slew, load, clock-pin slew | within limits | met | `signoff` tbr |
+| insertion delay, flat from `clk` | at most 600 ps | 604.1 ps at SS (missed) | `scripts/flat_clock.tcl` |
+| skew, flat | at most 100 ps | 117.5 ps at SS, 101.2 ps at TT (missed) | `scripts/flat_clock.tcl` |
+| clock-path slew, every pin of the tree | at most 60 ps | 73.6 ps at SS (missed) | `scripts/flat_clock.tcl` |
+| flat setup and hold | met | setup +6.2 ps at SS, hold +4.1 ps at FF | `scripts/flat_timing.tcl` |
+| top IR drop | 2.0% | 1.281% | `signoff` tbr |
+| flat IR drop | 3% per rail at 1.25 times the workload power | VDD 1.541%, VSS 1.387% | `scripts/flat_ir.tcl` |
+| SLVT share | at most 25% | lane 11.89%, top 3.98%, 10.87% flat | `scripts/check_layout_targets.tcl` |
+| lane utilization | 60% within one point | 60.18% | `scripts/check_layout_targets.tcl` |
+| top's own size | about 15,000 instances | 38,262 logic instances, 3,895 of them hold buffers | flow's final report |
+| DRC, LVS, routing, scan chains | clean, 40 chains | clean, 40 of 40 chains shift | `signoff`, `scripts/scan_shift.sh` |
 
 ## Release 2.0
 
