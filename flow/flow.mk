@@ -245,7 +245,7 @@ $(eval $(call top_eco_rule,5_5_hold,shift_ff,5_5_hold_func_ff))
 
 # Repeat the clock to far register pins and route every net again after
 # the hold steps, on 14 threads
-$(TOP_BUILD)/5_6_route_fix.odb: $(TOP_BUILD)/5_5_hold_shift_ff.odb flow/scripts/top_route_fix.tcl flow/scripts/top_layers.tcl $(TOP_STAGE_DEPS)
+$(TOP_BUILD)/5_6_route_fix.odb: $(TOP_BUILD)/5_5_hold_shift_ff.odb flow/scripts/top_route_fix.tcl flow/scripts/top_layers.tcl flow/scripts/trunk_layers.tcl $(TOP_SDC) $(TOP_STAGE_DEPS)
 	$(TOP_ENV) openroad -threads 14 -no_init -exit -log $(TOP_BUILD)/logs/5_6_route_fix.log flow/scripts/top_route_fix.tcl
 
 # Swap threshold voltages, each corner in a session of its own: list the

@@ -30,13 +30,12 @@ global_route
 global_route -start_incremental
 
 # Find register clock pins far from their clock driver
-# The clock tree put u_retire.g_buffer[0].due_data[66], placed beside its
-# clock gate at x 301 um, on a leaf buffer at x 157 um with three registers
-# of its own. Its clock pin read 161 ps of slew at SS in signoff, against
-# the SDC's 60 ps on clock paths. The next farthest register clock pin is
+# The clock tree put u_retire.g_buffer[0].due_data[66], placed at x 301 um,
+# on a leaf buffer at x 158 um with three registers of its own. Its clock
+# pin read 161 ps of slew at SS in signoff, against the SDC's 60 ps on clock
+# paths. The next farthest register clock pin is
 # 75 um from its driver and within the limit.
 set reach 100.0
-set spacing 50.0
 set far_loads {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
@@ -71,37 +70,124 @@ foreach inst [$block getInsts] {
   dict set place_before [$inst getName] [$inst getLocation]
 }
 
-# Put repeaters on a straight line from the driver to each far pin
-set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set changed_nets {}
-foreach far $far_loads {
-  lassign $far load driver distance
-  set count [expr {int(ceil($distance / $spacing)) - 1}]
-  lassign [$driver getAvgXY] - driver_x driver_y
-  lassign [$load getAvgXY] - load_x load_y
-  set source [$load getNet]
-  lappend changed_nets $source
-  for {set index 1} {$index <= $count} {incr index} {
-    set name "[[$driver getInst] getName]_repeat_$index"
-    set repeater [odb::dbInst_create $block $repeater_master $name]
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    [$repeater findITerm A] connect $source
-    [$repeater findITerm Y] connect $net
-    set share [expr {double($index) / ($count + 1)}]
-    $repeater setLocation [expr {round($driver_x + $share * ($load_x - $driver_x))}] \
-      [expr {round($driver_y + $share * ($load_y - $driver_y))}]
-    $repeater setPlacementStatus PLACED
-    lappend changed_nets $net
-    set source $net
-  }
-  $load disconnect
-  $load connect $source
-  puts [format "Route repair: %s, %.1f um from %s, behind %d repeaters" \
-    [[$load getInst] getName] $distance [[$driver getInst] getName] $count]
+# Read the clock arrivals at SS on placement parasitics
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
+proc pin_arrival {iterm} {
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  return [get_property [get_pins $name] arrival_max_rise]
 }
 
-# Legalize the repeaters only
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Hang each far pin on a padded branch from a nearer point of its tree
+# Repeaters on a straight line from the leaf buffer, as in the core reset
+# refusal run, put the register 38 ps after the latest other flop (604.1 ps
+# flat at SS) and broke the 600 ps insertion and 100 ps skew limits. The branch
+# starts instead at the upstream clock pin nearest the register (for
+# due_data[66], the output of its clock gate, 101 um away against 148 um),
+# and padding buffers are added on the line to it until the register's
+# arrival reaches the mean arrival of the other registers on its leaf.
+set pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set changed_nets {}
+set branch 0
+foreach far $far_loads {
+  lassign $far load driver distance
+  incr branch
+  lassign [$load getAvgXY] - load_x load_y
+
+  # Take the siblings' mean arrival as the target
+  estimate_parasitics -placement
+  set total 0.0
+  set siblings 0
+  foreach iterm [[$load getNet] getITerms] {
+    if {$iterm ne $load && [$iterm isInputSignal]} {
+      set total [expr {$total + [pin_arrival $iterm]}]
+      incr siblings
+    }
+  }
+  if {$siblings == 0} {
+    error "[[$load getInst] getName] has no other register on its leaf"
+  }
+  set target [expr {$total / $siblings}]
+
+  # Walk up the tree to the output pin nearest the register
+  # The walk ends at the register's clock gate, or ahead of the trunk and
+  # its roots (clock_* cells), whose nets are left as they are.
+  set tap $driver
+  set nearest $distance
+  set stage $driver
+  while 1 {
+    set input [[$stage getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set stage [clock_driver [$input getNet]]
+    if {$stage eq "" || [string match clock_* [[$stage getInst] getName]]} {
+      break
+    }
+    lassign [$stage getAvgXY] - x y
+    set stage_distance [expr {(abs($x - $load_x) + abs($y - $load_y)) / 1000.0}]
+    if {$stage_distance < $nearest} {
+      set tap $stage
+      set nearest $stage_distance
+    }
+  }
+  if {$tap eq $driver} {
+    error "no clock pin upstream of [[$load getInst] getName] lies nearer than its driver"
+  }
+  lassign [$tap getAvgXY] - tap_x tap_y
+
+  # Add padding buffers on the line to the register until it reaches the target
+  # The pads are spread evenly, so that no pad drives a long wire.
+  set source [$tap getNet]
+  lappend changed_nets $source [$load getNet]
+  set pads {}
+  set arrival 0.0
+  while {[llength $pads] < 12} {
+    set name "clock_far_${branch}_pad_[expr {[llength $pads] + 1}]"
+    set pad [odb::dbInst_create $block $pad_master $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$pad findITerm A] connect $source
+    [$pad findITerm Y] connect $net
+    $pad setPlacementStatus PLACED
+    lappend pads $pad
+    lappend changed_nets $net
+    set source $net
+    $load disconnect
+    $load connect $source
+    set count [llength $pads]
+    for {set index 0} {$index < $count} {incr index} {
+      set share [expr {($index + 0.5) / $count}]
+      [lindex $pads $index] setLocation [expr {round($tap_x + $share * ($load_x - $tap_x))}] \
+        [expr {round($tap_y + $share * ($load_y - $tap_y))}]
+    }
+    estimate_parasitics -placement
+    set arrival [pin_arrival $load]
+    if {$arrival >= $target - 10.0} {
+      break
+    }
+  }
+  set index [llength $pads]
+  puts [format "Route repair: %s, %.1f um from %s, on %s behind %d pads, %.1f ps for a target of %.1f ps" \
+    [[$load getInst] getName] $distance [[$driver getInst] getName] \
+    [[$tap getInst] getName] $index $arrival $target]
+  if {abs($arrival - $target) > 20.0} {
+    error "the padded branch misses its target by more than 20 ps"
+  }
+}
+
+# Legalize the padding buffers only
 set locked {}
 foreach inst [$block getInsts] {
   if {[dict exists $place_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -117,11 +203,74 @@ check_placement -verbose
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $place_before $name] && [dict get $place_before $name] ne [$inst getLocation]} {
-    error "the repeaters moved $name"
+    error "the padding buffers moved $name"
   }
 }
 
 global_route -end_incremental
+
+# Lay the lane clock roots on M4 and M5
+# The global router takes no layer range for one net. In the core reset
+# refusal run it gave clock_root_lane_1_net guides down to M3, the detailed
+# route laid its 65 um vertical run there, and clock_lane_pin_1/A read
+# 73.6 ps of slew at SS against the SDC's 60 ps, with lane 1's flops 18 ps
+# after lane 0's. The other seven lane roots took M4 and M5 and read 25 to
+# 34 ps. Each lane root gets guides of its pins' stacks up to M5, one M4 run
+# along the driver's row, and M5 drops to the pins in other rows.
+source $scripts/trunk_layers.tcl
+foreach net [$block getNets] {
+  if {![string match clock_root_lane_*_net [$net getName]]} {
+    continue
+  }
+  set driver_box [[clock_driver $net] getBBox]
+  set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
+  set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
+  set cells {}
+  foreach guide [$net getGuides] {
+    if {[$guide isConnectedToTerm]} {
+      set box [$guide getBox]
+      lappend cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set cells [lsort -unique $cells]
+  set nearest ""
+  foreach cell $cells {
+    lassign $cell x0 y0 x1 y1
+    set distance [expr {max(0, $x0 - $driver_x, $driver_x - $x1) + max(0, $y0 - $driver_y, $driver_y - $y1)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      set row_y0 $y0
+      set row_y1 $y1
+    }
+  }
+  if {[llength $cells] < 2} {
+    error "[$net getName] has [llength $cells] pin guide cells"
+  }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  set x_min [lindex $cells 0 0]
+  set x_max [lindex $cells 0 2]
+  foreach cell $cells {
+    lassign $cell x0 y0 x1 y1
+    set x_min [expr {min($x_min, $x0)}]
+    set x_max [expr {max($x_max, $x1)}]
+    set box [odb::new_Rect $x0 $y0 $x1 $y1]
+    foreach layer {M1 M2 M3 M4} next {M2 M3 M4 M5} {
+      set guide [add_guide $net $layer $next $box]
+      if {$layer eq "M1"} {
+        $guide setIsConnectedToTerm 1
+      }
+    }
+    add_guide $net M5 M5 $box
+    if {$y0 != $row_y0} {
+      add_guide $net M5 M5 [odb::new_Rect $x0 [expr {min($y0, $row_y0)}] $x1 [expr {max($y1, $row_y1)}]]
+      add_guide $net M4 M5 [odb::new_Rect $x0 $row_y0 $x1 $row_y1]
+    }
+  }
+  add_guide $net M4 M4 [odb::new_Rect $x_min $row_y0 $x_max $row_y1]
+  puts "Route repair: [$net getName] laid on M4 and M5"
+}
 
 # Route every net again from its global route
 # A detailed route that kept the other wires and routed only the hold
