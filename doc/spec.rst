@@ -658,9 +658,13 @@ The top's tree is built by ``flow/scripts/top_cts.tcl`` in these steps:
    fast corner's hold is repaired in the next ECO session. The ECO's timing
    repair may size the scan flops (``SDFHx1`` to ``SDFHx4``). Every net is
    then routed again. After the hold steps, each register clock pin more
-   than 100 um from its clock driver gets repeaters every 50 um on the line
-   to it, and every net is routed once more from the global routes, with
-   up to 20 passes (``flow/scripts/top_route_fix.tcl``).
+   than 100 um from its clock driver is moved to the pin of its own tree
+   nearest to it, up to its clock gate, through ``BUFx2`` pads spread on
+   the line between them. Pads are added until the register's arrival
+   reaches the mean of the other registers on its old leaf. The eight lane
+   clock roots get global-route guides on M4 and M5 only, and every net is
+   routed once more from the global routes, with up to 20 passes
+   (``flow/scripts/top_route_fix.tcl``).
 #. Last, ``flow/scripts/top_vt_swap.tcl`` changes threshold voltages only,
    which keeps every footprint and pin, so no net is routed again. A
    session at FF times each hold miss with its launching and capturing
