@@ -392,6 +392,17 @@ with hold taken at the worst corner. Global routing ran without
      - 0 router violations, LVS clean; flat clock and boundary checks
        missed
      - 3,895 hold buffers, 769,367 um of wire
+   * - tbr
+     - the same, the far register padded from its clock gate and the lane
+       clock roots laid on M4 and M5 (*Clock pad run*)
+     - routed, ``signoff`` (SIGNOFF PASS, 29 passed)
+     - +8.14
+     - 0
+     - +3.33 (FF)
+     - 0 (global route)
+     - 0 router violations, LVS clean; flat clock-path slew and boundary
+       checks missed
+     - 3,895 hold buffers, 769,472 um of wire
 
 RTL freeze is declared at commit ``5a1d193``. The last RTL changes before it
 came from these runs: the lane's per-phase mask registers (the ``rtl``
@@ -404,5 +415,6 @@ The records are ``lane_size.rst``, ``lane_place.rst``, ``top_place.rst``,
 ``fourth_layout.rst``, ``fifth_layout.rst``, ``sixth_layout.rst``,
 ``seventh_layout.rst``, ``eighth_layout.rst``, ``ninth_layout.rst``,
 ``closing_run.rst``, ``lane_output_loads.rst``,
-``release_2_1_first_run.rst`` and ``core_reset_refusal_run.rst`` in this
+``release_2_1_first_run.rst``, ``core_reset_refusal_run.rst`` and
+``clock_pad_run.rst`` in this
 folder.

@@ -10,7 +10,7 @@ on a 256-bit valid/ready bus to the rasterizer. Configuration and counters sit
 behind an AXI4-Lite port. The process is ASAP7 and the core clock is
 1.125 GHz (888.9 ps).
 
-![Routed top: the eight lanes in two rows, the spine between them with the SRAM stacks at its west end](runs/top_final_core_reset_small.png)
+![Routed top: the eight lanes in two rows, the spine between them with the SRAM stacks at its west end](runs/top_final_clock_pad_small.png)
 
 Release 2.0 is the signed-off release. One `make signoff` in a clean
 checkout of commit `28b0ea5` with an empty `build/` built both levels from
@@ -32,8 +32,9 @@ The main branch is not signed off. It differs from release 2.0 as follows
   `mbist_en` against its 100 ps budget. CI's early check of the top reads
   its placed database.
 - The top's hold at FF is repaired after the ECO route on the routed
-  parasitics of every net. The route repair then puts repeaters on the
-  clock to any register clock pin more than 100 um from its driver and
+  parasitics of every net. The route repair then moves any register clock
+  pin more than 100 um from its driver onto padding buffers from the
+  nearest pin of its own tree, lays the lane clock roots on M4 and M5, and
   routes every net again, and the swap stage gives the driver of each slew
   miss its SLVT twin.
 
@@ -69,30 +70,31 @@ reached `signoff`. Release 2.1 has not been cut, and its open targets stand
 in `tb/pending`.
 
 A run of main with the slave's refusal and the hold repair after the ECO
-route (`runs/core_reset_refusal_run.rst`, commit `4dafeec` for the top's
-last stages) gave SIGNOFF PASS at both levels: `cull_lane` 27 passed
-(setup +20.29 ps, hold +7.40 ps), `tbr` 29 passed (setup +10.79 ps at SS,
-hold +4.11 ps at FF, 170.1 mW). The hand-off's view check, the scan shift
-simulation and the proofs passed. The project's own checks did not: flat
-insertion 604.1 ps and skew 117.5 ps at SS at a retire register behind two
-clock repeaters, clock-path slew 73.6 ps at a lane clock buffer's input,
-and 27 lane boundary figures over their margin (`tb/pending`). Main is
-therefore not signed off, and its layout is the one pictured above.
-Its figures, where they differ from release 2.0's in the table below:
+route (`runs/core_reset_refusal_run.rst`) gave SIGNOFF PASS at both levels,
+`cull_lane` with 27 passed (setup +20.29 ps, hold +7.40 ps). Its top was
+then carried on from the route repair with commit `5b5a238`
+(`runs/clock_pad_run.rst`), and `signoff` of that top gave SIGNOFF PASS,
+29 passed (setup +8.14 ps at SS, hold +3.33 ps at FF, 170.1 mW). The
+hand-off's view check and the scan shift simulation passed. The project's
+own checks did not: clock-path slew 69.7 ps at SS at a split buffer's
+input in the filter's clock tree, and 24 lane boundary figures over their
+margin (`tb/pending`). Main is therefore not signed off, and its layout is
+the one pictured above. Its figures, where they differ from release 2.0's
+in the table below:
 
-| target | limit | main (core reset refusal run) | from |
+| target | limit | main (clock pad run) | from |
 |---|---|---|---|
-| top setup and hold | met | setup +10.79 ps at SS, hold +4.11 ps at FF | `signoff` tbr |
+| top setup and hold | met | setup +8.14 ps at SS, hold +3.33 ps at FF | `signoff` tbr |
 | top slew, load, clock-pin slew | within limits | met | `signoff` tbr |
-| insertion delay, flat from `clk` | at most 600 ps | 604.1 ps at SS (missed) | `scripts/flat_clock.tcl` |
-| skew, flat | at most 100 ps | 117.5 ps at SS, 101.2 ps at TT (missed) | `scripts/flat_clock.tcl` |
-| clock-path slew, every pin of the tree | at most 60 ps | 73.6 ps at SS (missed) | `scripts/flat_clock.tcl` |
-| flat setup and hold | met | setup +6.2 ps at SS, hold +4.1 ps at FF | `scripts/flat_timing.tcl` |
-| top IR drop | 2.0% | 1.281% | `signoff` tbr |
-| flat IR drop | 3% per rail at 1.25 times the workload power | VDD 1.541%, VSS 1.387% | `scripts/flat_ir.tcl` |
-| SLVT share | at most 25% | lane 11.89%, top 3.98%, 10.87% flat | `scripts/check_layout_targets.tcl` |
+| insertion delay, flat from `clk` | at most 600 ps | 563.5 ps at SS | `scripts/flat_clock.tcl` |
+| skew, flat | at most 100 ps | 77.9 ps at SS | `scripts/flat_clock.tcl` |
+| clock-path slew, every pin of the tree | at most 60 ps | 69.7 ps at SS (missed) | `scripts/flat_clock.tcl` |
+| flat setup and hold | met | setup +3.7 ps at SS, hold +3.3 ps at FF | `scripts/flat_timing.tcl` |
+| top IR drop | 2.0% | 1.284% | `signoff` tbr |
+| flat IR drop | 3% per rail at 1.25 times the workload power | VDD 1.545%, VSS 1.387% | `scripts/flat_ir.tcl` |
+| SLVT share | at most 25% | lane 11.89%, top 3.96%, 10.86% flat | `scripts/check_layout_targets.tcl` |
 | lane utilization | 60% within one point | 60.18% | `scripts/check_layout_targets.tcl` |
-| top's own size | about 15,000 instances | 38,262 logic instances, 3,895 of them hold buffers | flow's final report |
+| top's own size | about 15,000 instances | 38,263 logic instances, 3,895 of them hold buffers | flow's final report |
 | DRC, LVS, routing, scan chains | clean, 40 chains | clean, 40 of 40 chains shift | `signoff`, `scripts/scan_shift.sh` |
 
 ## Release 2.0
