@@ -535,6 +535,14 @@ When you write the lane's timing views, set ``::writing_timing_model`` to 1
 before you read ``cull_lane_func.sdc``, and load one corner per session. The
 clock port then has no driver, because ``write_timing_model`` would add that
 driver to every arc while the top drives the pin from its own tree.
+``write_timing_model`` gives each input one setup and one hold figure, at an
+ideal input slew and without the SDC's derates. Because no timer derates a
+check, and the top drives the lane inputs with up to 235 ps of slew,
+``flow/scripts/lane_abstract.tcl`` replaces them. It measures each input's
+worst setup and hold margin with the derates in place, at input slews of 5,
+40, 80, 160 and 320 ps, and writes them as tables over the input's slew. The
+clock-to-output arcs stay as the writer gives them, without derates, because
+the top derates the lane's cell arcs itself.
 
 Sign-off reads each mode's file from the project root, in one session for
 each mode and corner, with ``SIGNOFF_MODE`` set. You can check the SDC of a

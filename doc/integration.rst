@@ -564,9 +564,11 @@ Using the abstracts
 Read each Liberty file alone for its corner, with the LEF, and time the
 block with your chip SDC. The models were written in one OpenROAD session per
 corner from an SDC without ``set_driving_cell``, so they leave the driver in
-front of each input to your timing, and each input is taken with an ideal
-slew. Setup and hold are scalars. Clock to output is a table over the load on
-the pin. The clock-tree arcs of ``tbr`` give the latency to every register,
+front of each input to your timing. In the ``tbr`` views each setup and hold
+figure is a scalar, taken with an ideal input slew and without derates. In
+the ``cull_lane`` views each is a table over the input's slew (5 to 320 ps),
+measured with the lane SDC's derates on the paths inside the lane. Clock to
+output is a table over the load on the pin. The clock-tree arcs of ``tbr`` give the latency to every register,
 the lanes' own flops included. ``write_timing_model`` gives only the delay to
 a lane pin when a lane's flops are the latest, so the writer puts the latency
 from ``report_clock_latency -include_internal_latency`` in their place. The
@@ -597,8 +599,11 @@ level's final database and SPEF:
   that input to the registers of its clock, each clock-to-output arc at the
   pin's own load with OpenSTA's latest arrival, and the clock-tree arcs with
   ``report_clock_latency -include_internal_latency``, all at the view's
-  corner without derates, port drivers, loads or port delays, and with
-  ``axi_clk`` deleted, as the views were written;
+  corner without port drivers, loads or port delays, and with ``axi_clk``
+  deleted, as the views were written. A check tabulated over the input's
+  slew is compared at each slew of its table with the SDC's derates, and
+  every other figure without derates and, for a scalar check, at an ideal
+  slew;
 * the arcs of every signal port of the database, which needs setup and hold
   at an input and clock to output at an output.
 

@@ -10,9 +10,9 @@ set failures 0
 proc fail {message} {
   global failures level corner
   incr failures
-  if {$failures <= 25} {
+  if {$failures <= 50} {
     puts "check_views: $level $corner FAIL $message"
-  } elseif {$failures == 26} {
+  } elseif {$failures == 51} {
     puts "check_views: $level $corner further failures counted but not printed"
   }
 }
@@ -231,6 +231,7 @@ proc check_abstract {} {
 proc read_model {path} {
   set stack {}
   set model [dict create library "" cell "" pins {} loads {} arcs {} units {}]
+  set templates [dict create]
   set number 0
   set stream [open $path]
   foreach line [split [read $stream] \n] {
@@ -251,7 +252,7 @@ proc read_model {path} {
           set timing_type ""
           set tables {}
         }
-        default { set table_type $type; set index {}; set values {} }
+        default { set table_type $type; set table_template $name; set index {}; set values {} }
       }
     } elseif {[regexp {^\s*\}\s*;?\s*$} $line]} {
       if {![llength $stack]} {
@@ -267,7 +268,16 @@ proc read_model {path} {
             dict set model arcs [list $pin $related $timing_type $table_type] $table
           }
         }
+        lu_table_template {
+          dict set templates $table_template $index
+        }
         cell_rise - cell_fall - rise_constraint - fall_constraint {
+          if {![llength $index] && [dict exists $templates $table_template]} {
+            set index [dict get $templates $table_template]
+          }
+          if {[llength $index] > 1 && [llength $index] != [llength $values]} {
+            fail "Liberty line $number: $table_type of $pin has [llength $values] values for [llength $index] indices"
+          }
           dict set tables $table_type [list $index $values]
         }
       }
@@ -459,36 +469,74 @@ proc check_model {} {
   note "clock latency: $latency_arcs figures, worst difference [format %.3f [lindex $worst 0]] ps at [lindex $worst 1]"
 
   # Setup and hold from every input
+  # A check tabulated by the input's slew is measured at each slew of its
+  # table with the SDC's derates, as the lane's writer measures it. A scalar
+  # check is the writer's own, at a sharp edge and without derates.
   set worst {0 none}
   set count 0
   set internal 0
   set inputs [all_inputs -no_clocks]
-  set total [llength $inputs]
+  set slews {}
+  foreach arc [dict keys $arcs] {
+    lassign [dict get $arcs $arc] index
+    if {[lindex $arc 3] in {rise_constraint fall_constraint} && [llength $index] > 1} {
+      lappend slews {*}$index
+    }
+  }
+  set slews [lsort -real -unique $slews]
+  set tabulated [expr {[llength $slews] > 0}]
+  if {$tabulated} {
+    note "input checks tabulated at [join $slews {, }] ps, measured with the derates: [join $::sdc_derates {; }]"
+    foreach line $::sdc_derates {
+      eval $line
+    }
+  } else {
+    set slews {0}
+  }
+  set total [expr {[llength $inputs] * [llength $slews]}]
   set done 0
-  foreach port $inputs {
-    set name [get_full_name $port]
-    foreach edge {rise fall} {
-      set margins [input_margins $port $edge $port_clocks]
-      dict for {key margin} $margins {
-        if {$key eq "internal"} {
-          incr internal $margin
-          continue
+  set measured {}
+  foreach slew $slews {
+    set_input_transition $slew $inputs
+    foreach port $inputs {
+      set name [get_full_name $port]
+      foreach edge {rise fall} {
+        set margins [input_margins $port $edge $port_clocks]
+        dict for {key margin} $margins {
+          if {$key eq "internal"} {
+            incr internal $margin
+            continue
+          }
+          lassign $key clock_port timing_type
+          set arc [list $name $clock_port $timing_type ${edge}_constraint]
+          if {![dict exists $arcs $arc]} {
+            fail "Liberty has no $timing_type $edge arc at $name"
+            continue
+          }
+          set table [dict get $arcs $arc]
+          set position [lsearch -real -exact [lindex $table 0] $slew]
+          if {$tabulated && $position < 0} {
+            fail "$name $timing_type $edge is not tabulated at $slew ps"
+            continue
+          } elseif {$tabulated} {
+            compare "$name $timing_type $edge at $slew ps" [lindex $table 1 $position] $margin
+          } else {
+            compare "$name $timing_type $edge" [table_at $table 0] $margin
+          }
+          dict set measured $arc 1
+          incr count
         }
-        lassign $key clock_port timing_type
-        set arc [list $name $clock_port $timing_type ${edge}_constraint]
-        if {![dict exists $arcs $arc]} {
-          fail "Liberty has no $timing_type $edge arc at $name"
-          continue
-        }
-        compare "$name $timing_type $edge" [table_at [dict get $arcs $arc] 0] $margin
-        dict unset arcs $arc
-        incr count
+      }
+      incr done
+      if {$done % 500 == 0 || $done == $total} {
+        note "inputs [format %5d $done] of $total at each slew, $count setup and hold figures compared"
       }
     }
-    incr done
-    if {$done % 100 == 0 || $done == $total} {
-      note "inputs [format %4d $done] of $total, $count setup and hold figures compared"
-    }
+  }
+  unset_timing_derate
+  set_input_transition 0 $inputs
+  foreach arc [dict keys $measured] {
+    dict unset arcs $arc
   }
   if {$internal} {
     note "[format %6d $internal] input paths end at internal clocks, which have no arc"
@@ -693,8 +741,8 @@ if {$level eq "tbr"} {
 }
 
 # Read the SDC without port drivers, loads and port delays
-# The views are written without them, and without derates, which
-# write_timing_model sets aside while it measures.
+# The views are written without them, and their delay arcs without derates,
+# which write_timing_model sets aside while it measures.
 set ::clock_tree_built 1
 set ::writing_timing_model 1
 file mkdir $::env(VIEW_WORK)
@@ -709,6 +757,13 @@ foreach line [split [read $source] \n] {
 close $source
 close $target
 read_sdc $constraints
+
+# Keep the SDC's derates for the tabulated input checks
+# write_sdc gives them as the session holds them.
+write_sdc $::env(VIEW_WORK)/${level}_${corner}_derates.sdc
+set stream [open $::env(VIEW_WORK)/${level}_${corner}_derates.sdc]
+set ::sdc_derates [regexp -all -inline -line {^set_timing_derate\s.*$} [read $stream]]
+close $stream
 unset_timing_derate
 
 # Time generated clocks' registers against their master

@@ -42,10 +42,145 @@ if {$stage eq "6_final"} {
   estimate_parasitics -placement
 }
 
-# Write the views
+# Write the delay arcs
+# write_timing_model leaves the derates out, which is right for the
+# clock-to-output arcs, since the top derates the lane's cell arcs.
 set view_name [dict get {SS ss TT tt FF ff} $corner]
-write_timing_model -library_name cull_lane_$view_name -cell_name cull_lane $output/cull_lane_$view_name.lib
-puts "Wrote $output/cull_lane_$view_name.lib"
+set model_file $output/model_$view_name.lib
+write_timing_model -library_name cull_lane_$view_name -cell_name cull_lane $model_file
+
+# Measure setup and hold at each input slew
+# The writer gives each input one check, at a sharp edge and without the
+# derates. The top drives the record and scan inputs with up to 235 ps of
+# slew, and no timer derates a check, so that check read up to 61 ps better
+# than flat timing at SS. Each check is measured here with the SDC's derates,
+# as the data delay against the capture clock's latency plus the register's
+# own check, and tabulated by the input's slew.
+set input_slews {5 40 80 160 320}
+set inputs [all_inputs -no_clocks]
+set_input_delay 0 -clock [get_clocks clk] $inputs
+set checks [dict create]
+foreach slew $input_slews {
+  set_input_transition $slew $inputs
+  foreach port $inputs {
+    set name [get_full_name $port]
+    foreach edge {rise fall} {
+      set found [dict create]
+      set ends [find_timing_paths -${edge}_from $port -path_delay min_max -group_path_count 200 -endpoint_path_count 1]
+      foreach path_end $ends {
+        if {![$path_end is_check] || [get_name [$path_end target_clk]] ne "clk"} {
+          continue
+        }
+        if {[[$path_end target_clk_edge] transition] ne "^"} {
+          error "$name reaches a falling-edge register"
+        }
+        set data [expr {[$path_end data_arrival_time] * 1e12}]
+        set latency [expr {[$path_end target_clk_delay] * 1e12}]
+        set check [expr {[$path_end margin] * 1e12}]
+        if {[$path_end check_role] eq "setup"} {
+          set type setup_rising
+          set margin [expr {$data - $latency + $check}]
+        } else {
+          set type hold_rising
+          set margin [expr {$latency - $data + $check}]
+        }
+        if {![dict exists $found $type] || $margin > [dict get $found $type]} {
+          dict set found $type $margin
+        }
+      }
+      dict for {type margin} $found {
+        dict lappend checks $name $type $edge $margin
+      }
+    }
+  }
+  puts "Measured the input checks at $slew ps"
+}
+
+# Gather each input's tables
+set tables [dict create]
+dict for {name entries} $checks {
+  set pin_tables [dict create]
+  foreach {type edge margin} $entries {
+    dict lappend pin_tables [list $type $edge] $margin
+  }
+  dict set tables $name $pin_tables
+}
+
+# Write the view with the tabulated checks in place of the writer's
+# Each input's setup_rising and hold_rising groups are replaced, and an
+# input must have the same checks on both sides.
+set template_index [join [lmap slew $input_slews {format %.5f $slew}] ", "]
+set source [open $model_file]
+set lines [split [string trimright [read $source] \n] \n]
+close $source
+set view [open $output/cull_lane_$view_name.lib w]
+set pin ""
+set group {}
+set depth 0
+set replaced 0
+foreach line $lines {
+  # Collect a timing group of a pin whole
+  if {$pin ne "" && ([llength $group] || [regexp {^\s*timing\(\)\s*\{\s*$} $line])} {
+    lappend group $line
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$depth > 0} {
+      continue
+    }
+    if {![regexp {timing_type\s*:\s*(\w+)\s*;} [join $group \n] -> type]} {
+      error "a timing group of $pin has no timing_type"
+    }
+    if {$type in {setup_rising hold_rising}} {
+      lappend writer_types $type
+    } else {
+      puts $view [join $group \n]
+    }
+    set group {}
+    continue
+  }
+
+  # Add the input slew template beside the writer's
+  if {[regexp {^\s*lu_table_template\(template_1\)} $line]} {
+    puts $view "  lu_table_template(input_slew) \{"
+    puts $view "    variable_1 : constrained_pin_transition;"
+    puts $view "    index_1(\"$template_index\");"
+    puts $view "  \}"
+  }
+  if {[regexp {^\s*pin\("([^"]+)"\)\s*\{\s*$} $line -> pin]} {
+    set writer_types {}
+    puts $view $line
+    continue
+  }
+
+  # Write the measured checks at the end of the pin
+  if {$pin ne "" && [regexp {^    \}\s*$} $line]} {
+    set measured [expr {[dict exists $tables $pin] ? [dict get $tables $pin] : {}}]
+    set types [lsort -unique [lmap {key values} $measured {lindex $key 0}]]
+    if {$types ne [lsort -unique $writer_types]} {
+      error "$pin has the checks {$types} measured and {[lsort -unique $writer_types]} from the writer"
+    }
+    foreach type $types {
+      puts $view "      timing() \{"
+      puts $view "        related_pin : \"clk\";"
+      puts $view "        timing_type : $type;"
+      foreach edge {rise fall} {
+        set key [list $type $edge]
+        if {![dict exists $measured $key] || [llength [dict get $measured $key]] != [llength $input_slews]} {
+          error "$pin has no $type $edge check at every slew"
+        }
+        set values [join [lmap margin [dict get $measured $key] {format %.5f $margin}] ", "]
+        puts $view "        ${edge}_constraint(input_slew) \{"
+        puts $view "          values(\"$values\");"
+        puts $view "        \}"
+      }
+      puts $view "      \}"
+      incr replaced
+    }
+    set pin ""
+  }
+  puts $view $line
+}
+close $view
+puts "Wrote $output/cull_lane_$view_name.lib, $replaced input checks tabulated over $input_slews ps"
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $output/cull_lane.lef
   puts "Wrote $output/cull_lane.lef"

@@ -44,8 +44,11 @@ awk '
   pin && /setup_rising/ { setup = 1 }
   pin && setup && /rise_constraint/ { rise = 1 }
   rise && /values/ {
-    match($0, /[-0-9.]+/)
-    $0 = sprintf("          values(\"%.5f\");", substr($0, RSTART, RLENGTH) + 50)
+    match($0, /"[^"]*"/)
+    count = split(substr($0, RSTART + 1, RLENGTH - 2), parts, /, */)
+    shifted = ""
+    for (i = 1; i <= count; i++) shifted = shifted (i > 1 ? ", " : "") sprintf("%.5f", parts[i] + 50)
+    $0 = "          values(\"" shifted "\");"
     pin = setup = rise = 0
   }
   /pin\("res_valid"\)/ { print "    pin_note res_valid" }
@@ -80,7 +83,7 @@ if [ "$status" -eq 0 ]; then
 fi
 expect "$bad/check.log" "FAIL res_valid is on M4 in the LEF, M5 in the database" "pin on another layer"
 expect "$bad/check.log" "FAIL tri_ready lies 0.432 um from its database shape" "pin one track off"
-expect "$bad/check.log" "FAIL res_ready setup_rising rise: view" "setup arc 50 ps late"
+expect "$bad/check.log" "FAIL res_ready setup_rising rise at 5.00000 ps: view" "setup arc 50 ps late"
 expect "$bad/check.log" "FAIL Liberty line" "unparsed Liberty line"
 expect "$bad/check.log" "FAIL input tri_valid has no setup or hold arc" "input without arcs"
 expect "$bad/check.log" "FAIL output tri_ready has no clock-to-output arc" "output without arcs"

@@ -25,9 +25,11 @@ awk '
   /pin\("/ { scan = ($0 ~ /pin\("scan_in\[/); hold = 0 }
   /timing_type/ { hold = ($0 ~ /hold_rising/) }
   scan && hold && /values\("/ {
-    match($0, /"[-0-9.]+"/)
-    value = substr($0, RSTART + 1, RLENGTH - 2)
-    sub(/"[-0-9.]+"/, sprintf("\"%.5f\"", value - 40))
+    match($0, /"[^"]*"/)
+    count = split(substr($0, RSTART + 1, RLENGTH - 2), parts, /, */)
+    lowered = ""
+    for (i = 1; i <= count; i++) lowered = lowered (i > 1 ? ", " : "") sprintf("%.5f", parts[i] - 40)
+    sub(/"[^"]*"/, "\"" lowered "\"")
     changed++
   }
   { print }
