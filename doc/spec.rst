@@ -657,17 +657,7 @@ The top's tree is built by ``flow/scripts/top_cts.tcl`` in these steps:
    its clock pins, where its read data and all its inputs' hold allow. The
    fast corner's hold is repaired in the next ECO session. The ECO's timing
    repair may size the scan flops (``SDFHx1`` to ``SDFHx4``). Every net is
-   then routed again. After the hold steps, the route repair extracts the
-   ECO route and runs the clock slew repair on it once more, to the same
-   55 ps, because each full route moves some upper clock nets. On the ECO
-   route of the clock pad run the filter's record clock root (a ``BUFx12f``)
-   drove six ``BUFx16f`` inputs over 145 um and the farthest read 69.1 ps at
-   SS. A clock gate that is already the largest (``ICGx8DC``) and still
-   over the goal is moved to the mean position of its clock driver and its
-   loads, because the placer keeps a gate beside its enable logic. One
-   retire entry gate stood 47 um east of its clock driver and drove four
-   ``BUFx16f`` inputs 25 to 38 um back west, which read 61.2 ps. Only the
-   changed cells are legalized. Then each register clock pin more
+   then routed again. After the hold steps, each register clock pin more
    than 100 um from its clock driver is moved to the pin of its own tree
    nearest to it, up to its clock gate, through ``BUFx2`` pads spread on
    the line between them. Pads are added until the register's arrival

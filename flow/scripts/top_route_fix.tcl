@@ -25,158 +25,6 @@ foreach net [$block getNets] {
 }
 puts "Route repair: $unrouted nets without wires"
 
-# Read the ECO route's parasitics at SS
-# Nets that share an instance's name are renamed first, because the SPEF
-# reader takes their nodes for instance pins. Timing on the parasitics that
-# extract_parasitics leaves in the session is wrong for this design (see
-# top_final.tcl), so the SPEF is written and read back.
-source $scripts/rename_nets.tcl
-source $scripts/clock_slew.tcl
-rename_clashing_nets
-file mkdir $build/eco
-set route_spef $build/eco/route_fix.spef
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $route_spef
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
-read_spef $route_spef
-
-# Repair the clock drivers' slew on the ECO route
-# The ECO stage repaired them to 55 ps on the first detailed route. On the
-# ECO route the filter's record clock root, a BUFx12f, drove six BUFx16f
-# inputs over 145 um, and the farthest read 69.1 ps at SS, and 69.7 ps in
-# flat timing once this stage had routed it again, against the SDC's 60 ps.
-# The drivers are judged once more here, with the same goal, before every
-# net is routed again. A net that the repair changes takes a placement
-# estimate at M5 values.
-set slew_goal 55.0
-set place_before [dict create]
-foreach inst [$block getInsts] {
-  dict set place_before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
-}
-
-# Give each net whose pins or cells moved its placement estimate
-# A resized cell keeps its origin, and its nets keep their routes.
-proc annotate_route_fix {} {
-  global block build scripts route_spef place_before pins_before
-  set names_file $build/eco/route_fix_changed.txt
-  set names [open $names_file w]
-  foreach net [$block getNets] {
-    set name [$net getName]
-    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getId}]]}]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {$changed || ![dict exists $place_before [$inst getName]] || \
-          [lrange [dict get $place_before [$inst getName]] 0 1] ne [$inst getLocation]} {
-        set changed 1
-        break
-      }
-    }
-    if {$changed} {
-      puts $names $name
-    }
-  }
-  close $names
-  puts [exec python3 $scripts/spef_drop_nets.py $route_spef $build/eco/route_fix_unchanged.spef $names_file]
-  estimate_parasitics -placement
-  read_spef $build/eco/route_fix_unchanged.spef
-}
-
-set slew_changes 0
-for {set round 1} {$round <= 3} {incr round} {
-  set changes [repair_clock_slew $slew_goal "Route repair: clock slew round $round"]
-  incr slew_changes $changes
-  if {$changes == 0} {
-    break
-  }
-  annotate_route_fix
-}
-
-# Move a clock gate at its largest size to its clock driver and loads
-# The retire entry gate u_retire.g_buffer[1].g_entry[0] (an ICGx8DC) sat
-# 47 um east of its clock driver, beside its enable logic, and drove four
-# BUFx16f inputs 25 to 38 um back west. They read 61.2 ps at SS in flat
-# timing. Such a gate is placed at the mean of its clock driver and its
-# loads, which lengthens only its enable net (79 ps of setup slack there).
-set largest_gate ICGx8DC
-foreach inst [$block getInsts] {
-  if {![string match ${largest_gate}_* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set output [$inst findITerm GCLK]
-  set worst 0.0
-  set xs {}
-  set ys {}
-  foreach load [clock_loads [$output getNet]] {
-    set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
-    lassign [$load getAvgXY] - x y
-    lappend xs $x
-    lappend ys $y
-  }
-  if {$worst <= $slew_goal} {
-    continue
-  }
-  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lassign [$iterm getAvgXY] - x y
-      lappend xs $x
-      lappend ys $y
-    }
-  }
-  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-  lassign [$inst getLocation] old_x old_y
-  $inst setLocation $x $y
-  puts [format "Route repair: moved %s from (%.1f, %.1f) to (%.1f, %.1f), %.1f ps at its loads" \
-    [$inst getName] [expr {$old_x / 1000.0}] [expr {$old_y / 1000.0}] [expr {$x / 1000.0}] [expr {$y / 1000.0}] $worst]
-  incr slew_changes
-}
-
-# Legalize the repaired drivers, their copies and the moved gates only
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $place_before $name] && [dict get $place_before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]] \
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-if {$slew_changes > 0} {
-  detailed_placement -max_displacement {20 10}
-}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Report the clock slew after the repair
-annotate_route_fix
-set worst 0.0
-set worst_pin none
-foreach pin [get_pins -hierarchical *] {
-  if {[get_property $pin direction] eq "input" && [sta::is_clock $pin]} {
-    set slew [get_property $pin slew_max]
-    if {[string is double -strict $slew] && $slew > $worst} {
-      set worst $slew
-      set worst_pin [get_full_name $pin]
-    }
-  }
-}
-puts [format "Route repair: %d clock changes, worst clock input slew %.1f ps at %s, on the ECO route and estimates of the changed nets" \
-  $slew_changes $worst $worst_pin]
-
-# Take the platform's wire estimates again for the padding below
-source $platform_dir/setRC.tcl
-
 # Take the global routes that the detailed route follows
 global_route
 global_route -start_incremental
@@ -222,6 +70,10 @@ foreach inst [$block getInsts] {
   dict set place_before [$inst getName] [$inst getLocation]
 }
 
+# Read the clock arrivals at SS on placement parasitics
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
 
 proc pin_arrival {iterm} {
   set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
@@ -431,7 +283,7 @@ foreach net [$block getNets] {
 # and routing it alone stopped in the second pass with DRT-1231 (a scan
 # enable pin with no access point). Passes after the eighth take about 20 s
 # each with few violations left, so the route gets up to 20.
-if {$unrouted > 0 || $violations > 0 || [llength $far_loads] > 0 || $slew_changes > 0} {
+if {$unrouted > 0 || $violations > 0 || [llength $far_loads] > 0} {
   set cleared 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
