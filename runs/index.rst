@@ -403,6 +403,16 @@ with hold taken at the worst corner. Global routing ran without
      - 0 router violations, LVS clean; flat clock-path slew and boundary
        checks missed
      - 3,895 hold buffers, 769,472 um of wire
+   * - tbr
+     - the same from the ECO route, with a clock slew step and a clock gate
+       move in the route repair (*Route slew repair run*, reverted)
+     - routed, flat checks (``signoff`` stopped)
+     - -1.3 (flat)
+     - not read
+     - -16.1 (flat, FF)
+     - 0 (global route)
+     - 0 router violations after ten passes; clock-path slew 68.6 ps
+     - 769,459 um of wire
 
 RTL freeze is declared at commit ``5a1d193``. The last RTL changes before it
 came from these runs: the lane's per-phase mask registers (the ``rtl``
@@ -415,6 +425,5 @@ The records are ``lane_size.rst``, ``lane_place.rst``, ``top_place.rst``,
 ``fourth_layout.rst``, ``fifth_layout.rst``, ``sixth_layout.rst``,
 ``seventh_layout.rst``, ``eighth_layout.rst``, ``ninth_layout.rst``,
 ``closing_run.rst``, ``lane_output_loads.rst``,
-``release_2_1_first_run.rst``, ``core_reset_refusal_run.rst`` and
-``clock_pad_run.rst`` in this
-folder.
+``release_2_1_first_run.rst``, ``core_reset_refusal_run.rst``,
+``clock_pad_run.rst`` and ``route_slew_repair_run.rst`` in this folder.
