@@ -101,25 +101,12 @@ formal:
 	bash tests/cases/formal_bad.sh
 
 # Full sign-off of both levels from the committed sources
-# Every step after the build runs even when an earlier one fails, the view
-# check of the hand-off included, so that one run shows every miss. signoff
-# exits 0 when every failure is on tb/pending. The top's run reads the
-# lane's report (its levels check), so the lane runs first.
+# scripts/signoff_steps.sh runs signoff at both levels and every project
+# check, the hand-off's view check included, each into a log of its own.
+# signoff exits 0 when every failure is on tb/pending.
 SIGNOFF_RUN_CORES ?= 8
 signoff: $(LANE_BUILD)/6_final.gds $(LANE_BUILD)/views/cull_lane.lef $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/views/tbr.lef
-	@status=0; \
-	echo "signoff: make handoff"; \
-	$(MAKE) handoff || { echo "signoff: handoff failed"; status=1; }; \
-	for level in cull_lane tbr; do \
-	  echo "signoff: $$level"; \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_RUN_CORES) --record --out build/signoff/$$level || status=1; \
-	done; \
-	for target in scan-shift own-checks flat-ir ir-maps handoff-power formal; do \
-	  echo "signoff: make $$target"; \
-	  $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
-	done; \
-	echo "signoff: finished with status $$status"; \
-	exit $$status
+	SIGNOFF_RUN_CORES=$(SIGNOFF_RUN_CORES) MAKE="$(MAKE)" scripts/signoff_steps.sh
 
 # Protocol models
 model:

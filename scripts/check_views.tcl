@@ -250,6 +250,7 @@ proc read_model {path} {
         timing {
           set related ""
           set timing_type ""
+          set arrival_mode ""
           set tables {}
         }
         default { set table_type $type; set table_template $name; set index {}; set values {} }
@@ -264,6 +265,9 @@ proc read_model {path} {
         pin - bus {}
         timing {
           if {$timing_type eq ""} { fail "Liberty line $number: timing group of $pin without a timing_type" }
+          if {$arrival_mode eq "earliest"} {
+            set timing_type earliest_$timing_type
+          }
           dict for {table_type table} $tables {
             dict set model arcs [list $pin $related $timing_type $table_type] $table
           }
@@ -302,6 +306,12 @@ proc read_model {path} {
     } elseif {[regexp {^\s*(\w+)\s*\((.*)\)\s*;\s*$} $line -> key value]} {
       switch $key {
         index_1 { set index [split [string map {\" "" " " ""} $value] ,] }
+        mode {
+          lassign [split [string map {\" "" " " ""} $value] ,] definition arrival_mode
+          if {$definition ne "arrival" || $arrival_mode ni {latest earliest}} {
+            fail "Liberty line $number: mode $value is not handled"
+          }
+        }
         values { set values [split [string map {\" "" " " ""} $value] ,] }
         capacitive_load_unit { dict set model units $key [string map {" " ""} $value] }
       }
@@ -544,11 +554,15 @@ proc check_model {} {
   note "setup and hold: $count figures, worst difference [format %.3f [lindex $worst 0]] ps at [lindex $worst 1]"
 
   # Clock to output at the port's own load
+  # The lane's views give each output its earliest arc beside the latest,
+  # which is compared with the earliest path from a register.
   set worst {0 none}
   set outputs [all_outputs]
   set total [llength $outputs]
   set done 0
   set count 0
+  set earliest_count 0
+  set launch_pins [all_registers -clock_pins]
   dict for {clock clock_port} $port_clocks {
     foreach port $outputs {
       set name [get_full_name $port]
@@ -565,6 +579,21 @@ proc check_model {} {
         compare "$name clock to output $edge" [table_at [dict get $arcs $arc] $load] $reference
         dict unset arcs $arc
         incr count
+        if {$level ne "cull_lane"} continue
+        set arc [list $name $clock_port earliest_rising_edge cell_$edge]
+        if {![dict exists $arcs $arc]} {
+          fail "Liberty has no earliest rising_edge $edge arc at $name"
+          continue
+        }
+        set ends [find_timing_paths -from $launch_pins -${edge}_to $port -path_delay min -group_path_count 1]
+        if {![llength $ends]} {
+          fail "$name has an earliest $edge arc and no path from a register"
+          continue
+        }
+        set reference [ps [[lindex $ends 0] data_arrival_time]]
+        compare "$name earliest clock to output $edge" [table_at [dict get $arcs $arc] $load] $reference
+        dict unset arcs $arc
+        incr earliest_count
       }
       incr done
       if {$done % 100 == 0 || $done == $total} {
@@ -572,7 +601,7 @@ proc check_model {} {
       }
     }
   }
-  note "clock to output: $count figures, worst difference [format %.3f [lindex $worst 0]] ps at [lindex $worst 1]"
+  note "clock to output: $count latest and $earliest_count earliest figures, worst difference [format %.3f [lindex $worst 0]] ps at [lindex $worst 1]"
 
   # Arcs that the STA did not find
   dict for {arc table} $arcs {

@@ -96,6 +96,63 @@ foreach slew $input_slews {
   puts "Measured the input checks at $slew ps"
 }
 
+# Measure the earliest clock to output at a list of loads
+# The writer keeps only the latest path. The min analysis takes the low end
+# of each register clock pin's capacitance range, so the lane's tree and
+# output paths are earlier there: at SS the top's view put res_valid 19 ps
+# later in hold than flat timing. The earliest paths are measured without
+# derates, like the writer's, since the top derates the lane's arcs.
+proc earliest_arc {pin loads} {
+  global launch_pins
+  set port [get_ports $pin]
+  set tables [dict create]
+  foreach load $loads {
+    set_load $load $port
+    foreach edge {rise fall} {
+      set ends [find_timing_paths -from $launch_pins -${edge}_to $port -path_delay min -group_path_count 1]
+      if {![llength $ends]} {
+        error "$pin has no earliest $edge path from a register"
+      }
+      dict lappend tables cell_$edge [format %.5f [expr {[[lindex $ends 0] data_arrival_time] * 1e12}]]
+      dict lappend tables ${edge}_transition [format %.5f [get_property $port slew_min_$edge]]
+    }
+  }
+  return $tables
+}
+
+# Write a writer's clock-to-output group as the latest arc, and the
+# earliest arc beside it
+# Both arcs are active in every mode, so a timer takes the later one for
+# setup and the earlier one for hold.
+proc write_output_arcs {view pin group} {
+  set text [join $group \n]
+  if {![regexp {cell_rise\((\w+)\)\s*\{\s*index_1\("([^"]+)"\)} $text -> template index]} {
+    error "the clock-to-output group of $pin has no load index"
+  }
+  set loads [lmap value [split $index ,] {string trim $value}]
+  foreach line $group {
+    puts $view $line
+    if {[regexp {^(\s*)timing_type\s*:\s*rising_edge\s*;} $line -> indent]} {
+      puts $view "${indent}mode(arrival, \"latest\");"
+    }
+  }
+  set tables [earliest_arc $pin $loads]
+  puts $view "      timing() \{"
+  puts $view "        related_pin : \"clk\";"
+  puts $view "        timing_type : rising_edge;"
+  puts $view "        mode(arrival, \"earliest\");"
+  foreach table {cell_rise rise_transition cell_fall fall_transition} {
+    puts $view "        $table\($template) \{"
+    puts $view "          index_1(\"$index\");"
+    puts $view "          values(\"[join [dict get $tables $table] {, }]\");"
+    puts $view "        \}"
+  }
+  puts $view "      \}"
+}
+
+unset_timing_derate
+set launch_pins [all_registers -clock_pins]
+
 # Gather each input's tables
 set tables [dict create]
 dict for {name entries} $checks {
@@ -108,7 +165,8 @@ dict for {name entries} $checks {
 
 # Write the view with the tabulated checks in place of the writer's
 # Each input's setup_rising and hold_rising groups are replaced, and an
-# input must have the same checks on both sides.
+# input must have the same checks on both sides. Each output gets its
+# earliest arc.
 set template_index [join [lmap slew $input_slews {format %.5f $slew}] ", "]
 set source [open $model_file]
 set lines [split [string trimright [read $source] \n] \n]
@@ -118,6 +176,7 @@ set pin ""
 set group {}
 set depth 0
 set replaced 0
+set earliest 0
 foreach line $lines {
   # Collect a timing group of a pin whole
   if {$pin ne "" && ([llength $group] || [regexp {^\s*timing\(\)\s*\{\s*$} $line])} {
@@ -131,10 +190,25 @@ foreach line $lines {
     }
     if {$type in {setup_rising hold_rising}} {
       lappend writer_types $type
+    } elseif {$type eq "rising_edge"} {
+      write_output_arcs $view $pin $group
+      incr earliest
     } else {
       puts $view [join $group \n]
     }
     set group {}
+    continue
+  }
+
+  # Declare the arrival modes at the head of the cell
+  if {[regexp {^\s*cell\s*\(} $line]} {
+    puts $view $line
+    puts $view "    mode_definition(arrival) \{"
+    puts $view "      mode_value(latest) \{"
+    puts $view "      \}"
+    puts $view "      mode_value(earliest) \{"
+    puts $view "      \}"
+    puts $view "    \}"
     continue
   }
 
@@ -180,7 +254,7 @@ foreach line $lines {
   puts $view $line
 }
 close $view
-puts "Wrote $output/cull_lane_$view_name.lib, $replaced input checks tabulated over $input_slews ps"
+puts "Wrote $output/cull_lane_$view_name.lib, $replaced input checks tabulated over $input_slews ps, $earliest outputs with an earliest arc"
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $output/cull_lane.lef
   puts "Wrote $output/cull_lane.lef"

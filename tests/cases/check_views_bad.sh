@@ -37,8 +37,8 @@ awk '
 ' "$handoff/cull_lane/cull_lane.lef" > "$views/cull_lane.lef"
 
 # Delay the setup of res_ready by 50 ps and add a line no parser knows
-# Also drop every arc of tri_valid and tri_ready, and make the latest clock
-# latency 20 ps late.
+# Also drop every arc of tri_valid and tri_ready, make the latest clock
+# latency 20 ps late and the earliest rise of res_valid 20 ps late.
 awk '
   /pin\("res_ready"\)/ { pin = 1 }
   pin && /setup_rising/ { setup = 1 }
@@ -51,7 +51,17 @@ awk '
     $0 = "          values(\"" shifted "\");"
     pin = setup = rise = 0
   }
-  /pin\("res_valid"\)/ { print "    pin_note res_valid" }
+  /pin\("res_valid"\)/ { print "    pin_note res_valid"; valid = 1 }
+  valid && /mode\(arrival, "earliest"\)/ { early = 1 }
+  early && /cell_rise/ { early_rise = 1 }
+  early_rise && /values/ {
+    match($0, /"[^"]*"/)
+    count = split(substr($0, RSTART + 1, RLENGTH - 2), parts, /, */)
+    shifted = ""
+    for (i = 1; i <= count; i++) shifted = shifted (i > 1 ? ", " : "") sprintf("%.5f", parts[i] + 20)
+    $0 = "          values(\"" shifted "\");"
+    valid = early = early_rise = 0
+  }
   /pin\("/ { bare = /pin\("(tri_valid|tri_ready)"\)/; clock = /pin\("clk"\)/ }
   bare && /timing\(\) \{/ { depth = 0; skip = 1 }
   skip {
@@ -88,6 +98,7 @@ expect "$bad/check.log" "FAIL Liberty line" "unparsed Liberty line"
 expect "$bad/check.log" "FAIL input tri_valid has no setup or hold arc" "input without arcs"
 expect "$bad/check.log" "FAIL output tri_ready has no clock-to-output arc" "output without arcs"
 expect "$bad/check.log" "FAIL clk max_clock_tree_path rise: view" "clock latency 20 ps late"
+expect "$bad/check.log" "FAIL res_valid earliest clock to output rise: view" "earliest arc 20 ps late"
 
 # Check without the slow Liberty
 echo "check_views_bad: checking without cull_lane_ss.lib"
