@@ -96,55 +96,73 @@ foreach slew $input_slews {
   puts "Measured the input checks at $slew ps"
 }
 
-# Measure the earliest clock to output at a list of loads
+# Measure how much earlier each output switches in the min analysis
 # The writer keeps only the latest path. The min analysis takes the low end
 # of each register clock pin's capacitance range, so the lane's tree and
 # output paths are earlier there: at SS the top's view put res_valid 19 ps
-# later in hold than flat timing. The earliest paths are measured without
-# derates, like the writer's, since the top derates the lane's arcs.
-proc earliest_arc {pin loads} {
+# later in hold than flat timing. The difference is measured at the port's
+# own load, without derates like the writer's tables, since the top derates
+# the lane's arcs. A set_load on the port would not do here, because the
+# timer then keeps the SDC's load below it and drops the port's wire above.
+proc earliest_shift {pin} {
   global launch_pins
   set port [get_ports $pin]
-  set tables [dict create]
-  foreach load $loads {
-    set_load $load $port
-    foreach edge {rise fall} {
-      set ends [find_timing_paths -from $launch_pins -${edge}_to $port -path_delay min -group_path_count 1]
+  set shift [dict create]
+  foreach edge {rise fall} {
+    set arrivals {}
+    foreach side {max min} {
+      set ends [find_timing_paths -from $launch_pins -${edge}_to $port -path_delay $side -group_path_count 1]
       if {![llength $ends]} {
-        error "$pin has no earliest $edge path from a register"
+        error "$pin has no $side $edge path from a register"
       }
-      dict lappend tables cell_$edge [format %.5f [expr {[[lindex $ends 0] data_arrival_time] * 1e12}]]
-      dict lappend tables ${edge}_transition [format %.5f [get_property $port slew_min_$edge]]
+      lappend arrivals [expr {[[lindex $ends 0] data_arrival_time] * 1e12}]
     }
+    dict set shift cell_$edge [expr {[lindex $arrivals 0] - [lindex $arrivals 1]}]
+    dict set shift ${edge}_transition [expr {[get_property $port slew_min_$edge] / [get_property $port slew_max_$edge]}]
   }
-  return $tables
+  return $shift
 }
 
 # Write a writer's clock-to-output group as the latest arc, and the
 # earliest arc beside it
-# Both arcs are active in every mode, so a timer takes the later one for
-# setup and the earlier one for hold.
+# The earliest delays are the writer's less the measured difference, and
+# its transitions are scaled by the ratio of the min and max slews. Both
+# arcs are active in every mode, so a timer takes the later one for setup
+# and the earlier one for hold.
 proc write_output_arcs {view pin group} {
-  set text [join $group \n]
-  if {![regexp {cell_rise\((\w+)\)\s*\{\s*index_1\("([^"]+)"\)} $text -> template index]} {
-    error "the clock-to-output group of $pin has no load index"
-  }
-  set loads [lmap value [split $index ,] {string trim $value}]
+  set shift [earliest_shift $pin]
+  set table ""
+  set tables [dict create]
   foreach line $group {
     puts $view $line
     if {[regexp {^(\s*)timing_type\s*:\s*rising_edge\s*;} $line -> indent]} {
       puts $view "${indent}mode(arrival, \"latest\");"
     }
+    if {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\((\w+)\)} $line -> table template]} {
+      dict set tables $table template $template
+    } elseif {$table ne "" && [regexp {^\s*index_1\("([^"]+)"\)} $line -> index]} {
+      dict set tables $table index $index
+    } elseif {$table ne "" && [regexp {^\s*values\("([^"]+)"\)} $line -> values]} {
+      dict set tables $table values [lmap value [split $values ,] {string trim $value}]
+    }
   }
-  set tables [earliest_arc $pin $loads]
   puts $view "      timing() \{"
   puts $view "        related_pin : \"clk\";"
   puts $view "        timing_type : rising_edge;"
   puts $view "        mode(arrival, \"earliest\");"
   foreach table {cell_rise rise_transition cell_fall fall_transition} {
-    puts $view "        $table\($template) \{"
-    puts $view "          index_1(\"$index\");"
-    puts $view "          values(\"[join [dict get $tables $table] {, }]\");"
+    if {![dict exists $tables $table values] || ![dict exists $tables $table index]} {
+      error "the clock-to-output group of $pin has no $table table"
+    }
+    set change [dict get $shift $table]
+    if {[string match cell_* $table]} {
+      set values [lmap value [dict get $tables $table values] {format %.5f [expr {$value - $change}]}]
+    } else {
+      set values [lmap value [dict get $tables $table values] {format %.5f [expr {$value * $change}]}]
+    }
+    puts $view "        $table\([dict get $tables $table template]) \{"
+    puts $view "          index_1(\"[dict get $tables $table index]\");"
+    puts $view "          values(\"[join $values {, }]\");"
     puts $view "        \}"
   }
   puts $view "      \}"
