@@ -25,6 +25,183 @@ foreach net [$block getNets] {
 }
 puts "Route repair: $unrouted nets without wires"
 
+# Read the ECO route's parasitics at SS
+# Nets that share an instance's name are renamed first, because the SPEF
+# reader takes their nodes for instance pins. Timing on the parasitics that
+# extract_parasitics leaves in the session is wrong for this design (see
+# top_final.tcl), so the SPEF is written and read back. The hold steps'
+# new nets take placement estimates.
+source $scripts/rename_nets.tcl
+rename_clashing_nets
+file mkdir $build/eco
+set route_spef $build/eco/route_fix.spef
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $route_spef
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+read_spef $route_spef
+
+proc pin_of {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# Find the clock buffers and gates and their worst load slew
+proc clock_driver_slews {} {
+  set drivers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|ICG)} $master]} {
+      continue
+    }
+    set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+    set net [$output getNet]
+    if {$net eq "NULL" || ![sta::is_clock [pin_of $output]]} {
+      continue
+    }
+    set worst 0.0
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        set slew [get_property [pin_of $load] slew_max]
+        if {[string is double -strict $slew]} {
+          set worst [expr {max($worst, $slew)}]
+        }
+      }
+    }
+    lappend drivers [list $inst $output $worst]
+  }
+  return $drivers
+}
+
+# Upsize the clock drivers over the goal where they stand
+# The ECO stage repairs clock slew to 55 ps on the first detailed route, but
+# the ECO route and this stage route every net again. A driver here only
+# takes a larger size in place, so that its net keeps the ECO route's
+# parasitics, each round is timed on them, and no gated group moves in the
+# tree. The goal leaves 8 ps of the SDC's 60 ps to the new route.
+set slew_goal 52.0
+set route_fix_sizes {
+  {BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
+  {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
+}
+proc larger_clock_size {master} {
+  global route_fix_sizes
+  if {![regexp {^(BUFx[0-9]+f?|ICGx[0-9a-zA-Z]+)_(ASAP7_75t_(L|R|SL))$} $master -> size suffix]} {
+    return ""
+  }
+  foreach sizes $route_fix_sizes {
+    set index [lsearch -exact $sizes $size]
+    if {$index >= 0 && $index + 1 < [llength $sizes]} {
+      return [lindex $sizes [expr {$index + 1}]]_$suffix
+    }
+  }
+  return ""
+}
+
+set slew_before [dict create]
+set arrival_before [dict create]
+foreach driver [clock_driver_slews] {
+  lassign $driver inst output worst
+  dict set slew_before [$inst getName] $worst
+  dict set arrival_before [$inst getName] [get_property [pin_of $output] arrival_max_rise]
+}
+set resized [dict create]
+set resize_place [dict create]
+foreach inst [$block getInsts] {
+  dict set resize_place [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+}
+for {set round 1} {$round <= 4} {incr round} {
+  set changes 0
+  foreach driver [clock_driver_slews] {
+    lassign $driver inst output worst
+    set master [[$inst getMaster] getName]
+    set larger [larger_clock_size $master]
+    if {$worst <= $slew_goal || $larger eq ""} {
+      continue
+    }
+    if {![dict exists $resized [$inst getName]]} {
+      dict set resized [$inst getName] $master
+    }
+    set larger_master [[ord::get_db] findMaster $larger]
+    if {$larger_master eq "NULL"} {
+      error "no master $larger"
+    }
+    $inst swapMaster $larger_master
+    incr changes
+  }
+  puts "Route repair: clock slew round $round, $changes drivers upsized"
+  if {$changes == 0} {
+    break
+  }
+}
+
+# List the drivers still over the goal
+# Their nets are laid on M6 and M7 at the trunk's width below.
+set high_nets {}
+foreach driver [clock_driver_slews] {
+  lassign $driver inst output worst
+  set name [$inst getName]
+  set arrival [get_property [pin_of $output] arrival_max_rise]
+  if {[dict exists $resized $name]} {
+    puts [format "Route repair: %s from %s to %s, load slew %.1f to %.1f ps, output arrival %+.1f ps" \
+      $name [dict get $resized $name] [[$inst getMaster] getName] [dict get $slew_before $name] $worst \
+      [expr {$arrival - [dict get $arrival_before $name]}]]
+  }
+  if {$worst > $slew_goal} {
+    lappend high_nets [$output getNet]
+    puts [format "Route repair: %s (%s) drives %s at %.1f ps, to be laid on M6 and M7" \
+      $name [[$inst getMaster] getName] [[$output getNet] getName] $worst]
+  }
+}
+puts "Route repair: [dict size $resized] clock drivers upsized, [llength $high_nets] nets to lay on M6 and M7"
+
+# Legalize the upsized drivers only
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $resized [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set legal 1
+if {[dict size $resized] > 0 && [catch {detailed_placement -max_displacement {20 10}} message]} {
+  set legal 0
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Take the sizes back if the upsized drivers find no room
+# Their nets are then laid on M6 and M7 with the old sizes.
+if {!$legal} {
+  puts "Route repair: the upsized drivers could not be legalized ($message), so they keep their sizes"
+  dict for {name master} $resized {
+    set inst [$block findInst $name]
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setOrient [lindex [dict get $resize_place $name] 2]
+    $inst setLocation {*}[lrange [dict get $resize_place $name] 0 1]
+  }
+  foreach driver [clock_driver_slews] {
+    lassign $driver inst output worst
+    set net [$output getNet]
+    if {$worst > $slew_goal && [lsearch -exact $high_nets $net] < 0} {
+      lappend high_nets $net
+    }
+  }
+  set resized [dict create]
+}
+check_placement -verbose
+
+# Give the listed nets the trunk's wide rule before the global route
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+if {$trunk_rule eq "NULL"} {
+  error "the block has no clock_trunk rule"
+}
+foreach net $high_nets {
+  $net setNonDefaultRule $trunk_rule
+}
+
 # Take the global routes that the detailed route follows
 global_route
 global_route -start_incremental
@@ -69,11 +246,6 @@ set place_before [dict create]
 foreach inst [$block getInsts] {
   dict set place_before [$inst getName] [$inst getLocation]
 }
-
-# Read the clock arrivals at SS on placement parasitics
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
 
 proc pin_arrival {iterm} {
   set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
@@ -272,6 +444,64 @@ foreach net [$block getNets] {
   puts "Route repair: [$net getName] laid on M4 and M5"
 }
 
+# Lay the listed clock nets on M6 and M7
+# Each net gets the trunk's guides: its pins' stacks up to M6, one M6 run
+# along the driver's row across every pin, and M7 drops to pins in other
+# rows. At the trunk's width M6 has about a fifth of the resistance of a
+# minimum M4 or M5 wire.
+foreach net $high_nets {
+  set driver_box [[clock_driver $net] getBBox]
+  set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
+  set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
+  set cells {}
+  foreach guide [$net getGuides] {
+    if {[$guide isConnectedToTerm]} {
+      set box [$guide getBox]
+      lappend cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set cells [lsort -unique $cells]
+  if {[llength $cells] < 2} {
+    puts "Route repair: [$net getName] lies in one routing cell and keeps its guides"
+    continue
+  }
+  set nearest ""
+  foreach cell $cells {
+    lassign $cell x0 y0 x1 y1
+    set distance [expr {max(0, $x0 - $driver_x, $driver_x - $x1) + max(0, $y0 - $driver_y, $driver_y - $y1)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      set row_y0 $y0
+      set row_y1 $y1
+    }
+  }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  set x_min [lindex $cells 0 0]
+  set x_max [lindex $cells 0 2]
+  foreach cell $cells {
+    lassign $cell x0 y0 x1 y1
+    set x_min [expr {min($x_min, $x0)}]
+    set x_max [expr {max($x_max, $x1)}]
+    set box [odb::new_Rect $x0 $y0 $x1 $y1]
+    foreach layer {M1 M2 M3 M4 M5} next {M2 M3 M4 M5 M6} {
+      set guide [add_guide $net $layer $next $box]
+      if {$layer eq "M1"} {
+        $guide setIsConnectedToTerm 1
+      }
+    }
+    add_guide $net M6 M6 $box
+    if {$y0 != $row_y0} {
+      add_guide $net M6 M7 $box
+      add_guide $net M7 M7 [odb::new_Rect $x0 [expr {min($y0, $row_y0)}] $x1 [expr {max($y1, $row_y1)}]]
+      add_guide $net M6 M7 [odb::new_Rect $x0 $row_y0 $x1 $row_y1]
+    }
+  }
+  add_guide $net M6 M6 [odb::new_Rect $x_min $row_y0 $x_max $row_y1]
+  puts [format "Route repair: %s laid on M6 over %.1f um" [$net getName] [expr {($x_max - $x_min) / 1000.0}]]
+}
+
 # Route every net again from its global route
 # A detailed route that kept the other wires and routed only the hold
 # steps' 302 nets stopped with checkConnectivity breaks on 1,797 nets and a
@@ -283,7 +513,7 @@ foreach net [$block getNets] {
 # and routing it alone stopped in the second pass with DRT-1231 (a scan
 # enable pin with no access point). Passes after the eighth take about 20 s
 # each with few violations left, so the route gets up to 20.
-if {$unrouted > 0 || $violations > 0 || [llength $far_loads] > 0} {
+if {$unrouted > 0 || $violations > 0 || [llength $far_loads] > 0 || [dict size $resized] > 0 || [llength $high_nets] > 0} {
   set cleared 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
