@@ -540,9 +540,19 @@ ideal input slew and without the SDC's derates. Because no timer derates a
 check, and the top drives the lane inputs with up to 235 ps of slew,
 ``flow/scripts/lane_abstract.tcl`` replaces them. It measures each input's
 worst setup and hold margin with the derates in place, at input slews of 5,
-40, 80, 160 and 320 ps, and writes them as tables over the input's slew. The
-clock-to-output arcs stay as the writer gives them, without derates, because
-the top derates the lane's cell arcs itself.
+40, 80, 160 and 320 ps, and writes them as tables over the input's slew.
+
+The writer's clock-to-output arc of each output holds the latest path only.
+The min analysis reads each register clock pin at the low end of its
+capacitance range, so the lane's outputs switch earlier there (about 20 ps
+at SS on ``res_valid``). The script therefore gives each output a second,
+earliest arc. It times the max and min paths from the register clock pins
+at the port's own load and writes the writer's table less their difference,
+with the transitions scaled by the ratio of the min and max slews. The two
+arcs carry ``mode(arrival, "latest")`` and ``mode(arrival, "earliest")``
+under a ``mode_definition`` of the cell, so a timer takes the later one for
+setup and the earlier one for hold. Neither arc carries the derates,
+because the top derates the lane's cell arcs itself.
 
 Sign-off reads each mode's file from the project root, in one session for
 each mode and corner, with ``SIGNOFF_MODE`` set. You can check the SDC of a

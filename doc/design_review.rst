@@ -466,8 +466,10 @@ to the architecture goes through the same review, you add its rows here.
        which the lane SDCs now carry, each ``scan_out`` buffer stands at its
        pin, and the top repeats lane outputs with loads beyond 100 um.
        ``make own-checks`` compares every boundary net between the view and
-       flat timing and fails above 10 ps. The lane's input checks still
-       assume a sharp edge (up to 62 ps at ``tri_data``). Open.
+       flat timing and fails above 10 ps. The lane's input checks are
+       tabulated over the input's slew with the SDC's derates, and each
+       lane output has an earliest clock-to-output arc beside the latest.
+       Open until the boundary check passes on a full layout.
      - ``scripts/boundary_timing.tcl``; ``runs/lane_output_loads.rst``
    * - Q5
      - The ``tbr`` model had no arc on any AXI4-Lite port, because

@@ -576,9 +576,12 @@ arcs carry no on-chip-variation derate, because ``write_timing_model`` sets
 derates aside while it measures, so apply your own derates to the block as to
 any cell. The 10% derate that the top's SDC
 puts on the SRAMs, whose Liberty is typical only, is left out in the same
-way. Each clock-to-output arc holds the latest path to its pin, at FF too,
-so a hold check on the receiving side against it is optimistic by the spread
-between that pin's earliest and latest paths.
+way. In the ``tbr`` views each clock-to-output arc holds the latest path to
+its pin, at FF too, so a hold check on the receiving side against it is
+optimistic by the spread between that pin's earliest and latest paths. Each
+``cull_lane`` output has two clock-to-output arcs, the latest marked
+``mode(arrival, "latest")`` and the earliest ``mode(arrival, "earliest")``,
+so your timer takes the later one for setup and the earlier one for hold.
 
 For a flat run, read ``tbr.v`` and ``cull_lane.v``, link ``tbr``, read
 ``tbr.spef``, and read ``cull_lane.spef`` once for each lane with
@@ -597,7 +600,8 @@ level's final database and SPEF:
   shape;
 * each setup and hold arc of the Liberty with OpenSTA's worst margin from
   that input to the registers of its clock, each clock-to-output arc at the
-  pin's own load with OpenSTA's latest arrival, and the clock-tree arcs with
+  pin's own load with OpenSTA's latest arrival (a lane's earliest arc with
+  the earliest arrival from a register clock pin), and the clock-tree arcs with
   ``report_clock_latency -include_internal_latency``, all at the view's
   corner without port drivers, loads or port delays, and with ``axi_clk``
   deleted, as the views were written. A check tabulated over the input's
@@ -644,9 +648,12 @@ A Liberty figure may differ by 1% or 0.5 ps, whichever is larger, which is
 on any mismatch, a missing file, pin or arc, and any line of a view that it
 cannot parse. ``tests/cases/check_views_bad.sh`` then moves a lane pin to M4
 and another one track along, delays a setup arc by 50 ps, makes the latest
-clock latency 20 ps late, adds a line that no parser knows, drops every arc
+clock latency and one earliest clock-to-output arc 20 ps late, adds a line that no parser knows, drops every arc
 of one input and one output and removes a Liberty file, and each of these
 must fail the check.
+
+The ``cull_lane`` row below is from the clean run's lane
+(``runs/clean_run.rst``) and the ``tbr`` row from an earlier layout's views.
 
 .. list-table::
    :header-rows: 1
@@ -658,8 +665,10 @@ must fail the check.
      - 717 pins, 1,396 setup and hold, 436 clock to output, 4 latency
      - below 0.001 ps at every corner
    * - ``cull_lane``
-     - 405 pins, 1,048 setup and hold, 274 clock to output, 4 latency
-     - below 0.001 ps at every corner
+     - 405 pins, 5,240 setup and hold (1,048 checks at five slews), 274
+       latest and 274 earliest clock to output, 4 latency
+     - 0.092 ps (SS, earliest fall at ``res_data[78]``), below 0.001 ps
+       for every other kind of figure
 
 To check another build's views without rebuilding it, run
 ``make handoff-copy HANDOFF_LANE=DIR HANDOFF_TOP=DIR``.
