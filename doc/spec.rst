@@ -657,7 +657,15 @@ The top's tree is built by ``flow/scripts/top_cts.tcl`` in these steps:
    its clock pins, where its read data and all its inputs' hold allow. The
    fast corner's hold is repaired in the next ECO session. The ECO's timing
    repair may size the scan flops (``SDFHx1`` to ``SDFHx4``). Every net is
-   then routed again. After the hold steps, each register clock pin more
+   then routed again. After the hold steps, the route repair times the
+   ECO route's extraction at SS, and every clock buffer or gate whose loads
+   read over 52 ps takes the next size in place (up to ``BUFx24`` and
+   ``ICGx8DC``), in up to four rounds on the same parasitics. No driver is
+   split or moved, so each gated group keeps its place in the tree, and
+   only the upsized drivers are legalized (they keep their old sizes if
+   they find no room). A driver still over 52 ps has its net laid like a
+   trunk net, at the trunk's width with its pins' stacks up to M6, one M6
+   run along the driver's row and M7 drops. Each register clock pin more
    than 100 um from its clock driver is moved to the pin of its own tree
    nearest to it, up to its clock gate, through ``BUFx2`` pads spread on
    the line between them. Pads are added until the register's arrival
