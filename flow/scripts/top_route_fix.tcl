@@ -381,75 +381,13 @@ foreach inst [$block getInsts] {
 
 global_route -end_incremental
 
-# Lay the lane clock roots on M4 and M5
-# The global router takes no layer range for one net. In the core reset
-# refusal run it gave clock_root_lane_1_net guides down to M3, the detailed
-# route laid its 65 um vertical run there, and clock_lane_pin_1/A read
-# 73.6 ps of slew at SS against the SDC's 60 ps, with lane 1's flops 18 ps
-# after lane 0's. The other seven lane roots took M4 and M5 and read 25 to
-# 34 ps. Each lane root gets guides of its pins' stacks up to M5, one M4 run
-# along the driver's row, and M5 drops to the pins in other rows.
+# Lay one clock net on a run layer and a drop layer
+# The global router takes no layer range for one net. Each pin's cell gets
+# a stack of guides up to the drop layer, one run crosses every pin along
+# the driver's row, and drops join the pins in other rows to it.
 source $scripts/trunk_layers.tcl
-foreach net [$block getNets] {
-  if {![string match clock_root_lane_*_net [$net getName]]} {
-    continue
-  }
-  set driver_box [[clock_driver $net] getBBox]
-  set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
-  set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
-  set cells {}
-  foreach guide [$net getGuides] {
-    if {[$guide isConnectedToTerm]} {
-      set box [$guide getBox]
-      lappend cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  set cells [lsort -unique $cells]
-  set nearest ""
-  foreach cell $cells {
-    lassign $cell x0 y0 x1 y1
-    set distance [expr {max(0, $x0 - $driver_x, $driver_x - $x1) + max(0, $y0 - $driver_y, $driver_y - $y1)}]
-    if {$nearest eq "" || $distance < $nearest} {
-      set nearest $distance
-      set row_y0 $y0
-      set row_y1 $y1
-    }
-  }
-  if {[llength $cells] < 2} {
-    error "[$net getName] has [llength $cells] pin guide cells"
-  }
-  foreach guide [$net getGuides] {
-    odb::dbGuide_destroy $guide
-  }
-  set x_min [lindex $cells 0 0]
-  set x_max [lindex $cells 0 2]
-  foreach cell $cells {
-    lassign $cell x0 y0 x1 y1
-    set x_min [expr {min($x_min, $x0)}]
-    set x_max [expr {max($x_max, $x1)}]
-    set box [odb::new_Rect $x0 $y0 $x1 $y1]
-    foreach layer {M1 M2 M3 M4} next {M2 M3 M4 M5} {
-      set guide [add_guide $net $layer $next $box]
-      if {$layer eq "M1"} {
-        $guide setIsConnectedToTerm 1
-      }
-    }
-    add_guide $net M5 M5 $box
-    if {$y0 != $row_y0} {
-      add_guide $net M5 M5 [odb::new_Rect $x0 [expr {min($y0, $row_y0)}] $x1 [expr {max($y1, $row_y1)}]]
-      add_guide $net M4 M5 [odb::new_Rect $x0 $row_y0 $x1 $row_y1]
-    }
-  }
-  add_guide $net M4 M4 [odb::new_Rect $x_min $row_y0 $x_max $row_y1]
-  puts "Route repair: [$net getName] laid on M4 and M5"
-}
-
-# Lay the listed clock nets on M6 and M7
-# Each net gets the trunk's guides: its pins' stacks up to M6, one M6 run
-# along the driver's row across every pin, and M7 drops to pins in other
-# rows. At the trunk's width M6 has about a fifth of the resistance of a
-# minimum M4 or M5 wire.
-foreach net $high_nets {
+proc lay_clock_net {net run drop} {
+  set layers {M1 M2 M3 M4 M5 M6 M7}
   set driver_box [[clock_driver $net] getBBox]
   set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
   set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
@@ -463,7 +401,7 @@ foreach net $high_nets {
   set cells [lsort -unique $cells]
   if {[llength $cells] < 2} {
     puts "Route repair: [$net getName] lies in one routing cell and keeps its guides"
-    continue
+    return
   }
   set nearest ""
   foreach cell $cells {
@@ -478,6 +416,7 @@ foreach net $high_nets {
   foreach guide [$net getGuides] {
     odb::dbGuide_destroy $guide
   }
+  set top [lsearch -exact $layers $drop]
   set x_min [lindex $cells 0 0]
   set x_max [lindex $cells 0 2]
   foreach cell $cells {
@@ -485,23 +424,44 @@ foreach net $high_nets {
     set x_min [expr {min($x_min, $x0)}]
     set x_max [expr {max($x_max, $x1)}]
     set box [odb::new_Rect $x0 $y0 $x1 $y1]
-    foreach layer {M1 M2 M3 M4 M5} next {M2 M3 M4 M5 M6} {
+    foreach layer [lrange $layers 0 [expr {$top - 1}]] next [lrange $layers 1 $top] {
       set guide [add_guide $net $layer $next $box]
       if {$layer eq "M1"} {
         $guide setIsConnectedToTerm 1
       }
     }
-    add_guide $net M6 M6 $box
+    add_guide $net $drop $drop $box
     if {$y0 != $row_y0} {
-      add_guide $net M6 M7 $box
-      add_guide $net M7 M7 [odb::new_Rect $x0 [expr {min($y0, $row_y0)}] $x1 [expr {max($y1, $row_y1)}]]
-      add_guide $net M6 M7 [odb::new_Rect $x0 $row_y0 $x1 $row_y1]
+      add_guide $net $drop $drop [odb::new_Rect $x0 [expr {min($y0, $row_y0)}] $x1 [expr {max($y1, $row_y1)}]]
+      add_guide $net $run $drop [odb::new_Rect $x0 $row_y0 $x1 $row_y1]
     }
   }
-  add_guide $net M6 M6 [odb::new_Rect $x_min $row_y0 $x_max $row_y1]
-  puts [format "Route repair: %s laid on M6 over %.1f um" [$net getName] [expr {($x_max - $x_min) / 1000.0}]]
+  add_guide $net $run $run [odb::new_Rect $x_min $row_y0 $x_max $row_y1]
+  puts [format "Route repair: %s laid on %s and %s, %.1f um along the driver's row" \
+    [$net getName] $run $drop [expr {($x_max - $x_min) / 1000.0}]]
 }
 
+# Lay the lane clock roots on M4 and M5
+# In the core reset refusal run the router gave clock_root_lane_1_net
+# guides down to M3, the detailed route laid its 65 um vertical run there,
+# and clock_lane_pin_1/A read 73.6 ps of slew at SS against the SDC's
+# 60 ps, with lane 1's flops 18 ps after lane 0's. The other seven lane
+# roots took M4 and M5 and read 25 to 34 ps.
+foreach net [$block getNets] {
+  if {[string match clock_root_lane_*_net [$net getName]]} {
+    if {[llength [$net getGuides]] == 0} {
+      error "[$net getName] has no global route"
+    }
+    lay_clock_net $net M4 M5
+  }
+}
+
+# Lay the listed clock nets on M6 and M7
+# At the trunk's width M6 has about a fifth of the resistance of a minimum
+# M4 or M5 wire.
+foreach net $high_nets {
+  lay_clock_net $net M6 M7
+}
 # Route every net again from its global route
 # A detailed route that kept the other wires and routed only the hold
 # steps' 302 nets stopped with checkConnectivity breaks on 1,797 nets and a
