@@ -667,8 +667,8 @@ equal to the hold margin with which the lane's flow repairs
 about all that the hold uncertainty can absorb, while it stays well inside
 the 27 ps setup uncertainty. A model from ``write_timing_model`` is expected
 to match the lane's netlist to within a few ps while the lane pin sees what
-the model was written for, namely a capacitive load inside its table, a
-sharp input transition and the lane's own derates. On the final layout the
+the model was written for, namely a capacitive load and an input slew
+inside its tables and the lane's own derates. On an earlier layout the
 lane outputs read 3.8 ps better in the view at the median, in setup at SS.
 A difference above 10 ps therefore means that one of these conditions has
 broken down.
@@ -689,11 +689,10 @@ references (in ``func`` at SS, ``u_fifo_0.slot1_q[139]`` in the view and a
 register of ``u_lane_3`` flat). Where one top net reaches several lanes, each
 lane pin is compared on its own.
 
-On the final layout the check fails in every mode, although flat timing
-meets setup and hold everywhere. The worst nets in ``func`` are listed
-below. ``mbist`` reads the same, and ``shift`` differs only at the scan
-pins (setup +94.2 ps at SS and +97.6 ps at FF, hold +10.1 ps at SS on
-``u_lane_1/scan_in[2]``).
+On the clean run's top (``runs/clean_run.rst``) the check was run in
+``func`` only. The worst nets of each class are listed below, as the
+difference between the view and flat timing, where a positive figure is
+the view's optimism.
 
 .. list-table::
    :header-rows: 1
@@ -704,42 +703,33 @@ pins (setup +94.2 ps at SS and +97.6 ps at FF, hold +10.1 ps at SS on
      - FF
    * - lane outputs
      - setup
-     - +11.1 ps, ``u_lane_1/res_data[11]``
-     - +10.3 ps, ``u_lane_1/res_data[11]``
+     - +10.3 ps, ``u_lane_1/tri_ready`` (missed)
+     - +8.1 ps
    * - lane outputs
      - hold
-     - +17.0 ps, ``u_lane_4/res_valid``
-     - +7.8 ps, ``u_lane_4/res_valid``
+     - -2.6 ps, ``u_lane_7/res_data[66]``
+     - -1.0 ps
    * - lane inputs
      - setup
-     - +62.0 ps, ``u_lane_0/tri_data[145]``
-     - +30.3 ps, ``u_lane_6/tri_valid``
+     - -2.3 ps, ``u_lane_7/rst_n``
+     - 0.0 ps
    * - lane inputs
      - hold
-     - +11.8 ps, ``u_lane_1/tri_data[171]``
-     - +6.0 ps, ``u_lane_1/tri_data[171]``
+     - +5.8 ps, ``u_lane_0/tri_data[2]``
+     - +1.9 ps
    * - scan pins
      - setup
-     - +96.6 ps, ``u_lane_7/scan_out[1]``
-     - +89.0 ps, ``u_lane_7/scan_out[1]``
+     - +2.2 ps, ``u_lane_0/scan_out[3]``
+     - +6.7 ps
    * - scan pins
      - hold
-     - +4.9 ps, ``u_lane_1/scan_in[2]``
-     - -2.6 ps, ``u_lane_1/scan_out[2]``
+     - +1.6 ps, ``u_lane_6/scan_out[0]``
+     - +8.1 ps
 
-Three faults of the views account for most of these differences:
-
-* The model drives the top's wire from a lane output far harder than the
-  lane's own ``BUFx4f`` does. The wire from ``u_lane_5/scan_out[0]`` (the
-  chain to ``scan_out[28]``) to its first repeater takes 27.8 ps in the view
-  and 121.2 ps flat, so the port reads 157.3 ps of setup slack in the view
-  and 85.0 ps flat. The same wires read up to 58 ps worse in the view in
-  hold.
-* Every setup and hold check of the model is a single value, written with
-  no driver on the lane's inputs, so it assumes a sharp transition. The top
-  drives ``u_lane_0/tri_data[145]`` from an ``INVx1`` at 229.5 ps of slew,
-  and the lane's first buffer behind the pin then takes 88.0 ps flat. Every
-  lane input reads 17 ps to 62 ps better in the view in setup at SS.
-* The model has one clock-to-output table for setup and hold. At SS the
-  view puts ``u_lane_4/res_valid`` at 621.0 ps in hold, where flat timing
-  has the lane's output buffer switch at 601.7 ps.
+Two faults of the writer's views gave differences of up to 62 ps on
+earlier layouts, and the view script now mends both. The writer's single
+setup and hold figure of each input assumed a sharp transition, where the
+top drives some lane inputs at over 200 ps of slew, so the checks are
+tabulated over slew. Its single clock-to-output arc held the latest path,
+which at SS put ``res_valid`` about 20 ps late in hold, so each output has
+an earliest arc as well.

@@ -413,6 +413,17 @@ with hold taken at the worst corner. Global routing ran without
      - 0 (global route)
      - 0 router violations after ten passes; clock-path slew 68.6 ps
      - 769,459 um of wire
+   * - tbr
+     - ``make signoff`` from a clean checkout, lane views with earliest
+       arcs, clock drivers upsized and laid on M6 and M7 in the route
+       repair (*Clean run*, unfinished)
+     - final database, flat checks by hand (no ``signoff``)
+     - +5.69 (flow's final report)
+     - 0
+     - -3.04 (flow, FF)
+     - 0 (global route)
+     - 0 router violations after seven passes; clock-path slew 66.1 ps
+     - 3,738 hold buffers before the route repair
 
 RTL freeze is declared at commit ``5a1d193``. The last RTL changes before it
 came from these runs: the lane's per-phase mask registers (the ``rtl``
@@ -426,4 +437,5 @@ The records are ``lane_size.rst``, ``lane_place.rst``, ``top_place.rst``,
 ``seventh_layout.rst``, ``eighth_layout.rst``, ``ninth_layout.rst``,
 ``closing_run.rst``, ``lane_output_loads.rst``,
 ``release_2_1_first_run.rst``, ``core_reset_refusal_run.rst``,
-``clock_pad_run.rst`` and ``route_slew_repair_run.rst`` in this folder.
+``clock_pad_run.rst``, ``route_slew_repair_run.rst`` and ``clean_run.rst``
+in this folder.

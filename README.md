@@ -54,7 +54,13 @@ The main branch is not signed off. It differs from release 2.0 as follows
   every gated register. `make own-checks` compares every lane-boundary net
   between the top's view and flat timing.
 - `make signoff` runs `signoff` and every project check even when the
-  hand-off's view check fails.
+  hand-off's view check fails (`scripts/signoff_steps.sh`, one log per
+  step).
+- Each lane view gives every output an earliest clock-to-output arc beside
+  the latest, and tabulates every input check over the input's slew.
+- The route repair upsizes in place every clock driver whose loads read
+  over 52 ps on the ECO route's extraction, and lays the nets still over it
+  on M6 and M7 at the trunk's width.
 
 A first run of these changes (`runs/release_2_1_first_run.rst`) took the
 top to its ECO. With the group roots laid on M6 as well, the first detailed
@@ -79,8 +85,20 @@ hand-off's view check and the scan shift simulation passed. The project's
 own checks did not: clock-path slew 69.7 ps at SS at a split buffer's
 input in the filter's clock tree, and 24 lane boundary figures over their
 margin (`tb/pending`). Main is therefore not signed off, and its layout is
-the one pictured above. Its figures, where they differ from release 2.0's
-in the table below:
+the one pictured above.
+
+A `make signoff` of main from a clean checkout with an empty `build/`
+(`runs/clean_run.rst`, commit `661b86b`) built both levels to the top's
+final database but did not reach `signoff` before its session ended. On
+that database the project's flat clock check read insertion 581.5 ps and
+skew 70.9 ps (met), and clock-path slew 66.1 ps at SS at the filter's clip
+clock split buffers (missed, three attempts now). The lane boundary check
+in `func` came within its margin everywhere but at one setup figure (10.3
+ps at SS), and the flow's own timing read hold -3.04 ps at FF. The last
+finished and signed-off layout is therefore still release 2.0 at
+`28b0ea5`, which still accepts a `COMMIT` write during a core reset and
+then loses it. The clock pad run's figures, where they differ from release
+2.0's in the table below:
 
 | target | limit | main (clock pad run) | from |
 |---|---|---|---|
@@ -230,10 +248,13 @@ typical-only view and are estimates.
   width, the roots beside the head tap left 71 detailed-route violations
   (`runs/release_2_1_first_run.rst`). One tap net (`clock_tap_2_1`) still
   routed on M4 and M5 despite its guides.
-- The lane's timing views are single numbers for setup and hold with no
-  input slew, so the top's view reads the lanes' data inputs up to 62 ps
-  better than flat timing at SS; `make own-checks` fails on it
-  (`scripts/boundary_timing.tcl`, `doc/constraints.rst`).
+- The clock-path slew of the top's tree misses 60 ps at the filter's clip
+  clock root, and the route repair's clock slew step costs hold at FF
+  (`tb/pending`, `runs/clean_run.rst`). The cause lies in the ECO stage's
+  clock buffer splits, which are judged on placement estimates.
+- The lane boundary check has run in `func` only on the latest layout, and
+  misses by 0.3 ps at `u_lane_1/tri_ready` (`scripts/boundary_timing.tcl`,
+  `doc/constraints.rst`).
 - The SRAM-writing flops are not yet grouped on the head tap (review row
   P16), and the lanes are still padded 85 to 95 ps (P17).
 - The ECO stage (`flow/scripts/top_eco.tcl`) repairs the routed top on its
