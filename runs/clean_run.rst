@@ -120,7 +120,7 @@ These figures come from the project's own scripts, run by hand beside
 ``make signoff``: the flat clock check in ``func`` at SS, TT and FF on the
 route repair's netlist and SPEF (``build/tbr/eco/vt_route.*``, before the
 threshold swaps) and at SS on the final database, and the lane boundary
-check in ``func`` at SS and FF on the final database.
+check in every mode at SS and FF on the final database.
 
 .. list-table::
    :header-rows: 1
