@@ -109,9 +109,11 @@ upsized driver's output came 4 to 8 ps later on the same parasitics.
 
 The full route of the route repair ended clean after seven passes (18,734,
 2,114, 1,508, 97, 34, 23 and 0 violations, 70 min for the stage). The
-threshold swaps, the final database and the views followed, and
-``make signoff`` moved on to the GDS and views, where it stood when the
-session ended. No ``signoff`` ran.
+threshold swaps, the final database, the GDS and the views followed.
+``signoff`` of ``cull_lane`` then gave SIGNOFF PASS with 26 passed (setup
++20.29 ps at SS, hold +7.40 ps at FF, 15.79 mW, IR 0.280%), recorded in
+``runs/signoff.csv``. ``signoff`` of ``tbr`` and the hand-off's view check
+had started when the session ended, and did not finish.
 
 Results
 -------
@@ -185,17 +187,18 @@ their clock now arrives later than when the hold steps repaired them.
 ``signoff`` would have failed on it.
 
 The lane views' earliest arcs removed the hold misses at the lane outputs
-and scan outputs in ``func``. The last boundary figure over the margin is
-the setup of ``u_lane_1/tri_ready`` at SS, 0.3 ps over.
+and scan outputs. In ``shift`` and ``mbist`` the boundary figures match
+``func`` within 3 ps, and every figure at FF is within the margin. The
+last figure over it is the setup of ``u_lane_1/tri_ready`` at SS, 10.3 ps
+in every mode, 0.3 ps over.
 
 What was not run
 ----------------
 
-``signoff`` did not run at either level, and neither did ``make handoff``
-for the top, the scan shift simulation, flat IR, the IR maps or ``make
-formal``. The flat clock check ran in ``func`` only (three corners on the
-route repair's netlist, SS on the final one), and the boundary check in
-``func`` only, at SS and FF. Flat timing was not run. No figure of the top's
+``signoff`` of the top did not finish, and neither did ``make handoff``.
+The scan shift simulation, flat IR, the IR maps and ``make formal`` did not
+run. The flat clock check ran in ``func`` only (three corners on the route
+repair's netlist, SS on the final one). Flat timing was not run. No figure of the top's
 setup and hold after the route repair comes from ``signoff``.
 
 The final layout is pictured in ``top_final_clean_run.png``, drawn by the

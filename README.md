@@ -92,9 +92,10 @@ A `make signoff` of main from a clean checkout with an empty `build/`
 final database but did not reach `signoff` before its session ended. On
 that database the project's flat clock check read insertion 581.5 ps and
 skew 70.9 ps (met), and clock-path slew 66.1 ps at SS at the filter's clip
-clock split buffers (missed, three attempts now). The lane boundary check
-in `func` came within its margin everywhere but at one setup figure (10.3
-ps at SS), and the flow's own timing read hold -3.04 ps at FF. The last
+clock split buffers (missed, three attempts now). `signoff` of `cull_lane` gave SIGNOFF PASS (26
+passed), and `signoff` of `tbr` did not finish. The lane boundary check
+came within its margin everywhere but at one setup figure (10.3 ps at SS,
+in every mode), and the flow's own timing read hold -3.04 ps at FF. The last
 finished and signed-off layout is therefore still release 2.0 at
 `28b0ea5`, which still accepts a `COMMIT` write during a core reset and
 then loses it. The clock pad run's figures, where they differ from release
@@ -252,8 +253,8 @@ typical-only view and are estimates.
   clock root, and the route repair's clock slew step costs hold at FF
   (`tb/pending`, `runs/clean_run.rst`). The cause lies in the ECO stage's
   clock buffer splits, which are judged on placement estimates.
-- The lane boundary check has run in `func` only on the latest layout, and
-  misses by 0.3 ps at `u_lane_1/tri_ready` (`scripts/boundary_timing.tcl`,
+- The lane boundary check misses by 0.3 ps in setup at SS at
+  `u_lane_1/tri_ready` on the latest layout (`scripts/boundary_timing.tcl`,
   `doc/constraints.rst`).
 - The SRAM-writing flops are not yet grouped on the head tap (review row
   P16), and the lanes are still padded 85 to 95 ps (P17).
