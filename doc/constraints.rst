@@ -692,7 +692,8 @@ lane pin is compared on its own.
 The worst nets of each class on the clean run's top
 (``runs/clean_run.rst``) in ``func`` are listed below, as the view's
 slack less the flat slack, so a positive figure is the view's optimism.
-``mbist`` and ``shift`` read within 3 ps of them.
+``mbist`` reads the same. ``shift`` reads the same at the lane outputs
+and inputs, and at the scan pins between +0.6 ps and +4.9 ps.
 
 .. list-table::
    :header-rows: 1

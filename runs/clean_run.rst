@@ -187,8 +187,9 @@ their clock now arrives later than when the hold steps repaired them.
 ``signoff`` would have failed on it.
 
 The lane views' earliest arcs removed the hold misses at the lane outputs
-and scan outputs. In ``shift`` and ``mbist`` the boundary figures match
-``func`` within 3 ps, and every figure at FF is within the margin. The
+and scan outputs. ``mbist`` reads as ``func`` does, ``shift`` differs only at
+the scan pins (+0.6 to +4.9 ps), and every figure at FF is within the
+margin. The
 last figure over it is the setup of ``u_lane_1/tri_ready`` at SS, 10.3 ps
 in every mode, 0.3 ps over.
 
