@@ -4,8 +4,9 @@ Clean run
 This run started ``make signoff`` from a clean checkout of main with an
 empty ``build/``, on a machine of 15 AMD EPYC cores, to sign off a layout
 with the lane views' earliest clock-to-output arcs and a new clock slew
-step in the route repair. It did not reach ``signoff``: the session that
-ran it ended first.
+step in the route repair. It reached ``signoff`` of the lane, and was
+stopped during ``signoff`` of the top, which could not finish within the
+session.
 
 The first start, at ``f2533e3``, was stopped in the lane's view stage,
 because its earliest arcs were wrong (below). The run was started again at
@@ -113,7 +114,8 @@ threshold swaps, the final database, the GDS and the views followed.
 ``signoff`` of ``cull_lane`` then gave SIGNOFF PASS with 26 passed (setup
 +20.29 ps at SS, hold +7.40 ps at FF, 15.79 mW, IR 0.280%), recorded in
 ``runs/signoff.csv``. ``signoff`` of ``tbr`` and the hand-off's view check
-had started when the session ended, and did not finish.
+had started, and were stopped unfinished at 04:00 so that the session
+could land.
 
 Results
 -------

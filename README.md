@@ -89,7 +89,7 @@ the one pictured above.
 
 A `make signoff` of main from a clean checkout with an empty `build/`
 (`runs/clean_run.rst`, commit `661b86b`) built both levels to the top's
-final database but did not reach `signoff` before its session ended. On
+final database and was stopped during `signoff` of the top. On
 that database the project's flat clock check read insertion 581.5 ps and
 skew 70.9 ps (met), and clock-path slew 66.1 ps at SS at the filter's clip
 clock split buffers (missed, three attempts now). `signoff` of `cull_lane` gave SIGNOFF PASS (26
