@@ -114,7 +114,7 @@ threshold swaps, the final database, the GDS and the views followed.
 ``signoff`` of ``cull_lane`` then gave SIGNOFF PASS with 26 passed (setup
 +20.29 ps at SS, hold +7.40 ps at FF, 15.79 mW, IR 0.280%), recorded in
 ``runs/signoff.csv``. ``signoff`` of ``tbr`` and the hand-off's view check
-had started, and were stopped unfinished at 04:00 so that the session
+had started, and were stopped unfinished at 03:58 so that the session
 could land.
 
 Results
