@@ -28,9 +28,11 @@ bench-tbr:
 bench-lane:
 	signoff run signoff/cull_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_cull_lane
 
-# Bench failure case: a stimulus that breaks the sender's sequence window
+# Bench failure cases: a stimulus that breaks the sender's sequence window,
+# and broken copies of the BIST controller
 bench-bad:
 	bash tests/cases/bench_sequence_alias_bad.sh
+	bash tests/cases/mbist_fault_bad.sh
 
 # Constraints and taps before routing
 early-lane: lane-place

@@ -16,7 +16,7 @@ run_broken() {
   echo "mbist_fault_bad: $name"
   sed -E "$script" rtl/tbr/mbist.sv > "$folder/mbist.sv"
   if cmp -s rtl/tbr/mbist.sv "$folder/mbist.sv"; then
-    echo "mbist_fault_bad: FAIL no read_enable assignment found in rtl/tbr/mbist.sv"
+    echo "mbist_fault_bad: FAIL the edit for $name matched nothing in rtl/tbr/mbist.sv"
     exit 1
   fi
   if ! files=$(python3 - "$folder/mbist.sv" <<'EOF'
@@ -73,6 +73,16 @@ run_broken no_last_reads "s/^( *assign read_enable *=.*);/\1 \&\& (element_q != 
 expect no_last_reads FAULT_STUCK_0 0
 expect no_last_reads FAULT_STUCK_1 0
 expect no_last_reads FAULT_COUPLING 1
+
+# Reset the walk's running flag high, so that the walk starts as soon as
+# mbist_en rises and mbist_done comes early
+run_broken running_reset_high "0,/running_q <= 1'b0;/s//running_q <= 1'b1;/"
+if grep -q "BENCH FAIL mbist: mbist_done after [0-9]* cycles, expected 396" "$build/running_reset_high/run.log"; then
+  echo "as expected: running_reset_high, mbist_done latency is found"
+else
+  echo "unexpected: running_reset_high, no mbist_done latency failure"
+  failures=$((failures + 1))
+fi
 
 if [ "$failures" -gt 0 ]; then
   echo "mbist_fault_bad: FAIL $failures outcomes differ from the expected"
