@@ -663,8 +663,13 @@ The top's tree is built by ``flow/scripts/top_cts.tcl`` in these steps:
    ``ICGx8DC``), in up to four rounds on the same parasitics. No driver is
    split or moved, so each gated group keeps its place in the tree, and
    only the upsized drivers are legalized (they keep their old sizes if
-   they find no room). A driver still over 52 ps has its net laid like a
-   trunk net, at the trunk's width with its pins' stacks up to M6, one M6
+   they find no room). The same session then repairs slew on every other
+   net with a 20% margin on the same parasitics and legalizes only the new
+   and resized cells, and hold at FF is repaired again in ``func`` and
+   ``shift``, each in a session of its own, so that the drivers' new
+   delays and the new buffers are timed at the fast corner before the last
+   route (``flow/scripts/top_route_size.tcl``). A driver still over 52 ps
+   has its net laid like a trunk net, at the trunk's width with its pins' stacks up to M6, one M6
    run along the driver's row and M7 drops. Each register clock pin more
    than 100 um from its clock driver is moved to the pin of its own tree
    nearest to it, up to its clock gate, through ``BUFx2`` pads spread on
@@ -753,7 +758,8 @@ beside its first use in the scripts.
        site, while the ECO moves only new and resized cells near their
        routed neighbours
    * - slew margin of repair
-     - 10% before routing, 25% on global routes, 20% in the ECO
+     - 10% before routing, 25% on global routes, 20% in the ECO and the
+       route repair
      - every stage
      - sign-off read 138 pins up to 418 ps against the 320 ps limit where
        the flow had none (second run), and at 10% the ECO kept a fan-out

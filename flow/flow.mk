@@ -243,9 +243,18 @@ $(TOP_BUILD)/5_4_eco_route.odb: $(TOP_BUILD)/5_3_balance_func_ss.odb flow/script
 $(eval $(call top_eco_rule,5_5_hold,func_ff,5_4_eco_route))
 $(eval $(call top_eco_rule,5_5_hold,shift_ff,5_5_hold_func_ff))
 
-# Repeat the clock to far register pins and route every net again after
-# the hold steps, on 14 threads
-$(TOP_BUILD)/5_6_route_fix.odb: $(TOP_BUILD)/5_5_hold_shift_ff.odb flow/scripts/top_route_fix.tcl flow/scripts/top_layers.tcl flow/scripts/trunk_layers.tcl $(TOP_SDC) $(TOP_STAGE_DEPS)
+# Upsize the clock drivers over the slew goal and repair slew on the ECO
+# route's parasitics, repair hold at FF again in the functional and shift
+# modes, then repeat the clock to far register pins and route every net
+# again, on 14 threads
+$(TOP_BUILD)/5_6_size.odb: $(TOP_BUILD)/5_5_hold_shift_ff.odb flow/scripts/top_route_size.tcl flow/scripts/top_layers.tcl \
+  flow/scripts/top_limits.tcl flow/scripts/rename_nets.tcl $(TOP_SDC) $(TOP_STAGE_DEPS)
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_6_size.log flow/scripts/top_route_size.tcl
+
+$(eval $(call top_eco_rule,5_6_rehold,func_ff,5_6_size))
+$(eval $(call top_eco_rule,5_6_rehold,shift_ff,5_6_rehold_func_ff))
+
+$(TOP_BUILD)/5_6_route_fix.odb: $(TOP_BUILD)/5_6_rehold_shift_ff.odb flow/scripts/top_route_fix.tcl flow/scripts/top_layers.tcl flow/scripts/trunk_layers.tcl $(TOP_SDC) $(TOP_STAGE_DEPS)
 	$(TOP_ENV) openroad -threads 14 -no_init -exit -log $(TOP_BUILD)/logs/5_6_route_fix.log flow/scripts/top_route_fix.tcl
 
 # Swap threshold voltages, each corner in a session of its own: list the

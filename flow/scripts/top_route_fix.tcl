@@ -2,7 +2,7 @@
 
 set build $::env(TOP_BUILD)
 set scripts [file dirname [info script]]
-read_db $build/5_5_hold_shift_ff.odb
+read_db $build/5_6_rehold_shift_ff.odb
 source $scripts/top_libs.tcl
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
@@ -16,7 +16,7 @@ close $report
 set violations [regexp -all {violation type} $text]
 puts "Route repair: $violations violations after the ECO route"
 
-# Count the nets that the hold steps left without wires
+# Count the nets that the repairs left without wires
 set unrouted 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
@@ -25,173 +25,28 @@ foreach net [$block getNets] {
 }
 puts "Route repair: $unrouted nets without wires"
 
-# Read the ECO route's parasitics at SS
-# Nets that share an instance's name are renamed first, because the SPEF
-# reader takes their nodes for instance pins. Timing on the parasitics that
-# extract_parasitics leaves in the session is wrong for this design (see
-# top_final.tcl), so the SPEF is written and read back. The hold steps'
-# new nets take placement estimates.
-source $scripts/rename_nets.tcl
-rename_clashing_nets
-file mkdir $build/eco
-set route_spef $build/eco/route_fix.spef
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $route_spef
+# Read the constraints for the clock arrivals below
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-read_spef $route_spef
 
-proc pin_of {iterm} {
-  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+# Read the sizing session's lists
+proc read_lines {path} {
+  set file [open $path]
+  set lines [split [string trim [read $file]] \n]
+  close $file
+  return [lsearch -all -inline -not -exact $lines ""]
 }
-
-# Find the clock buffers and gates and their worst load slew
-proc clock_driver_slews {} {
-  set drivers {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(BUF|ICG)} $master]} {
-      continue
-    }
-    set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
-    set net [$output getNet]
-    if {$net eq "NULL" || ![sta::is_clock [pin_of $output]]} {
-      continue
-    }
-    set worst 0.0
-    foreach load [$net getITerms] {
-      if {[$load isInputSignal]} {
-        set slew [get_property [pin_of $load] slew_max]
-        if {[string is double -strict $slew]} {
-          set worst [expr {max($worst, $slew)}]
-        }
-      }
-    }
-    lappend drivers [list $inst $output $worst]
-  }
-  return $drivers
-}
-
-# Upsize the clock drivers over the goal where they stand
-# The ECO stage repairs clock slew to 55 ps on the first detailed route, but
-# the ECO route and this stage route every net again. A driver here only
-# takes a larger size in place, so that its net keeps the ECO route's
-# parasitics, each round is timed on them, and no gated group moves in the
-# tree. The goal leaves 8 ps of the SDC's 60 ps to the new route.
-set slew_goal 52.0
-set route_fix_sizes {
-  {BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
-  {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
-}
-proc larger_clock_size {master} {
-  global route_fix_sizes
-  if {![regexp {^(BUFx[0-9]+f?|ICGx[0-9a-zA-Z]+)_(ASAP7_75t_(L|R|SL))$} $master -> size suffix]} {
-    return ""
-  }
-  foreach sizes $route_fix_sizes {
-    set index [lsearch -exact $sizes $size]
-    if {$index >= 0 && $index + 1 < [llength $sizes]} {
-      return [lindex $sizes [expr {$index + 1}]]_$suffix
-    }
-  }
-  return ""
-}
-
-set slew_before [dict create]
-set arrival_before [dict create]
-foreach driver [clock_driver_slews] {
-  lassign $driver inst output worst
-  dict set slew_before [$inst getName] $worst
-  dict set arrival_before [$inst getName] [get_property [pin_of $output] arrival_max_rise]
-}
-set resized [dict create]
-set resize_place [dict create]
-foreach inst [$block getInsts] {
-  dict set resize_place [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
-}
-for {set round 1} {$round <= 4} {incr round} {
-  set changes 0
-  foreach driver [clock_driver_slews] {
-    lassign $driver inst output worst
-    set master [[$inst getMaster] getName]
-    set larger [larger_clock_size $master]
-    if {$worst <= $slew_goal || $larger eq ""} {
-      continue
-    }
-    if {![dict exists $resized [$inst getName]]} {
-      dict set resized [$inst getName] $master
-    }
-    set larger_master [[ord::get_db] findMaster $larger]
-    if {$larger_master eq "NULL"} {
-      error "no master $larger"
-    }
-    $inst swapMaster $larger_master
-    incr changes
-  }
-  puts "Route repair: clock slew round $round, $changes drivers upsized"
-  if {$changes == 0} {
-    break
-  }
-}
-
-# List the drivers still over the goal
-# Their nets are laid on M6 and M7 at the trunk's width below.
+set resized [read_lines $build/eco/route_fix_resized.txt]
 set high_nets {}
-foreach driver [clock_driver_slews] {
-  lassign $driver inst output worst
-  set name [$inst getName]
-  set arrival [get_property [pin_of $output] arrival_max_rise]
-  if {[dict exists $resized $name]} {
-    puts [format "Route repair: %s from %s to %s, load slew %.1f to %.1f ps, output arrival %+.1f ps" \
-      $name [dict get $resized $name] [[$inst getMaster] getName] [dict get $slew_before $name] $worst \
-      [expr {$arrival - [dict get $arrival_before $name]}]]
+foreach name [read_lines $build/eco/route_fix_high_nets.txt] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "net $name of the sizing session is not in the database"
   }
-  if {$worst > $slew_goal} {
-    lappend high_nets [$output getNet]
-    puts [format "Route repair: %s (%s) drives %s at %.1f ps, to be laid on M6 and M7" \
-      $name [[$inst getMaster] getName] [[$output getNet] getName] $worst]
-  }
+  lappend high_nets $net
 }
-puts "Route repair: [dict size $resized] clock drivers upsized, [llength $high_nets] nets to lay on M6 and M7"
-
-# Legalize the upsized drivers only
-set locked {}
-foreach inst [$block getInsts] {
-  if {![dict exists $resized [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set legal 1
-if {[dict size $resized] > 0 && [catch {detailed_placement -max_displacement {20 10}} message]} {
-  set legal 0
-}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Take the sizes back if the upsized drivers find no room
-# Their nets are then laid on M6 and M7 with the old sizes.
-if {!$legal} {
-  puts "Route repair: the upsized drivers could not be legalized ($message), so they keep their sizes"
-  dict for {name master} $resized {
-    set inst [$block findInst $name]
-    $inst swapMaster [[ord::get_db] findMaster $master]
-    $inst setOrient [lindex [dict get $resize_place $name] 2]
-    $inst setLocation {*}[lrange [dict get $resize_place $name] 0 1]
-  }
-  foreach driver [clock_driver_slews] {
-    lassign $driver inst output worst
-    set net [$output getNet]
-    if {$worst > $slew_goal && [lsearch -exact $high_nets $net] < 0} {
-      lappend high_nets $net
-    }
-  }
-  set resized [dict create]
-}
-check_placement -verbose
+puts "Route repair: [llength $resized] clock drivers upsized, [llength $high_nets] nets to lay on M6 and M7"
 
 # Give the listed nets the trunk's wide rule before the global route
 set trunk_rule [$block findNonDefaultRule clock_trunk]
@@ -473,7 +328,7 @@ foreach net $high_nets {
 # and routing it alone stopped in the second pass with DRT-1231 (a scan
 # enable pin with no access point). Passes after the eighth take about 20 s
 # each with few violations left, so the route gets up to 20.
-if {$unrouted > 0 || $violations > 0 || [llength $far_loads] > 0 || [dict size $resized] > 0 || [llength $high_nets] > 0} {
+if {$unrouted > 0 || $violations > 0 || [llength $far_loads] > 0 || [llength $resized] > 0 || [llength $high_nets] > 0} {
   set cleared 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
