@@ -689,11 +689,11 @@ references (in ``func`` at SS, ``u_fifo_0.slot1_q[139]`` in the view and a
 register of ``u_lane_3`` flat). Where one top net reaches several lanes, each
 lane pin is compared on its own.
 
-The worst nets of each class on the clean run's top
-(``runs/clean_run.rst``) in ``func`` are listed below, as the view's
+The worst nets of each class on the route size run's top
+(``runs/route_size_run.rst``) in ``func`` are listed below, as the view's
 slack less the flat slack, so a positive figure is the view's optimism.
-``mbist`` reads the same. ``shift`` reads the same at the lane outputs
-and inputs, and at the scan pins between +0.6 ps and +4.9 ps.
+``mbist`` reads the same at SS. ``shift`` reads the same at the lane
+outputs and inputs, and at the scan pins between +0.9 ps and +7.2 ps.
 
 .. list-table::
    :header-rows: 1
@@ -720,12 +720,12 @@ and inputs, and at the scan pins between +0.6 ps and +4.9 ps.
      - +1.9 ps
    * - scan pins
      - setup
-     - +2.2 ps, ``u_lane_0/scan_out[3]``
-     - +6.7 ps
+     - +3.9 ps, ``u_lane_2/scan_in[0]``
+     - +6.6 ps
    * - scan pins
      - hold
-     - +1.6 ps, ``u_lane_6/scan_out[0]``
-     - +8.1 ps
+     - +3.4 ps, ``u_lane_0/scan_in[3]``
+     - +8.2 ps
 
 Two faults of the writer's views gave differences of up to 62 ps on
 earlier layouts, and the view script now mends both. The writer's single

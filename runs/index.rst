@@ -424,6 +424,17 @@ with hold taken at the worst corner. Global routing ran without
      - 0 (global route)
      - 0 router violations after seven passes; clock-path slew 66.1 ps
      - 3,738 hold buffers before the route repair
+   * - tbr
+     - ``make signoff`` from a clean checkout, slow signal nets repeated
+       and hold repaired at FF again in the route repair (*Route size
+       run*, stopped after the views)
+     - routed, ``signoff`` timing group and flat checks
+     - +9.6
+     - 0
+     - +0.2 (FF)
+     - 0 (global route)
+     - 0 router violations after twelve passes; DRC not run
+     - 4,349 hold buffers
 
 RTL freeze is declared at commit ``5a1d193``. The last RTL changes before it
 came from these runs: the lane's per-phase mask registers (the ``rtl``
@@ -437,5 +448,6 @@ The records are ``lane_size.rst``, ``lane_place.rst``, ``top_place.rst``,
 ``seventh_layout.rst``, ``eighth_layout.rst``, ``ninth_layout.rst``,
 ``closing_run.rst``, ``lane_output_loads.rst``,
 ``release_2_1_first_run.rst``, ``core_reset_refusal_run.rst``,
-``clock_pad_run.rst``, ``route_slew_repair_run.rst`` and ``clean_run.rst``
+``clock_pad_run.rst``, ``route_slew_repair_run.rst``, ``clean_run.rst``
+and ``route_size_run.rst``
 in this folder.

@@ -1,0 +1,126 @@
+Route size run
+==============
+
+This run started ``make signoff`` from a clean checkout of ``febac15``
+with an empty ``build/``, on a machine of 15 AMD EPYC cores, and was moved
+on to ``8c20f91`` as the route repair began. ``8c20f91`` changes only the
+route repair (``flow/scripts/top_route_size.tcl``, two hold sessions of
+``flow/scripts/top_eco.tcl`` and ``flow/scripts/top_route_fix.tcl``), so
+every earlier stage is that of both commits. ``make`` was stopped once the
+top's views were written. ``signoff`` of ``tbr`` then ran its timing group
+alone (``--only timing``), beside the project's flat clock, flat timing
+and lane boundary checks. ``signoff`` of ``cull_lane`` ran in full on this
+build's lane, by hand, before the top was routed.
+
+Not run on this layout: the other ``signoff`` checks of ``tbr`` (DRC, LVS,
+routing, IR, power, function and logic among them), the hand-off and its
+view check, the scan shift simulation, flat IR, the IR maps and formal.
+
+Causes
+------
+
+A ``make signoff`` of ``febac15`` failed ``signoff`` of ``tbr`` on two
+items. The BIST expect net's leaf buffers read 354.5 ps of slew at SS at
+``_19384__tree_0_15/A``, against the library's 320 ps, and hold at FF was
+-3.04 ps into ``u_filter.clip_edges_q[137]`` in every mode.
+
+The expect net leaves ``wire11804``, a ``BUFx16f`` at (50.1, 97.1) um, for
+twelve ``BUFx4f`` leaf buffers at x 45 to 90 um and y 122 to 180 um, up to
+114 um away across the SRAM stacks. On this build's first route the flow's
+extraction read 298.6 ps at ``_19384__tree_0_14/A``. The ECO's
+``repair_design`` then added a second ``BUFx16f`` (``wire16608``) 10 um
+from the first, judged on its placement estimate of the new net, and the
+ECO route still read 286.1 ps there. The wire, not the driver, sets that
+slew.
+
+The hold steps after the ECO route left +5.02 ps at FF in ``func``. The
+route repair then upsized nine clock drivers after them, and their outputs
+came 1.0 to 7.6 ps later on the same parasitics. Timed at FF with the new
+sizes and repeaters, hold read -0.15 ps in ``func`` before any repair.
+
+Fix
+---
+
+The route repair now starts with a sizing session on the ECO route's
+extraction at SS. It upsizes the clock drivers as before, then lists every
+signal net with a load over 280 ps and repairs only those with repeaters
+at least every 60 um, every other net held as don't-touch:
+
+.. code-block:: text
+
+   Route repair: 9 clock drivers upsized, 7 nets to lay on M6 and M7
+   Route repair: 2 signal nets with loads over 280 ps
+   Route repair: _03927_ to be repeated
+   Route repair: net16608 to be repeated
+   [INFO RSZ-0038] Inserted 3 buffers in 2 nets.
+
+Run on this build's first route beforehand, outside ``make``, the same
+session listed 69 nets and gave the expect net a driver and two
+``BUFx12f`` beside its east and north load groups, where the ECO's repair
+had put its second buffer beside the first.
+
+Hold at FF is then repaired again, in ``func`` and ``shift``, each in a
+session of its own. In ``func`` 89 hold buffers took hold from -0.15 to
++5.02 ps, and in ``shift`` 3 took it from +4.91 to +5.10 ps. The route
+session laid the seven listed clock nets on M6 and M7 and routed every net
+again, clean after 12 passes (18,370, 2,193, 1,520, 66, 41, 40, 40, 4, 4,
+4, 4 and 0 violations). The threshold swaps kept 18 register pairings for
+hold and 208 SLVT swaps, and found no slew miss.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``febac15``
+     - this run
+     - from
+   * - slew at the expect net's leaf buffers, SS
+     - 354.5 ps
+     - met, 19 of 19 items; 49.8 ps at ``_19384__tree_0_15/A`` in the
+       flow's extraction; worst pin 278.4 ps at
+       ``u_fanout.g_column[2].data_q[126]/D``
+     - ``signoff`` electrical
+   * - hold, FF, every mode
+     - -3.04 ps, 5 endpoints
+     - +0.2 ps, ``u_filter.clip_edges_q[138]`` into
+       ``u_filter.out_data[194]``
+     - ``signoff`` slack
+   * - setup, SS
+     - not given
+     - +9.6 ps, ``mc_data[70]`` into ``u_receiver.fifo_data[70]``
+     - ``signoff`` slack
+   * - flat insertion delay, skew, SS
+     - not run
+     - 582.7 ps, 73.0 ps
+     - ``scripts/flat_clock.tcl``
+   * - clock-path slew, SS, TT and FF
+     - not run
+     - 59.1, 49.6 and 48.9 ps, at ``clkbuf_0_u_filter.record_clk/A`` at SS
+     - ``scripts/flat_clock.tcl``
+   * - flat setup, SS, and hold, FF
+     - not run
+     - +5.0 ps and +0.2 ps
+     - ``scripts/flat_timing.tcl``
+   * - lane boundary, setup output at SS
+     - not run
+     - 10.3 ps at ``u_lane_1/tri_ready`` (margin 10 ps), every other
+       figure within the margin
+     - ``scripts/boundary_timing.tcl``
+   * - hold buffers
+     - not given
+     - 4,349
+     - flow's final report
+
+The flat clock check passed in every mode at SS, TT and FF. The clip
+clock's root, which read 66.1 ps in the clean run, read 54.5 ps on this
+run's ECO route and 49.5 ps after its upsizing, so its net was not laid on
+M6 and M7. This run's detailed routes differ from the clean run's (first
+route 17,451 violations in its first pass against 17,496), so that part of
+the change comes from the route and not from the flow.
+
+Hold at FF ends at +0.2 ps flat (+0.15 ps in the flow's own timing),
+against +5.02 ps before the last route: the route and the 208 SLVT swaps
+take most of the margin that the new hold sessions give.

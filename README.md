@@ -60,7 +60,10 @@ The main branch is not signed off. It differs from release 2.0 as follows
   the latest, and tabulates every input check over the input's slew.
 - The route repair upsizes in place every clock driver whose loads read
   over 52 ps on the ECO route's extraction, and lays the nets still over it
-  on M6 and M7 at the trunk's width.
+  on M6 and M7 at the trunk's width. On the same extraction it repeats
+  every signal net whose loads read over 280 ps, at least every 60 um, and
+  hold at FF is then repaired again in `func` and `shift` before every net
+  is routed once more.
 
 A first run of these changes (`runs/release_2_1_first_run.rst`) took the
 top to its ECO. With the group roots laid on M6 as well, the first detailed
@@ -88,17 +91,21 @@ margin (`tb/pending`). Main is therefore not signed off, and its layout is
 the one pictured above.
 
 A `make signoff` of main from a clean checkout with an empty `build/`
-(`runs/clean_run.rst`, commit `661b86b`) built both levels to the top's
-final database and was stopped during `signoff` of the top. On
-that database the project's flat clock check read insertion 581.5 ps and
-skew 70.9 ps (met), and clock-path slew 66.1 ps at SS at the filter's clip
-clock split buffers (missed, three attempts now). `signoff` of `cull_lane` gave SIGNOFF PASS (26
-passed), and `signoff` of `tbr` did not finish. The lane boundary check
-came within its margin everywhere but at one setup figure (10.3 ps at SS,
-in every mode), and the flow's own timing read hold -3.04 ps at FF. The last
-finished and signed-off layout is therefore still release 2.0 at
-`28b0ea5`, which still accepts a `COMMIT` write during a core reset and
-then loses it. The clock pad run's figures, where they differ from release
+(`runs/route_size_run.rst`) was started at `febac15`, moved on to
+`8c20f91` as the route repair began, and stopped once the top's views were
+written. `signoff` of `cull_lane` gave SIGNOFF PASS (26 passed). On the
+top, `signoff` ran its timing group alone and passed it: slack (setup
++9.6 ps at SS, hold +0.2 ps at FF), electrical, corners and parasitics.
+The project's flat clock check passed in every mode and corner (insertion
+582.7 ps, skew 73.0 ps and clock-path slew 59.1 ps at SS), and so did
+flat timing (setup +5.0 ps, hold +0.2 ps). The lane boundary check came
+within its margin everywhere but at one setup figure (10.3 ps at SS, in
+every mode). The rest of `signoff` of `tbr` (DRC, LVS, routing, IR and
+power among them), the hand-off, the scan shift simulation, flat IR and
+formal did not run on this top, so it is not signed off. The last finished
+and signed-off layout is therefore still release 2.0 at `28b0ea5`, which
+still accepts a `COMMIT` write during a core reset and then loses it.
+The clock pad run's figures, where they differ from release
 2.0's in the table below:
 
 | target | limit | main (clock pad run) | from |
@@ -249,10 +256,13 @@ typical-only view and are estimates.
   width, the roots beside the head tap left 71 detailed-route violations
   (`runs/release_2_1_first_run.rst`). One tap net (`clock_tap_2_1`) still
   routed on M4 and M5 despite its guides.
-- The clock-path slew of the top's tree misses 60 ps at the filter's clip
-  clock root, and the route repair's clock slew step costs hold at FF
-  (`tb/pending`, `runs/clean_run.rst`). The cause lies in the ECO stage's
-  clock buffer splits, which are judged on placement estimates.
+- On the latest top the clock-path slew meets 60 ps by 0.9 ps (59.1 ps
+  at SS at the filter's record clock root), and hold at FF by 0.2 ps: the
+  route repair's hold sessions leave +5.0 ps, and its last route and the
+  threshold swaps take the rest (`tb/pending`,
+  `runs/route_size_run.rst`). The clean run before it read 66.1 ps of
+  clock-path slew at the clip clock root, so a route of another machine
+  may miss the limit again.
 - The lane boundary check misses by 0.3 ps in setup at SS at
   `u_lane_1/tri_ready` on the latest layout (`scripts/boundary_timing.tcl`,
   `doc/constraints.rst`).
