@@ -692,7 +692,7 @@ lane pin is compared on its own.
 The worst nets of each class on the route size run's top
 (``runs/route_size_run.rst``) in ``func`` are listed below, as the view's
 slack less the flat slack, so a positive figure is the view's optimism.
-``mbist`` reads the same at SS. ``shift`` reads the same at the lane
+``mbist`` reads the same. ``shift`` reads the same at the lane
 outputs and inputs, and at the scan pins between +0.9 ps and +7.2 ps.
 
 .. list-table::

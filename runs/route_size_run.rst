@@ -70,6 +70,28 @@ hold and 208 SLVT swaps, and found no slew miss.
 Results
 -------
 
+``signoff`` of ``tbr``, timing group only, took 33 minutes:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 1298 s
+   PASS  electrical   19 of 19 items passed, 1299 s
+   PASS  slack        54 of 54 items passed, 1300 s
+   PASS  corners      14 of 14 items passed, 1300 s
+   PASS  constrained  26 of 26 items passed, 1987 s
+   PASS  exceptions   3 of 3 items passed, 1988 s
+   PASS  clocks       21 of 21 items passed, 1988 s
+   PASS  sdc          32 of 32 items passed, 1988 s
+   SIGNOFF PARTIAL tbr (not signed off): 8 passed; not run: lock, design, ...
+
+``signoff`` of ``cull_lane`` gave SIGNOFF PASS, 26 passed (setup
++20.29 ps, hold +7.40 ps, 15.79 mW), and its figures equal those of
+``runs/signoff.csv``. The project's own checks passed 237 of 240 figures
+of the flat clock, flat timing and boundary checks, and every layout
+target (lane utilization 60.18%, channels 6.05 um, SLVT 4.35% in the top
+and 10.90% flat). The three misses are the boundary setup figure below, at
+SS in each mode.
+
 .. list-table::
    :header-rows: 1
 

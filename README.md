@@ -94,8 +94,9 @@ A `make signoff` of main from a clean checkout with an empty `build/`
 (`runs/route_size_run.rst`) was started at `febac15`, moved on to
 `8c20f91` as the route repair began, and stopped once the top's views were
 written. `signoff` of `cull_lane` gave SIGNOFF PASS (26 passed). On the
-top, `signoff` ran its timing group alone and passed it: slack (setup
-+9.6 ps at SS, hold +0.2 ps at FF), electrical, corners and parasitics.
+top, `signoff` ran its timing group alone and passed all eight of its
+checks, among them slack (setup +9.6 ps at SS, hold +0.2 ps at FF) and
+electrical.
 The project's flat clock check passed in every mode and corner (insertion
 582.7 ps, skew 73.0 ps and clock-path slew 59.1 ps at SS), and so did
 flat timing (setup +5.0 ps, hold +0.2 ps). The lane boundary check came
