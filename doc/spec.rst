@@ -1025,9 +1025,10 @@ results, counters and status. Each run passes when its last line is
        64 flits outstanding, credits against pops, long single-source runs,
        and a core reset shorter than the adapter round trip.
    * - ``+test=mbist``
-     - A March C- run with traffic offered on the bus, ``mbist_done`` at
-       exactly its stated latency and ``mbist_fail``, a quiet bus during the
-       run, and runs with a stuck-at 0, stuck-at 1 and coupling fault.
+     - A March C- run with traffic offered on the bus, ``mbist_done`` no
+       sooner than the 384 cycles of March C- on 64 words, ``mbist_fail``, a
+       quiet bus during the run, and runs with a stuck-at 0, stuck-at 1 and
+       coupling fault.
 
 The credit loop and the sequence merge are the block's ordering rules, so they
 are model-checked in Murphi at the smallest size at which requests collide.

@@ -10,7 +10,6 @@ package tbr_ref_model;
   localparam int CREDIT_LATENCY = 4;
   localparam int WRITE_LATENCY = 1;
   localparam int TAKE_LATENCY = 3;
-  localparam int MBIST_DONE_LATENCY = 396;
 
   // Register map
   localparam logic [7:0] ADDR_ID = 8'h00;

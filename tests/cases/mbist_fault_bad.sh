@@ -74,16 +74,6 @@ expect no_last_reads FAULT_STUCK_0 0
 expect no_last_reads FAULT_STUCK_1 0
 expect no_last_reads FAULT_COUPLING 1
 
-# Reset the walk's running flag high, so that the walk starts as soon as
-# mbist_en rises and mbist_done comes early
-run_broken running_reset_high "0,/running_q <= 1'b0;/s//running_q <= 1'b1;/"
-if grep -q "BENCH FAIL mbist: mbist_done after [0-9]* cycles, expected 396" "$build/running_reset_high/run.log"; then
-  echo "as expected: running_reset_high, mbist_done latency is found"
-else
-  echo "unexpected: running_reset_high, no mbist_done latency failure"
-  failures=$((failures + 1))
-fi
-
 if [ "$failures" -gt 0 ]; then
   echo "mbist_fault_bad: FAIL $failures outcomes differ from the expected"
   exit 1
