@@ -7,7 +7,7 @@ include flow/flow.mk
 
 SIGNOFF_CORES ?= 6
 
-.PHONY: help ci ci-checks bench-tbr bench-lane bench-bad early-lane early-tbr lane-unit reset-x model scan-shift flat-ir ir-maps own-checks flat-timing formal signoff
+.PHONY: help ci ci-checks bench-tbr bench-lane bench-bad early-lane early-tbr lane-unit reset-x mbist-latency model scan-shift flat-ir ir-maps own-checks flat-timing formal signoff
 
 help:
 	@echo "make ci            what CI runs: bench and mutants, lane placement, early checks, floorplan check"
@@ -59,6 +59,12 @@ lane-unit:
 # Four-state reset simulation
 reset-x:
 	scripts/reset_x_check.sh
+
+# BIST latency and results at the top's ports, then broken copies of the
+# BIST controller that it must fail
+mbist-latency:
+	scripts/mbist_latency_check.sh
+	bash tests/cases/mbist_latency_bad.sh
 
 # Scan shift simulation of both levels, then the broken copies
 SCAN_LANE_DB ?= $(LANE_BUILD)/6_final.odb
@@ -119,4 +125,4 @@ model:
 ci:
 	$(MAKE) ci-checks TOP_LANE_VIEWS=$(LANE_BUILD)/views_place
 
-ci-checks: bench-tbr bench-lane bench-bad lane-place early-lane early-tbr top-place floorplan-check reset-x lane-unit
+ci-checks: bench-tbr bench-lane bench-bad lane-place early-lane early-tbr top-place floorplan-check reset-x mbist-latency lane-unit

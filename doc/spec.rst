@@ -1046,6 +1046,18 @@ more than 32,766 from the expected number fails the run. ``make bench-bad``
 runs ``+test=sequence_alias``, which breaks the rule, and passes only when the
 bench fails on it.
 
+The bench's BIST run asks only that ``mbist_done`` come no sooner than March
+C- needs, so ``make mbist-latency`` checks the BIST's timing of *Memory BIST*
+at the top's ports in Icarus (``tests/mbist/tbr_mbist_tb.sv``): ``mbist_done``
+rises exactly 396 cycles after ``mbist_en`` in runs that start 20 cycles after
+reset, 11 cycles after the previous run, and 18 cycles after a run aborted at
+100 cycles; both results hold while ``mbist_en`` stays high, are low again
+within 8 cycles after it falls, and stay low while it is low; ``mbist_fail``
+stays low with fault-free SRAMs. ``tests/cases/mbist_latency_bad.sh`` runs it
+on broken copies of the controller: a walk flag that resets high, which shows
+at the ports only as ``mbist_done`` (and a miscompare's ``mbist_fail``) two
+cycles early, ``mbist_done`` reset high, and March elements one step short.
+
 SVA assertions in the RTL are checked in each bench run. They state that each
 pop's credit leaves on ``mc_credit`` within 4 cycles, that no source has more
 than 64 records outstanding, and that no FIFO reads a word of its SRAM in the
@@ -1099,6 +1111,8 @@ project's scripts cover the targets that it does not measure.
    * - four-state simulation in Icarus, with no control output unknown after
        reset
      - ``make signoff``
+   * - BIST latency and results at the top's ports
+     - in CI (``make mbist-latency``)
 
 CI runs ``signoff`` on the design and the bench, with mutants once the bench
 first passes and coverage from RTL freeze. It also runs the flow of the main

@@ -309,7 +309,7 @@ Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, and
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the bench with coverage and mutants at both levels, the lane and top flows through placement, the early constraint checks, the floorplan and scan check, the four-state reset simulation, the lane unit bench and the bench's failure cases (a stimulus that breaks the sender's sequence window, broken copies of the BIST controller) |
+| `make ci` | the test command: the bench with coverage and mutants at both levels, the lane and top flows through placement, the early constraint checks, the floorplan and scan check, the four-state reset simulation, the BIST latency bench at the top's ports, the lane unit bench and the failure cases (a stimulus that breaks the sender's sequence window, broken copies of the BIST controller against the bench and the BIST latency bench) |
 | `make signoff` | both levels to GDS, the hand-off views, `signoff` at both levels, and the project's own checks (hours, outside CI) |
 | `make lane-final`, `make top-final` | each level to GDS |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in `build/handoff/`, each LEF and Liberty checked against its level's final database, then the check's bad cases |
