@@ -427,13 +427,15 @@ with hold taken at the worst corner. Global routing ran without
    * - tbr
      - ``make signoff`` from a clean checkout, slow signal nets repeated
        and hold repaired at FF again in the route repair (*Route size
-       run*, stopped after the views)
-     - routed, ``signoff`` timing group and flat checks
+       run*, stopped after the views, then every sign-off step run)
+     - final database, ``signoff`` SIGNOFF PASS (28 passed) and every
+       project check but one boundary figure
      - +9.6
      - 0
-     - +0.2 (FF)
+     - +0.15 (FF)
      - 0 (global route)
-     - 0 router violations after twelve passes; DRC not run
+     - 0 router violations after twelve passes; DRC 0 judged markers,
+       LVS and routing clean
      - 4,349 hold buffers
 
 RTL freeze is declared at commit ``5a1d193``. The last RTL changes before it

@@ -12,9 +12,10 @@ alone (``--only timing``), beside the project's flat clock, flat timing
 and lane boundary checks. ``signoff`` of ``cull_lane`` ran in full on this
 build's lane, by hand, before the top was routed.
 
-Not run on this layout: the other ``signoff`` checks of ``tbr`` (DRC, LVS,
-routing, IR, power, function and logic among them), the hand-off and its
-view check, the scan shift simulation, flat IR, the IR maps and formal.
+``make signoff`` was then run again in the same checkout, moved on to
+``349c3dd``, whose changes after ``8c20f91`` touch only the bench, tests
+and documents. It rebuilt no stage and ran every sign-off step on this
+layout, from 23:27 to 01:09 (section *Sign-off steps*).
 
 Causes
 ------
@@ -146,3 +147,69 @@ the change comes from the route and not from the flow.
 Hold at FF ends at +0.2 ps flat (+0.15 ps in the flow's own timing),
 against +5.02 ps before the last route: the route and the 208 SLVT swaps
 take most of the margin that the new hold sessions give.
+
+Sign-off steps
+--------------
+
+The second ``make signoff`` ran ``scripts/signoff_steps.sh`` on this
+build's databases at eight ``signoff`` cores:
+
+.. code-block:: text
+
+   signoff: signoff-cull_lane passed at 23:36:11
+   SIGNOFF PASS cull_lane: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+   signoff: handoff passed at 00:06:58
+   signoff: scan-shift passed at 00:18:15
+   signoff: signoff-tbr passed at 00:44:03
+   SIGNOFF PASS tbr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   signoff: flat-ir passed at 00:57:19
+   signoff: ir-maps passed at 00:58:17
+   signoff: own-checks FAILED at 01:01:51
+   signoff: formal passed at 01:08:47
+   signoff: handoff-power passed at 01:08:47
+   signoff: finished with status 1
+
+``lock`` reads as not applicable because the clone's parent folder holds
+no locked limits; ``signoff run --only lock`` in the working checkout
+compared both levels' locked files and passed. ``--record`` rewrote
+``runs/signoff.csv`` with this layout's figures (the top's cell area,
+hold and setup slack, power and wire length changed; the lane's did not).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - this layout
+   * - ``signoff`` ``tbr`` slack
+     - setup +9.6 ps at SS (``mc_data[70]`` into
+       ``u_receiver.fifo_data[70]``), hold +0.15 ps at FF
+       (``u_filter.clip_edges_q[138]`` into ``u_filter.out_data[194]``),
+       54 of 54 items
+   * - ``signoff`` ``tbr`` electrical
+     - 19 of 19; worst slew 278.4 ps at SS, 263.0 ps at FF at
+       ``_15008__tree_0_15/A``
+   * - ``signoff`` ``tbr`` clocks
+     - port skew 23.0 ps of 44.4 ps at SS, clock pin slew 44.6 ps at TT
+   * - ``signoff`` ``tbr`` IR
+     - VDD 1.316% at an SRAM clock leaf buffer, VSS 1.278% in
+       ``u_lane_5``
+   * - ``signoff`` ``tbr`` DRC, LVS, routing
+     - 0 judged DRC markers (273,773 in the 18 rules that stock blocks
+       break), LVS 7 of 7, routing 6 of 6
+   * - ``signoff`` ``tbr`` power
+     - 170.5 mW on the workload at TT
+   * - hand-off views
+     - both levels at SS, TT and FF passed ``scripts/check_views.tcl``, and
+       its bad case failed as planted
+   * - scan shift
+     - 40 of 40 chains shift, longest 1,152 flops; lane 4 chains
+   * - flat IR at 1.25 times the workload power
+     - VDD 1.569%, VSS 1.402%, at SRAM clock leaf buffers
+   * - formal
+     - credit and merge proofs pass
+   * - own checks
+     - all but the three boundary setup figures above (10.3 ps against
+       10 ps, at SS in ``func``, ``shift`` and ``mbist``)
+
+``make signoff`` therefore ended with status 1 on the project's boundary
+check alone, a miss listed in ``tb/pending``.

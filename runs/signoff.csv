@@ -39,16 +39,16 @@ tbr,bench_large_box_triangles_per_kilocycle,500
 tbr,bench_sustain_end_ns,2735.93
 tbr,bench_sustain_start_ns,338.328
 tbr,bench_triangles_per_kilocycle,1000
-tbr,cell_area_um2,6197.9
+tbr,cell_area_um2,6270.13
 tbr,core_area_um2,138723
 tbr,die_area_um2,138978
 tbr,excepted_endpoints,12
 tbr,exceptions,14
-tbr,hold_slack_ns,0.003334
+tbr,hold_slack_ns,0.00015
 tbr,max_delays_ns,0.8889
 tbr,period_ns,0.8889
-tbr,power_mw,170.091
-tbr,setup_slack_ns,0.008141
+tbr,power_mw,170.541
+tbr,setup_slack_ns,0.009602
 tbr,synth_cells,28204
 tbr,timed_endpoints,66049
-tbr,wire_length_um,769473
+tbr,wire_length_um,780098

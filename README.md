@@ -24,7 +24,7 @@ the core domain is in reset and the reset then drops them (a `COMMIT`
 among them), its `mbist_en` is timed in no mode, and CI's early check of
 its top reads the synthesized netlist.
 
-The main branch is not signed off. It differs from release 2.0 as follows
+No release has been cut from the main branch. It differs from release 2.0 as follows
 (`doc/design_review.rst`, rows Q1 to Q9):
 
 - The slave refuses core-domain accesses with `SLVERR` while the core
@@ -87,25 +87,29 @@ then carried on from the route repair with commit `5b5a238`
 hand-off's view check and the scan shift simulation passed. The project's
 own checks did not: clock-path slew 69.7 ps at SS at a split buffer's
 input in the filter's clock tree, and 24 lane boundary figures over their
-margin (`tb/pending`). Main is therefore not signed off, and its layout is
+margin (`tb/pending`). That layout is therefore not signed off, and it is
 the one pictured above.
 
 A `make signoff` of main from a clean checkout with an empty `build/`
 (`runs/route_size_run.rst`) was started at `febac15`, moved on to
 `8c20f91` as the route repair began, and stopped once the top's views were
-written. `signoff` of `cull_lane` gave SIGNOFF PASS (26 passed). On the
-top, `signoff` ran its timing group alone and passed all eight of its
-checks, among them slack (setup +9.6 ps at SS, hold +0.2 ps at FF) and
-electrical.
-The project's flat clock check passed in every mode and corner (insertion
-582.7 ps, skew 73.0 ps and clock-path slew 59.1 ps at SS), and so did
-flat timing (setup +5.0 ps, hold +0.2 ps). The lane boundary check came
-within its margin everywhere but at one setup figure (10.3 ps at SS, in
-every mode). The rest of `signoff` of `tbr` (DRC, LVS, routing, IR and
-power among them), the hand-off, the scan shift simulation, flat IR and
-formal did not run on this top, so it is not signed off. The last finished
-and signed-off layout is therefore still release 2.0 at `28b0ea5`, which
-still accepts a `COMMIT` write during a core reset and then loses it.
+written. It was then run again in the same checkout at `349c3dd`, whose
+changes after `8c20f91` touch only the bench, tests and documents, so it
+rebuilt no stage and ran every sign-off step on that layout. `signoff`
+gave SIGNOFF PASS for `cull_lane` (26 passed) and for `tbr` (28 passed:
+setup +9.6 ps at SS, hold +0.15 ps at FF, IR 1.316% and 1.278%, DRC 0
+judged markers, LVS and routing clean). The hand-off and its view check,
+the scan shift simulation, flat IR (1.569% and 1.402%), the IR maps,
+formal and the hand-off power passed. The flat clock check passed in every
+mode and corner (insertion 582.7 ps, skew 73.0 ps and clock-path slew
+59.1 ps at SS), and so did flat timing (setup +5.0 ps, hold +0.2 ps). The
+lane boundary check missed one figure, setup at SS at
+`u_lane_1/tri_ready` (10.3 ps against its 10 ps margin, in every mode), so
+`make signoff` ended with status 1. No release was cut from this layout:
+its hold margin and clock-path slew stand on one route, and the targets in
+`tb/pending` are missed. Release 2.0 at `28b0ea5`, which still accepts a
+`COMMIT` write during a core reset and then loses it, remains the last
+release.
 The clock pad run's figures, where they differ from release
 2.0's in the table below:
 
@@ -258,7 +262,7 @@ typical-only view and are estimates.
   (`runs/release_2_1_first_run.rst`). One tap net (`clock_tap_2_1`) still
   routed on M4 and M5 despite its guides.
 - On the latest top the clock-path slew meets 60 ps by 0.9 ps (59.1 ps
-  at SS at the filter's record clock root), and hold at FF by 0.2 ps: the
+  at SS at the filter's record clock root), and hold at FF by 0.15 ps: the
   route repair's hold sessions leave +5.0 ps, and its last route and the
   threshold swaps take the rest (`tb/pending`,
   `runs/route_size_run.rst`). The clean run before it read 66.1 ps of
