@@ -213,3 +213,17 @@ hold and setup slack, power and wire length changed; the lane's did not).
 
 ``make signoff`` therefore ended with status 1 on the project's boundary
 check alone, a miss listed in ``tb/pending``.
+
+Repeat
+------
+
+A second ``make signoff`` from a clean checkout of ``349c3dd`` with an
+empty ``build/`` ran on the same machine from 23:27 and was stopped at
+03:05, once the route repair's sizing session had written its database.
+The top's first detailed route and ECO route gave this run's violation
+counts at every 10% step of every pass and at the end of each pass, the hold
+sessions after the ECO route gave the same repairs, and the sizing
+session listed the same nets and clock drivers: its lists of resized
+cells and of nets to lay on M6 and M7 equal this run's byte for byte. The
+rest of that run (the route repair's route, the final stages and every
+sign-off step) was not made.

@@ -107,7 +107,10 @@ lane boundary check missed one figure, setup at SS at
 `u_lane_1/tri_ready` (10.3 ps against its 10 ps margin, in every mode), so
 `make signoff` ended with status 1. No release was cut from this layout:
 its hold margin and clock-path slew stand on one route, and the targets in
-`tb/pending` are missed. Release 2.0 at `28b0ea5`, which still accepts a
+`tb/pending` are missed. A second clean `make signoff` of `349c3dd` on
+the same machine, stopped after the route repair's sizing session, gave
+the same first route, ECO route, hold repairs and sizing lists. Release
+2.0 at `28b0ea5`, which still accepts a
 `COMMIT` write during a core reset and then loses it, remains the last
 release.
 The clock pad run's figures, where they differ from release
