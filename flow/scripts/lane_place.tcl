@@ -44,19 +44,62 @@ global_placement -timing_driven -density 0.65
 stitch_scan_chains 4
 buffer_scan_enable 24 12
 
-# Move each scan_out buffer beside its port
-# The stitcher leaves it at the chain's tail, up to 150 um of lane wire from
-# the pin, and the lane's view lumps that wire into the pin. The top's net
-# behind the pin reaches 25 fF and 3.9 kohm, so the buffer is BUFx12f.
-set core [$block getCoreArea]
+# Size the scan_out buffers
+# The top's net behind a scan_out pin reaches 25 fF and 3.9 kohm.
 for {set chain 0} {$chain < 4} {incr chain} {
-  set buffer [$block findInst scan_out_buffer_$chain]
-  replace_cell [$buffer getName] BUFx12f_ASAP7_75t_L
-  set pin [[$block findBTerm "scan_out\[$chain\]"] getBBox]
-  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
-  set y [expr {[$pin yMin] < [$core yMin] ? [$core yMin] : [$core yMax] - [[$buffer getMaster] getHeight]}]
-  $buffer setLocation $x $y
+  replace_cell scan_out_buffer_$chain BUFx12f_ASAP7_75t_L
 }
+
+# Pack every output buffer into the rows beside its pin
+# The lane's view gives an output the delay of its buffer into the top's
+# load, and leaves out the lane wire between buffer and pin. Placed by the
+# placer, that wire reached 420 ohm and read up to 10 ps better in the view
+# than flat. Buffers go in pin order into the first row with room at the
+# pin's x, so each stays within a few rows of its pin.
+set core [$block getCoreArea]
+set row_height [[lindex [$block getRows] 0] getSite]
+set site_width [$row_height getWidth]
+set row_height [$row_height getHeight]
+set buffers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set drivers {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    }
+  }
+  set buffer [lindex $drivers 0]
+  if {[llength $drivers] != 1 || ![string match BUF* [[$buffer getMaster] getName]]} {
+    error "output [$bterm getName] is not driven by one buffer"
+  }
+  set pin [$bterm getBBox]
+  if {[$pin yMin] >= [$core yMin]} {
+    error "output [$bterm getName] is not on the south edge"
+  }
+  lappend buffers [list [expr {([$pin xMin] + [$pin xMax]) / 2}] $buffer]
+}
+set row_ends {}
+foreach item [lsort -integer -index 0 $buffers] {
+  lassign $item pin_x buffer
+  set width [[$buffer getMaster] getWidth]
+  set x [expr {$pin_x - $width / 2}]
+  set x [expr {[$core xMin] + $site_width * (($x - [$core xMin]) / $site_width)}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+  set row 0
+  while {$row < [llength $row_ends] && [lindex $row_ends $row] > $x} {
+    incr row
+  }
+  if {$row == [llength $row_ends]} {
+    lappend row_ends 0
+  }
+  lset row_ends $row [expr {$x + $width}]
+  $buffer setLocation $x [expr {[$core yMin] + $row * $row_height}]
+  $buffer setPlacementStatus PLACED
+}
+puts "Placed [llength $buffers] output buffers in [llength $row_ends] rows beside their pins"
 global_connect
 
 # Repair slew, load and setup at SS
