@@ -51,15 +51,14 @@ for {set chain 0} {$chain < 4} {incr chain} {
 }
 
 # Pack every output buffer into the rows beside its pin
-# The lane's view gives an output the delay of its buffer into the top's
-# load, and leaves out the lane wire between buffer and pin. Placed by the
-# placer, that wire reached 420 ohm and read up to 10 ps better in the view
-# than flat. Buffers go in pin order into the first row with room at the
-# pin's x, so each stays within a few rows of its pin.
+# The lane's view gives an output the delay and slew of its buffer into the
+# top's load, and leaves out any lane wire between buffer and pin, so that
+# wire must be short. Buffers go in pin order into the first row with room
+# at the pin's x.
 set core [$block getCoreArea]
-set row_height [[lindex [$block getRows] 0] getSite]
-set site_width [$row_height getWidth]
-set row_height [$row_height getHeight]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
 set buffers {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT"} {

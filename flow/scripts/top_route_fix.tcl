@@ -318,16 +318,14 @@ foreach net $high_nets {
   lay_clock_net $net M6 M7
 }
 # Route every net again from its global route
-# A detailed route that kept the other wires and routed only the hold
-# steps' 302 nets stopped with checkConnectivity breaks on 1,797 nets and a
-# segmentation fault at the start of its first pass. Every net is routed
-# from the global routes instead, as the ECO route does. With nothing to
-# mend the route is kept. After eight
-# passes the route of commit d807012 kept one M6 spacing on
-# clock_root_gate_23_net for its last two, and clearing that net's wires
-# and routing it alone stopped in the second pass with DRT-1231 (a scan
-# enable pin with no access point). Passes after the eighth take about 20 s
-# each with few violations left, so the route gets up to 20.
+# A detailed route that keeps the other wires and routes only the hold
+# steps' nets stops with checkConnectivity breaks and a segmentation fault
+# at the start of its first pass, so every net is routed from the global
+# routes, as the ECO route does. With nothing to mend the route is kept.
+# One net's last spacing violation can outlast eight passes, and routing
+# it alone can stop with DRT-1231 (a pin with no access point). Passes
+# after the eighth take about 20 s each with few violations left, so the
+# route gets up to 20.
 if {$unrouted > 0 || $violations > 0 || [llength $far_loads] > 0 || [llength $resized] > 0 || [llength $high_nets] > 0} {
   set cleared 0
   foreach net [$block getNets] {

@@ -187,14 +187,11 @@ read_spef $route_spef
 
 # Repeat the signal nets whose loads read over the slew goal
 # The ECO stage repairs slew on placement estimates of the nets that it
-# buffers, and every net is routed twice more after it. In a make signoff
-# of commit febac15 it put a second BUFx16f (wire16608) 10 um from the
-# first on the BIST expect net, whose twelve leaf buffers lie up to 114 um
-# away across the SRAM stacks, and the last route read 354.5 ps at SS in
-# sign-off at _19384__tree_0_15/A against the library's 320 ps. Here only
-# the nets over the goal on the ECO route's extraction may be buffered,
-# with repeaters at least every 60 um, whatever the estimates say. The goal
-# leaves 40 ps of the limit to the last route.
+# buffers, and every net is routed twice more after it, so a long net can
+# leave it over the library's 320 ps. Here only the nets over the goal on
+# the ECO route's extraction may be buffered, with repeaters at least every
+# 60 um, whatever the estimates say. The goal leaves 40 ps of the limit to
+# the last route.
 set signal_goal 280
 set_max_transition $signal_goal [current_design]
 with_output_to_variable slew_text {report_check_types -max_slew -violators}

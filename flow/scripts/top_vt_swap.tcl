@@ -253,10 +253,10 @@ if {$step eq "hold"} {
   }
 
   # Swap the drivers of slew misses to SLVT
-  # On the route of commit d807012 a fan-out scan register's QN ran 77 um to
-  # its lane's inverter and reached 328 ps against the library's 320 ps. The
-  # register's SLVT twin has the same footprint and pins, so the routes stay
-  # valid, and the check session takes it back if it costs hold at FF.
+  # A fan-out scan register's QN can run far enough to its lane's inverter
+  # to end over the library's 320 ps. The register's SLVT twin has the same
+  # footprint and pins, so the routes stay valid, and the check session
+  # takes it back if it costs hold at FF.
   for {set round 1} {$round <= 4} {incr round} {
     with_output_to_variable slew_text {report_check_types -max_slew -violators}
     set drivers {}
