@@ -448,9 +448,9 @@ and the Elmore delay is taken from the lane pin to the farthest load.
      - ``BUFx12f``
 
 The lane's placement sizes each output buffer for its group's load, and
-moves each ``scan_out`` buffer from the tail of its chain to its pin. Before
-that move the buffer sat up to 153 um from its pin, and the lane's view
-lumped that wire into the pin's capacitance (20.4 fF on ``scan_out[0]``).
+packs every output buffer into the rows beside its pin, in pin order, before
+repair. The view has no place for a lane wire between the buffer and the
+pin (see *Lane views against flat timing*).
 
 ``make lane-loads`` measures a finished top and writes the file, and ``make
 lane-loads-check`` fails when the committed file differs from what the top
@@ -672,6 +672,15 @@ inside its tables and the lane's own derates. On an earlier layout the
 lane outputs read 3.8 ps better in the view at the median, in setup at SS.
 A difference above 10 ps therefore means that one of these conditions has
 broken down.
+
+The model gives a lane output the delay and slew of its driving cell into
+the top's load, so a lane wire between that cell and the pin is not in it.
+Flat timing sees that wire's resistance drive the top's whole net, with
+more delay and a slower edge at every top load. Left to the placer, the
+buffers sat up to 17 um from their pins behind up to 420 ohm of lane wire,
+and every lane output read 3 ps or more better in the view, up to 10.3 ps.
+The lane's placement therefore packs every output buffer into the rows
+beside its pin.
 
 The check leaves out the following:
 

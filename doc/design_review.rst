@@ -463,8 +463,9 @@ to the architecture goes through the same review, you add its rows here.
        10 ps better in the view than flat, up to 96.6 ps.
      - serious
      - The lane's output buffers are sized for the top's measured loads,
-       which the lane SDCs now carry, each ``scan_out`` buffer stands at its
-       pin, and the top repeats lane outputs with loads beyond 100 um.
+       which the lane SDCs now carry, every lane output buffer stands
+       beside its pin, and the top repeats lane outputs with loads beyond
+       100 um.
        ``make own-checks`` compares every boundary net between the view and
        flat timing and fails above 10 ps. The lane's input checks are
        tabulated over the input's slew with the SDC's derates, and each

@@ -24,7 +24,7 @@ the core domain is in reset and the reset then drops them (a `COMMIT`
 among them), its `mbist_en` is timed in no mode, and CI's early check of
 its top reads the synthesized netlist.
 
-No release has been cut from the main branch. It differs from release 2.0 as follows
+Main is not signed off, and no release has been cut from it. It differs from release 2.0 as follows
 (`doc/design_review.rst`, rows Q1 to Q9):
 
 - The slave refuses core-domain accesses with `SLVERR` while the core
