@@ -698,11 +698,11 @@ references (in ``func`` at SS, ``u_fifo_0.slot1_q[139]`` in the view and a
 register of ``u_lane_3`` flat). Where one top net reaches several lanes, each
 lane pin is compared on its own.
 
-The worst nets of each class on the route size run's top
-(``runs/route_size_run.rst``) in ``func`` are listed below, as the view's
-slack less the flat slack, so a positive figure is the view's optimism.
-``mbist`` reads the same. ``shift`` reads the same at the lane
-outputs and inputs, and at the scan pins between +0.9 ps and +7.2 ps.
+The worst nets of each class on the lane output buffer run's top
+(``runs/lane_output_buffer_run.rst``) in ``func`` are listed below, as the
+view's slack less the flat slack, so a positive figure is the view's
+optimism. ``mbist`` reads the same. ``shift`` reads the same at the lane
+outputs and inputs, and at the scan pins between +1.4 ps and +4.3 ps.
 
 .. list-table::
    :header-rows: 1
@@ -713,28 +713,28 @@ outputs and inputs, and at the scan pins between +0.9 ps and +7.2 ps.
      - FF
    * - lane outputs
      - setup
-     - +10.3 ps, ``u_lane_1/tri_ready`` (missed)
-     - +8.1 ps
+     - +5.0 ps, ``u_lane_1/tri_ready``
+     - +2.9 ps
    * - lane outputs
      - hold
-     - -2.6 ps, ``u_lane_7/res_data[66]``
-     - -1.0 ps
+     - -2.5 ps, ``u_lane_2/res_data[10]``
+     - -0.9 ps
    * - lane inputs
      - setup
-     - -2.3 ps, ``u_lane_7/rst_n``
-     - 0.0 ps
+     - -2.2 ps, ``u_lane_4/res_ready``
+     - -0.1 ps
    * - lane inputs
      - hold
-     - +5.8 ps, ``u_lane_0/tri_data[2]``
-     - +1.9 ps
+     - +6.4 ps, ``u_lane_0/tri_data[2]``
+     - +2.0 ps
    * - scan pins
      - setup
-     - +3.9 ps, ``u_lane_2/scan_in[0]``
-     - +6.6 ps
+     - +2.7 ps, ``u_lane_5/scan_out[2]``
+     - +8.7 ps, ``u_lane_7/scan_in[0]``
    * - scan pins
      - hold
-     - +3.4 ps, ``u_lane_0/scan_in[3]``
-     - +8.2 ps
+     - +2.4 ps, ``u_lane_6/scan_out[1]``
+     - +6.9 ps
 
 Two faults of the writer's views gave differences of up to 62 ps on
 earlier layouts, and the view script now mends both. The writer's single

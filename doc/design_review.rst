@@ -470,8 +470,10 @@ to the architecture goes through the same review, you add its rows here.
        flat timing and fails above 10 ps. The lane's input checks are
        tabulated over the input's slew with the SDC's derates, and each
        lane output has an earliest clock-to-output arc beside the latest.
-       Open until the boundary check passes on a full layout.
-     - ``scripts/boundary_timing.tcl``; ``runs/lane_output_loads.rst``
+       The check passes on the lane output buffer run's layout (at most
+       8.7 ps).
+     - ``scripts/boundary_timing.tcl``; ``runs/lane_output_loads.rst``;
+       ``runs/lane_output_buffer_run.rst``
    * - Q5
      - The ``tbr`` model had no arc on any AXI4-Lite port, because
        ``axi_clk`` is defined on the gate's output. An integrator reading the

@@ -437,6 +437,28 @@ with hold taken at the worst corner. Global routing ran without
      - 0 router violations after twelve passes; DRC 0 judged markers,
        LVS and routing clean
      - 4,349 hold buffers
+   * - cull_lane
+     - ``make signoff`` from a clean checkout, every output buffer packed
+       beside its pin (*Lane output buffer run*)
+     - final database, ``signoff`` SIGNOFF PASS (27 passed)
+     - +24.1
+     - 0
+     - +8.3
+     - 0 (global route)
+     - 0
+     - 4,549 um2 of cells, 33,022 cells
+   * - tbr
+     - ``make signoff`` from a clean checkout of ``90095f8``, every stage
+       and sign-off step in one run (*Lane output buffer run*)
+     - final database, ``signoff`` SIGNOFF PASS (29 passed) and every
+       project check
+     - +6.7
+     - 0
+     - +2.3 (FF)
+     - 0 (global route)
+     - 0 router violations after twelve passes; DRC 0 judged markers,
+       LVS and routing clean
+     - 3,445 hold buffers
 
 RTL freeze is declared at commit ``5a1d193``. The last RTL changes before it
 came from these runs: the lane's per-phase mask registers (the ``rtl``
@@ -450,6 +472,6 @@ The records are ``lane_size.rst``, ``lane_place.rst``, ``top_place.rst``,
 ``seventh_layout.rst``, ``eighth_layout.rst``, ``ninth_layout.rst``,
 ``closing_run.rst``, ``lane_output_loads.rst``,
 ``release_2_1_first_run.rst``, ``core_reset_refusal_run.rst``,
-``clock_pad_run.rst``, ``route_slew_repair_run.rst``, ``clean_run.rst``
-and ``route_size_run.rst``
+``clock_pad_run.rst``, ``route_slew_repair_run.rst``, ``clean_run.rst``,
+``route_size_run.rst`` and ``lane_output_buffer_run.rst``
 in this folder.
