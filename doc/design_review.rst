@@ -496,11 +496,14 @@ to the architecture goes through the same review, you add its rows here.
      - Every trunk, tap and feed net is laid on M6 and M7 by guides after
        the global route (89% of their wire there on the first route towards
        release 2.1, 27% before). The group roots stay on the router's
-       layers, since laid on M6 they crowded beside the head tap. The
-       margin targets (setup +15 ps, hold +5 ps, at most 1,500 hold
-       buffers, insertion 570 ps, skew 70 ps, clock-path slew 54 ps) are
-       open.
-     - ``runs/release_2_1_first_run.rst``
+       layers, since laid on M6 they crowded beside the head tap. On the
+       lane output buffer run skew (58.9 ps against 70 ps) and clock-path
+       slew (53.4 ps against 54 ps) meet their margin targets, and setup
+       (+6.7 ps against +15 ps), hold (+2.3 ps against +5 ps), hold
+       buffers (3,445 against 1,500) and insertion (576.3 ps against
+       570 ps) do not.
+     - ``runs/release_2_1_first_run.rst``;
+       ``runs/lane_output_buffer_run.rst``
    * - Q7
      - With ``s_axi_aresetn`` high, ``rst_n`` low (or ``mbist_en`` high) and
        the core domain in reset for 8 cycles, a write of 1 to ``COMMIT`` was

@@ -185,7 +185,9 @@ The flat clock, flat timing and boundary checks passed in all 24 sessions,
 every mode at SS and FF (and TT for the clock). The clock-path slew now
 meets the 54 ps target of ``tb/pending``, whose row is removed, and so is
 the boundary row. Setup (+6.7 ps against +15 ps), hold (+2.3 ps against
-+5 ps) and the hold buffers (3,445 against 1,500) still miss their targets.
++5 ps), the hold buffers (3,445 against 1,500) and the flat insertion
+delay (576.3 ps against the spec's build target of 570 ps) still miss
+their targets; the last is now listed in ``tb/pending`` as well.
 
 The largest boundary figure is now at a scan input at FF, 8.7 ps within
 the 10 ps margin (6.6 ps on the route size run). The path starts at the
