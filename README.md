@@ -104,7 +104,8 @@ typical-only view and are estimates.
 - The signed-off layout meets its limits by thin margins: setup +6.7 ps
   at SS, hold +2.3 ps at FF, with 3,445 hold buffers. The targets of
   `tb/pending` (setup +15 ps and hold +5 ps in the top's view and flat, at
-  most 1,500 hold buffers, group roots on M6 and M7) are not met.
+  most 1,500 hold buffers, flat insertion 570 ps, group roots on M6 and
+  M7) are not met.
 - Detailed routes have rebuilt bit for bit on this machine (AMD EPYC,
   family 25, 15 cores), but a rebuild of release 2.0 on another machine of
   the same kind routed the top differently and lost 1.8 ps of hold
