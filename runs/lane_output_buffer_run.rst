@@ -19,10 +19,11 @@ the lane's fan-out clock gate:
 
 .. code-block:: text
 
-   flat   u_lane_1/output391/Y (BUFx12f)  18.58 fF  31.18 ps  704.66
-          _28542_/A2 (OA21x2)                       55.98 ps  15.82  720.49
-   view   u_lane_1/tri_ready (cull_lane)  18.60 fF  30.97 ps  703.66
-          _28542_/A2 (OA21x2)                       42.32 ps  10.13  713.79
+          pin                              load      slew      wire      arrival
+   flat   u_lane_1/output391/Y (BUFx12f)   18.58 fF  31.18 ps            704.66 ps
+          _28542_/A2 (OA21x2)                        55.98 ps  15.82 ps  720.49 ps
+   view   u_lane_1/tri_ready (cull_lane)   18.60 fF  30.97 ps            703.66 ps
+          _28542_/A2 (OA21x2)                        42.32 ps  10.13 ps  713.79 ps
 
 ``write_timing_model`` gives a lane output the delay and slew of its driving
 cell into the top's load. A lane wire between that cell and the pin is not
@@ -78,8 +79,8 @@ run's top, whose lane pins and nets are the same, with
 The scan figure at FF is not a model error. The path leaves the lane for
 the top's ``scan_out[37]`` port, and its arrival agrees to 1.1 ps in both
 sessions. The rest is the difference between the two sessions' budget
-references (286.1 ps in the view, 295.5 ps flat, at a lane register), which
-the port's output delay counts from.
+references (286.1 ps in the view at a FIFO register, 295.5 ps flat at a
+lane register), which the port's output delay counts from.
 
 Results
 -------
@@ -120,8 +121,9 @@ off at ``90095f8``. ``lock`` passed at both levels (3 of 3 items).
 ``--record`` rewrote ``runs/signoff.csv`` with this run's figures. The
 hand-off's view check passed at both levels and corners, all 40 scan
 chains shifted (longest 1,152 flops), flat IR read 1.620% on VDD and
-1.389% on VSS, and the credit and merge proofs passed. The bad cases of the hand-off,
-scan shift, own checks, flat IR and formal steps failed as planted.
+1.389% on VSS, and the credit and merge proofs passed. The bad cases of
+the hand-off, scan shift, own checks, flat IR and formal steps failed as
+planted.
 
 .. list-table::
    :header-rows: 1
@@ -181,7 +183,7 @@ scan shift, own checks, flat IR and formal steps failed as planted.
      - 60.16%, 11.01%
      - ``scripts/check_layout_targets.tcl``
 
-The flat clock, flat timing and boundary checks passed in all 24 sessions,
+The flat clock, flat timing and boundary checks passed in all 21 sessions,
 every mode at SS and FF (and TT for the clock). The clock-path slew now
 meets the 54 ps target of ``tb/pending``, whose row is removed, and so is
 the boundary row. Setup (+6.7 ps against +15 ps), hold (+2.3 ps against
