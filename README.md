@@ -20,7 +20,7 @@ compared, built both levels from the RTL to GDS, ECO stages included, and
 gave SIGNOFF PASS for `cull_lane` (27 checks passed) and `tbr` (29
 passed), and every project script passed (`runs/lane_output_buffer_run.rst`).
 The table below gives that run's figures. Later commits change only
-documents and run records. No release has been cut from main yet.
+documents, run records and the list of open items (`tb/pending`). No release has been cut from main yet.
 
 Release 2.0 (commit `f8153f2`, design sources of `28b0ea5`) is the last
 signed-off release. Its AXI slave answers `OKAY` to core-domain accesses
